@@ -1,0 +1,98 @@
+// Clocks and resets
+
+module clock_reset (
+  input  logic clk,
+  input  logic ctrl_clk,
+  input  logic rst_n,
+  input  logic ctrl_rst_n,
+  input  logic scan_en,
+  input  logic wake_request,
+  input  logic wake_memory,
+  input  logic wake_completion,
+  input  logic wake_get,
+  output logic core_rst,
+  output logic ctrl_rst,
+  output logic ctrl_phase,
+  output logic clk_request,
+  output logic clk_memory,
+  output logic clk_completion,
+  output logic clk_get
+);
+
+  logic ctrl_toggle_q;
+  logic ctrl_phase_q;
+  logic enable_request_q;
+  logic enable_memory_q;
+  logic enable_completion_q;
+  logic enable_get_q;
+
+  // Synchronize each reset into its own domain
+  reset_sync u_core_reset (
+    .clk        (clk),
+    .reset_in_n (rst_n),
+    .reset      (core_rst)
+  );
+
+  reset_sync u_ctrl_reset (
+    .clk        (ctrl_clk),
+    .reset_in_n (ctrl_rst_n),
+    .reset      (ctrl_rst)
+  );
+
+  // Track the control clock phase
+  always_ff @(posedge ctrl_clk) begin
+    if (ctrl_rst) begin
+      ctrl_toggle_q <= 1'b0;
+    end else begin
+      ctrl_toggle_q <= !ctrl_toggle_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      ctrl_phase_q <= 1'b0;
+    end else begin
+      ctrl_phase_q <= ctrl_toggle_q;
+    end
+  end
+
+  assign ctrl_phase = ctrl_phase_q;
+
+  // Register gate enables a cycle ahead; hold open in reset
+  always_ff @(posedge clk) begin
+    enable_request_q <= wake_request || core_rst;
+    enable_memory_q <= wake_memory || core_rst;
+    enable_completion_q <= wake_completion || core_rst;
+    enable_get_q <= wake_get || core_rst;
+  end
+
+  // Root clock gates
+  clock_gate u_gate_request (
+    .clk         (clk),
+    .enable      (enable_request_q),
+    .test_enable (scan_en),
+    .gated_clk   (clk_request)
+  );
+
+  clock_gate u_gate_memory (
+    .clk         (clk),
+    .enable      (enable_memory_q),
+    .test_enable (scan_en),
+    .gated_clk   (clk_memory)
+  );
+
+  clock_gate u_gate_completion (
+    .clk         (clk),
+    .enable      (enable_completion_q),
+    .test_enable (scan_en),
+    .gated_clk   (clk_completion)
+  );
+
+  clock_gate u_gate_get (
+    .clk         (clk),
+    .enable      (enable_get_q),
+    .test_enable (scan_en),
+    .gated_clk   (clk_get)
+  );
+
+endmodule

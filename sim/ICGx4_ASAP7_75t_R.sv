@@ -1,0 +1,21 @@
+// Integrated clock gate model
+
+module ICGx4_ASAP7_75t_R (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic open_q;
+
+  // Latch the enable while the clock is low
+  always_latch begin
+    if (!CLK) begin
+      open_q = ENA || SE;
+    end
+  end
+
+  assign GCLK = CLK && open_q;
+
+endmodule
