@@ -1,0 +1,424 @@
+Specification
+=============
+
+Torbernite-RMA is the remote memory access engine of one 400G port of the NIC. It serves one-sided puts and gets from the transport layer into memory windows that software has registered. A request enters on the west edge, is checked against its window descriptor, and leaves as AXI4 traffic to host memory on the east edge. Write responses return out of order and update completion counters. Read data returns from the east and leaves as reply beats on the west edge. Software configures the engine over AXI4-Lite on the north edge.
+
+The engine is one flat hardened block, ``rma_engine``, in ASAP7 at 1.0 GHz. It holds about 50,000 cells and 11 SRAM macros and has its own power grid fed from bumps. Ports, registers, header and descriptor formats, and the ordering rules seen at the ports are specified in the interface specification (``doc/interface.rst``). This document gives the design behind them and derives its sizes and margins.
+
+Figures that are not yet measured are marked *planned*, with the run that will measure them. Runs are recorded under ``runs/``. No synthesis, layout or bench run of the engine has been made yet, and the unit RTL except ``clock_reset`` and the macro wrappers is still a stub, so every figure below is derived by hand.
+
+Units
+-----
+
+================  =============================================================  ==========================================  ===============
+Unit              Function                                                       Macros                                      Clock
+================  =============================================================  ==========================================  ===============
+``request_path``  Request port and skid, header decode, window check, payload    4 x 256x128 single-port (descriptor table)  ``clk``, gate 1
+                  delay and rotator, framing check, descriptor clearing
+``mem_master``    Issue stage, fence hold, request queue of ``REQ_QUEUE_DEPTH``  none                                        ``clk``, gate 2
+                  entries, AW, W and AR output registers
+``completion``    B port register, write tags, counter banks with forwarding     2 x 128x64 1R1W (tags),                     ``clk``, gate 3
+                  and pending registers, in-flight bits                          4 x 128x64 1R1W (counters)
+``get_return``    R port register, get contexts, beat counters, reply register   1 x 64x64 1R1W (get contexts)               ``clk``, gate 4
+``csr``           AXI4-Lite slave, registers, descriptor staging, ``irq``        none                                        ``ctrl_clk``
+``csr_core``      Core side of register access, error counters and error log     none                                        ``clk``
+``clock_reset``   Reset synchronizers, control clock phase, root clock gates     none                                        both
+================  =============================================================  ==========================================  ===============
+
+``request_path`` holds the parser, the window check and the payload alignment. ``REQ_QUEUE_DEPTH`` is a parameter of ``rma_engine`` (16 planned, 8 to 32 allowed).
+
+Pipeline
+--------
+
+Every stage ends in a register. Cycle *k* below is the cycle in which the register of stage *k* holds its result, counted from the cycle of the input handshake (cycle 0).
+
+Puts
+~~~~
+
+=====  =========================================================================================================
+Cycle  Register that holds the request in this cycle
+=====  =========================================================================================================
+1      Request port register (``req_tdata``, ``req_tkeep``, ``req_tuser``, ``req_tlast``). The header is decoded
+       and the handle drives the descriptor macro address.
+2      Descriptor macro input register. The macro reads. The payload is in the first of three delay stages.
+3      Descriptor register, after the 4:1 bank mux.
+4      Verdict register (key, permission, length and bounds) and host address (``base * 4096 + offset``).
+       The payload leaves its third delay stage in step with the verdict.
+5      Rotator, first stage (payload to host byte lanes, strobes).
+6      Rotator, second stage, merged with the bytes carried from the previous beat. The issue stage takes a
+       free tag, sets the in-flight bit and checks the fence.
+7      Request queue, or its bypass register when the queue is empty.
+8      AW and W output registers. ``m_axi_awvalid`` and ``m_axi_wvalid`` are high.
+=====  =========================================================================================================
+
+An aligned single-beat put therefore reaches AW and W in cycle 8 when the queue is empty. A put that fails the check is dropped at stage 4 with its payload. The header fields that later stages need travel beside the payload, and ``req_tready`` falls only when the skid register is full.
+
+A put is split into bursts at every 4 KiB host boundary, so it makes one or two bursts. A burst of ``n`` bytes whose first byte lies at host byte lane ``a`` (the host address modulo 64) takes ceil((``a`` + ``n``) / 64) W beats, against ceil(``n`` / 64) payload beats. The rotator needs a second beat only when the put's last byte spills past the end of a host beat, so a put never needs more than one W beat beyond its payload beats.
+
+==================================  =============  =======  ======
+Put                                 Payload beats  W beats  Bursts
+==================================  =============  =======  ======
+64 bytes at lane 0                  1              1        1
+64 bytes at lane 32                 1              2        1
+32 bytes at lane 16                 1              1        1
+4096 bytes at lane 0, page aligned  64             64       1
+4096 bytes at page offset 0x20      64             65       2
+64 bytes at page offset 0xFE0       1              2        2
+==================================  =============  =======  ======
+
+A stream of unaligned 64-byte puts needs two W beats for every request beat, so it runs at half rate on the W channel, 500 puts per 1,000 cycles. Only host-aligned puts count toward the throughput target of one header and one 64-byte beat per cycle. Unaligned streams are measured and reported separately by ``test=workload`` (planned).
+
+A request queue entry holds one W beat with its burst fields (data 512, strobes 64, address 64, tag 8, last and flags), about 660 bits. An unaligned put takes one entry per W beat.
+
+Gets and replies
+~~~~~~~~~~~~~~~~
+
+A get follows the put stages 1 to 4 as a single beat, keeps its place in the stream through stages 5 and 6, and takes a free get context as its ARID at the issue stage. ``m_axi_arvalid`` is high in cycle 8. A get is split at 4 KiB boundaries like a put, and each burst takes its own context. A get that fails the check becomes one reply beat with status ACCESS at stage 4, which joins the reply stream.
+
+=====  ========================================================================================
+Cycle  Register that holds the R beat in this cycle
+=====  ========================================================================================
+1      R port register. ``m_axi_rid`` drives the context macro address.
+2      Context macro input register. The macro reads, and the R data waits one stage beside it.
+3      Reply register. ``rsp_tvalid`` is high.
+=====  ========================================================================================
+
+A context entry holds the reply tag (12 bits), the window offset of the burst's first requested byte (40 bits) and the burst's byte count minus one (12 bits), which fill the 64-bit word exactly. Because every window starts on a 4 KiB host boundary, the host lane of a requested byte equals its window offset modulo 64, so each reply beat's offset and ``rsp_tkeep`` follow from the entry and the beat's index. The beat index of each context is kept in 64 six-bit counters in flops, because the macro's one write port is taken by the AR issue. R beats of different contexts interleave, so every reply beat carries the window offset of its own first requested byte.
+
+Completion and fence
+--------------------
+
+Write tags
+~~~~~~~~~~
+
+Each burst of a put takes a free tag (0 to 255) at the issue stage, which is its AWID. The tag entry, in two 128x64 macros, holds the burst's counter (9 bits) and byte count (13 bits). A tag is free again after its B handshake. The free list is a 256-bit register.
+
+Counter banks
+~~~~~~~~~~~~~
+
+Each of the 512 counters is a 64-bit macro word that holds a 40-bit completed count in bytes and a 9-bit in-flight count in bursts. Counters are spread over four banks by the low two bits of the counter number, and the other seven bits address the word. A bank does one read-modify-write per cycle: read in one cycle, update and result register in the next, macro write in the third.
+
+A bank takes updates from three sources:
+
+* the issue stage adds one in-flight burst,
+* a B response takes one in-flight burst away and, with OKAY or EXOKAY, adds the burst's byte count from its tag entry,
+* software reads a counter or clears its completed count.
+
+An issue and a completion that name the same counter in the same cycle are one update, which leaves the in-flight count unchanged and adds the bytes. A completion always takes the bank's slot. An issue increment that loses the slot to a completion of another counter is kept in one of four pending registers of its bank, keyed by counter, and an increment for a counter that already has a pending register is added to it. A pending increment is applied together with the next update of its counter, or alone in any cycle in which its bank has no other update. The issue stage stalls only when the bank's four pending registers are full with other counters.
+
+Software access gets a slot at least once every 16 cycles. When the granted slot displaces an issue increment, the increment goes to a pending register. When it displaces a completion, that response waits in the B port register for one cycle with ``m_axi_bready`` low. A read of ``CNT_LO`` latches the whole counter word in ``csr``, and ``CNT_HI`` returns the latch.
+
+Forwarding
+~~~~~~~~~~
+
+Back-to-back updates to one counter are forwarded in one cycle. The update takes its old value from a 3:1 mux of the macro read data, the result register and the write register, whose write has not yet reached the macro (the register file returns the old word when read and written in the same cycle). It then adds the 40-bit byte count and the 9-bit in-flight change and passes a 2:1 mux for a software clear. The path is timed in `Forwarding path`_.
+
+In-flight bits and fence
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A 512-bit register holds one in-flight-nonzero bit per counter, so the fence check needs no macro read. The issue stage sets a counter's bit in the cycle it issues a burst. The update pipeline clears the bit only when the in-flight count reaches zero and no increment for that counter is pending in the pipeline or in the pending registers.
+
+A request with ``fence`` set whose counter bit is set waits at the issue stage, and every later request waits behind it. A fenced request that follows an issue on its own counter sees the bit that this issue set one cycle earlier, so it waits for that burst too. An uncontended fence releases in 6 cycles against the limit of 7 (see `Fence release`_).
+
+Host errors
+~~~~~~~~~~~
+
+A B response with SLVERR or DECERR takes one in-flight burst away and adds no bytes, so a fence on that counter still releases, and it increments ``ERR_HOST`` and logs the tag and counter. An R beat with SLVERR or DECERR becomes a reply beat with status HOSTERR and is logged in the same way. Error events are counted in the core domain, in ``csr_core``.
+
+Descriptor writes
+~~~~~~~~~~~~~~~~~
+
+Software writes the four descriptor words into staging registers in ``csr``. The write of ``DESC_WORD3`` is passed to the core, which holds new requests before the window check, waits until the check stages are empty, the queue has drained and every tag and context is free, and then writes all 128 bits in one macro access. Only then does ``csr`` answer on the AXI4-Lite B channel. Every request therefore sees either the whole old or the whole new descriptor, and when the answer arrives the old window is no longer used. Note that a descriptor write stalls request traffic for about one host round trip, so you should batch window changes.
+
+After a core reset every descriptor reads as zero, which is invalid, and every window must be registered again.
+
+Memories
+--------
+
+================  =====  ===============================  ============  ====================  ===================  ==========
+Use               Count  Macro                            Words x bits  Size (um)             Wrapper              Power (mW)
+================  =====  ===============================  ============  ====================  ===================  ==========
+Descriptor table  4      ``fakeram_256x128``              256 x 128     16.72 x 84.0          ``sram_sp_256x128``  3.0 each
+Write tags        2      ``fakeregfile_128x64`` 128 x 64  8.36 x 33.6   ``sram_1r1w_128x64``  1.5 each
+Counter banks     4      ``fakeregfile_128x64`` 128 x 64  8.36 x 33.6   ``sram_1r1w_128x64``  1.5 each
+Get contexts      1      ``fakeregfile_64x64``            64 x 64       8.36 x 28.0           ``sram_1r1w_64x64``  1.0
+================  =====  ===============================  ============  ====================  ===================  ==========
+
+The 11 macros take 7,540 um\ :sup:`2` and are counted at 22 mW in total. Every macro sits behind its wrapper, which ties the register files' write masks high. All macro pins are on M4 on the macro's west edge.
+
+The project simulates its own behavioral models of the three macros (``sim/``). The kit ships no correct model of the register files, and its RAM model ORs written data into the word. The own models give a read-before-write RAM and register files whose read returns the old word during a same-cycle write, which the counter forwarding relies on.
+
+The macros have typical Liberty views only. Their cell delays carry a 10% derate in place of the 5% used for standard cells, and every figure that rests on them, SRAM paths and power alike, is an estimate. The kit's macro Liberty states placeholder power. Power analysis counts each macro at the figure in the table, and the flow builds run-time copies of the macro Liberty with internal power removed and timing unchanged (``flow/macro_liberty.py``), so the placeholder is not counted as well.
+
+Clocks
+------
+
+=========================  =======  ======  ========================================================  ======
+Clock                      Port     Period  Mode                                                      Source
+=========================  =======  ======  ========================================================  ======
+``core_clk`` ``clk``       1.0 ns   func    Core clock
+``ctrl_clk`` ``ctrl_clk``  2.0 ns   func    Divided 2:1 outside the block from the source of ``clk``
+``core_clk`` ``clk``       10.0 ns  shift   Tester
+``ctrl_clk`` ``ctrl_clk``  10.0 ns  shift   Tester, from the same source as ``clk``
+=========================  =======  ======  ========================================================  ======
+
+Setup uncertainty is 30 ps and hold uncertainty 8 ps. On-chip variation is 5% on cells and nets, 10% on macro cells.
+
+The rising edges of ``ctrl_clk`` coincide with every other rising edge of ``clk`` at the block pins. The constraints declare ``ctrl_clk`` as a generated clock of ``clk`` divided by two, so paths between the domains are timed as synchronous paths of one core period and carry no exception, and the clock tree is balanced across both clocks. The core domain keeps the control clock's phase in a register that samples a toggle of the control domain. Every transfer between the domains is a level held until the other side has taken it, so no event is lost and none acts twice.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``ctrl_rst_n`` the control domain. Each pin is asynchronous and passes a two-register synchronizer in its own domain. Every register takes its reset synchronously, because the ASAP7 scan flops have no asynchronous reset, so the clocks must run while a reset is asserted. What each reset does at the ports is given in the interface specification, Resets.
+
+After a core reset the engine clears all 1,024 descriptors, all 512 counters, the tag and context free lists and the in-flight bits. The four descriptor banks are cleared in parallel in 256 cycles, and the counter banks in 128 cycles within them. ``req_tready`` and ``STATUS.ready`` rise only after the clearing. The host fabric behind ``m_axi_`` is reset with ``rst_n``, so no response from before the reset arrives after it. While the core is in reset or clearing, ``csr`` answers core accesses with SLVERR, and an answer to an access made before a control reset is discarded by a sequence bit.
+
+After a core reset in the middle of a packet, the transport layer goes on sending the rest of it. Beats without ``first`` are taken and discarded until a beat with ``first`` starts a packet, and each counts as a framing error.
+
+Modes and scan
+--------------
+
+The block has two modes, ``func`` and ``shift``. Full scan puts every register into one of 16 chains (``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_en``), about 1,520 cells each at ``REQ_QUEUE_DEPTH`` 16. Shift at 100 MHz loads a chain in about 15 us. Synthesis maps every register to a DFFHQN flop, and the flow swaps them for SDFH scan flops after the floorplan and stitches the chains by location after a first global placement (planned). While ``scan_en`` is high the root clock gates are held open.
+
+An SDFH flop inverts from its scan input into its state. A chain of N cells therefore holds N inversions, the first between ``scan_in`` and the first cell, plus one for every register whose complement synthesis keeps. The chain description is generated from the stitched netlist, cell by cell, with the inversion count before each cell. The scan shift simulation loads and unloads patterns that are not symmetric through the tester's translation and compares cell states by instance name (planned, scan shift run).
+
+Clock gating and idle power
+---------------------------
+
+Four root clock gates stop whole branches near the clock root: one for ``request_path``, ``mem_master``, ``completion`` and ``get_return`` each. Each enable is registered one cycle ahead from upstream activity and outstanding work, so the path from the enable to a gate near the root starts at a register. A gate is held open while its domain is in reset, during the clearing after a core reset, and while ``scan_en`` is high. The R and B port registers sit under the ``get_return`` and ``completion`` gates, because responses arrive only while work is outstanding. The request skid register is clocked only when it loads.
+
+Idle means the link is up with no requests. The limit is standard-cell idle power at most 15% of full-load power. At idle the following registers still toggle:
+
+=========================================================  =========  ============
+Registers                                                  Flops      Clock
+=========================================================  =========  ============
+Request valid register, gate enables, reset synchronizers  about 10   ``clk``
+``csr_core`` (error counters, error log, answer register)  about 760  ``clk``
+``csr``                                                    about 480  ``ctrl_clk``
+=========================================================  =========  ============
+
+That is about 1,010 flops at the core rate against about 24,300 under full load, so the flop clock pins come to about 4% of their full-load power. The trunk above the four gates and the leakage of the whole block add to this. The figure is measured from the activity of ``test=idle`` against that of ``test=workload`` (planned, idle run). If it is near the limit, ``csr_core`` can take a fifth gate opened by error events and register accesses.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is a rectangle at 52% utilization and no longer than 1.5:1, planned at 1:1.45 to leave room for rounding to the grid. It is taller than wide, which gives the heavily pinned west and east edges their length and keeps the west-to-east crossing short. The outline follows from the cell area of the first synthesis and is frozen at RTL freeze. `Area and outline`_ gives the estimate for each queue depth.
+
+Macros
+~~~~~~
+
+The four descriptor macros stand in a row along the north edge, in its middle and clear of the west edge, each with a channel of about 9 um on its west side. The row is about 103 um wide. ``request_path``'s check stages sit directly south of it, and ``csr`` and the AXI4-Lite pins take the north edge beside it.
+
+The seven register-file macros stand in a row along the south edge from the east edge westward, each with a channel of about 7 um, under ``completion`` and ``get_return``. The row is about 108 um wide, so it reaches about 25 um past the middle of a 168 um outline. The channels hold the pin escapes and the hold buffers of the macro inputs.
+
+Every macro is placed on the manufacturing grid with a halo, in R0 or MY only, by a floorplan script that finds the macros by master name.
+
+Middle band
+~~~~~~~~~~~
+
+Between the two rows, a band free of macros carries the put payload and its rotator from the request port on the west to the request queue and W on the east, and the get data from R on the east to the reply register on the west. The band is the outline height less the descriptor row (84 um), the register-file row (33.6 um) and the halos, about 110 um at ``REQ_QUEUE_DEPTH`` 8 and 120 um at 16. The 512-bit buses never cross a macro, above which only M6 runs west to east.
+
+A vertical cut through the band crosses about 1,300 signals: the put beat with strobes and burst fields going east, and the read data and reply going west. M4 and M6 give about 36 horizontal tracks per um, about 4,000 in a 110 um band, so the buses take about a third of them.
+
+Pins
+~~~~
+
+=====  =================================================  =====  =========
+Edge   Ports                                              Pins   Layers
+=====  =================================================  =====  =========
+West   ``req_``, ``rsp_``                                 1,330  M4 and M6
+East   ``m_axi_``                                         1,276  M4 and M6
+North  ``s_axil_``, ``irq``                               99     M5 and M7
+South  ``clk``, ``ctrl_clk``, ``rst_n``, ``ctrl_rst_n``,  37     M5 and M7
+       ``scan_en``, ``scan_in``, ``scan_out``
+=====  =================================================  =====  =========
+
+Over a west edge of about 240 um, 1,330 pins need about 5.5 per um against 36 tracks per um on M4 and M6. The pins are spread along the edge in the order of their port registers.
+
+Power grid and bumps
+--------------------
+
+Signals route on M1 to M7. M8 and M9 carry power only. The grid has M1 and M2 rails, coarse M5 straps over the macros, sparse M6 and M7 straps that leave tracks for the buses in the middle band, and dense wide straps on M8 and M9.
+
+VDD and VSS bumps alternate at a 50 um pitch in both directions and land on M9, so the nearest bump of the same rail is 70.7 um away on the diagonal. The bump map is written by the project and read by both the grid script and the IR analysis, and each bump is modeled as the M9 strap points under its pad. The array is centered on the outline, which at 168 x 243 um gives 4 columns and 5 rows, ten bumps per rail.
+
+The limit is 3% static drop per rail at 1.25 times peak power. Static drop scales with current, so it is held as 2.4% at the power of the peak workload, which is the figure the sign-off IR check measures. Peak load is the sustained run of back-to-back 64-byte puts across all counter banks with every macro busy. A first estimate of peak power is 40 to 60 mW of standard cells and 22 mW of macros, 62 to 82 mW, or 1.5 to 2.0 W/mm\ :sup:`2` on a 168 x 243 um outline. At 0.7 V each VDD bump then carries about 9 to 12 mA. The drop is measured from the first placement on, with the activity of ``test=workload`` (planned, placement IR run).
+
+Budgets
+-------
+
+Flops per stage
+~~~~~~~~~~~~~~~
+
+The registers that carry a 512-bit beat dominate. Each port register with a ready crossing the boundary has a skid register of the same width.
+
+=========================================================================  ===========
+Registers                                                                  Flops
+=========================================================================  ===========
+Request port register and skid (512 data, 64 keep, 119 user, last, valid)  1,394
+Header through stages 2 to 4, with the descriptor after the bank mux       about 510
+Payload delay, three stages of 578                                         1,734
+Rotator, two stages with burst fields, and the carried previous beat       about 2,030
+Framing and clearing state                                                 about 50
+**request_path**                                                           **5,720**
+AW, W and AR output registers and skids                                    1,476
+Issue stage, burst split, queue pointers                                   about 100
+**mem_master without the queue**                                           **1,580**
+B port register and skid, tag free list, tag table staging                 about 340
+Counter update pipelines, four banks                                       about 720
+Pending registers, four per bank (valid, word address, 9-bit count)        272
+In-flight-nonzero bits                                                     512
+Software access                                                            about 60
+**completion**                                                             **1,900**
+R port register and skid                                                   1,044
+R data during the context read                                             522
+Reply register and skid                                                    1,262
+Beat counters (64 x 6), context free list                                  about 510
+**get_return**                                                             **3,340**
+``csr``, ``csr_core``, ``clock_reset``                                     about 1,250
+**Total without the request queue**                                        **13,800**
+Request queue, per entry                                                   660
+=========================================================================  ===========
+
+Area and outline
+~~~~~~~~~~~~~~~~
+
+Cell area is estimated at 0.44 um\ :sup:`2` per flop (the SDFHx1 at 0.36 um\ :sup:`2` and its share of the muxes in front of it) plus about 2,900 um\ :sup:`2` for the rotator, the compares and adders, the clock tree and the hold buffers. The core area is the cell area plus 7,540 um\ :sup:`2` of macros, divided by 0.52. Cells count the flops, about one combinational cell per flop and about 5,600 hold buffers.
+
+The hold buffers come from the macro inputs. Of the 1,558 macro input pins, 448 are write masks tied high in the wrappers and carry no path. The other 1,110 need about five buffers each to meet the kit's 50 ps hold, which the 10% derate raises to 55 ps, at the fast corner.
+
+===================  ======  ===============  ==========  ============  ============
+``REQ_QUEUE_DEPTH``  Flops   Cell area (um2)  Core (um2)  Outline (um)  Cells
+===================  ======  ===============  ==========  ============  ============
+8                    19,100  11,300           36,200      158 x 229     about 44,000
+16                   24,300  13,600           40,700      168 x 243     about 54,000
+32                   34,900  18,300           49,600      185 x 269     about 75,000
+===================  ======  ===============  ==========  ============  ============
+
+Depth 16 comes nearest the planned 50,000 cells. The depth is confirmed, within 8 to 32, from the cell count of the first synthesis, and the outline follows from its cell area (planned, first synthesis run).
+
+Port budgets
+~~~~~~~~~~~~
+
+Every port is registered inside the block, so a port path holds only a buffer and wire. Port delays count from the mean clock arrival at the registers, minimum delays are 0 ns, every input is driven by ``BUFx4_ASAP7_75t_R`` and every output drives 10 fF.
+
+====================  ============  =============  ===================================
+Ports                 Clock         Outside delay  Left inside after 30 ps uncertainty
+====================  ============  =============  ===================================
+``req_``, ``rsp_``    ``core_clk``  400 ps         570 ps
+``m_axi_``            ``core_clk``  500 ps         470 ps
+``s_axil_``, ``irq``  ``ctrl_clk``  1.0 ns         970 ps
+All, shift mode       10 ns         4.0 ns         5.97 ns
+====================  ============  =============  ===================================
+
+The port registers are placed within about 20 um of their pins, so the margin is several hundred picoseconds on every interface. The port register skew against the mean arrival is checked at sign-off (planned, sign-off run).
+
+SRAM read path
+~~~~~~~~~~~~~~
+
+The descriptor read into the descriptor register is the tightest macro path of the request pipeline.
+
+======================================================================  =============
+Step                                                                    ps
+======================================================================  =============
+Macro clock to output, 218 ps typical with the 10% derate               240
+4:1 bank mux and about 60 um of wire from the farthest macro about 150
+Register setup                                                          about 30
+**Path**                                                                **about 420**
+**Budget (1,000 ps less 30 ps uncertainty)**                            **970**
+======================================================================  =============
+
+The compare stage that follows starts from a register and holds a 32-bit equality, a 41-bit add and compare for the bounds and the host address add, about 350 ps. Both rest on the typical macro model and are estimates until the first synthesis timing (planned).
+
+Forwarding path
+~~~~~~~~~~~~~~~
+
+===========================================================  =============
+Step                                                         ps
+===========================================================  =============
+Counter macro clock to output, with the 10% derate           240
+3:1 forwarding mux                                           about 60
+40-bit add, with the 9-bit in-flight update and zero detect  about 250
+in parallel
+2:1 mux for a software clear                                 about 40
+Wire and register setup                                      about 110
+**Path**                                                     **about 700**
+**Budget**                                                   **970**
+===========================================================  =============
+
+The path from the result register through the same mux and add is about 240 ps shorter. The margin of about 270 ps is measured at the first synthesis and at sign-off (planned).
+
+Fence release
+~~~~~~~~~~~~~
+
+Counted from the cycle of the B handshake (cycle 0) to the cycle in which the held request's AWVALID or ARVALID is first high:
+
+=====  ====================================================================================================
+Cycle  Step
+=====  ====================================================================================================
+1      B port register. ``m_axi_bid`` drives the tag macro address.
+2      Tag macro input register. The macro reads, and the entry's counter drives the counter macro address.
+3      Counter macro input register. The macro reads, the update and the zero detect against the pending
+       registers run, and the result register and the in-flight bit are loaded at the end of the cycle.
+4      In-flight bit clear. The held request passes the issue stage.
+5      Queue bypass register.
+6      AW or AR output register. ``m_axi_awvalid`` or ``m_axi_arvalid`` is high.
+=====  ====================================================================================================
+
+The release takes 6 cycles against the limit of 7, one cycle of margin. It is measured by ``test=fence`` (planned).
+
+Counter streams
+~~~~~~~~~~~~~~~
+
+A stream of host-aligned 64-byte puts issues one burst and completes one burst per cycle in steady state.
+
+*One counter.* The issue and the completion name the same counter every cycle and are applied as one update, which uses the bank's one slot exactly. The stream runs at one put per cycle.
+
+*Up to four counters of one bank* (for example counters 1 and 5, or a stride-4 stream over 0, 4, 8 and 12). Every cycle the bank gets one completion and one issue. Where they name different counters the completion takes the slot and applies that counter's pending increment with it, and the issue joins its own counter's pending register. Each counter in the rotation holds at most one pending register, so four registers are enough, and the stream runs at one put per cycle. A fifth counter in the same bank would fill them, because the bank then has no free slot.
+
+*Random counters over 512, with 200 cycles of host latency.* Each bank gets an issue and a completion with probability 1/4 each, so an issue loses the slot to a completion of another counter in 1/16 of cycles per bank. If a pending increment waited for the next update of its own counter, that update would mostly be its own completion one round trip later, so each register would be held for up to 200 cycles. A bank would need about 1/16 x 166 = 10 registers (166 cycles is the expected time to the next update of the counter within the round trip), and with four the pending registers of the four banks drain at most 16 increments per 200 cycles. The put rate *r* then settles where the losses, *r*\ :sup:`2`/4 per cycle, equal that drain, at about 0.57 puts per cycle.
+
+Pending increments are therefore also applied in any cycle in which their bank has no other update. A bank has no issue and no completion in (3/4)\ :sup:`2` = 9/16 of cycles, so a pending increment waits about two cycles. The number of full pending registers in a bank falls off by a factor of 1/16 / 9/16 = 1/9 per register, so all four are full in about 1.5 x 10\ :sup:`-4` of cycles and an issue stall occurs about 0.04 times per 1,000 cycles. ``test=counters`` runs the one-counter, stride-4 and random-counter streams (planned).
+
+Sustained put rate under host latency
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each burst holds its tag from the issue stage to its B handshake. With a round trip of *R* cycles the 256 tags allow at most 256 / *R* bursts per cycle, so the sustained rate of host-aligned 64-byte puts is about min(1, 256 / *R*).
+
+===================  ==============
+Round trip (cycles)  Puts per cycle
+===================  ==============
+up to 256            1.0
+300                  0.85
+400                  0.64
+1,000                0.26
+===================  ==============
+
+The request queue does not raise this rate, because its entries already hold tags. It absorbs stalls of ``m_axi_awready`` or ``m_axi_wready``: a stall of up to about ``REQ_QUEUE_DEPTH`` cycles (8, 16 or 32) fills the queue without ``req_tready`` falling, and a longer one reaches the transport port. Gets are bounded in the same way by 64 contexts, at about 64 / *R* bursts per cycle. ``test=latency`` and ``test=backpressure`` measure both (planned).
+
+Targets
+~~~~~~~
+
+===========================================  ===============================================  ===============================
+Target                                       Plan                                             Measured by (all planned)
+===========================================  ===============================================  ===============================
+Setup at SS 0.63 V 100 C, hold at SS and FF  Every stage ends in a register, 5% OCV, 10% on   Sign-off run
+                                             macros, 30/8 ps uncertainty
+Throughput, host-aligned puts                One header and one beat per cycle, at least 998  ``test=workload``
+                                             per 1,000 cycles
+Fence release                                6 cycles, limit 7                                ``test=fence``
+Counter forwarding                           About 700 of 970 ps                              First synthesis, sign-off run
+Cells                                        About 54,000 at depth 16                         First synthesis, sign-off size
+Utilization 52%, aspect at most 1.5          Outline from the first synthesis                 Floorplan check in CI
+SLVT at most 35% of cells                    LVT and RVT only                                 Own script on the final netlist
+Static IR 3% at 1.25 x peak                  Bumps and M8/M9 mesh, held at 2.4% at peak       Placement IR run, sign-off run
+Standard-cell idle power at most 15%         Four root gates, about 4% on flop clock pins     Idle run
+===========================================  ===============================================  ===============================
+
+Verification
+------------
+
+The completion and fence protocol is model-checked before its RTL (``model/``). The self-checking testbench is written from this specification and the interface specification, and its runs are selected with ``+test=NAME``. The findings of the design review, with the test or run that covers each, are listed in ``doc/design_review.rst``.
