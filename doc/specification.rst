@@ -5,7 +5,7 @@ Torbernite-RMA is the remote memory access engine of one 400G port of the NIC. I
 
 The engine is one flat hardened block, ``rma_engine``, in ASAP7 at 1.0 GHz. It holds about 50,000 cells and 11 SRAM macros and has its own power grid fed from bumps. Ports, registers, header and descriptor formats, and the ordering rules seen at the ports are specified in the interface specification (``doc/interface.rst``). This document gives the design behind them and derives its sizes and margins.
 
-Figures that are not yet measured are marked *planned*, with the run that will measure them. Runs are recorded under ``runs/``. No synthesis, layout or bench run of the engine has been made yet, and the unit RTL except ``clock_reset`` and the macro wrappers is still a stub, so every figure below is derived by hand.
+Figures that are not yet measured are marked *planned*, with the run that will measure them. Runs are recorded under ``runs/``. No synthesis, layout or bench run of the engine has been made yet, and ``request_path`` and ``completion`` are still stubs, so every figure below is derived by hand.
 
 Units
 -----
@@ -45,13 +45,14 @@ Cycle  Register that holds the request in this cycle
 4      Verdict register (key, permission, length and bounds) and host address (``base * 4096 + offset``).
        The payload leaves its third delay stage in step with the verdict.
 5      Rotator, first stage (payload to host byte lanes, strobes).
-6      Rotator, second stage, merged with the bytes carried from the previous beat. The issue stage takes a
-       free tag, sets the in-flight bit and checks the fence.
-7      Request queue, or its bypass register when the queue is empty.
-8      AW and W output registers. ``m_axi_awvalid`` and ``m_axi_wvalid`` are high.
+6      Rotator, second stage, merged with the bytes carried from the previous beat.
+7      Issue slot in ``mem_master`` (two entries, so that the ready toward ``request_path`` is a register).
+       The issue stage takes a free tag, sets the in-flight bit and checks the fence.
+8      Request queue entry. An empty queue costs only this cycle.
+9      AW and W output registers. ``m_axi_awvalid`` and ``m_axi_wvalid`` are high.
 =====  =========================================================================================================
 
-An aligned single-beat put therefore reaches AW and W in cycle 8 when the queue is empty. A put that fails the check is dropped at stage 4 with its payload. The header fields that later stages need travel beside the payload, and ``req_tready`` falls only when the skid register is full.
+An aligned single-beat put therefore reaches AW and W in cycle 9 when the queue is empty. Stages 1 to 6 are planned (``request_path`` is not yet written), and stages 7 to 9 are as built in ``mem_master``. A put that fails the check is dropped at stage 4 with its payload. The header fields that later stages need travel beside the payload, and ``req_tready`` falls only when the skid register is full.
 
 A put is split into bursts at every 4 KiB host boundary, so it makes one or two bursts. A burst of ``n`` bytes whose first byte lies at host byte lane ``a`` (the host address modulo 64) takes ceil((``a`` + ``n``) / 64) W beats, against ceil(``n`` / 64) payload beats. The rotator needs a second beat only when the put's last byte spills past the end of a host beat, so a put never needs more than one W beat beyond its payload beats.
 
@@ -73,17 +74,19 @@ A request queue entry holds one W beat with its burst fields (data 512, strobes 
 Gets and replies
 ~~~~~~~~~~~~~~~~
 
-A get follows the put stages 1 to 4 as a single beat, keeps its place in the stream through stages 5 and 6, and takes a free get context as its ARID at the issue stage. ``m_axi_arvalid`` is high in cycle 8. A get is split at 4 KiB boundaries like a put, and each burst takes its own context. A get that fails the check becomes one reply beat with status ACCESS at stage 4, which joins the reply stream.
+A get follows the put stages 1 to 4 as a single beat, keeps its place in the stream through stages 5 and 6, and takes a free get context as its ARID at the issue stage. ``m_axi_arvalid`` is high in cycle 9. A get is split at 4 KiB boundaries like a put, and each burst takes its own context. A get that fails the check becomes one reply beat with status ACCESS at stage 4, which joins the reply stream.
 
-=====  ========================================================================================
+=====  ====================================================================================================
 Cycle  Register that holds the R beat in this cycle
-=====  ========================================================================================
+=====  ====================================================================================================
 1      R port register. ``m_axi_rid`` drives the context macro address.
-2      Context macro input register. The macro reads, and the R data waits one stage beside it.
-3      Reply register. ``rsp_tvalid`` is high.
-=====  ========================================================================================
+2      Read stage. The context macro reads, and the R data waits beside it.
+3      Build stage. The context entry is registered after the macro, and ``rsp_tkeep`` and the reply offset
+       are formed.
+4      Reply output register. ``rsp_tvalid`` is high.
+=====  ====================================================================================================
 
-A context entry holds the reply tag (12 bits), the window offset of the burst's first requested byte (40 bits) and the burst's byte count minus one (12 bits), which fill the 64-bit word exactly. Because every window starts on a 4 KiB host boundary, the host lane of a requested byte equals its window offset modulo 64, so each reply beat's offset and ``rsp_tkeep`` follow from the entry and the beat's index. The beat index of each context is kept in 64 six-bit counters in flops, because the macro's one write port is taken by the AR issue. R beats of different contexts interleave, so every reply beat carries the window offset of its own first requested byte.
+A context entry holds the reply tag (12 bits), the window offset of the burst's first requested byte (40 bits) and the position of the burst's last requested byte counted from the first host lane of the burst (12 bits, since a burst lies within one 4 KiB page), which fill the 64-bit word exactly. ``m_axi_rready`` is a register, raised only while every stage of the reply path could take a beat, so the R port register needs no skid. Because every window starts on a 4 KiB host boundary, the host lane of a requested byte equals its window offset modulo 64, so each reply beat's offset and ``rsp_tkeep`` follow from the entry and the beat's index. The beat index of each context is kept in 64 six-bit counters in flops, because the macro's one write port is taken by the AR issue. R beats of different contexts interleave, so every reply beat carries the window offset of its own first requested byte.
 
 Completion and fence
 --------------------
@@ -178,7 +181,7 @@ After a core reset in the middle of a packet, the transport layer goes on sendin
 Modes and scan
 --------------
 
-The block has two modes, ``func`` and ``shift``. Full scan puts every register into one of 16 chains (``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_en``), about 1,520 cells each at ``REQ_QUEUE_DEPTH`` 16. Shift at 100 MHz loads a chain in about 15 us. Synthesis maps every register to a DFFHQN flop, and the flow swaps them for SDFH scan flops after the floorplan and stitches the chains by location after a first global placement (planned). While ``scan_en`` is high the root clock gates are held open.
+The block has two modes, ``func`` and ``shift``. Full scan puts every register into one of 16 chains (``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_en``), about 1,620 cells each at ``REQ_QUEUE_DEPTH`` 16. Shift at 100 MHz loads a chain in about 16 us. Synthesis maps every register to a DFFHQN flop, and the flow swaps them for SDFH scan flops after the floorplan and stitches the chains by location after a first global placement (planned). While ``scan_en`` is high every clock gate is held open, so that every chain shifts.
 
 An SDFH flop inverts from its scan input into its state. A chain of N cells therefore holds N inversions, the first between ``scan_in`` and the first cell, plus one for every register whose complement synthesis keeps. The chain description is generated from the stitched netlist, cell by cell, with the inversion count before each cell. The scan shift simulation loads and unloads patterns that are not symmetric through the tester's translation and compares cell states by instance name (planned, scan shift run).
 
@@ -193,11 +196,11 @@ Idle means the link is up with no requests. The limit is standard-cell idle powe
 Registers                                                  Flops      Clock
 =========================================================  =========  ============
 Request valid register, gate enables, reset synchronizers  about 10   ``clk``
-``csr_core`` (error counters, error log, answer register)  about 760  ``clk``
+``csr_core`` command sequence and error event registers    about 70   ``clk``
 ``csr``                                                    about 480  ``ctrl_clk``
 =========================================================  =========  ============
 
-That is about 1,010 flops at the core rate against about 24,300 under full load, so the flop clock pins come to about 4% of their full-load power. The trunk above the four gates and the leakage of the whole block add to this. The figure is measured from the activity of ``test=idle`` against that of ``test=workload`` (planned, idle run). If it is near the limit, ``csr_core`` can take a fifth gate opened by error events and register accesses.
+The wide registers of ``csr_core`` (error counters, error log and the 128-bit data register, about 690 flops) sit under a gate of their own, opened one cycle ahead of every update. At idle about 320 flops toggle at the core rate, counting the control domain at half rate, against about 25,800 under full load, so the flop clock pins come to about 1.2% of their full-load power. The trunk above the gates and the leakage of the whole block add to this. The figure is measured from the activity of ``test=idle`` against that of ``test=workload`` (planned, idle run).
 
 Floorplan
 ---------
@@ -212,14 +215,14 @@ Macros
 
 The four descriptor macros stand in a row along the north edge, in its middle and clear of the west edge, each with a channel of about 9 um on its west side. The row is about 103 um wide. ``request_path``'s check stages sit directly south of it, and ``csr`` and the AXI4-Lite pins take the north edge beside it.
 
-The seven register-file macros stand in a row along the south edge from the east edge westward, each with a channel of about 7 um, under ``completion`` and ``get_return``. The row is about 108 um wide, so it reaches about 25 um past the middle of a 168 um outline. The channels hold the pin escapes and the hold buffers of the macro inputs.
+The seven register-file macros stand in a row along the south edge from the east edge westward, each with a channel of about 7 um, under ``completion`` and ``get_return``. The row is about 108 um wide, so it reaches about 20 um past the middle of a 170 um outline. The channels hold the pin escapes and the hold buffers of the macro inputs.
 
 Every macro is placed on the manufacturing grid with a halo, in R0 or MY only, by a floorplan script that finds the macros by master name.
 
 Middle band
 ~~~~~~~~~~~
 
-Between the two rows, a band free of macros carries the put payload and its rotator from the request port on the west to the request queue and W on the east, and the get data from R on the east to the reply register on the west. The band is the outline height less the descriptor row (84 um), the register-file row (33.6 um) and the halos, about 110 um at ``REQ_QUEUE_DEPTH`` 8 and 120 um at 16. The 512-bit buses never cross a macro, above which only M6 runs west to east.
+Between the two rows, a band free of macros carries the put payload and its rotator from the request port on the west to the request queue and W on the east, and the get data from R on the east to the reply register on the west. The band is the outline height less the descriptor row (84 um), the register-file row (33.6 um) and the halos, about 110 um at ``REQ_QUEUE_DEPTH`` 8 and 125 um at 16. The 512-bit buses never cross a macro, above which only M6 runs west to east.
 
 A vertical cut through the band crosses about 1,300 signals: the put beat with strobes and burst fields going east, and the read data and reply going west. M4 and M6 give about 36 horizontal tracks per um, about 4,000 in a 110 um band, so the buses take about a third of them.
 
@@ -243,9 +246,9 @@ Power grid and bumps
 
 Signals route on M1 to M7. M8 and M9 carry power only. The grid has M1 and M2 rails, coarse M5 straps over the macros, sparse M6 and M7 straps that leave tracks for the buses in the middle band, and dense wide straps on M8 and M9.
 
-VDD and VSS bumps alternate at a 50 um pitch in both directions and land on M9, so the nearest bump of the same rail is 70.7 um away on the diagonal. The bump map is written by the project and read by both the grid script and the IR analysis, and each bump is modeled as the M9 strap points under its pad. The array is centered on the outline, which at 168 x 243 um gives 4 columns and 5 rows, ten bumps per rail.
+VDD and VSS bumps alternate at a 50 um pitch in both directions and land on M9, so the nearest bump of the same rail is 70.7 um away on the diagonal. The bump map is written by the project and read by both the grid script and the IR analysis, and each bump is modeled as the M9 strap points under its pad. The array is centered on the outline, which at 170 x 247 um gives 4 columns and 5 rows, ten bumps per rail.
 
-The limit is 3% static drop per rail at 1.25 times peak power. Static drop scales with current, so it is held as 2.4% at the power of the peak workload, which is the figure the sign-off IR check measures. Peak load is the sustained run of back-to-back 64-byte puts across all counter banks with every macro busy. A first estimate of peak power is 40 to 60 mW of standard cells and 22 mW of macros, 62 to 82 mW, or 1.5 to 2.0 W/mm\ :sup:`2` on a 168 x 243 um outline. At 0.7 V each VDD bump then carries about 9 to 12 mA. The drop is measured from the first placement on, with the activity of ``test=workload`` (planned, placement IR run).
+The limit is 3% static drop per rail at 1.25 times peak power. Static drop scales with current, so it is held as 2.4% at the power of the peak workload, which is the figure the sign-off IR check measures. Peak load is the sustained run of back-to-back 64-byte puts across all counter banks with every macro busy. A first estimate of peak power is 40 to 60 mW of standard cells and 22 mW of macros, 62 to 82 mW, or 1.5 to 2.0 W/mm\ :sup:`2` on a 170 x 247 um outline. At 0.7 V each VDD bump then carries about 9 to 12 mA. The drop is measured from the first placement on, with the activity of ``test=workload`` (planned, placement IR run).
 
 Budgets
 -------
@@ -253,7 +256,7 @@ Budgets
 Flops per stage
 ~~~~~~~~~~~~~~~
 
-The registers that carry a 512-bit beat dominate. Each port register with a ready crossing the boundary has a skid register of the same width.
+The registers that carry a 512-bit beat dominate. The request port and the AW, W, AR and reply output registers have a skid register of the same width, because their ready signals cross the boundary.
 
 =========================================================================  ===========
 Registers                                                                  Flops
@@ -264,22 +267,23 @@ Payload delay, three stages of 578                                         1,734
 Rotator, two stages with burst fields, and the carried previous beat       about 2,030
 Framing and clearing state                                                 about 50
 **request_path**                                                           **5,720**
-AW, W and AR output registers and skids                                    1,476
-Issue stage, burst split, queue pointers                                   about 100
-**mem_master without the queue**                                           **1,580**
+Issue slots, two beats of 726                                              1,452
+AW, W and AR output registers and skids                                    1,470
+Queue pointers and issue state                                             about 60
+**mem_master without the queue**                                           **2,980**
 B port register and skid, tag free list, tag table staging                 about 340
 Counter update pipelines, four banks                                       about 720
 Pending registers, four per bank (valid, word address, 9-bit count)        272
 In-flight-nonzero bits                                                     512
 Software access                                                            about 60
 **completion**                                                             **1,900**
-R port register and skid                                                   1,044
-R data during the context read                                             522
-Reply register and skid                                                    1,262
-Beat counters (64 x 6), context free list                                  about 510
-**get_return**                                                             **3,340**
+R port register                                                            521
+Read stage and build stage, with the context entry                         1,102
+Reply output register and skid                                             1,260
+Beat counters (64 x 6), context free list and offer                        about 550
+**get_return**                                                             **3,430**
 ``csr``, ``csr_core``, ``clock_reset``                                     about 1,250
-**Total without the request queue**                                        **13,800**
+**Total without the request queue**                                        **15,300**
 Request queue, per entry                                                   660
 =========================================================================  ===========
 
@@ -293,12 +297,12 @@ The hold buffers come from the macro inputs. Of the 1,558 macro input pins, 448 
 ===================  ======  ===============  ==========  ============  ============
 ``REQ_QUEUE_DEPTH``  Flops   Cell area (um2)  Core (um2)  Outline (um)  Cells
 ===================  ======  ===============  ==========  ============  ============
-8                    19,100  11,300           36,200      158 x 229     about 44,000
-16                   24,300  13,600           40,700      168 x 243     about 54,000
-32                   34,900  18,300           49,600      185 x 269     about 75,000
+8                    20,600  11,900           37,500      161 x 233     about 47,000
+16                   25,800  14,300           41,900      170 x 247     about 57,000
+32                   36,400  18,900           50,900      188 x 271     about 78,000
 ===================  ======  ===============  ==========  ============  ============
 
-Depth 16 comes nearest the planned 50,000 cells. The depth is confirmed, within 8 to 32, from the cell count of the first synthesis, and the outline follows from its cell area (planned, first synthesis run).
+With these counts depth 8 comes nearest the planned 50,000 cells, and the planned depth of 16 gives about 57,000. The estimate of one combinational cell per flop is the least certain figure here. The depth is therefore set, within 8 to 32, from the cell count of the first synthesis, and the outline follows from its cell area (planned, first synthesis run). Note that the depth also sets how long a host stall stays hidden from the transport port (see `Sustained put rate under host latency`_).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -356,19 +360,20 @@ Fence release
 
 Counted from the cycle of the B handshake (cycle 0) to the cycle in which the held request's AWVALID or ARVALID is first high:
 
-=====  ====================================================================================================
+=====  =====================================================================================================
 Cycle  Step
-=====  ====================================================================================================
+=====  =====================================================================================================
 1      B port register. ``m_axi_bid`` drives the tag macro address.
 2      Tag macro input register. The macro reads, and the entry's counter drives the counter macro address.
-3      Counter macro input register. The macro reads, the update and the zero detect against the pending
-       registers run, and the result register and the in-flight bit are loaded at the end of the cycle.
-4      In-flight bit clear. The held request passes the issue stage.
-5      Queue bypass register.
+3      Counter macro input register. The macro reads, and the update and the zero detect against the pending
+       registers run. The result register and the in-flight bit are loaded at the end of the cycle.
+4      Fence sample register in the issue stage, loaded from the next state of the in-flight bit. The held
+       request advances.
+5      Request queue entry.
 6      AW or AR output register. ``m_axi_awvalid`` or ``m_axi_arvalid`` is high.
-=====  ====================================================================================================
+=====  =====================================================================================================
 
-The release takes 6 cycles against the limit of 7, one cycle of margin. It is measured by ``test=fence`` (planned).
+The release takes 6 cycles against the limit of 7, one cycle of margin. ``mem_master`` samples the fence check one cycle before it uses it, to keep the counter lookup out of the issue path. The margin therefore holds only if ``completion`` drives the fence check from the next state of the in-flight bit, in cycle 3. Driven from the bit register, the release takes 7 cycles, exactly the limit. It is measured by ``test=fence`` (planned).
 
 Counter streams
 ~~~~~~~~~~~~~~~
@@ -411,11 +416,11 @@ Throughput, host-aligned puts                One header and one beat per cycle, 
                                              per 1,000 cycles
 Fence release                                6 cycles, limit 7                                ``test=fence``
 Counter forwarding                           About 700 of 970 ps                              First synthesis, sign-off run
-Cells                                        About 54,000 at depth 16                         First synthesis, sign-off size
+Cells                                        About 57,000 at depth 16                         First synthesis, sign-off size
 Utilization 52%, aspect at most 1.5          Outline from the first synthesis                 Floorplan check in CI
 SLVT at most 35% of cells                    LVT and RVT only                                 Own script on the final netlist
 Static IR 3% at 1.25 x peak                  Bumps and M8/M9 mesh, held at 2.4% at peak       Placement IR run, sign-off run
-Standard-cell idle power at most 15%         Four root gates, about 4% on flop clock pins     Idle run
+Standard-cell idle power at most 15%         Four root gates, about 1.2% on flop clock pins   Idle run
 ===========================================  ===============================================  ===============================
 
 Verification
