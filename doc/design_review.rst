@@ -1,0 +1,106 @@
+Design review
+=============
+
+The architecture was reviewed before design work by working concrete cases through it and recomputing its budgets. Rows R1 to R12 are the first review, and rows S1 to S6 a second review of the revised specification. Every finding is fixed in the specification (``doc/specification.rst``) or the interface specification (``doc/interface.rst``). Runs named ``test=NAME`` are runs of the testbench, selected with ``+test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Every put names one counter, or two counters of one bank (1 and 5). The bank receives an issue increment and a completion each cycle but does one read-modify-write per cycle, so issue stalls every other cycle, 500 puts per 1,000 cycles against 998.
+     - Serious
+     - An issue and a completion on the same counter are one update. An increment that loses the slot waits in one of four pending registers of its bank.
+     - ``test=counters`` (one-counter and stride-4 streams), ``test=workload``
+   * - R2
+     - A 64-byte put across a 4 KiB boundary makes two bursts whose responses return in either order. Adding one per response counts the put twice, and adding one on the last-issued burst's response can report it complete before the other burst has landed.
+     - Serious
+     - The completed count is in bytes, taken from each tag's byte count. The in-flight count is in bursts.
+     - ``test=split``
+   * - R3
+     - At power-on a counter's in-flight field holds any value, so the first fence on it never releases. After a core reset with writes outstanding, a response from before the reset completes a new put on another counter that reuses its tag.
+     - Serious
+     - Counters, free lists and in-flight bits are cleared after every core reset before ``req_tready`` rises. The host fabric is reset with ``rst_n``, and the bench's host model drops its transactions on ``rst_n``.
+     - ``test=core_reset``
+   * - R4
+     - A control edge falls on every other core edge. A one-cycle core strobe is missed by the control side, and a one-cycle control strobe is seen twice by the core, so one error-log pop removes two entries. A core reset while ``csr`` waits for a counter read leaves RVALID low for ever.
+     - Serious
+     - The core tracks the control clock's phase, transfers are held levels taken once, and error events are counted in the core. Each domain sees the other's reset, core accesses answer SLVERR during a core reset, and answers from before a control reset are discarded.
+     - ``test=errors``, ``test=core_reset``, ``test=ctrl_reset``, crossings check of the sign-off run
+   * - R5
+     - Software rewrites a descriptor word by word. A put with the new key arrives between two writes, passes against the old bounds and writes into the old window.
+     - Serious
+     - The words are staged in ``csr`` and the macro is written once with all 128 bits.
+     - ``test=descriptors``
+   * - R6
+     - Software reads a counter's low word as FFFF_FFFF, a response arrives, and the high-word read returns 01, so the value is 2\ :sup:`32` too high. A software clear is overwritten by an update still in the result register.
+     - Serious
+     - Software access is a third source of the bank's slot, with a slot at least every 16 cycles, through the same forwarding. A low-word read latches the whole counter.
+     - ``test=counter_access``
+   * - R7
+     - An SDFH flop inverts from its scan input into its state, so a chain of N cells holds N inversions, the first before the first cell. A description with N-1 inversions between cells loads every cell inverted.
+     - Serious
+     - The chain description is generated cell by cell from the stitched netlist. The shift simulation uses patterns that are not symmetric and compares cell states by instance name.
+     - Scan shift run (planned)
+   * - R8
+     - A queue entry is about 660 bits and the 512-bit stage registers about 8,100 flops, so 16 entries need about 19,500 flops rather than 16,000, and the first outline fits only 8 entries. The SRAM hold fix alone needs about 7,800 buffers.
+     - Serious
+     - Registers are counted stage by stage, with cells, area and outline for 8, 16 and 32 entries. Depth and outline are set from the first synthesis.
+     - First synthesis run, floorplan check in CI
+   * - R9
+     - A 64-byte put at host offset 0x20 needs two W beats and two queue entries, so an unaligned stream runs at 500 puts per 1,000 cycles.
+     - Serious
+     - The throughput target counts host-aligned puts only. Unaligned streams are measured and stated separately, and queue entries are sized per W beat.
+     - ``test=workload``
+   * - R10
+     - The ungated request, R and B port registers, about 2,500 flops, put idle power at 12 to 16% of full load.
+     - Minor
+     - The R and B port registers are under the ``get_return`` and ``completion`` gates, and the request skid is clocked only when it loads.
+     - ``test=idle``, idle run
+   * - R11
+     - Four descriptor macros in the west half leave 2 um channels for 267 pins each and take 84 um of the west edge.
+     - Minor
+     - The descriptor row moves to the middle of the north edge with 9 um channels, register files get 7 um channels, west and east pins use M4 and M6, and M5 straps over the macros are coarse.
+     - Floorplan run, floorplan check in CI
+   * - R12
+     - A get split at 4 KiB uses two contexts whose R beats interleave, so each beat needs its own offset. A beat count kept in the context macro would need a second write port.
+     - Minor
+     - The beat counts are 64 counters in flops.
+     - ``test=split``
+   * - S1
+     - Counters are random over 512 with 200 cycles of host latency. A pending increment waits up to a round trip for its counter's own completion, so each bank would need about ten pending registers, and with four the put rate falls to about 0.57 per cycle.
+     - Serious
+     - A pending increment is also applied in any cycle in which its bank has no other update.
+     - ``test=counters`` (random-counter stream)
+   * - S2
+     - A descriptor that software never wrote holds its power-up contents after reset, which can carry a valid bit and a matching key and so grant access.
+     - Serious
+     - All 1,024 descriptors are cleared after every core reset, in 256 cycles, before ``req_tready`` rises. Every window must be registered again.
+     - ``test=core_reset``
+   * - S3
+     - Software revokes a window but cannot tell when requests already checked against it have finished, so it cannot reuse the host memory safely.
+     - Serious
+     - A descriptor write holds new requests before the check and answers on AXI4-Lite only after every earlier checked request has issued and received its last response.
+     - ``test=descriptors``
+   * - S4
+     - The reply beats of a get split at 4 KiB return interleaved, and a receiver that places them by the get's first offset writes them in the wrong place.
+     - Serious
+     - Every reply beat carries the window offset of its own first requested byte.
+     - ``test=split``
+   * - S5
+     - After a core reset in the middle of a packet, the next payload beat is taken as a header.
+     - Serious
+     - ``req_tuser`` carries a ``first`` flag on every beat. After a reset, beats without it are discarded and counted as framing errors.
+     - ``test=core_reset``
+   * - S6
+     - The host rejects a write or a read. The write is counted as completed bytes, and the read data is returned with status OK.
+     - Serious
+     - A write error response takes the burst out of the in-flight count without adding bytes and is logged. A read error sets HOSTERR in that reply beat and is logged.
+     - ``test=errors``
+
+The review also recomputed three budgets that needed no change: the uncontended fence release (6 stages against 7 cycles), the one-cycle counter forwarding (about 700 of 970 ps) and the descriptor read into its register (about 420 to 450 of 970 ps). The fence margin holds only if the fence check is driven from the next state of the in-flight bit (see the specification, Fence release). It is covered by ``test=fence`` and the sign-off run.
