@@ -6,6 +6,7 @@ rtl/sram_1r1w_128x64.sv
 rtl/sram_1r1w_64x64.sv
 rtl/clock_reset.sv
 rtl/request_path.sv
+rtl/skid_buffer.sv
 rtl/mem_master.sv
 rtl/completion.sv
 rtl/get_return.sv
