@@ -31,12 +31,12 @@ The architecture was reviewed before design work by working concrete cases throu
      - A control edge falls on every other core edge. A one-cycle core strobe is missed by the control side, and a one-cycle control strobe is seen twice by the core, so one error-log pop removes two entries. A core reset while ``csr`` waits for a counter read leaves RVALID low for ever.
      - Serious
      - The core tracks the control clock's phase, transfers are held levels taken once, and error events are counted in the core. Each domain sees the other's reset, core accesses answer SLVERR during a core reset, and answers from before a control reset are discarded.
-     - ``test=errors``, ``test=core_reset``, ``test=ctrl_reset``, crossings check of the sign-off run
+     - ``test=errors``, ``test=core_reset``, ``test=control_reset``, crossings check of the sign-off run
    * - R5
      - Software rewrites a descriptor word by word. A put with the new key arrives between two writes, passes against the old bounds and writes into the old window.
      - Serious
      - The words are staged in ``csr`` and the macro is written once with all 128 bits.
-     - ``test=descriptors``
+     - ``test=descriptor``
    * - R6
      - Software reads a counter's low word as FFFF_FFFF, a response arrives, and the high-word read returns 01, so the value is 2\ :sup:`32` too high. A software clear is overwritten by an update still in the result register.
      - Serious
@@ -86,7 +86,7 @@ The architecture was reviewed before design work by working concrete cases throu
      - Software revokes a window but cannot tell when requests already checked against it have finished, so it cannot reuse the host memory safely.
      - Serious
      - A descriptor write holds new requests before the check and answers on AXI4-Lite only after every earlier checked request has issued and received its last response.
-     - ``test=descriptors``
+     - ``test=descriptor``
    * - S4
      - The reply beats of a get split at 4 KiB return interleaved, and a receiver that places them by the get's first offset writes them in the wrong place.
      - Serious
