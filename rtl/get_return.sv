@@ -1,4 +1,4 @@
-// STUB
+// Get return
 
 module get_return
   import rma_pkg::*;
@@ -32,18 +32,354 @@ module get_return
   output logic                      init_done
 );
 
-  assign context_valid = '0;
-  assign context_id = '0;
-  assign fail_ready = '0;
-  assign m_axi_rready = '0;
-  assign rsp_tvalid = '0;
-  assign rsp_tdata = '0;
-  assign rsp_tkeep = '0;
-  assign rsp_tuser = '0;
-  assign host_read_error = '0;
-  assign host_read_error_context = '0;
-  assign busy = '0;
-  assign contexts_idle = '0;
-  assign init_done = '0;
+  localparam int CONTEXTS = 1 << CONTEXT_BITS;
+  localparam int LANE_BITS = $clog2(STROBE_BITS);
+  localparam int REPLY_BITS = DATA_BITS + STROBE_BITS + RSP_USER_BITS;
+
+  // Context entry, 64 bits. The last byte is counted from the first
+  // host lane of the burst, so it fits 12 bits occupied one 4 KiB page.
+  typedef struct packed {
+    logic [REPLY_TAG_BITS-1:0] reply_tag;
+    logic [OFFSET_BITS-1:0]    offset;
+    logic [11:0]               last_byte;
+  } context_t;
+
+  // Free list and offer
+  logic [CONTEXTS-1:0]     free_q;
+  logic                    offer_valid_q;
+  logic [CONTEXT_BITS-1:0] offer_id_q;
+  logic                    offer_load;
+  logic                    pick_found;
+  logic [CONTEXTS-1:0]     pick_onehot;
+  logic [CONTEXT_BITS-1:0] pick_id;
+  logic [CONTEXT_BITS:0]   outstanding_q;
+  logic                    init_done_q;
+
+  // Context write
+  logic                    store_valid_q;
+  logic [CONTEXT_BITS-1:0] store_id_q;
+  context_t                store_entry_q;
+  logic [11:0]             last_byte;
+  logic [63:0]             context_read;
+
+  // R port stage
+  logic                    rready_q;
+  logic                    port_valid_q;
+  logic [CONTEXT_BITS-1:0] port_id_q;
+  logic [DATA_BITS-1:0]    port_data_q;
+  logic                    port_error_q;
+  logic                    port_last_q;
+  logic [5:0]              beat_count_q [CONTEXTS];
+  logic [5:0]              port_index;
+  logic                    port_move;
+  logic                    release_context;
+
+  // Context read stage
+  logic                    read_valid_q;
+  logic [DATA_BITS-1:0]    read_data_q;
+  logic                    read_error_q;
+  logic [5:0]              read_index_q;
+  logic                    read_move;
+  logic                    read_advance;
+
+  // Reply build stage
+  logic                    build_valid_q;
+  logic [DATA_BITS-1:0]    build_data_q;
+  logic                    build_error_q;
+  logic [5:0]              build_index_q;
+  context_t                build_entry_q;
+  logic                    build_advance;
+  logic                    build_first;
+  logic                    build_last;
+  logic [LANE_BITS-1:0]    lane_low;
+  logic [LANE_BITS-1:0]    lane_high;
+  logic [STROBE_BITS-1:0]  build_keep;
+  reply_t                  build_reply;
+
+  // Failed gets
+  logic                    fail_valid_q;
+  reply_t                  fail_reply_q;
+  logic                    fail_take;
+
+  // Reply output
+  logic                    reply_in_valid;
+  logic [REPLY_BITS-1:0]   reply_in_data;
+  logic                    reply_in_ready;
+  logic [REPLY_BITS-1:0]   reply_out;
+  logic                    skid_full_next;
+  logic                    port_busy_next;
+  logic                    read_valid_next;
+  logic                    build_valid_next;
+  logic                    error_q;
+  logic [CONTEXT_BITS-1:0] error_context_q;
+  logic                    occupied;
+
+  // Pick the lowest free context for the next offer
+  assign pick_onehot = free_q & (~free_q + CONTEXTS'(1));
+  assign pick_found = |free_q;
+
+  always_comb begin
+    pick_id = '0;
+    for (int i = 0; i < CONTEXTS; i++) begin
+      pick_id = pick_id | (pick_onehot[i] ? CONTEXT_BITS'(i) : '0);
+    end
+  end
+
+  // Hold one context in the offer register, out of the free list
+  assign offer_load = !offer_valid_q || context_take;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      free_q <= '1;
+      offer_valid_q <= 1'b0;
+      offer_id_q <= '0;
+      outstanding_q <= '0;
+      init_done_q <= 1'b0;
+    end else begin
+      if (offer_load) begin
+        offer_valid_q <= pick_found;
+        offer_id_q <= pick_id;
+      end
+      for (int i = 0; i < CONTEXTS; i++) begin
+        if (offer_load && pick_onehot[i]) begin
+          free_q[i] <= 1'b0;
+        end else if (release_context && port_id_q == CONTEXT_BITS'(i)) begin
+          free_q[i] <= 1'b1;
+        end
+      end
+      outstanding_q <= outstanding_q + (CONTEXT_BITS + 1)'(context_take)
+                                     - (CONTEXT_BITS + 1)'(release_context);
+      init_done_q <= 1'b1;
+    end
+  end
+
+  assign context_valid = offer_valid_q;
+  assign context_id = offer_id_q;
+  assign init_done = init_done_q;
+
+  // Register the context write a cycle after the take
+  assign last_byte = 12'(context_offset[LANE_BITS-1:0]) + 12'(context_bytes) - 12'd1;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      store_valid_q <= 1'b0;
+    end else begin
+      store_valid_q <= context_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (context_take) begin
+      store_id_q <= offer_id_q;
+      store_entry_q.reply_tag <= context_reply_tag;
+      store_entry_q.offset <= context_offset;
+      store_entry_q.last_byte <= last_byte;
+    end
+  end
+
+  sram_1r1w_64x64 u_contexts (
+    .clk           (clk),
+    .read_enable   (port_move),
+    .read_address  (port_id_q),
+    .read_data     (context_read),
+    .write_enable  (store_valid_q),
+    .write_address (store_id_q),
+    .write_data    (store_entry_q)
+  );
+
+  // Stall chain, driven by registers only
+  assign build_advance = !build_valid_q || reply_in_ready;
+  assign read_advance = !read_valid_q || build_advance;
+  assign port_move = port_valid_q && read_advance;
+  assign read_move = read_valid_q && build_advance;
+
+  // R port register. rready promises room, so a beat never waits here
+  // behind a full pipeline (see the rready equation below).
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      port_valid_q <= 1'b0;
+    end else if (rready_q) begin
+      port_valid_q <= m_axi_rvalid;
+    end else if (port_move) begin
+      port_valid_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rready_q) begin
+      port_id_q <= m_axi_rid;
+      port_data_q <= m_axi_rdata;
+      port_error_q <= m_axi_rresp == 2'b10 || m_axi_rresp == 2'b11;
+      port_last_q <= m_axi_rlast;
+    end
+  end
+
+  // Count beats per context, and free it on rlast
+  assign port_index = beat_count_q[port_id_q];
+  assign release_context = port_move && port_last_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int i = 0; i < CONTEXTS; i++) begin
+        beat_count_q[i] <= '0;
+      end
+    end else begin
+      for (int i = 0; i < CONTEXTS; i++) begin
+        if (port_move && port_id_q == CONTEXT_BITS'(i)) begin
+          beat_count_q[i] <= port_last_q ? 6'd0 : port_index + 6'd1;
+        end
+      end
+    end
+  end
+
+  // Report read errors as one pulse per beat
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      error_q <= 1'b0;
+    end else begin
+      error_q <= port_move && port_error_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_move) begin
+      error_context_q <= port_id_q;
+    end
+  end
+
+  assign host_read_error = error_q;
+  assign host_read_error_context = error_context_q;
+
+  // Context read stage, the macro output appears here
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_valid_q <= 1'b0;
+    end else begin
+      read_valid_q <= read_valid_next;
+    end
+  end
+
+  assign read_valid_next = port_move || (read_valid_q && !read_move);
+
+  always_ff @(posedge clk) begin
+    if (port_move) begin
+      read_data_q <= port_data_q;
+      read_error_q <= port_error_q;
+      read_index_q <= port_index;
+    end
+  end
+
+  // Reply build stage, with the context registered after the macro
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      build_valid_q <= 1'b0;
+    end else begin
+      build_valid_q <= build_valid_next;
+    end
+  end
+
+  assign build_valid_next = read_move || (build_valid_q && !reply_in_ready);
+
+  always_ff @(posedge clk) begin
+    if (read_move) begin
+      build_data_q <= read_data_q;
+      build_error_q <= read_error_q;
+      build_index_q <= read_index_q;
+      build_entry_q <= context_read;
+    end
+  end
+
+  // Mark the requested lanes of this beat
+  assign build_first = build_index_q == '0;
+  assign build_last = build_index_q == build_entry_q.last_byte[11:LANE_BITS];
+  assign lane_low = build_first ? build_entry_q.offset[LANE_BITS-1:0] : '0;
+  assign lane_high = build_last ? build_entry_q.last_byte[LANE_BITS-1:0] : '1;
+
+  always_comb begin
+    for (int i = 0; i < STROBE_BITS; i++) begin
+      build_keep[i] = LANE_BITS'(i) >= lane_low && LANE_BITS'(i) <= lane_high;
+    end
+  end
+
+  // Window offset of the first requested byte in this beat
+  always_comb begin
+    build_reply.status = build_error_q ? STATUS_HOSTERR : STATUS_OK;
+    build_reply.reply_tag = build_entry_q.reply_tag;
+    if (build_first) begin
+      build_reply.offset = build_entry_q.offset;
+    end else begin
+      build_reply.offset = {build_entry_q.offset[OFFSET_BITS-1:LANE_BITS]
+                              + (OFFSET_BITS - LANE_BITS)'(build_index_q),
+                            LANE_BITS'(0)};
+    end
+  end
+
+  // Hold one failed-get reply
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fail_valid_q <= 1'b0;
+    end else if (fail_valid && fail_ready) begin
+      fail_valid_q <= 1'b1;
+    end else if (fail_take) begin
+      fail_valid_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fail_valid && fail_ready) begin
+      fail_reply_q <= fail_reply;
+    end
+  end
+
+  assign fail_ready = init_done_q && !fail_valid_q;
+
+  // Merge failed-get replies into gaps of the R stream
+  assign fail_take = fail_valid_q && !build_valid_q && reply_in_ready;
+  assign reply_in_valid = build_valid_q || fail_valid_q;
+  assign reply_in_data = build_valid_q ? {build_data_q, build_keep, build_reply}
+                                       : {DATA_BITS'(0), STROBE_BITS'(0), fail_reply_q};
+
+  skid_buffer #(
+    .WIDTH (REPLY_BITS)
+  ) u_reply (
+    .clk       (clk),
+    .rst       (rst),
+    .in_valid  (reply_in_valid),
+    .in_data   (reply_in_data),
+    .in_ready  (reply_in_ready),
+    .out_valid (rsp_tvalid),
+    .out_ready (rsp_tready),
+    .out_data  (reply_out)
+  );
+
+  assign {rsp_tdata, rsp_tkeep, rsp_tuser} = reply_out;
+
+  // Raise rready only while the port, read and build stages and the skid
+  // cannot all be full next cycle, so every beat taken finds a free stage.
+  // The port stage counts as full whenever rready is high. A waiting
+  // failed-get reply also lowers rready, so the R stream drains and
+  // leaves it a gap.
+  assign port_busy_next = rready_q || (port_valid_q && !port_move);
+  assign skid_full_next = rsp_tvalid && !rsp_tready && (!reply_in_ready || reply_in_valid);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rready_q <= 1'b0;
+    end else begin
+      rready_q <= !(port_busy_next && read_valid_next && build_valid_next && skid_full_next)
+                  && !fail_valid_q;
+    end
+  end
+
+  assign m_axi_rready = rready_q;
+
+  // Activity
+  assign occupied = port_valid_q || read_valid_q || build_valid_q
+               || rsp_tvalid || !reply_in_ready || fail_valid_q;
+
+  assign contexts_idle = outstanding_q == '0 && !occupied;
+
+  assign busy = occupied || outstanding_q != '0 || store_valid_q || error_q
+             || !init_done_q || !rready_q;
 
 endmodule
