@@ -37,7 +37,7 @@ module get_return
   localparam int REPLY_BITS = DATA_BITS + STROBE_BITS + RSP_USER_BITS;
 
   // Context entry, 64 bits. The last byte is counted from the first
-  // host lane of the burst, so it fits 12 bits occupied one 4 KiB page.
+  // host lane of the burst, so it fits 12 bits within one 4 KiB page.
   typedef struct packed {
     logic [REPLY_TAG_BITS-1:0] reply_tag;
     logic [OFFSET_BITS-1:0]    offset;

@@ -197,7 +197,10 @@ module mem_master
     end
   end
 
-  // Pop when every channel the entry feeds has room
+  // Pop when every channel the entry feeds has room. The first W beat
+  // enters its output register with its AW, and later beats do not wait
+  // for the AW handshake, as AXI4 allows. While awready stays low, W can
+  // therefore complete up to two bursts whose AW is not yet accepted.
   assign pop = !queue_empty_q
             && (queue_head.get ? read_in_ready
                                : write_in_ready && (address_in_ready || !queue_head.first));

@@ -39,7 +39,7 @@ module skid_buffer #(
     end
   end
 
-  // Park every offered word while the skid is empty
+  // Copy every accepted word, the skid keeps it only if the output holds
   always_ff @(posedge clk) begin
     if (take) begin
       skid_data_q <= in_data;
