@@ -271,7 +271,8 @@ module csr_core
     clear_q <= rst;
   end
 
-  // Tie the test enable low, because this unit has no scan enable; scan insertion must connect it
+  // Tie the test enable low, because this unit has no scan enable port.
+  // Scan insertion must connect it to scan_en, or this gate stays shut during shift.
   clock_gate u_wide_gate (
     .clk         (clk),
     .enable      (enable_q),
