@@ -206,7 +206,7 @@ A request with ``fence`` set waits at the issue stage until its counter's in-fli
 Throughput
 ~~~~~~~~~~
 
-With host-aligned puts of 64 bytes, no backpressure and enough free tags, the engine accepts one request and one 64-byte beat in every cycle, whatever counters the puts name. A put that is not aligned to 64 host bytes needs one more W beat than it has payload beats, so a stream of unaligned 64-byte puts runs at half rate on the W channel.
+With host-aligned puts of 64 bytes, no backpressure and enough free tags, the engine accepts one request and one 64-byte beat in every cycle, whatever counters the puts name. A put whose bytes spill past the end of a host beat needs one more W beat than it has payload beats, so a stream of 64-byte puts that are not aligned to 64 host bytes runs at half rate on the W channel.
 
 Register map
 ------------
