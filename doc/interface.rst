@@ -211,7 +211,7 @@ With host-aligned puts of 64 bytes, no backpressure and enough free tags, the en
 Register map
 ------------
 
-Addresses are byte offsets. Every access is 32 bits. An access with ``awaddr`` or ``araddr`` bits 1:0 not zero, a write with ``wstrb`` not all ones, and an access to an address that is not listed answer SLVERR and change nothing. Registers marked *core* are served by the core domain. While the core is in reset or still clearing its memories (``STATUS.ready`` is 0), an access to a core register answers SLVERR and changes nothing.
+Addresses are byte offsets. Every access is 32 bits. An access with ``awaddr`` or ``araddr`` bits 1:0 not zero, a write with ``wstrb`` not all ones, a write to an RO register, a read of a WO register, and an access to an address that is not listed answer SLVERR and change nothing. Registers marked *core* are served by the core domain. While the core is in reset or still clearing its memories (``STATUS.ready`` is 0), an access to a core register answers SLVERR and changes nothing.
 
 =======  ===============  ======  =====  =========================================================
 Offset   Name             Access  Reset  Description
@@ -238,7 +238,7 @@ Offset   Name             Access  Reset  Description
 
 Unused bits read as 0. ``DESC_CMD`` written with a value other than 1 answers SLVERR.
 
-The error log holds 16 entries. When it is full, new entries are dropped, and the error counters still count. ``irq`` is ``IRQ_ENABLE[0] and IRQ_STATUS[0]``.
+The error log holds 16 entries. When it is full, new entries are dropped, and the error counters still count. Framing errors are counted in ``ERR_FRAME`` and are not logged. When several errors arrive in one cycle, they are logged in the order window check, host write, host read. ``irq`` is ``IRQ_ENABLE[0] and IRQ_STATUS[0]``.
 
 =========  ==========  =================================================================
 Bits       Field       Description
