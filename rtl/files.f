@@ -5,6 +5,8 @@ rtl/sram_sp_256x128.sv
 rtl/sram_1r1w_128x64.sv
 rtl/sram_1r1w_64x64.sv
 rtl/clock_reset.sv
+rtl/pair_queue.sv
+rtl/rx_parser.sv
 rtl/request_path.sv
 rtl/skid_buffer.sv
 rtl/mem_master.sv
