@@ -7,6 +7,7 @@ rtl/sram_1r1w_64x64.sv
 rtl/clock_reset.sv
 rtl/pair_queue.sv
 rtl/rx_parser.sv
+rtl/window_check.sv
 rtl/request_path.sv
 rtl/skid_buffer.sv
 rtl/mem_master.sv
