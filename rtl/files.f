@@ -8,6 +8,7 @@ rtl/clock_reset.sv
 rtl/pair_queue.sv
 rtl/rx_parser.sv
 rtl/window_check.sv
+rtl/payload_align.sv
 rtl/request_path.sv
 rtl/skid_buffer.sv
 rtl/mem_master.sv
