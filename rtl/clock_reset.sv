@@ -12,15 +12,12 @@ module clock_reset (
   input  logic wake_get,
   output logic core_rst,
   output logic ctrl_rst,
-  output logic ctrl_phase,
   output logic clk_request,
   output logic clk_memory,
   output logic clk_completion,
   output logic clk_get
 );
 
-  logic ctrl_toggle_q;
-  logic ctrl_phase_q;
   logic enable_request_q;
   logic enable_memory_q;
   logic enable_completion_q;
@@ -38,25 +35,6 @@ module clock_reset (
     .reset_in_n (ctrl_rst_n),
     .reset      (ctrl_rst)
   );
-
-  // Track the control clock phase
-  always_ff @(posedge ctrl_clk) begin
-    if (ctrl_rst) begin
-      ctrl_toggle_q <= 1'b0;
-    end else begin
-      ctrl_toggle_q <= !ctrl_toggle_q;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (core_rst) begin
-      ctrl_phase_q <= 1'b0;
-    end else begin
-      ctrl_phase_q <= ctrl_toggle_q;
-    end
-  end
-
-  assign ctrl_phase = ctrl_phase_q;
 
   // Register gate enables a cycle ahead; hold open in reset
   always_ff @(posedge clk) begin

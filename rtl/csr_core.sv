@@ -6,8 +6,7 @@ module csr_core
   input  logic                      clk,
   input  logic                      rst,
   input  logic                      ctrl_rst,
-  input  logic                      ctrl_phase,
-  input  logic                      engine_ready,
+  input  logic                      scan_en,
   input  logic                      command_toggle,
   input  logic [2:0]                command_op,
   input  logic [HANDLE_BITS-1:0]    command_index,
@@ -118,10 +117,6 @@ module csr_core
   logic [LOG_BITS-1:0] write_slot;
   logic [LOG_BITS-1:0] read_slot;
   logic [1:0]          inserted;
-  logic                unused_inputs;
-
-  // The core takes a command on any edge and is never sent one while not ready, so these stay unused
-  assign unused_inputs = ^{ctrl_phase, engine_ready};
 
   // Take a new command when idle
   assign take = (state_q == IDLE) && (command_toggle != taken_q) && !ctrl_rst;
@@ -271,12 +266,10 @@ module csr_core
     clear_q <= rst;
   end
 
-  // Tie the test enable low, because this unit has no scan enable port.
-  // Scan insertion must connect it to scan_en, or this gate stays shut during shift.
   clock_gate u_wide_gate (
     .clk         (clk),
     .enable      (enable_q),
-    .test_enable (1'b0),
+    .test_enable (scan_en),
     .gated_clk   (clk_wide)
   );
 

@@ -5,6 +5,7 @@ module pair_queue #(
 ) (
   input  logic             clk,
   input  logic             rst,
+  input  logic             scan_en,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
   input  logic             pop,
@@ -51,8 +52,6 @@ module pair_queue #(
   assign out_data = read_q ? stored[1] : stored[0];
 
   // Entries clocked only when written
-  // The test enable is tied low because the request path has no scan enable;
-  // scan insertion must connect it to scan_en.
   for (genvar entry = 0; entry < 2; entry++) begin : g_entry
     logic             entry_clk;
     logic [WIDTH-1:0] data_q;
@@ -60,7 +59,7 @@ module pair_queue #(
     clock_gate u_gate (
       .clk         (clk),
       .enable      (push && (write_q == 1'(entry))),
-      .test_enable (1'b0),
+      .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
 

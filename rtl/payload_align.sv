@@ -5,6 +5,7 @@ module payload_align
 (
   input  logic                      clk,
   input  logic                      rst,
+  input  logic                      scan_en,
   input  logic                      item_valid,
   input  logic                      item_head,
   input  logic                      item_last,
@@ -343,6 +344,7 @@ module payload_align
   ) u_beat_queue (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .push      (run_q && e_valid_q),
     .push_data (out_beat),
     .pop       (beat_valid && beat_ready),
@@ -361,6 +363,7 @@ module payload_align
   ) u_fail_queue (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .push      (run_q && emit_fail),
     .push_data (fail_next),
     .pop       (fail_valid && fail_ready),

@@ -6,6 +6,7 @@ module request_path
   input  logic                     clk,
   input  logic                     clk_gated,
   input  logic                     rst,
+  input  logic                     scan_en,
   input  logic                     req_tvalid,
   output logic                     req_tready,
   input  logic [DATA_BITS-1:0]     req_tdata,
@@ -65,6 +66,7 @@ module request_path
     .clk          (clk),
     .clk_gated    (clk_gated),
     .rst          (rst),
+    .scan_en      (scan_en),
     .req_tvalid   (req_tvalid),
     .req_tready   (req_tready),
     .req_tdata    (req_tdata),
@@ -126,6 +128,7 @@ module request_path
   payload_align u_payload_align (
     .clk             (clk_gated),
     .rst             (rst),
+    .scan_en         (scan_en),
     .item_valid      (item_valid),
     .item_head       (item_head),
     .item_last       (item_last),

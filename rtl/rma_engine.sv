@@ -76,7 +76,6 @@ module rma_engine
   // Clocks and resets
   logic core_rst;
   logic ctrl_rst;
-  logic ctrl_phase;
   logic clk_request;
   logic clk_memory;
   logic clk_completion;
@@ -195,7 +194,6 @@ module rma_engine
     .wake_get        (wake_get),
     .core_rst        (core_rst),
     .ctrl_rst        (ctrl_rst),
-    .ctrl_phase      (ctrl_phase),
     .clk_request     (clk_request),
     .clk_memory      (clk_memory),
     .clk_completion  (clk_completion),
@@ -206,6 +204,7 @@ module rma_engine
     .clk                 (clk),
     .clk_gated           (clk_request),
     .rst                 (core_rst),
+    .scan_en             (scan_en),
     .req_tvalid          (req_tvalid),
     .req_tready          (req_tready),
     .req_tdata           (req_tdata),
@@ -343,8 +342,7 @@ module rma_engine
     .clk                        (clk),
     .rst                        (core_rst),
     .ctrl_rst                   (ctrl_rst),
-    .ctrl_phase                 (ctrl_phase),
-    .engine_ready               (engine_ready),
+    .scan_en                    (scan_en),
     .command_toggle             (command_toggle),
     .command_op                 (command_op),
     .command_index              (command_index),

@@ -6,6 +6,7 @@ module rx_parser
   input  logic                     clk,
   input  logic                     clk_gated,
   input  logic                     rst,
+  input  logic                     scan_en,
   input  logic                     req_tvalid,
   output logic                     req_tready,
   input  logic [DATA_BITS-1:0]     req_tdata,
@@ -68,6 +69,7 @@ module rx_parser
   ) u_port (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .push      (req_tvalid && ready_q),
     .push_data ({req_tuser, req_tlast, req_tkeep, req_tdata}),
     .pop       (pop),

@@ -30,8 +30,6 @@ module csr_tb;
   logic ctrl_clk;
   logic core_rst;
   logic ctrl_rst;
-  logic ctrl_toggle_q;
-  logic ctrl_phase_q;
   logic engine_ready;
 
   // Register port
@@ -138,14 +136,6 @@ module csr_tb;
     end
   end
 
-  always @(posedge ctrl_clk) begin
-    ctrl_toggle_q <= ctrl_rst ? 1'b0 : !ctrl_toggle_q;
-  end
-
-  always @(posedge clk) begin
-    ctrl_phase_q <= core_rst ? 1'b0 : ctrl_toggle_q;
-  end
-
   // Note whether the control side samples a core reset
   always @(posedge ctrl_clk) begin
     if (core_rst) begin
@@ -190,8 +180,7 @@ module csr_tb;
     .clk                        (clk),
     .rst                        (core_rst),
     .ctrl_rst                   (ctrl_rst),
-    .ctrl_phase                 (ctrl_phase_q),
-    .engine_ready               (engine_ready),
+    .scan_en                    (1'b0),
     .command_toggle             (command_toggle),
     .command_op                 (command_op),
     .command_index              (command_index),

@@ -23,6 +23,7 @@ module request_path_tb;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
+  logic scan_en = 1'b0;
   logic enable_q = 1'b1;
   logic clk_gated;
 
