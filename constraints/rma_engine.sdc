@@ -1,0 +1,49 @@
+# Torbernite-RMA engine constraints
+
+# Core clock
+create_clock -name core_clk -period 1000 [get_ports clk]
+
+# Control clock
+# ctrl_clk is divided 2:1 outside the block from the source of clk, with rising edges aligned at the pins. It is
+# declared as a generated clock of clk so that paths between the domains are timed as single-cycle synchronous paths.
+create_generated_clock -name ctrl_clk -source [get_ports clk] -divide_by 2 [get_ports ctrl_clk]
+
+source constraints/common.sdc
+
+# Budgets against the mean clock arrival
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+set control [at_mean_arrival ctrl_clk]
+
+# Transport streams
+set transport_in [get_ports -filter "direction == input" {req_* rsp_*}]
+set transport_out [get_ports -filter "direction == output" {req_* rsp_*}]
+set_input_delay {*}$core -max 400 $transport_in
+set_input_delay {*}$core -min 0 $transport_in
+set_output_delay {*}$core -max 400 $transport_out
+set_output_delay {*}$core -min 0 $transport_out
+
+# Host memory
+set host_in [get_ports -filter "direction == input" m_axi_*]
+set host_out [get_ports -filter "direction == output" m_axi_*]
+set_input_delay {*}$core -max 500 $host_in
+set_input_delay {*}$core -min 0 $host_in
+set_output_delay {*}$core -max 500 $host_out
+set_output_delay {*}$core -min 0 $host_out
+
+# Configuration
+set config_in [get_ports -filter "direction == input" s_axil_*]
+set config_out [get_ports -filter "direction == output" {s_axil_* irq}]
+set_input_delay {*}$control -max 1000 $config_in
+set_input_delay {*}$control -min 0 $config_in
+set_output_delay {*}$control -max 1000 $config_out
+set_output_delay {*}$control -min 0 $config_out
+
+# Scan ports
+# scan_en is left free here, so the flow times and repairs the shift paths at the core clock. The sign-off modes
+# hold it by case analysis.
+set scan_ports_in [get_ports {scan_en scan_in*}]
+set_input_delay {*}$core -max 0 $scan_ports_in
+set_input_delay {*}$core -min 0 $scan_ports_in
+set_output_delay {*}$core -max 0 [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]
