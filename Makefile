@@ -1,0 +1,115 @@
+# Torbernite-RMA engine build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+include tools/flow.mk
+
+BUILD := build
+FLOW := $(BUILD)/flow
+KEYS := $(BUILD)/keys
+LOGS := $(BUILD)/logs
+NETLIST := $(BUILD)/synth/rma_engine.v
+MACROS := fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64
+OPENROAD := openroad -exit -no_splash
+
+.PHONY: all synth floorplan grid place ir placed-def picture ci ci-flow ci-floorplan clean-flow FORCE
+
+all: place
+
+synth: $(NETLIST)
+floorplan: $(FLOW)/1_floorplan.odb
+grid: $(FLOW)/3_grid.odb
+place: $(FLOW)/6_dplace.odb
+ir: $(FLOW)/ir/summary.txt
+
+# Stage inputs
+RTL := rtl/files.f $(shell cat rtl/files.f)
+CONSTRAINTS := $(wildcard constraints/*.sdc)
+FLOW_COMMON := flow/settings.tcl flow/open.tcl flow/checks.tcl $(CONSTRAINTS) tools/flow.mk
+
+INPUTS_lib := flow/macro_liberty.py
+INPUTS_synth := $(KEYS)/lib.key tools/synth.tcl flow/settings.tcl $(RTL) $(CONSTRAINTS) tools/flow.mk
+INPUTS_1_floorplan := $(KEYS)/synth.key flow/floorplan.tcl flow/macros.tcl flow/pins.tcl $(FLOW_COMMON)
+INPUTS_2_scan := $(KEYS)/1_floorplan.key flow/scan_swap.tcl $(FLOW_COMMON)
+INPUTS_3_grid := $(KEYS)/2_scan.key flow/grid.tcl flow/bumps.py $(FLOW_COMMON)
+INPUTS_4_gplace := $(KEYS)/3_grid.key flow/place.tcl $(FLOW_COMMON)
+INPUTS_5_repair := $(KEYS)/4_gplace.key flow/repair.tcl $(FLOW_COMMON)
+INPUTS_6_dplace := $(KEYS)/5_repair.key flow/detail.tcl $(FLOW_COMMON)
+INPUTS_ir := $(KEYS)/6_dplace.key flow/ir.tcl $(FLOW_COMMON)
+
+# Content keys
+# Each key holds the hashes of its stage's inputs, the previous key among them, and changes only with them.
+$(KEYS)/synth.key: $(KEYS)/lib.key
+$(KEYS)/1_floorplan.key: $(KEYS)/synth.key
+$(KEYS)/2_scan.key: $(KEYS)/1_floorplan.key
+$(KEYS)/3_grid.key: $(KEYS)/2_scan.key
+$(KEYS)/4_gplace.key: $(KEYS)/3_grid.key
+$(KEYS)/5_repair.key: $(KEYS)/4_gplace.key
+$(KEYS)/6_dplace.key: $(KEYS)/5_repair.key
+$(KEYS)/ir.key: $(KEYS)/6_dplace.key
+$(KEYS)/%.key: FORCE
+	@flow/stage_key.sh $@ $(INPUTS_$*)
+
+# Macro views without placeholder power
+$(BUILD)/lib/.done: $(KEYS)/lib.key
+	python3 flow/macro_liberty.py $(FLOW_HOME)/platforms/asap7/lib/NLDM $(BUILD)/lib $(MACROS)
+	touch $@
+
+# Synthesis
+$(NETLIST): $(KEYS)/synth.key | $(BUILD)/lib/.done
+	@mkdir -p $(LOGS)
+	$(SYNTHESIZE) $(BUILD)/synth 2>&1 | tee $(LOGS)/synth.log
+
+# Layout stages
+$(FLOW)/1_floorplan.odb: $(KEYS)/1_floorplan.key | $(NETLIST)
+	@mkdir -p $(FLOW) $(LOGS)
+	$(LAYOUT) flow/floorplan.tcl 2>&1 | tee $(LOGS)/1_floorplan.log
+
+$(FLOW)/2_scan.odb: $(KEYS)/2_scan.key | $(FLOW)/1_floorplan.odb
+	$(LAYOUT) flow/scan_swap.tcl 2>&1 | tee $(LOGS)/2_scan.log
+
+# The bump map follows the die of the floorplan, and the grid and the IR analysis both read it.
+$(FLOW)/3_grid.odb: $(KEYS)/3_grid.key | $(FLOW)/2_scan.odb
+	python3 flow/bumps.py $(FLOW)/1_floorplan.def $(FLOW)/bumps.csv
+	$(LAYOUT) flow/grid.tcl 2>&1 | tee $(LOGS)/3_grid.log
+
+$(FLOW)/4_gplace.odb: $(KEYS)/4_gplace.key | $(FLOW)/3_grid.odb
+	$(LAYOUT) flow/place.tcl 2>&1 | tee $(LOGS)/4_gplace.log
+
+$(FLOW)/5_repair.odb: $(KEYS)/5_repair.key | $(FLOW)/4_gplace.odb
+	$(LAYOUT) flow/repair.tcl 2>&1 | tee $(LOGS)/5_repair.log
+
+$(FLOW)/6_dplace.odb: $(KEYS)/6_dplace.key | $(FLOW)/5_repair.odb
+	$(LAYOUT) flow/detail.tcl 2>&1 | tee $(LOGS)/6_dplace.log
+
+# Static IR drop at placement
+$(FLOW)/ir/summary.txt: $(KEYS)/ir.key | $(FLOW)/6_dplace.odb
+	$(LAYOUT) flow/ir.tcl 2>&1 | tee $(LOGS)/ir.log
+
+# Placed DEF for the early sign-off run
+PLACED ?= 6_dplace
+placed-def: $(FLOW)/$(PLACED).odb
+	cp $(FLOW)/$(PLACED).def $(FLOW)/placed.def
+
+# Layout picture from a DEF
+PICTURE_DEF ?= $(FLOW)/placed.def
+PICTURE_PNG ?= $(BUILD)/layout.png
+picture:
+	PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$(PICTURE_PNG) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl
+
+# Continuous integration
+ci:
+	bash scripts/ci.sh
+
+# The flow runs on to a legal placement, which the floorplan check and the early sign-off run then read.
+ci-flow: placed-def
+
+ci-floorplan:
+	CHECK_DEF=$(FLOW)/placed.def $(OPENROAD) scripts/check_floorplan.tcl
+	CHECK_DEF=$(FLOW)/placed.def CHECK_FAULTS=1 $(OPENROAD) scripts/check_floorplan.tcl
+
+clean-flow:
+	rm -rf $(FLOW) $(KEYS)
+FORCE:

@@ -1,0 +1,81 @@
+# Flow checks
+
+# Read constraints that must read cleanly
+# A constraint that matches nothing is only a warning to the timer, so any warning stops the run.
+proc read_constraints {files} {
+    foreach file $files {
+        tee -variable text -quiet [list read_sdc $file]
+        puts -nonewline $text
+        if {[regexp -nocase {warning|error} $text]} {
+            error "constraints: $file did not read cleanly"
+        }
+    }
+}
+
+# Stop on gaps in the constraints
+proc check_constrained {} {
+    tee -variable text -quiet { check_setup -verbose }
+    if {[string trim $text] ne ""} {
+        puts $text
+        error "constraints: unconstrained endpoints, unclocked registers or ports without delay"
+    }
+    puts "constraints: every endpoint constrained"
+}
+
+# Stop on a macro off the plan's rules
+proc check_macros {allowed_orientations} {
+    set block [ord::get_db_block]
+    set grid [[ord::get_db_tech] getManufacturingGrid]
+    set core [$block getCoreArea]
+    set macros [lsearch -all -inline -not [lmap inst [$block getInsts] {
+        expr {[[$inst getMaster] isBlock] ? $inst : ""}
+    }] {}]
+    set faults {}
+    foreach inst $macros {
+        set name [$inst getName]
+        set box [$inst getBBox]
+        if {![$inst isPlaced]} { lappend faults "$name not placed"; continue }
+        if {[$inst getOrient] ni $allowed_orientations} { lappend faults "$name turned [$inst getOrient]" }
+        lassign [$inst getOrigin] x y
+        if {$x % $grid || $y % $grid} { lappend faults "$name off the manufacturing grid" }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            lappend faults "$name outside the core"
+        }
+        foreach other $macros {
+            if {$other eq $inst} continue
+            set other_box [$other getBBox]
+            if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+                [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+                lappend faults "$name overlaps [$other getName]"
+            }
+        }
+    }
+    if {[llength $faults]} {
+        error "macros: [join $faults {, }]"
+    }
+    puts "macros: [llength $macros] placed legally"
+}
+
+# Stop on a supply pin that reaches no net
+proc check_supplies {} {
+    set open {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach term [$inst getITerms] {
+            if {[[$term getMTerm] getSigType] ni {POWER GROUND}} continue
+            if {[$term getNet] eq "NULL"} { lappend open "[$inst getName]/[[$term getMTerm] getName]" }
+        }
+    }
+    if {[llength $open]} {
+        error "supplies: [llength $open] supply pins unconnected, first [lrange $open 0 9]"
+    }
+    puts "supplies: every supply pin connected"
+}
+
+# Print the slack figures of a stage
+proc report_timing_summary {stage} {
+    puts "timing after $stage:"
+    report_worst_slack -max -digits 1
+    report_tns -max -digits 1
+    report_worst_slack -min -digits 1
+    report_design_area
+}

@@ -1,0 +1,61 @@
+# Static IR drop at placement
+
+source flow/open.tcl
+read_db build/flow/6_dplace.odb
+
+# Time the typical corner, where sign-off counts power
+foreach lib [corner_libs TT] { read_liberty $lib }
+read_constraints constraints/rma_engine.sdc
+source $platform/setRC.tcl
+estimate_parasitics -placement
+
+# Peak workload activity
+# Back-to-back 64-byte puts carry random payload on every port each cycle, and every root clock gate stays open.
+set_power_activity -input -activity 0.5
+set_power_activity -pins [get_pins -hierarchical */ENA] -activity 0 -duty 1.0
+file mkdir build/flow/ir
+report_power > build/flow/ir/power.rpt
+report_power
+
+# Macro power, as the specification counts it
+set macro_mw {fakeram_256x128 3.0 fakeregfile_128x64 1.5 fakeregfile_64x64 1.0}
+set block [ord::get_db_block]
+set macro_total 0.0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $macro_mw $master]} continue
+    set_pdnsim_inst_power -inst [$inst getName] -power [expr {[dict get $macro_mw $master] * 1e-3}]
+    set macro_total [expr {$macro_total + [dict get $macro_mw $master]}]
+}
+set cell_total [expr {[lindex [sta::design_power [sta::cmd_scene]] 3] * 1e3}]
+puts [format "ir: power %.1f mW of cells and %.1f mW of macros" $cell_total $macro_total]
+
+# M8 and M9 resistance
+# The platform leaves the two top layers without resistance, so the extraction rules' values are set here.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# Feed each net at its bumps
+# Each bump is a source over its pad, so it feeds the M9 strap points under the pad.
+set supply 0.7
+set sources {}
+set map [open build/flow/bumps.csv]
+while {[gets $map line] >= 0} {
+    if {![regexp {^B} $line]} continue
+    lassign [split $line ,] name net x y pad
+    dict lappend sources $net "$x, $y, $pad, $supply"
+}
+close $map
+
+set summary [open build/flow/ir/summary.txt w]
+puts $summary [format "cells_mw %.2f\nmacros_mw %.2f\nsupply_v %.2f" $cell_total $macro_total $supply]
+foreach net {VDD VSS} {
+    set vsrc build/flow/ir/$net.vsrc
+    set file [open $vsrc w]
+    puts $file [join [dict get $sources $net] "\n"]
+    close $file
+    set_pdnsim_net_voltage -net $net -voltage [expr {$net eq "VDD" ? $supply : 0.0}]
+    tee -variable text [list analyze_power_grid -net $net -vsrc $vsrc -voltage_file build/flow/ir/$net.voltage.csv]
+    puts $summary "$net [string trim $text]"
+}
+close $summary

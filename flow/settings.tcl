@@ -1,0 +1,46 @@
+# Flow settings
+
+set design rma_engine
+set threads 8
+
+# Kit views
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+set lef_dir $platform/lef
+set macro_masters {fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64}
+
+set tech_lef $lef_dir/asap7_tech_1x_201209.lef
+set cell_lefs [list $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef]
+set macro_lefs [lmap master $macro_masters { string cat $lef_dir/$master.lef }]
+
+# Liberty by corner
+# Macro views come last and from build/lib, where their placeholder power is removed.
+proc corner_libs {corner} {
+    set files {}
+    foreach vt {LVT RVT} {
+        foreach group {AO INVBUF OA SEQ SIMPLE} {
+            lappend files {*}[lsort [glob $::lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*]]
+        }
+    }
+    foreach master $::macro_masters { lappend files build/lib/$master.lib }
+    return $files
+}
+set slow_libs [corner_libs SS]
+
+# Cells left out
+# Flops without a scan twin and latches are barred, so every register maps to DFFHQN and can take SDFH later.
+# The smallest drive strengths are barred as in the kit's own flow to ease routing.
+set dont_use {
+    *x1p*_ASAP7* *xp*_ASAP7*
+    SDF* ICG* DFFHQx4* DFFLQx4* DFFLQN* DFFASRHQN* DHL* DLL*
+}
+
+# Scan flop swap
+set scan_swap {
+    DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+    DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+    DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+    DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+    DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R
+    DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R
+}

@@ -1,0 +1,270 @@
+# Floorplan and scan check
+
+source flow/settings.tcl
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
+read_def $::env(CHECK_DEF)
+
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set faults {}
+
+proc fault {text} {
+    lappend ::faults $text
+    puts "FAIL $text"
+}
+
+proc um {value} { expr {$value / $::dbu} }
+
+# Plan figures
+set utilization_plan 0.52
+set macro_halo 1.08
+set macro_count {fakeram_256x128 4 fakeregfile_128x64 6 fakeregfile_64x64 1}
+set channel_least {fakeram_256x128 8.5 fakeregfile_128x64 6.5 fakeregfile_64x64 6.5}
+set pin_edges {
+    req_* {west {M4 M6}} rsp_* {west {M4 M6}}
+    m_axi_* {east {M4 M6}}
+    s_axil_* {north {M5 M7}} irq {north {M5 M7}}
+    clk {south {M5 M7}} ctrl_clk {south {M5 M7}} rst_n {south {M5 M7}} ctrl_rst_n {south {M5 M7}}
+    scan_* {south {M5 M7}}
+}
+
+# Break the design on purpose
+# With CHECK_FAULTS set, one fault of each kind is put in, and the check must then report every one of them.
+if {[info exists ::env(CHECK_FAULTS)]} {
+    puts "check: putting in faults"
+    set macros [lsearch -all -inline -not [lmap inst [$block getInsts] {
+        expr {[[$inst getMaster] isBlock] ? $inst : ""}
+    }] {}]
+    [lindex $macros 0] setPlacementStatus PLACED
+    [lindex $macros 0] setOrient MX
+    $block setDieArea [odb::Rect x [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMax] * 2}]]
+    set target [lindex $macros 1]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] eq "CORE" && ![string match TAPCELL* [[$inst getMaster] getName]]} {
+            $inst setLocation [[$target getBBox] xMin] [[$target getBBox] yMin]
+            break
+        }
+    }
+    foreach bterm [$block getBTerms] {
+        if {[string match m_axi_* [$bterm getName]]} {
+            foreach bpin [$bterm getBPins] {
+                foreach box [$bpin getBoxes] {
+                    odb::dbBox_destroy $box
+                }
+                odb::dbBox_create $bpin [[ord::get_db_tech] findLayer M4] 0 [$die yMin] 48 [expr {[$die yMin] + 24}]
+            }
+            break
+        }
+    }
+    odb::dbInst_create $block [[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_R] plain_flop_fault
+    set die [$block getDieArea]
+}
+
+# Outline and utilization
+puts "check: outline and utilization"
+set width [um [$die dx]]
+set height [um [$die dy]]
+set aspect [expr {$width / $height}]
+if {$aspect < 0.6666 || $aspect > 1.5} { fault [format "die aspect %.3f outside 0.6666 to 1.5" $aspect] }
+if {$height < $width} { fault "die is not tall ($width x $height um)" }
+
+# Measure the synthesized area from the netlist
+set masters {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] { dict set masters [$master getName] [expr {[um [$master getWidth]] * [um [$master getHeight]]}] }
+}
+set synthesized 0.0
+set netlist [open build/synth/$design.v]
+while {[gets $netlist line] >= 0} {
+    if {[regexp {^\s+(\S+)\s+\S+\s+\($} $line -> cell] && [dict exists $masters $cell]} {
+        set synthesized [expr {$synthesized + [dict get $masters $cell]}]
+    }
+}
+close $netlist
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set utilization [expr {$synthesized / $core_area}]
+if {abs($utilization - $utilization_plan) > 0.01} {
+    fault [format "synthesized area %.0f um2 fills %.1f%% of the core, not %.0f%%" $synthesized [expr {100 * $utilization}] [expr {100 * $utilization_plan}]]
+}
+set placed 0.0
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set placed [expr {$placed + [um [$box getDX]] * [um [$box getDY]]}]
+}
+puts [format "check: die %.2f x %.2f um, synthesized %.1f%%, placed %.1f%% of the core" \
+    $width $height [expr {100 * $utilization}] [expr {100 * $placed / $core_area}]]
+
+# Macros
+puts "check: macros"
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set macros {}
+set standard {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macros $inst } else { lappend standard $inst }
+}
+dict for {master count} $macro_count {
+    set found [llength [lsearch -all [lmap inst $macros { [$inst getMaster] getName }] $master]]
+    if {$found != $count} { fault "$found macros of $master, not $count" }
+}
+foreach inst $macros {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    set box [$inst getBBox]
+    if {[$inst getOrient] ni {R0 MY}} { fault "$name is turned [$inst getOrient]" }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} { fault "$name is off the manufacturing grid" }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        fault "$name lies outside the core"
+    }
+
+    # Check the row and the free channel on the pin side
+    if {$master eq "fakeram_256x128"} {
+        if {[$box yMax] != [$core yMax]} { fault "$name is not on the north edge" }
+        if {[um [expr {[$box xMin] - [$core xMin]}]] < [dict get $channel_least $master]} { fault "$name is not clear of the west edge" }
+    } elseif {[$box yMin] != [$core yMin]} {
+        fault "$name is not on the south edge"
+    }
+    set channel [dict get $channel_least $master]
+    if {[$inst getOrient] eq "R0"} {
+        set lane [list [expr {[$box xMin] - round($channel * $dbu)}] [$box yMin] [$box xMin] [$box yMax]]
+    } else {
+        set lane [list [$box xMax] [$box yMin] [expr {[$box xMax] + round($channel * $dbu)}] [$box yMax]]
+    }
+    foreach other $macros {
+        set other_box [$other getBBox]
+        if {$other ne $inst && [$other_box xMin] < [lindex $lane 2] && [lindex $lane 0] < [$other_box xMax] &&
+            [$other_box yMin] < [lindex $lane 3] && [lindex $lane 1] < [$other_box yMax]} {
+            fault "$name has under $channel um of channel on its pin side"
+        }
+        if {$other ne $inst && [$other_box xMin] < [$box xMax] && [$box xMin] < [$other_box xMax] &&
+            [$other_box yMin] < [$box yMax] && [$box yMin] < [$other_box yMax]} {
+            fault "$name overlaps [$other getName]"
+        }
+    }
+}
+
+# Descriptor row in the middle of the north edge
+set descriptors [lsearch -all -inline -exact -index 1 [lmap inst $macros { list $inst [[$inst getMaster] getName] }] fakeram_256x128]
+if {[llength $descriptors]} {
+    set low [tcl::mathfunc::min {*}[lmap pair $descriptors { [[lindex $pair 0] getBBox] xMin }]]
+    set high [tcl::mathfunc::max {*}[lmap pair $descriptors { [[lindex $pair 0] getBBox] xMax }]]
+    set offset [expr {abs(($low + $high) / 2.0 - ([$core xMin] + [$core xMax]) / 2.0) / [$core dx]}]
+    if {$offset > 0.1} { fault [format "descriptor row sits %.0f%% of the core width off the middle" [expr {100 * $offset}]] }
+}
+
+# Keep-outs
+# A legal placement keeps every cell out of the halos. Global placement has not put cells on rows yet, so there
+# only the cell centres are held out of the macros themselves.
+puts "check: keep-outs"
+set rows {}
+foreach row [$block getRows] { dict set rows [lindex [$row getOrigin] 1] 1 }
+set legal 1
+foreach inst $standard {
+    if {[$inst isPlaced] && ![dict exists $rows [lindex [$inst getLocation] 1]]} { set legal 0; break }
+}
+set halo [expr {$legal ? round($macro_halo * $dbu) : 0}]
+set intruders 0
+foreach inst $standard {
+    if {![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    if {!$legal} {
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set box [odb::Rect x $x $y $x $y]
+    }
+    foreach macro $macros {
+        set keep [$macro getBBox]
+        if {[$box xMin] < [$keep xMax] + $halo && [$keep xMin] - $halo < [$box xMax] &&
+            [$box yMin] < [$keep yMax] + $halo && [$keep yMin] - $halo < [$box yMax]} {
+            if {[incr intruders] <= 5} { fault "[$inst getName] lies within the halo of [$macro getName]" }
+        }
+    }
+}
+set soft 0
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} { incr soft }
+}
+if {$soft < [llength $macros]} { fault "$soft soft blockages keep [llength $macros] pin channels" }
+
+# Pins by edge and layer
+puts "check: pins"
+set misplaced 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set plan ""
+    dict for {pattern edge} $pin_edges {
+        if {[string match $pattern $name]} { set plan $edge; break }
+    }
+    if {$plan eq ""} { fault "$name has no planned edge"; continue }
+    lassign $plan side layers
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set layer [[$box getTechLayer] getName]
+            set edge [expr {[$box xMin] <= [$die xMin] ? "west" : [$box xMax] >= [$die xMax] ? "east" :
+                            [$box yMin] <= [$die yMin] ? "south" : [$box yMax] >= [$die yMax] ? "north" : "inside"}]
+            if {($edge ne $side || $layer ni $layers) && [incr misplaced] <= 5} {
+                fault "$name is on the $edge edge on $layer, planned $side on [join $layers { or }]"
+            }
+        }
+    }
+}
+
+# Routing layers
+puts "check: routing layers"
+foreach script [glob flow/*.tcl] {
+    set file [open $script]
+    set text [read $file]
+    close $file
+    foreach {match top} [regexp -all -inline {set_routing_layers[^\n]*-signal\s+M\d+-(M\d+)} $text] {
+        if {[string range $top 1 end] > 7} { fault "$script routes signals up to $top" }
+    }
+}
+foreach net [$block getNets] {
+    set supply [expr {[$net getSigType] in {POWER GROUND}}]
+    foreach wire [$net getSWires] {
+        foreach box [$wire getWires] {
+            if {[$box isVia]} continue
+            set level [string range [[$box getTechLayer] getName] 1 end]
+            if {!$supply && $level > 7} { fault "signal net [$net getName] has wire on M$level" }
+        }
+    }
+}
+
+# Scan flops
+puts "check: scan"
+set flops 0
+set unstitched 0
+foreach inst $standard {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [string match ICG* [$master getName]]} continue
+    incr flops
+    if {![string match SDFH* [$master getName]]} {
+        fault "[$inst getName] is a [$master getName], not a scan flop"
+        continue
+    }
+    foreach pin {SE SI} {
+        if {[[$inst findITerm $pin] getNet] eq "NULL"} { fault "[$inst getName]/$pin is open" }
+    }
+    if {[[$inst findITerm SI] getNet] eq [[$inst findITerm D] getNet]} { incr unstitched }
+}
+puts "check: $flops scan flops, $unstitched not yet on a chain"
+
+# Verdict
+if {[info exists ::env(CHECK_FAULTS)]} {
+    set wanted {{is turned MX} {die aspect} {within the halo} {planned east} {not a scan flop}}
+    set missed [lmap text $wanted { expr {[lsearch -glob $faults "*$text*"] < 0 ? $text : [continue]} }]
+    if {[llength $missed]} {
+        puts "check: FAIL, faults put in but not found: [join $missed {, }]"
+        exit 1
+    }
+    puts "check: every fault put in was found"
+    exit 0
+}
+if {[llength $faults]} {
+    puts "check: FAIL, [llength $faults] faults"
+    exit 1
+}
+puts "check: PASS"
