@@ -17,8 +17,12 @@ check_constrained
 estimate_parasitics -placement
 report_timing_summary detailed_placement
 file mkdir build/flow/reports
-report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > build/flow/reports/setup.rpt
+foreach clock {core_clk ctrl_clk} {
+    report_checks -path_delay max -path_group $clock -group_path_count 10 -format full_clock_expanded > build/flow/reports/$clock.setup.rpt
+    report_checks -path_delay max -path_group $clock -group_path_count 50 -format end > build/flow/reports/$clock.ends.rpt
+}
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > build/flow/reports/hold.rpt
+report_tns -digits 1 > build/flow/reports/tns.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > build/flow/reports/electrical.rpt
 
 save_stage 6_dplace

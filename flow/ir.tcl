@@ -17,6 +17,23 @@ file mkdir build/flow/ir
 report_power > build/flow/ir/power.rpt
 report_power
 
+# Spread each clock gate's power over the cells it clocks
+# Before the clock tree is built a gate drives its registers directly, and its power would stand at one point of
+# a rail. The tree's buffers will draw that power next to the registers, so it is shared out among them.
+set scene [sta::cmd_scene]
+foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+    set sinks [lmap pin [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]] -filter "direction == input"] {
+        $pin instance
+    }]
+    if {![llength $sinks]} continue
+    lassign [sta::instance_power $gate $scene] internal switching leakage total
+    set share [expr {$switching / [llength $sinks]}]
+    set_pdnsim_inst_power -inst [get_full_name $gate] -power [expr {$internal + $leakage}]
+    foreach sink $sinks {
+        set_pdnsim_inst_power -inst [get_full_name $sink] -power [expr {[lindex [sta::instance_power $sink $scene] 3] + $share}]
+    }
+}
+
 # Macro power, as the specification counts it
 set macro_mw {fakeram_256x128 3.0 fakeregfile_128x64 1.5 fakeregfile_64x64 1.0}
 set block [ord::get_db_block]

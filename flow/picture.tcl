@@ -5,8 +5,10 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
 read_def $::env(PICTURE_DEF)
 
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Misc/Instances/*" visible true
-save_image -resolution 0.25 $::env(PICTURE_PNG)
+# Leave the supply wiring out, so that cells, macros and pins show
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach wire [$net getSWires] { odb::dbSWire_destroy $wire }
+}
+
+save_image -resolution 0.5 $::env(PICTURE_PNG)
