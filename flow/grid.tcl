@@ -17,7 +17,19 @@ set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 5.112 -pitch 10.8 -offset 2.7
+
+# Spread the M7 straps evenly between a pair at each edge
+# Port buffers line the west and east edges, where a rail would otherwise run most of a pitch to a strap of its
+# net, so each edge gets a strap of each net within 1.5 um. The regular straps fill the span between the edge
+# pairs at close to 10.8 um for each net.
+set core_width [expr {[[$block getCoreArea] dx] / double($dbu)}]
+set span [expr {$core_width - 2.7 - 3.0 - 0.288}]
+set sets [expr {round($span / 10.8 + 0.5)}]
+set m7_pitch [expr {0.002 * round($span / ($sets - 0.5) / 0.002)}]
+add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing [expr {$m7_pitch / 2 - 0.288}] -pitch $m7_pitch -offset 2.7 -number_of_straps $sets
+add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.6 -pitch 20 -offset 0.3 -number_of_straps 1
+add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.6 -pitch 20 -offset [expr {$core_width - 1.476}] -number_of_straps 1
+
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 5.2 -offset 1.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 5.2 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}

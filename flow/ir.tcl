@@ -60,7 +60,7 @@ set map [open build/flow/bumps.csv]
 while {[gets $map line] >= 0} {
     if {![regexp {^B} $line]} continue
     lassign [split $line ,] name net x y pad
-    dict lappend sources $net "$x, $y, $pad, $supply"
+    dict lappend sources $net "$x, $y, $pad, [expr {$net eq "VDD" ? $supply : 0.0}]"
 }
 close $map
 

@@ -48,3 +48,25 @@ switching power stood at one cell on one rail. The first estimate read 3.19% on 
 clock gates. The tree's buffers will draw that power next to the registers, so the estimate now shares each
 gate's switching power out among the cells that it clocks, which gave the 1.32% and 2.02% above. The estimate
 after the clock tree needs no such step, and must confirm it.
+
+Rails at the die edges
+----------------------
+
+With the grid above, the worst drops stood on the rows at the west and east edges, where the port buffers sit
+and the regular M7 pattern left up to 13 um of rail to the nearest strap of a net. The grid variants below were
+each built on the same placement and estimated alike.
+
+==================================================================  ==========  ==========
+Grid                                                                VDD         VSS
+==================================================================  ==========  ==========
+M7 at 10.8 um for each net from 2.7 um (as above)                   1.32%       2.02%
+M7 at 10.8 um, fitted from 0.3 um to the east edge                  0.90%       2.54%
+M7 at 5.4 um for each net, with a pair of straps at each edge       0.54%       0.72%
+M7 at about 10.8 um between a pair of straps at each edge           0.68%       1.20%
+==================================================================  ==========  ==========
+
+Halving the pitch everywhere gains the most, but it doubles the stacked vias that cut the M3 to M6 tracks of the
+buses. The flow takes the last row: a strap of each net within 1.5 um of each edge, and the regular straps
+spread evenly between them. Placed again on that grid, the design read 0.62% on VDD and 1.20% on VSS, with the
+worst VSS drop now in the pin channel west of the context file. If the whole RTL's peak power pushes the drop
+past the specification's 2.4%, the 5.4 um pitch is the next step.
