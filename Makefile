@@ -13,6 +13,7 @@ LOGS := $(BUILD)/logs
 NETLIST := $(BUILD)/synth/rma_engine.v
 MACROS := fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64
 OPENROAD := openroad -exit -no_splash
+FLOW_HOME ?= /opt/orfs/flow
 
 .PHONY: all synth floorplan grid place ir placed-def picture ci ci-flow ci-floorplan clean-flow FORCE
 

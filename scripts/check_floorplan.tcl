@@ -154,6 +154,15 @@ if {[llength $descriptors]} {
     if {$offset > 0.1} { fault [format "descriptor row sits %.0f%% of the core width off the middle" [expr {100 * $offset}]] }
 }
 
+# Register file row in the east part of the south edge
+set register_files [lsearch -all -inline -not -exact -index 1 [lmap inst $macros { list $inst [[$inst getMaster] getName] }] fakeram_256x128]
+if {[llength $register_files]} {
+    set low [tcl::mathfunc::min {*}[lmap pair $register_files { [[lindex $pair 0] getBBox] xMin }]]
+    set high [tcl::mathfunc::max {*}[lmap pair $register_files { [[lindex $pair 0] getBBox] xMax }]]
+    if {($low + $high) / 2.0 < ([$core xMin] + [$core xMax]) / 2.0} { fault "register file row is centred in the west half" }
+    if {[$core xMax] - $high > round([dict get $channel_least fakeregfile_128x64] * $dbu)} { fault "register file row stops short of the east edge" }
+}
+
 # Keep-outs
 # A legal placement keeps every cell out of the halos. Global placement has not put cells on rows yet, so there
 # only the cell centres are held out of the macros themselves.
