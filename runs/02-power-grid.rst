@@ -70,3 +70,18 @@ buses. The flow takes the last row: a strap of each net within 1.5 um of each ed
 spread evenly between them. Placed again on that grid, the design read 0.62% on VDD and 1.20% on VSS, with the
 worst VSS drop now in the pin channel west of the context file. If the whole RTL's peak power pushes the drop
 past the specification's 2.4%, the 5.4 um pitch is the next step.
+
+Bump array
+----------
+
+The first bump map kept every pad inside the die and so placed 3 columns and 4 rows. The specification
+centres the 50 um array on the outline with every bump centre on the die, which gives 4 columns and 5 rows on
+this outline, with the outer pads reaching past the die edge. Each bump still feeds only the M9 strap points
+under its pad.
+
+===========================  ==========  ==========
+Bump map                     VDD         VSS
+===========================  ==========  ==========
+12 bumps, pads on the die    0.62%       1.20%
+20 bumps, centres on the die 0.67%       0.82%
+===========================  ==========  ==========
