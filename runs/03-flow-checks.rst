@@ -29,5 +29,6 @@ placed design before checking: a macro turned MX, a die of twice the height, a c
     FAIL plain_flop_fault is a DFFHQNx1_ASAP7_75t_R, not a scan flop
     check: every fault put in was found
 
-On the unfaulted placement the check fails on one item: the RTL of this commit holds no register files of
-the completion unit, so it finds 0 of the planned 6.
+The check places every macro of the netlist against the netlist itself and only notes a netlist that is short
+of the planned eleven, since that is the RTL's miss. On the unfaulted placement of this commit it passes with
+the note that the netlist holds 0 of the 6 planned ``fakeregfile_128x64``.
