@@ -1,0 +1,46 @@
+#!/bin/bash
+# Integration checks
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+missed=()
+
+# Run one step and count it
+step() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  local start=$SECONDS
+  if "$@"; then
+    echo "=== $name passed in $((SECONDS - start)) s"
+    passed=$((passed + 1))
+  else
+    echo "=== $name FAILED in $((SECONDS - start)) s"
+    failed=$((failed + 1))
+    missed+=("$name")
+  fi
+}
+
+# Require a final verdict line from sign-off
+signoff_step() {
+  local log=build/ci/$1.log
+  shift
+  mkdir -p build/ci
+  signoff run "$@" 2>&1 | tee "$log"
+  local status=${PIPESTATUS[0]}
+  grep -q '^SIGNOFF \(PASS\|OPEN\|PARTIAL\)' "$log" && [ "$status" -eq 0 ]
+}
+
+step bench signoff_step bench signoff/rma_engine.toml --only lock,design,bench,mutants
+step flow make ci-flow
+step equivalence make ci-equivalence
+step early signoff_step early signoff/rma_engine.toml --early build/flow/3_place.def
+step floorplan make ci-floorplan
+
+if [ ${#missed[@]} -gt 0 ]; then
+  echo "missed: ${missed[*]}"
+fi
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
