@@ -1,0 +1,4 @@
+# Netlist of a layout stage
+
+read_db $::env(SCAN_ODB)
+write_verilog $::env(SCAN_NETLIST)
