@@ -5,6 +5,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 include tools/flow.mk
+include flow/scan.mk
 
 BUILD := build
 FLOW := $(BUILD)/flow
