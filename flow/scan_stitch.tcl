@@ -264,10 +264,20 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         }
     }
 
-    # Drive scan_out through a buffer, to keep the port load off the last flop's own net
-    set buffer [add_cell $buffer_master scan_out_buffer_$chain $previous]
-    [$buffer findITerm A] connect $previous_net
-    [$buffer findITerm Y] connect [$block findNet "scan_out\[$chain\]"]
+    # Move the last flop's output and loads onto the scan_out net
+    # A net that already drives another port keeps it and reaches scan_out through a buffer.
+    set out_net [$block findNet "scan_out\[$chain\]"]
+    if {[llength [$previous_net getBTerms]]} {
+        set buffer [add_cell $buffer_master scan_out_buffer_$chain $previous]
+        [$buffer findITerm A] connect $previous_net
+        [$buffer findITerm Y] connect $out_net
+    } else {
+        foreach iterm [$previous_net getITerms] {
+            $iterm disconnect
+            $iterm connect $out_net
+        }
+        odb::dbNet_destroy $previous_net
+    }
     lappend lengths $length
     lassign [[lindex $groups $chain 1 0 2 0] getLocation] x0 y0
     lassign [$previous getLocation] x1 y1
