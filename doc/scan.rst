@@ -11,7 +11,7 @@ Port                Direction  Use
 ==================  =========  =================================================================
 ``scan_en``         in         selects the scan input of every flop and opens the clock gates
 ``scan_in[15:0]``   in         first cell of chain *i*
-``scan_out[15:0]``  out        last cell of chain *i*, through a buffer
+``scan_out[15:0]``  out        last cell of chain *i*
 ``clk``             in         shift clock of the core flops
 ``ctrl_clk``        in         shift clock of the control flops, same waveform as ``clk``
 ==================  =========  =================================================================
@@ -34,9 +34,9 @@ The two stages of each reset synchronizer stay together, first stage then second
 feeds only the second and never ends a chain. A chain that ends on a first stage fails the sign-off crossing
 check.
 
-``scan_out[i]`` is driven from the last ``QN`` through a ``BUFx2_ASAP7_75t_R``, which replaces the constant
-that the RTL drives onto the port. The stage stops if any scan flop is left off a chain, and it reports each
-chain's length and its wire length between flops.
+The constant that the RTL drives onto each ``scan_out`` port is removed, and the last flop's ``QN`` net with its
+loads becomes the port's net. Repair then buffers the port as it does every other. The stage stops if any scan
+flop is left off a chain, and it reports each chain's length and its wire length between flops.
 
 Lockup latches
 --------------
@@ -58,7 +58,7 @@ Timing-driven global placement already buffers ``scan_en`` for the fanout limit,
 within the slew and capacitance limits. The stitch stage leaves every scan enable on the net it has and
 checks that all of them, 25,132 flops and 10 clock gates, reach ``scan_en`` through buffers only. After
 stitching the tree had 1,302 buffers in 10 levels with a fanout of at most 64. After a trial repair and
-detailed placement it had 1,361 buffers in 12 levels with a fanout of at most 47, and no slew, capacitance or
+detailed placement it had 1,360 buffers in 12 levels with a fanout of at most 47, and no slew, capacitance or
 fanout violation.
 
 Chain description
@@ -203,10 +203,10 @@ cycles, 15.7 us.
 Step                                   Result
 =====================================  ==========================================================
 Stitch stage                           16 chains of 1,570 or 1,571 flops, one lockup latch, 1 s
-Chain description                      25,132 cells, every link one inversion, 6 s
-Shift simulation, three loads          no mismatch after loading or unloading, 5 s
+Chain description                      25,132 cells, every link one inversion, 4 s
+Shift simulation, three loads          no mismatch after loading or unloading, 4 s
 Self-test, corrupted description       all 25,132 cells wrong after loading and after unloading
-Description of ``6_dplace`` (trial)    inverter pairs on 20 links, shift simulation passed
+Description of ``6_dplace`` (trial)    inverter pairs on 14 links, shift simulation passed
 Three-cell case                        equal to the expected description
 =====================================  ==========================================================
 
@@ -217,9 +217,9 @@ without the chains:
 ==============================  =====================  ====================
 Figure at detailed placement    Without chains         With chains (trial)
 ==============================  =====================  ====================
-Worst setup slack               92.1 ps                117.8 ps
+Worst setup slack               92.1 ps                105.9 ps
 Worst hold slack                22.2 ps                22.3 ps
-Cell area                       21,840 um2             21,764 um2
+Cell area                       21,840 um2             21,757 um2
 ==============================  =====================  ====================
 
 Each check was seen to fail once on a bad input. The stitch stage stopped with
