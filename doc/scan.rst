@@ -47,9 +47,9 @@ data launched on a rising edge is held until the falling edge and the capturing 
 This gives the capturing side about half a shift period of hold margin against skew between the two clock
 trees. The latch is marked dont-touch, so repair neither sizes nor removes it.
 
-The placement above needs exactly one latch, ``scan_lockup_2``, from ``ctrl_clk`` to ``clk`` in chain 2. The
-final netlist otherwise holds no latch, so the sign-off configuration must list ``scan_lockup_*`` under
-``[[allow]]`` with ``what = "latch"``.
+The first placement (see Results) needs exactly one latch, ``scan_lockup_2``, from ``ctrl_clk`` to ``clk`` in
+chain 2. The final netlist otherwise holds no latch, so the sign-off configuration must list ``scan_lockup_*``
+under ``[[allow]]`` with ``what = "latch"``.
 
 Scan enable
 -----------
