@@ -37,7 +37,7 @@ INPUTS_1_floorplan := $(KEYS)/synth.key flow/floorplan.tcl flow/macros.tcl flow/
 INPUTS_2_scan := $(KEYS)/1_floorplan.key flow/scan_swap.tcl $(FLOW_COMMON)
 INPUTS_3_grid := $(KEYS)/2_scan.key flow/grid.tcl flow/bumps.py $(FLOW_COMMON)
 INPUTS_4_gplace := $(KEYS)/3_grid.key flow/place.tcl $(FLOW_COMMON)
-INPUTS_5_repair := $(KEYS)/4_gplace.key flow/repair.tcl $(FLOW_COMMON)
+INPUTS_5_repair := $(KEYS)/4_stitch.key flow/repair.tcl $(FLOW_COMMON)
 INPUTS_6_dplace := $(KEYS)/5_repair.key flow/detail.tcl $(FLOW_COMMON)
 INPUTS_ir := $(KEYS)/6_dplace.key flow/ir.tcl $(FLOW_COMMON)
 
@@ -48,7 +48,7 @@ $(KEYS)/1_floorplan.key: $(KEYS)/synth.key
 $(KEYS)/2_scan.key: $(KEYS)/1_floorplan.key
 $(KEYS)/3_grid.key: $(KEYS)/2_scan.key
 $(KEYS)/4_gplace.key: $(KEYS)/3_grid.key
-$(KEYS)/5_repair.key: $(KEYS)/4_gplace.key
+$(KEYS)/5_repair.key: $(KEYS)/4_stitch.key
 $(KEYS)/6_dplace.key: $(KEYS)/5_repair.key
 $(KEYS)/ir.key: $(KEYS)/6_dplace.key
 $(KEYS)/%.key: FORCE
@@ -80,7 +80,7 @@ $(FLOW)/3_grid.odb: $(KEYS)/3_grid.key | $(FLOW)/2_scan.odb
 $(FLOW)/4_gplace.odb: $(KEYS)/4_gplace.key | $(FLOW)/3_grid.odb
 	$(LAYOUT) flow/place.tcl 2>&1 | tee $(LOGS)/4_gplace.log
 
-$(FLOW)/5_repair.odb: $(KEYS)/5_repair.key | $(FLOW)/4_gplace.odb
+$(FLOW)/5_repair.odb: $(KEYS)/5_repair.key | $(FLOW)/4_stitch.odb
 	$(LAYOUT) flow/repair.tcl 2>&1 | tee $(LOGS)/5_repair.log
 
 $(FLOW)/6_dplace.odb: $(KEYS)/6_dplace.key | $(FLOW)/5_repair.odb

@@ -1,7 +1,7 @@
 # Timing repair
 
 source flow/open.tcl
-open_stage 4_gplace
+open_stage 4_stitch
 estimate_parasitics -placement
 
 # Buffer every port that switches

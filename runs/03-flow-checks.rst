@@ -20,13 +20,15 @@ ties low, did not stop the run.
 
 The floorplan check (``make ci-floorplan``) runs twice. The second run puts one fault of each kind into the
 placed design before checking: a macro turned MX, a die of twice the height, a cell moved onto a macro, an
-``m_axi_`` pin moved to the west edge and a plain flop added. It reported every one of them, among others::
+``m_axi_`` pin moved to the west edge, a plain flop added and, once the chains were stitched, one flop's scan
+input tied back to its data input. It reported every one of them, among others::
 
     FAIL die aspect 0.348 outside 0.6666 to 1.5
     FAIL u_get_return.u_contexts.u_macro is turned MX
     FAIL _076303_ lies within the halo of u_request_path.u_window_check.g_bank\[0\].u_table.u_macro
     FAIL m_axi_araddr[0] is on the west edge on M4, planned east on M4 or M6
     FAIL plain_flop_fault is a DFFHQNx1_ASAP7_75t_R, not a scan flop
+    FAIL 1 of 25133 scan flops are left off the chains
     check: every fault put in was found
 
 The check places every macro of the netlist against the netlist itself and only notes a netlist that is short

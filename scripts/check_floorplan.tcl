@@ -60,6 +60,14 @@ if {[info exists ::env(CHECK_FAULTS)]} {
         }
     }
     odb::dbInst_create $block [[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_R] plain_flop_fault
+    foreach inst [$block getInsts] {
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+            set data [[$inst findITerm D] getNet]
+            [$inst findITerm SI] disconnect
+            [$inst findITerm SI] connect $data
+            break
+        }
+    }
     set die [$block getDieArea]
 }
 
@@ -247,13 +255,20 @@ foreach net [$block getNets] {
     }
 }
 
-# Scan flops
+# Scan flops and chains
+# Lockup latches between the clocks of a chain are the only other sequential cells allowed. A flop whose scan
+# input still follows its data input is not on a chain yet.
 puts "check: scan"
 set flops 0
+set lockups 0
 set unstitched 0
 foreach inst $standard {
     set master [$inst getMaster]
     if {![$master isSequential] || [string match ICG* [$master getName]]} continue
+    if {[string match scan_lockup_* [$inst getName]] && [string match DLL* [$master getName]]} {
+        incr lockups
+        continue
+    }
     incr flops
     if {![string match SDFH* [$master getName]]} {
         fault "[$inst getName] is a [$master getName], not a scan flop"
@@ -264,11 +279,17 @@ foreach inst $standard {
     }
     if {[[$inst findITerm SI] getNet] eq [[$inst findITerm D] getNet]} { incr unstitched }
 }
-puts "check: $flops scan flops, $unstitched not yet on a chain"
+if {$unstitched && $unstitched < $flops} { fault "$unstitched of $flops scan flops are left off the chains" }
+foreach bterm [$block getBTerms] {
+    if {[string match scan_out* [$bterm getName]] && !$unstitched && [[$bterm getNet] getITermCount] == 0} {
+        fault "[$bterm getName] ends no chain"
+    }
+}
+puts "check: $flops scan flops, [expr {$unstitched ? "none stitched yet" : "all on chains"}], $lockups lockup latches"
 
 # Verdict
 if {[info exists ::env(CHECK_FAULTS)]} {
-    set wanted {{is turned MX} {die aspect} {within the halo} {planned east} {not a scan flop}}
+    set wanted {{is turned MX} {die aspect} {within the halo} {planned east} {not a scan flop} {left off the chains}}
     set missed [lmap text $wanted { expr {[lsearch -glob $faults "*$text*"] < 0 ? $text : [continue]} }]
     if {[llength $missed]} {
         puts "check: FAIL, faults put in but not found: [join $missed {, }]"
