@@ -40,10 +40,11 @@ set_output_delay {*}$control -max 1000 $config_out
 set_output_delay {*}$control -min 0 $config_out
 
 # Scan ports
-# scan_en is left free here, so the flow times and repairs the shift paths at the core clock. The sign-off modes
-# hold it by case analysis.
+# Nothing drives or samples the scan ports in functional operation, so they take a nominal 100 ps at the core
+# clock. scan_en is left free here, so the flow also times and repairs the shift paths at the core clock, and
+# the 100 ps leaves most of the cycle to the scan enable tree. The sign-off modes hold scan_en by case analysis.
 set scan_ports_in [get_ports {scan_en scan_in*}]
-set_input_delay {*}$core -max 0 $scan_ports_in
+set_input_delay {*}$core -max 100 $scan_ports_in
 set_input_delay {*}$core -min 0 $scan_ports_in
-set_output_delay {*}$core -max 0 [get_ports scan_out*]
+set_output_delay {*}$core -max 100 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
