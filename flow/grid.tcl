@@ -30,6 +30,19 @@ add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing [expr {$m7_pitch / 2 -
 add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.6 -pitch 20 -offset 0.3 -number_of_straps 1
 add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.6 -pitch 20 -offset [expr {$core_width - 1.476}] -number_of_straps 1
 
+# Put a pair of M7 straps beside the east side of each macro
+# The core straps stop at a macro's halo, so the rows beside it would reach a strap of each net only after most
+# of a pitch, and port buffers crowd the corner east of the descriptor row. The west side is left to the pin
+# escapes, and a macro at the east edge already has the edge pair.
+set core_x0 [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set offset [expr {[[$inst getBBox] xMax] / double($dbu) - $core_x0 + 1.38}]
+    if {$offset < $core_width - 3.0} {
+        add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.6 -pitch 20 -offset $offset -number_of_straps 1
+    }
+}
+
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 5.2 -offset 1.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 5.2 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
