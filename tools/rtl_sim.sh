@@ -1,0 +1,15 @@
+#!/usr/bin/env bash
+# RTL simulation in Poppy
+
+set -u
+if [ $# -lt 3 ]; then
+  echo "usage: tools/rtl_sim.sh FILE_LIST TOP SEED [+PLUSARG ...]"
+  exit 2
+fi
+list=$1
+top=$2
+seed=$3
+shift 3
+
+# Four states, so registers start unknown until their reset acts
+exec poppy sim -f "$list" --top "$top" --timescale 1ns/1ps --seed "$seed" --threads 4 "$@"
