@@ -6,6 +6,7 @@ SHELL := /bin/bash
 
 include tools/flow.mk
 include flow/scan.mk
+include flow/checks.mk
 
 BUILD := build
 FLOW := $(BUILD)/flow

@@ -1,0 +1,27 @@
+# Own checks
+
+# The Makefile reads this file ahead of its own paths, so the paths here are written out.
+.DEFAULT_GOAL := all
+
+.PHONY: own-checks check-reset check-reset-case
+
+# Every check and its bad input, each run to its verdict
+OWN_CHECKS := check-reset-case check-reset
+
+own-checks:
+	@failed=""; \
+	for target in $(OWN_CHECKS); do \
+	  echo "=== $$target"; \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	count=$$(echo $$failed | wc -w); \
+	echo "own checks: $$(( $(words $(OWN_CHECKS)) - count )) passed, $$count failed$${failed:+ ($$failed )}"; \
+	test -z "$$failed"
+
+# Four-state reset check on the RTL, and on a copy with one reset removed
+check-reset:
+	python3 scripts/reset_x.py --simulator "$(SIMULATE_RTL)"
+
+check-reset-case:
+	python3 scripts/reset_x.py --simulator "$(SIMULATE_RTL)" --fault tests/cases/reset_x/bvalid_reset.patch \
+	    --expect-fail

@@ -1,0 +1,73 @@
+# Verdicts and tool runs of the project's own checks
+
+import os
+import shlex
+import shutil
+import subprocess
+import sys
+import threading
+import time
+
+PASSED = 0
+FAILED = 1
+CANNOT_RUN = 2
+
+
+class Check:
+    """A check prints its progress under its name and ends on one verdict line."""
+
+    def __init__(self, name, expect_fail=False):
+        self.name = name
+        self.expect_fail = expect_fail
+
+    def say(self, text):
+        print(f"{self.name}: {text}", flush=True)
+
+    def cannot_run(self, reason):
+        self.say(f"ERROR, cannot run: {reason}")
+        sys.exit(CANNOT_RUN)
+
+    def need_files(self, *paths):
+        for path in paths:
+            if not path or not os.path.isfile(path):
+                self.cannot_run(f"missing file {path}")
+
+    def need_command(self, command):
+        program = shlex.split(command)[0]
+        if not (shutil.which(program) or os.access(program, os.X_OK)):
+            self.cannot_run(f"no command {program}")
+
+    def finish(self, passed, summary):
+        # A bad input must fail the check, so the verdict turns round under expect_fail
+        if self.expect_fail:
+            if passed:
+                self.say(f"self-test FAIL, the bad input passed: {summary}")
+                sys.exit(FAILED)
+            self.say(f"self-test, the bad input failed as it must: {summary}")
+            sys.exit(PASSED)
+        self.say(f"{'PASS' if passed else 'FAIL'}, {summary}")
+        sys.exit(PASSED if passed else FAILED)
+
+    def run(self, arguments, log_path, timeout, show=lambda line: False, environment=None):
+        """Run a tool into its log, echo the lines that show selects, and return its exit status."""
+        self.need_command(arguments[0])
+        start = time.time()
+        try:
+            with open(log_path, "w") as log:
+                process = subprocess.Popen(arguments, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
+                                           env=environment)
+                watchdog = threading.Timer(timeout, process.kill)
+                watchdog.start()
+                for line in process.stdout:
+                    log.write(line)
+                    if show(line):
+                        print("  " + line.rstrip(), flush=True)
+                status = process.wait()
+                watchdog.cancel()
+        except OSError as error:
+            self.cannot_run(f"{arguments[0]}: {error}")
+        if time.time() - start >= timeout:
+            self.cannot_run(f"{arguments[0]} timed out after {timeout} s, log in {log_path}")
+        self.say(f"{os.path.basename(arguments[0])} ended with status {status} after {time.time() - start:.0f} s, "
+                 f"log in {log_path}")
+        return status
