@@ -3,10 +3,17 @@
 # The Makefile reads this file ahead of its own paths, so the paths here are written out.
 .DEFAULT_GOAL := all
 
-.PHONY: own-checks check-reset check-reset-case
+.PHONY: own-checks check-reset check-reset-case check-slvt check-slvt-case
+
+# Layout under check: the final one by default, or a saved stage such as CHECK_STAGE=6_dplace
+CHECK_STAGE ?= final
+CHECK_DEF ?= build/flow/$(CHECK_STAGE).def
+
+# Limits of the specification
+SLVT_LIMIT_PCT := 35
 
 # Every check and its bad input, each run to its verdict
-OWN_CHECKS := check-reset-case check-reset
+OWN_CHECKS := check-reset-case check-reset check-slvt-case check-slvt
 
 own-checks:
 	@failed=""; \
@@ -25,3 +32,10 @@ check-reset:
 check-reset-case:
 	python3 scripts/reset_x.py --simulator "$(SIMULATE_RTL)" --fault tests/cases/reset_x/bvalid_reset.patch \
 	    --expect-fail
+
+# SLVT share of the layout's cells
+check-slvt:
+	python3 scripts/slvt_share.py $(CHECK_DEF) --macros $(MACROS) --limit $(SLVT_LIMIT_PCT)
+
+check-slvt-case:
+	python3 scripts/slvt_share.py tests/cases/slvt_share/slvt_heavy.def --limit $(SLVT_LIMIT_PCT) --expect-fail
