@@ -12,5 +12,5 @@ SIMULATE_NETLIST = tools/netlist_sim.sh
 # RTL simulation in four states: a file list, the top module, a seed and plusargs
 SIMULATE_RTL = tools/rtl_sim.sh
 
-# Netlist simulation with activity: a file list, the top module, the scope, a start in ns, the SAIF and plusargs
+# Netlist simulation with activity: a file list, the top modules, the scope, a start in ns, the SAIF and plusargs
 SIMULATE_ACTIVITY = tools/activity_sim.sh
