@@ -141,7 +141,7 @@ Bits       Field       Description
 118:107    reply_tag   Returned in every reply beat of a get
 =========  ==========  =================================================================
 
-Fields other than ``first`` are read only on a first beat. The engine takes the number of beats of a put from ``length``. It counts a framing error, and changes nothing else, when a payload beat has ``first`` set or when ``req_tlast`` does not mark exactly the last beat that ``length`` gives. A beat with ``first`` clear that arrives while no packet is open is accepted, discarded and counted as a framing error. This is how the engine resynchronizes after its own reset while the transport layer is in the middle of a packet.
+Fields other than ``first`` are read only on a first beat. The engine takes the number of beats of a put from ``length``. It counts one framing error for each beat of a packet that has ``first`` set after the first beat, or whose ``req_tlast`` does not match the last beat that ``length`` gives, and otherwise carries out the request as ``length`` gives. A beat with ``first`` clear that arrives while no packet is open is accepted, discarded and counted as a framing error. This is how the engine resynchronizes after its own reset while the transport layer is in the middle of a packet.
 
 ``req_tkeep`` masks payload bytes. A put writes byte ``i`` only if it lies within ``length`` and its ``req_tkeep`` bit is set.
 
