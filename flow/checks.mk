@@ -3,17 +3,23 @@
 # The Makefile reads this file ahead of its own paths, so the paths here are written out.
 .DEFAULT_GOAL := all
 
-.PHONY: own-checks check-reset check-reset-case check-slvt check-slvt-case
+.PHONY: own-checks check-reset check-reset-case check-slvt check-slvt-case check-idle check-idle-case
 
 # Layout under check: the final one by default, or a saved stage such as CHECK_STAGE=6_dplace
 CHECK_STAGE ?= final
 CHECK_DEF ?= build/flow/$(CHECK_STAGE).def
 
+# The final netlist and its typical parasitics from sign-off, where they exist
+# Before that, the netlist is written from the DEF and the wires are estimated from placement.
+CHECK_NETLIST ?= $(if $(filter final,$(CHECK_STAGE)),build/flow/final.v)
+CHECK_SPEF ?= $(if $(filter final,$(CHECK_STAGE)),$(wildcard build/signoff/rma_engine/parasitics/TT.spef))
+
 # Limits of the specification
 SLVT_LIMIT_PCT := 35
+IDLE_LIMIT_PCT := 15
 
 # Every check and its bad input, each run to its verdict
-OWN_CHECKS := check-reset-case check-reset check-slvt-case check-slvt
+OWN_CHECKS := check-reset-case check-reset check-slvt-case check-slvt check-idle-case check-idle
 
 own-checks:
 	@failed=""; \
@@ -39,3 +45,15 @@ check-slvt:
 
 check-slvt-case:
 	python3 scripts/slvt_share.py tests/cases/slvt_share/slvt_heavy.def --limit $(SLVT_LIMIT_PCT) --expect-fail
+
+# Idle against full-load power from netlist runs of the bench, and with every clock gate held open
+IDLE_OPTIONS = --def $(CHECK_DEF) $(if $(CHECK_NETLIST),--netlist $(CHECK_NETLIST)) \
+    $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) --layout-tool "$(LAYOUT)" --simulator "$(SIMULATE_NETLIST)" \
+    --activity "$(SIMULATE_ACTIVITY)" --limit $(IDLE_LIMIT_PCT)
+
+check-idle:
+	python3 scripts/idle_power.py $(IDLE_OPTIONS)
+
+check-idle-case:
+	python3 scripts/idle_power.py $(IDLE_OPTIONS) --tie tests/cases/idle_power/gates_open.tie \
+	    --work build/checks/idle_case --expect-fail
