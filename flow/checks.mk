@@ -3,11 +3,13 @@
 # The Makefile reads this file ahead of its own paths, so the paths here are written out.
 .DEFAULT_GOAL := all
 
-.PHONY: own-checks check-reset check-reset-case check-slvt check-slvt-case check-idle check-idle-case
+.PHONY: own-checks check-reset check-reset-case check-slvt check-slvt-case check-idle check-idle-case \
+    check-ir check-ir-case
 
 # Layout under check: the final one by default, or a saved stage such as CHECK_STAGE=6_dplace
 CHECK_STAGE ?= final
 CHECK_DEF ?= build/flow/$(CHECK_STAGE).def
+CHECK_BUMPS ?= build/flow/bumps.csv
 
 # The final netlist and its typical parasitics from sign-off, where they exist
 # Before that, the netlist is written from the DEF and the wires are estimated from placement.
@@ -17,9 +19,12 @@ CHECK_SPEF ?= $(if $(filter final,$(CHECK_STAGE)),$(wildcard build/signoff/rma_e
 # Limits of the specification
 SLVT_LIMIT_PCT := 35
 IDLE_LIMIT_PCT := 15
+IR_LIMIT_PCT := 3
+IR_SCALE := 1.25
 
 # Every check and its bad input, each run to its verdict
-OWN_CHECKS := check-reset-case check-reset check-slvt-case check-slvt check-idle-case check-idle
+OWN_CHECKS := check-reset-case check-reset check-slvt-case check-slvt check-idle-case check-idle \
+    check-ir-case check-ir
 
 own-checks:
 	@failed=""; \
@@ -57,3 +62,18 @@ check-idle:
 check-idle-case:
 	python3 scripts/idle_power.py $(IDLE_OPTIONS) --tie tests/cases/idle_power/gates_open.tie \
 	    --work build/checks/idle_case --expect-fail
+
+# IR drop at 1.25 times peak power from the bumps, with the workload's activity when check-idle has kept it for
+# this layout, and the report of each rail as a hand-off view
+IR_REPORT ?= build/checks/ir/rma_engine.ir.rpt
+IR_ACTIVITY ?= $(shell cmp -s build/checks/idle/layout.def $(CHECK_DEF) && ls build/checks/idle/peak.saif 2>/dev/null)
+IR_OPTIONS = --def $(CHECK_DEF) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) --limits signoff/rma_engine.limits.toml \
+    --scale $(IR_SCALE) --limit $(IR_LIMIT_PCT) --layout-tool "$(LAYOUT)"
+
+check-ir:
+	python3 scripts/ir_peak.py $(IR_OPTIONS) --bumps $(CHECK_BUMPS) $(if $(IR_ACTIVITY),--activity $(IR_ACTIVITY)) \
+	    --report $(IR_REPORT)
+
+check-ir-case:
+	python3 scripts/ir_peak.py $(IR_OPTIONS) --bumps tests/cases/ir_peak/no_vss_bumps.csv --work build/checks/ir_case \
+	    --report build/checks/ir_case/rma_engine.ir.rpt --expect-fail
