@@ -6,23 +6,24 @@
 .PHONY: own-checks check-reset check-reset-case check-slvt check-slvt-case check-idle check-idle-case \
     check-ir check-ir-case
 
-# Layout under check: the final one by default, or a saved stage such as CHECK_STAGE=6_dplace
+# Layout under check
+# Until the layout is routed, CHECK_STAGE names a saved stage, such as 6_dplace.
 CHECK_STAGE ?= final
 CHECK_DEF ?= build/flow/$(CHECK_STAGE).def
 CHECK_BUMPS ?= build/flow/bumps.csv
 
-# The final netlist and its typical parasitics from sign-off, where they exist
-# Before that, the netlist is written from the DEF and the wires are estimated from placement.
+# Final netlist and parasitics
+# Before the final layout, the netlist is written from the DEF and the wires are estimated from placement.
 CHECK_NETLIST ?= $(if $(filter final,$(CHECK_STAGE)),build/flow/final.v)
 CHECK_SPEF ?= $(if $(filter final,$(CHECK_STAGE)),$(wildcard build/signoff/rma_engine/parasitics/TT.spef))
 
-# Limits of the specification
+# Limits
 SLVT_LIMIT_PCT := 35
 IDLE_LIMIT_PCT := 15
 IR_LIMIT_PCT := 3
 IR_SCALE := 1.25
 
-# Every check and its bad input, each run to its verdict
+# Every check and bad input
 OWN_CHECKS := check-reset-case check-reset check-slvt-case check-slvt check-idle-case check-idle \
     check-ir-case check-ir
 
@@ -36,44 +37,44 @@ own-checks:
 	echo "own checks: $$(( $(words $(OWN_CHECKS)) - count )) passed, $$count failed$${failed:+ ($$failed )}"; \
 	test -z "$$failed"
 
-# Four-state reset check on the RTL, and on a copy with one reset removed
+# Reset check
 check-reset:
-	python3 scripts/reset_x.py --simulator "$(SIMULATE_RTL)"
+	python3 -B scripts/reset_x.py --simulator "$(SIMULATE_RTL)"
 
 check-reset-case:
-	python3 scripts/reset_x.py --simulator "$(SIMULATE_RTL)" --fault tests/cases/reset_x/bvalid_reset.patch \
+	python3 -B scripts/reset_x.py --simulator "$(SIMULATE_RTL)" --fault tests/cases/reset_x/bvalid_reset.patch \
 	    --expect-fail
 
-# SLVT share of the layout's cells
+# SLVT share
 check-slvt:
-	python3 scripts/slvt_share.py $(CHECK_DEF) --macros $(MACROS) --limit $(SLVT_LIMIT_PCT)
+	python3 -B scripts/slvt_share.py $(CHECK_DEF) --macros $(MACROS) --limit $(SLVT_LIMIT_PCT)
 
 check-slvt-case:
-	python3 scripts/slvt_share.py tests/cases/slvt_share/slvt_heavy.def --limit $(SLVT_LIMIT_PCT) --expect-fail
+	python3 -B scripts/slvt_share.py tests/cases/slvt_share/slvt_heavy.def --limit $(SLVT_LIMIT_PCT) --expect-fail
 
-# Idle against full-load power from netlist runs of the bench, and with every clock gate held open
+# Idle power
 IDLE_OPTIONS = --def $(CHECK_DEF) $(if $(CHECK_NETLIST),--netlist $(CHECK_NETLIST)) \
     $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) --layout-tool "$(LAYOUT)" --simulator "$(SIMULATE_NETLIST)" \
     --activity "$(SIMULATE_ACTIVITY)" --limit $(IDLE_LIMIT_PCT)
 
 check-idle:
-	python3 scripts/idle_power.py $(IDLE_OPTIONS)
+	python3 -B scripts/idle_power.py $(IDLE_OPTIONS)
 
 check-idle-case:
-	python3 scripts/idle_power.py $(IDLE_OPTIONS) --tie tests/cases/idle_power/gates_open.tie \
+	python3 -B scripts/idle_power.py $(IDLE_OPTIONS) --tie tests/cases/idle_power/gates_open.tie \
 	    --work build/checks/idle_case --expect-fail
 
-# IR drop at 1.25 times peak power from the bumps, with the workload's activity when check-idle has kept it for
-# this layout, and the report of each rail as a hand-off view
+# IR drop at 1.25 times peak
+# The workload's activity is used when check-idle has kept it for this layout. The report is a hand-off view.
 IR_REPORT ?= build/checks/ir/rma_engine.ir.rpt
 IR_ACTIVITY ?= $(shell cmp -s build/checks/idle/layout.def $(CHECK_DEF) && ls build/checks/idle/peak.saif 2>/dev/null)
 IR_OPTIONS = --def $(CHECK_DEF) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) --limits signoff/rma_engine.limits.toml \
     --scale $(IR_SCALE) --limit $(IR_LIMIT_PCT) --layout-tool "$(LAYOUT)"
 
 check-ir:
-	python3 scripts/ir_peak.py $(IR_OPTIONS) --bumps $(CHECK_BUMPS) $(if $(IR_ACTIVITY),--activity $(IR_ACTIVITY)) \
+	python3 -B scripts/ir_peak.py $(IR_OPTIONS) --bumps $(CHECK_BUMPS) $(if $(IR_ACTIVITY),--activity $(IR_ACTIVITY)) \
 	    --report $(IR_REPORT)
 
 check-ir-case:
-	python3 scripts/ir_peak.py $(IR_OPTIONS) --bumps tests/cases/ir_peak/no_vss_bumps.csv --work build/checks/ir_case \
+	python3 -B scripts/ir_peak.py $(IR_OPTIONS) --bumps tests/cases/ir_peak/no_vss_bumps.csv --work build/checks/ir_case \
 	    --report build/checks/ir_case/rma_engine.ir.rpt --expect-fail

@@ -188,7 +188,8 @@ def main():
     os.makedirs(args.work, exist_ok=True)
     layout_tool = shlex.split(args.layout_tool)
 
-    # Copy the layout, since the flow may write it again while the check runs
+    # Copy the layout
+    # The flow may write the stage again while the check runs.
     layout = os.path.join(args.work, "layout.def")
     shutil.copy(args.layout, layout)
     netlist = os.path.join(args.work, "layout.v")
@@ -206,7 +207,7 @@ def main():
     wires = f"parasitics {args.spef}" if args.spef else "wires estimated from placement"
     check.say(f"netlist of {args.layout}, {wires}")
 
-    # Collect the cell and macro models and the bench
+    # Collect the models and the bench
     models = prepare_models(args.work, netlist, args.platform, ".")
     bench = [line.strip() for line in open("tb/files.f") if line.strip()]
     file_list = os.path.join(args.work, "files.f")
@@ -215,7 +216,7 @@ def main():
     instances = read_instances(netlist)
     check.say(f"{len(instances)} instances in the netlist")
 
-    # Run each test on the netlist, then again with activity over its window
+    # Run each test twice
     faults, saifs = [], []
     for run in RUNS:
         plusargs = [f"+test={run}", "+period_ns=1.0"]
@@ -230,7 +231,7 @@ def main():
         if start is None or end is None:
             check.cannot_run(f"the {run} run printed no {run}_start_ns and {run}_end_ns")
 
-        # End two cycles after the window, once the bench has printed its figures
+        # The second run ends two cycles after the window, once the bench has printed its figures.
         saif = os.path.join(args.work, f"{run}.net.saif")
         log_path = os.path.join(args.work, f"{run}_activity.log")
         status = check.run(shlex.split(args.activity) + [file_list, "rma_tb,power_window", "rma_tb.dut", str(start),
@@ -274,7 +275,7 @@ def main():
             out.write(f"{run}_mw {power[run]:.4f}\n")
         out.write(f"idle_pct {share:.2f}\nlimit_pct {args.limit:g}\nfaults {len(faults)}\n")
 
-    # Keep the full-load activity for the IR report, once the run passes
+    # Keep the peak activity
     peak = os.path.join(args.work, "peak.saif")
     if os.path.exists(peak):
         os.remove(peak)

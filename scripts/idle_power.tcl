@@ -3,7 +3,7 @@
 source scripts/open_layout.tcl
 read_layout $::env(POWER_DEF)
 
-# Write the netlist for the simulation, and stop there
+# Netlist for simulation
 if {[info exists ::env(POWER_NETLIST)]} {
     write_verilog $::env(POWER_NETLIST)
     puts "idle_power: netlist written to $::env(POWER_NETLIST)"
@@ -11,7 +11,7 @@ if {[info exists ::env(POWER_NETLIST)]} {
 }
 puts "idle_power: [time_typical $::env(POWER_SPEF)]"
 
-# Report each run from its activity
+# Power of each run
 foreach {run saif} $::env(POWER_RUNS) {
     tee -variable annotation [list read_saif -scope rma_tb/dut $saif]
     regexp {Annotated (\d+) pin} $annotation -> pins

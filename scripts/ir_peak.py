@@ -89,7 +89,7 @@ def main():
     check.need_files(args.layout, args.bumps, args.limits, *(path for path in (args.spef, args.activity) if path))
     os.makedirs(args.work, exist_ok=True)
 
-    # Read the sources, the supply and the macro figures
+    # Read the bumps, supply and macros
     bumps = read_bumps(check, args.bumps)
     supply = supply_voltage(check, args.platform)
     with open(args.limits, "rb") as limits:
@@ -105,7 +105,8 @@ def main():
             for name, x, y, pad in bumps[rail]:
                 sources.write(f"{x}, {y}, {pad}, {voltage}\n")
 
-    # Analyze a copy of the layout, since the flow may write it again meanwhile
+    # Analyze a copy of the layout
+    # The flow may write the stage again while the check runs.
     layout = os.path.join(args.work, "layout.def")
     shutil.copy(args.layout, layout)
     environment = dict(os.environ, IR_DEF=layout, IR_SPEF=args.spef, IR_ACTIVITY=args.activity,
@@ -123,7 +124,7 @@ def main():
         "estimated, inputs toggling on half of the cycles and clock gates open"
     power = re.search(r"ir_peak: peak ([\d.]+) mW of cells and ([\d.]+) mW of macros", log)
 
-    # Write the report of each rail
+    # Write the report
     lines = [
         "IR drop report of rma_engine",
         "",

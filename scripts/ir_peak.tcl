@@ -4,7 +4,8 @@ source scripts/open_layout.tcl
 read_layout $::env(IR_DEF)
 puts "ir_peak: [time_typical $::env(IR_SPEF)]"
 
-# Peak activity: the workload's when given, else every input toggling on half of the cycles with the gates open
+# Peak activity
+# Without the workload's activity, every input toggles on half of the cycles and every clock gate stays open.
 if {$::env(IR_ACTIVITY) ne ""} {
     tee -variable annotation [list read_saif -scope rma_tb/dut $::env(IR_ACTIVITY)]
     regexp {Annotated (\d+) pin} $annotation -> annotated
@@ -19,14 +20,14 @@ if {$::env(IR_ACTIVITY) ne ""} {
     puts "ir_peak: estimated activity"
 }
 
-# Instance power at the peak
+# Instance power
 set scene [sta::cmd_scene]
 set power {}
 foreach cell [get_cells *] {
     dict set power [get_full_name $cell] [lindex [sta::instance_power $cell $scene] 3]
 }
 
-# Spread each clock gate's switching power over the cells it clocks
+# Spread clock gate power
 # Before the clock tree is built, a gate drives its registers directly and its power would stand at one point.
 foreach gate [get_cells -filter "ref_name =~ ICG*" *] {
     set output [get_pins -of_objects $gate -filter "direction == output"]
@@ -42,7 +43,7 @@ foreach gate [get_cells -filter "ref_name =~ ICG*" *] {
     }
 }
 
-# Macros at the specification's figures
+# Macro power
 set cell_total 0.0
 foreach {name watts} $power { set cell_total [expr {$cell_total + $watts}] }
 set macro_total 0.0
@@ -63,11 +64,12 @@ dict for {name watts} $power {
     set_pdnsim_inst_power -inst $name -power [expr {$watts * $::env(IR_SCALE)}]
 }
 
-# M8 and M9 resistance, which the kit leaves out
+# M8 and M9 resistance
+# The kit leaves both layers without resistance, and sign-off takes the same value.
 set_layer_rc -layer M8 -resistance 0.01
 set_layer_rc -layer M9 -resistance 0.01
 
-# Analyze each rail from its bumps alone
+# Analyze each rail
 set results [open $::env(IR_OUT)/rails.txt w]
 puts $results [format "cells_mw %.4f\nmacros_mw %.4f" [expr {$cell_total * 1e3}] [expr {$macro_total * 1e3}]]
 foreach net {VDD VSS} {

@@ -11,7 +11,8 @@ proc read_layout {def} {
     read_def $def
 }
 
-# Time the typical corner in the functional mode, where sign-off counts power
+# Typical corner, functional mode
+# Sign-off counts power at the typical corner.
 proc time_typical {spef} {
     foreach lib [corner_libs TT] { read_liberty $lib }
     read_constraints {constraints/rma_engine.sdc constraints/func.sdc}

@@ -38,7 +38,7 @@ class Check:
             self.cannot_run(f"no command {program}")
 
     def finish(self, passed, summary):
-        # A bad input must fail the check, so the verdict turns round under expect_fail
+        # A bad input must fail the check, so the verdict turns round under expect_fail.
         if self.expect_fail:
             if passed:
                 self.say(f"self-test FAIL, the bad input passed: {summary}")

@@ -42,7 +42,7 @@ def main():
     args = parser.parse_args()
     check = Check("reset_x", args.expect_fail)
 
-    # Collect the RTL, the macro and clock gate models and the bench
+    # Collect the sources
     check.need_files("rtl/files.f", "sim/files.f", BENCH)
     design = read_list("rtl/files.f")
     models = read_list("sim/files.f")
@@ -56,7 +56,7 @@ def main():
     with open(file_list, "w") as out:
         out.write("\n".join(design + models + [BENCH]) + "\n")
 
-    # Simulate, and read the bench's verdict
+    # Simulate and read the verdict
     check.say(f"simulating {len(design)} RTL files with seed {args.seed}")
     log_path = os.path.join(args.work, f"sim_{tag}.log")
     status = check.run(shlex.split(args.simulator) + [file_list, "reset_x_tb", str(args.seed)], log_path,

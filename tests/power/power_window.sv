@@ -5,7 +5,7 @@
 module power_window;
   real end_ns;
 
-  // End the run at the window's end, so that the activity covers the window alone
+  // End the run with the window
   initial begin
     if ($value$plusargs("power_to_ns=%f", end_ns)) begin
       #(end_ns);

@@ -80,7 +80,7 @@ module reset_x_tb;
 
   rma_engine dut (.*);
 
-  // Drive clk, and ctrl_clk at half its rate with rising edges aligned
+  // Clocks with rising edges aligned
   initial begin
     forever begin
       #0.5;
@@ -91,7 +91,7 @@ module reset_x_tb;
     end
   end
 
-  // Random request beats, held until taken
+  // Random request beats
   always @(posedge clk) begin
     if (!req_tvalid || req_tready) begin
       req_tvalid <= $urandom_range(3) == 0;
@@ -103,7 +103,8 @@ module reset_x_tb;
     rsp_tready <= $urandom_range(1);
   end
 
-  // Host fabric, reset with rst_n; it never answers, since no window is ever valid
+  // Host fabric
+  // No window is ever valid, so the host takes requests but never answers.
   always @(posedge clk) begin
     m_axi_awready <= rst_n && $urandom_range(1);
     m_axi_wready <= rst_n && $urandom_range(1);
@@ -170,7 +171,7 @@ module reset_x_tb;
     lite_answers += int'(s_axil_rvalid === 1'b1 && s_axil_rready);
   end
 
-  // Sample every control output on each falling clk edge
+  // Sample the control outputs
   string phase = "power-on";
   bit checking = 1'b0;
   longint cycle = 0;
@@ -229,7 +230,7 @@ module reset_x_tb;
     repeat (count) @(negedge clk);
   endtask
 
-  // Hold the named resets low, then run traffic and report the phase
+  // One reset phase
   task automatic reset_phase(string name, bit core, bit control);
     int answers_before;
     int beats_before;
