@@ -1,0 +1,222 @@
+Own checks
+==========
+
+Sign-off judges ``rma_engine`` against most limits of the specification. Four are left that it does not measure,
+and the project checks them with scripts of its own: no control output may be unknown after a reset, at most
+35% of the cells may be SLVT, standard-cell power at idle may be at most 15% of that at full load, and the
+static IR drop may be at most 3% of the supply on each rail at 1.25 times peak power.
+
+Each script prints its progress as it runs and ends on one verdict line, ``NAME: PASS, ...`` or
+``NAME: FAIL, ...``. It exits with 0 on a pass and 1 on a fail. It exits with 2, after a line
+``NAME: ERROR, cannot run: ...``, when a tool or file is missing, a report lacks a section, a line cannot be
+read, or a tool crashes or runs out of time. Each check also has a bad input that it must fail.
+
+=================  ======================================  ===========================  ====================
+Make target        Limit                                   Script                       Bad input
+=================  ======================================  ===========================  ====================
+``check-reset``    no control output X or Z after a reset  ``scripts/reset_x.py``       ``check-reset-case``
+``check-slvt``     SLVT at most 35% of cells               ``scripts/slvt_share.py``    ``check-slvt-case``
+``check-idle``     idle at most 15% of full load           ``scripts/idle_power.py``    ``check-idle-case``
+``check-ir``       at most 3% per rail at 1.25 x peak      ``scripts/ir_peak.py``       ``check-ir-case``
+=================  ======================================  ===========================  ====================
+
+Running the checks
+------------------
+
+``make own-checks`` runs every bad input and every check to its verdict, even after a failure, and ends on the
+line ``own checks: N passed, M failed``. It exits non-zero if any of them failed, so that the full sign-off run
+can call it after the sign-off command. The rules are in ``flow/checks.mk``, which also holds the limits. Outputs go to
+``build/checks/``.
+
+The layout checks read the final layout by default. Until the layout is routed, you name a saved stage of the
+flow instead, for example ``make own-checks CHECK_STAGE=6_dplace``. These variables select the inputs:
+
+=================  ============================================  ==============================================
+Variable           Default                                       Use
+=================  ============================================  ==============================================
+``CHECK_STAGE``    ``final``                                     Stage of ``build/flow/`` under check
+``CHECK_DEF``      ``build/flow/$(CHECK_STAGE).def``             Layout for SLVT, idle power and IR
+``CHECK_NETLIST``  ``build/flow/final.v`` for ``final``          Netlist of that layout, else written from it
+``CHECK_SPEF``     ``parasitics/TT.spef`` of the sign-off run    Typical parasitics, else wires estimated from
+                   for ``final``, where it exists                placement
+``CHECK_BUMPS``    ``build/flow/bumps.csv``                      Bump map of the flow (``flow/bumps.py``)
+``IR_ACTIVITY``    ``build/checks/idle/peak.saif`` when          Workload activity, else an estimate
+                   ``check-idle`` ran on the same layout
+``IR_REPORT``      ``build/checks/ir/rma_engine.ir.rpt``         The IR report, a hand-off view
+=================  ============================================  ==============================================
+
+Each check copies the layout it reads into its own folder first, because the flow may write the stage again
+while the check runs.
+
+Reset check
+-----------
+
+``tests/reset/reset_x_tb.sv`` drives ``rma_engine`` from its ports alone, and ``scripts/reset_x.py`` runs it on
+the RTL in the four-state simulator (``SIMULATE_RTL``), in which every register starts unknown until its reset
+acts. The bench applies the resets in four phases. Each reset pin is held low for 24 core cycles, and traffic
+runs for 600 core cycles after the pins rise.
+
+=====  ================  =========================
+Phase  Resets            State before
+=====  ================  =========================
+1      both              power-on, all unknown
+2      ``rst_n`` alone   running traffic
+3      ``ctrl_rst_n``    running traffic
+       alone
+4      both              running traffic
+=====  ================  =========================
+
+A reset has acted 10 core cycles after its pin falls (the synchronizer's three control cycles and the register
+behind it). From the first phase's point of action to the end of the run, every control output is sampled on
+each falling edge of ``clk``, and a value with an X or Z bit fails the check. Payload fields are sampled only
+while their valid is high.
+
+=================================================================  ============================
+Outputs                                                            Sampled
+=================================================================  ============================
+``req_tready``, ``rsp_tvalid``                                     every cycle
+``m_axi_awvalid``, ``m_axi_wvalid``, ``m_axi_arvalid``             every cycle
+``m_axi_bready``, ``m_axi_rready``                                 every cycle
+``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``          every cycle
+``s_axil_bvalid``, ``s_axil_rvalid``, ``irq``                      every cycle
+``rsp_tkeep``, ``rsp_tuser``                                       while ``rsp_tvalid``
+``m_axi_awid``, ``m_axi_awaddr``, ``m_axi_awlen``                  while ``m_axi_awvalid``
+``m_axi_wstrb``, ``m_axi_wlast``                                   while ``m_axi_wvalid``
+``m_axi_arid``, ``m_axi_araddr``, ``m_axi_arlen``                  while ``m_axi_arvalid``
+``s_axil_bresp``                                                   while ``s_axil_bvalid``
+``s_axil_rresp``                                                   while ``s_axil_rvalid``
+=================================================================  ============================
+
+The traffic is random and legal. Request beats arrive on a quarter of the cycles and are held until taken.
+AXI4-Lite reads and writes go to the whole register map, with an occasional unaligned address or partial
+strobe. The host takes AW, W and AR at random and never answers, since no window is valid. The AXI4-Lite master
+is reset with ``ctrl_rst_n`` and the host fabric with ``rst_n``, as the interface specification requires. The
+check fails if no request beat or AXI4-Lite answer passed the ports. ``--seed N`` gives another random draw.
+
+The bad input ``tests/cases/reset_x/bvalid_reset.patch`` removes the control reset of the AXI4-Lite write
+response valid register. ``make check-reset-case`` applies it to a copy of the RTL under
+``build/checks/reset/fault/`` and passes only if the check fails.
+
+SLVT check
+----------
+
+``scripts/slvt_share.py`` counts the cells of a DEF's ``COMPONENTS`` section, or the instances of a netlist, by
+the threshold flavor in the master name (``_SL``, ``_L``, ``_R``). Taps, fill and decap cells and the macros are
+not counted, as in the sign-off cell count. A master with no known flavor, or a section whose count differs from
+its header, stops the check. It fails if SLVT cells are more than 35% of the cells counted. The bad input
+``tests/cases/slvt_share/slvt_heavy.def`` holds four SLVT cells in ten.
+
+Idle power check
+----------------
+
+``scripts/idle_power.py`` compares the standard-cell power of two bench runs on the netlist of the layout,
+``test=idle`` (link up, no requests) and ``test=workload`` (back-to-back aligned puts, the peak workload), at the
+typical corner, which is where sign-off counts power. It fails if idle power is more than 15% of full-load power,
+or if either run fails the bench on the netlist. The macros are left out, since the specification counts their
+power separately.
+
+1. The netlist is ``final.v``, or is written from the DEF by ``scripts/idle_power.tcl``.
+2. Each test runs on the netlist in the simulator (``SIMULATE_NETLIST``) with the kit's cell models, without
+   delays, and the macro models of ``sim/``. The bench prints the window that it measures, for example
+   ``FIGURE idle_start_ns`` and ``FIGURE idle_end_ns``. Both windows are 3,000 core cycles, and the workload's is
+   the bench's sustained-rate window.
+3. The test runs again with the activity of ``rma_tb.dut`` recorded from the window's start
+   (``SIMULATE_ACTIVITY``), and ``tests/power/power_window.sv`` ends the run two cycles after the window's end. The
+   repeated run must print the same window, and the SAIF must cover it.
+4. The simulator records activity by net, and the power analysis reads it by cell pin, so the script rewrites the
+   SAIF for every pin from the netlist's connections. A pin with no activity stops the check.
+5. ``scripts/idle_power.tcl`` runs in the place-and-route tool on the layout with the typical Liberty of the LVT
+   and RVT cells, the functional constraints and the SPEF, or wires estimated from placement. It reads each
+   SAIF and reports power. Activity must reach 95% of the pins. Standard-cell power is the total less the
+   macro group.
+
+When both runs pass the bench, the workload's pin activity is kept as ``build/checks/idle/peak.saif`` for the
+IR check.
+
+Note that nets that stay unknown through a window, such as data registers that no request has loaded since the
+reset, count as not switching. The script prints their number for each run. Before the clock tree is built, the
+clock ports drive the registers and gates directly, and no cell is charged with the power of those nets, so a
+figure at placement leaves out the trunk above the gates.
+
+The bad input ``tests/cases/idle_power/gates_open.tie`` ties the test enable of every clock gate high in a copy
+of the netlist, so that no branch stops at idle. ``make check-idle-case`` passes only if idle power then exceeds
+the limit.
+
+IR check
+--------
+
+``scripts/ir_peak.py`` writes the IR report at 1.25 times peak power, which is the view that the specification
+asks for. Sign-off's own IR check judges the drop at peak power against 2.4%, the same limit scaled by 1.25.
+``scripts/ir_peak.tcl`` runs in the place-and-route tool and builds the load as follows:
+
+1. Peak activity is the workload's from ``check-idle``, when it was taken on the same layout. Otherwise every
+   input toggles on half of the cycles and every clock gate is held open, as in ``make ir``. The report says
+   which.
+2. Each cell's power comes from the typical corner. A clock gate's switching power is shared out among the cells
+   that it clocks, because before the clock tree the gate drives them directly.
+3. Each macro draws the specification's figure from ``signoff/rma_engine.limits.toml`` (3.0 mW for a
+   ``fakeram_256x128``, 1.5 mW for a ``fakeregfile_128x64`` and 1.0 mW for the ``fakeregfile_64x64``).
+4. Every instance's power is multiplied by 1.25.
+5. M8 and M9, which the kit leaves without resistance, get 0.01 ohm per um of minimum-width wire, the value
+   that sign-off uses.
+6. Each rail is fed from its own bumps of the bump map alone, each bump at the M9 strap points under its pad, and
+   ``analyze_power_grid`` solves it.
+
+The drop is taken as a percentage of 0.7 V, the nominal voltage of the typical Liberty, which the script reads
+from the files. A rail with no bump fails before the analysis. The report ``build/checks/ir/rma_engine.ir.rpt``
+gives the layout, the activity and the power, and for each rail the worst drop, its location, the total
+current and the bumps that feed it.
+
+The bad input ``tests/cases/ir_peak/no_vss_bumps.csv`` is the bump map of the present die with every VSS bump
+removed.
+
+Results at placement
+--------------------
+
+These figures come from ``make own-checks CHECK_STAGE=6_dplace`` on the placement that the flow wrote at 17:56
+on 2026-12-20: 99,675 cells, 11 macros, a die of 175.824 x 254.880 um and 24 bumps. It was synthesized from the
+working tree, whose completion unit was not yet committed, and the reset check ran on the same RTL. Wires are
+estimated from placement, and there is no clock tree yet.
+
+=============  ==========================================================  =========  =======
+Check          Result                                                      Limit      Verdict
+=============  ==========================================================  =========  =======
+Reset          0 of 33,463 samples unknown over 2,499 cycles (seed 1)      0          PASS
+SLVT           0 SLVT, 6,033 LVT (6.1%), 93,642 RVT (93.9%)                35%        PASS
+Idle power     0.303 mW against 60.65 mW, 0.5%                             15%        PASS
+IR, VDD        9.05 mV, 1.29% at 103.0 mW (147.1 mA)                       3%         PASS
+IR, VSS        8.10 mV, 1.16% at 103.0 mW (147.1 mA)                       3%         PASS
+=============  ==========================================================  =========  =======
+
+Both bench runs passed on the netlist. The idle window ran from 480 to 3,480 ns and the workload window from
+1,080 to 4,080 ns, in which the netlist took 998 headers and 998 beats per 1,000 cycles. At idle, 0.277 mW is
+the internal power of the registers that stay clocked, and 0.023 mW is leakage. At full load the registers draw
+37.1 mW, the logic 17.6 mW and the clock gates and buffers 5.9 mW. The IR analysis used the workload's
+activity, 60.65 mW of cells and 22.00 mW of macros before the factor of 1.25, and found the worst points
+at (67.72, 118.53) um on VDD and (64.91, 118.26) um on VSS, both on M1 in the middle band.
+
+Every bad input failed, as it must:
+
+=============  ==============================================================================
+Bad input      Result
+=============  ==============================================================================
+Reset          ``s_axil_bvalid`` and ``s_axil_wready`` unknown in 7,291 of 32,909 samples
+SLVT           40.0% SLVT in 10 cells
+Idle power     35.04 mW against 64.53 mW, 54.3%, and the workload test fails on the netlist
+IR             VSS fed by no bump
+=============  ==============================================================================
+
+A bump map with a single VSS bump (``B0_1``) was also analyzed with the workload's activity. VSS then dropped
+151.0 mV, 21.57%, and the check failed on that rail.
+
+What is not checked
+-------------------
+
+* The final layout has not been checked, since the layout is not yet routed. Its netlist and SPEF will replace
+  the placed netlist and the estimated wires, and its clock tree will add the trunk to the idle figure.
+* The reset check runs on the RTL with one seed. The netlist's reset is left to sign-off's gate-level
+  simulation.
+* The netlist runs have no delays, so glitches are not counted in the idle power.
+* Power is analyzed at the typical corner only, as in sign-off. Leakage at the slow corner is several times
+  higher, which would raise the idle share.
+* The IR check is static. It judges neither current density nor dynamic drop.
