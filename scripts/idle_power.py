@@ -208,7 +208,10 @@ def main():
     check.say(f"netlist of {args.layout}, {wires}")
 
     # Collect the models and the bench
-    models = prepare_models(args.work, netlist, args.platform, ".")
+    try:
+        models = prepare_models(args.work, netlist, args.platform, ".")
+    except SystemExit as error:
+        check.cannot_run(str(error))
     bench = [line.strip() for line in open("tb/files.f") if line.strip()]
     file_list = os.path.join(args.work, "files.f")
     with open(file_list, "w") as out:
