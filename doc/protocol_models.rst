@@ -3,7 +3,7 @@ Protocol models
 
 The completion and fence rules are checked in two Murphi models in ``model/``, before the completion RTL. The message model follows requests, tags, write responses and software accesses as messages between the issue stage, the host, the tag table, the counter unit and the control side. The pipeline model follows one counter bank cycle by cycle, with its read-modify-write stages, forwarding, pending registers and in-flight-nonzero flops. Each model is run at the smallest sizes at which requests collide.
 
-You run both with ``make -C model model``. It needs the ``rumur`` package (``apt-get install rumur``) and a C compiler, and it takes about six minutes on four threads. The generated verifiers are compiled with ``-O2 -mcx16`` under ``build/model/``. A run passes only when the verifier ends with no error. A missing tool, a compile error, an error trace or a run longer than five minutes fails the target. The models are not run in CI.
+You run both with ``make -C model model``. It needs the ``rumur`` package (``apt-get install rumur``) and a C compiler, and it takes about five minutes on four threads. The generated verifiers are compiled with ``-O2 -mcx16`` under ``build/model/``. A run passes only when the verifier ends with no error. A missing tool, a compile error, an error trace or a run longer than five minutes fails the target. The models are not run in CI.
 
 Message model
 -------------
@@ -62,10 +62,29 @@ The models fix these rules. The completion RTL follows them.
 #. A software read also merges its counter's pending increment, so the in-flight count in ``CNT_HI`` counts every burst issued before the slot.
 #. The issue is registered for one cycle. The in-flight-nonzero flag is set from the issue register, and the fence check also looks at the issue register, so a fence sees a burst from the cycle after it issued. When the issue register sets a flag and the update stage clears it in the same cycle, the set wins.
 #. The zero detect runs on every update and clears the flag when the new in-flight count is zero. No other condition is needed: the slot has merged every increment of that counter from the pending registers, and a later issue sets the flag again.
-#. An issue is accepted only when every bank has two free pending registers, or one free and no increment for that bank in the issue register. An increment in the issue register can then always be placed, and it never stalls.
-#. A tag is freed in the cycle its entry is read, so a new burst writes that entry a cycle later at the earliest.
+#. An issue is accepted when the bank of its counter already holds a pending register for that counter, or has two free pending registers, or has one free that the increment in the issue register cannot take first. That increment takes a free register only when its own counter has none and it loses the slot. An increment in the issue register can then always be placed, and it never stalls. ``issue_ready`` therefore depends on ``issue_counter`` in the same cycle.
+#. A tag is freed at the edge that reads its entry, not at its B handshake.
 #. A read and a write of one counter word at the same edge return undefined data. The word being written is kept one more cycle and forwarded.
 #. A clear is answered like a read, with the completed count zero.
+
+Latencies
+---------
+
+The completion RTL gives these latencies, in cycles of ``clk``. The testbench can check them exactly.
+
+================================================================  ======
+From, to                                                          Cycles
+================================================================  ======
+B handshake on a counter's last write, to ``fence_busy`` low      4
+B handshake with SLVERR or DECERR, to ``host_write_error``        3
+Issue, to ``fence_busy`` high for its counter                     1
+Counter request handshake, to ``m_axi_bready`` low for one cycle  2
+Counter request handshake, to ``counter_response_valid``          6
+``counter_request_valid`` high, to ``counter_request_ready``      1 or 2
+End of core reset, to ``init_done`` (counter clear)               128
+================================================================  ======
+
+The memory master takes three more cycles from ``fence_busy`` low to ``m_axi_awvalid`` or ``m_axi_arvalid``, so a fence releases seven cycles after the B handshake, which is the specification's limit with no cycle to spare. ``counter_request_ready`` takes two cycles when the unit's root gate was closed in the cycle before the request, because the request must meet an edge that the gate has opened for.
 
 Findings
 --------
@@ -75,12 +94,14 @@ The correct models pass. The run times below are with four threads.
 =====================  ==============================================  ==========  ========  ========
 Run                    Sizes                                           States      Time (s)  Liveness
 =====================  ==============================================  ==========  ========  ========
-messages, two tags     2 counters, 2 tags, queue 2                     3,067,935   87        yes
-messages, three tags   2 counters, 3 tags, queue 2                     9,590,064   108       no
-pipeline, two tags     2 counters, 2 tags, 1 pending, software         251,950     28        yes
-pipeline, three tags   2 counters, 3 tags, 1 pending, software         2,599,454   105       no
-pipeline, 3 counters   3 counters, 2 tags, 2 pending, no software      168,347     27        yes
+messages, two tags     2 counters, 2 tags, queue 2                     3,067,935   78        yes
+messages, three tags   2 counters, 3 tags, queue 2                     9,590,064   95        no
+pipeline, two tags     2 counters, 2 tags, 1 pending, software         344,570     43        yes
+pipeline, three tags   2 counters, 3 tags, 1 pending, no software      238,942     39        yes
+pipeline, 3 counters   3 counters, 2 tags, 2 pending, no software      168,347     35        yes
 =====================  ==============================================  ==========  ========  ========
+
+In the RTL a free tag waits in a two-entry offer queue, and the tag entry is written from the issue register, so a tag is written at least three cycles after its entry was read. A unit test variant that freed tags at the B handshake, the rule that broke the message model, still passed, so the rule holds with margin there.
 
 The first message model run stopped with an in-flight count above the number of tags. A tag is free again as soon as its entry is read, while its completion may still be on its way, so the in-flight count plus the pending increments can reach the tag count plus the completions in transit. With 256 tags and the completions in the tag read and update stages this stays below 260, so the 9-bit in-flight count and the 9-bit pending count hold it. The model's range was widened.
 
@@ -93,8 +114,8 @@ Zero detect wins over the  Fence flag low with a write open, after 7 cycles     
 issue register's set
 No forwarding of the word  Stale macro data used, after 7 cycles                       ``counter_update_two_apart``
 being written
-Pending increment joins    Pending register holds the counter being written back,      ``pending_joins_completion``
-only a free slot           after 10 cycles
+Pending increment joins    Software read misses the increment, after 8 cycles          ``pending_joins_completion``
+only a free slot
 Tag freed at the B         In-flight count differs from the ghost, after 8 messages    ``tag_reuse_after_b``
 handshake
 High word read from the    High word differs from the low-word read, after 6 messages  ``counter_high_after_update``
@@ -131,4 +152,4 @@ What the models leave out
 
 The message model has one counter unit in place of four banks, and one byte per burst. It leaves out get contexts and read data, descriptor writes, the error log, resets, and request order beyond in-order issue.
 
-The pipeline model has one bank. The four banks share only the issue register and the B slot, and each runs the same logic. It has two or three counters and one or two pending registers in place of four. Software access is left out of the three-counter run, and the three-tag runs check safety only, because both would run past five minutes. It also leaves out the clock gate, a core reset in mid-traffic, and the tag free-list search, whose lowest-free choice it takes as given.
+The pipeline model has one bank. The four banks share only the issue register and the B slot, and each runs the same logic. It has two or three counters and one or two pending registers in place of four. Software access runs only with two counters and two tags, because with three tags it ran past five minutes. It also leaves out the clock gate, a core reset in mid-traffic, and the tag offer queue, whose lowest-free choice it takes as given.

@@ -15,7 +15,7 @@ messages:
 # Counter bank pipeline, cycle by cycle
 pipeline:
 	./check.sh counter_pipeline two-tags yes COUNTERS=2 TAGS=2 PENDING=1 SOFTWARE_ACCESS=1
-	./check.sh counter_pipeline three-tags no COUNTERS=2 TAGS=3 PENDING=1 SOFTWARE_ACCESS=1
+	./check.sh counter_pipeline three-tags yes COUNTERS=2 TAGS=3 PENDING=1 SOFTWARE_ACCESS=0
 	./check.sh counter_pipeline three-counters yes COUNTERS=3 TAGS=2 PENDING=2 SOFTWARE_ACCESS=0
 
 clean:

@@ -152,12 +152,25 @@ begin
   return TAGS;
 end;
 
--- Issue may go ahead only if the issue register can always be placed
-function issue_allowed(): boolean;
+-- Issue on a counter may go ahead only if its increment can always be placed next cycle:
+-- its own pending register, or a free one that the issue register cannot take first
+function has_pending(c: counter_t): boolean;
 begin
+  for p: pending_t do
+    if pending[p].valid & pending[p].counter = c then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+function issue_allowed(c: counter_t): boolean;
+var allocates: boolean;
+begin
+  allocates := issue_reg.valid & !has_pending(issue_reg.counter) & issue_reg.counter != c;
   return !clearing
        & free_tag() < TAGS
-       & (free_pending() >= 2 | (free_pending() = 1 & !issue_reg.valid));
+       & (has_pending(c) | free_pending() >= 2 | (free_pending() = 1 & !allocates));
 end;
 
 -- Apply the update stage's merged increments, decrement, clear and bytes
@@ -260,7 +273,7 @@ rule "cycle"
   (issue_sel < COUNTERS | issue_size = 1)
   & (b_sel < TAGS | b_ok)
   & (software_sel > 0 | software_counter = 0)
-  & (issue_sel = COUNTERS | issue_allowed())
+  & (issue_sel = COUNTERS | issue_allowed(issue_sel))
   & (b_sel = TAGS | (bready & tag_state[b_sel] = TAG_HOST))
   & (software_sel = 0 | (SOFTWARE_ACCESS = 1 & !clearing & !software.valid & !software_busy))
 ==>
