@@ -3,7 +3,7 @@
 module rma_engine
   import rma_pkg::*;
 #(
-  parameter int REQ_QUEUE_DEPTH = 16
+  parameter int REQ_QUEUE_DEPTH = 8
 ) (
   input  logic                      clk,
   input  logic                      ctrl_clk,
