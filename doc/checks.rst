@@ -167,47 +167,52 @@ from the files. A rail with no bump fails before the analysis. The report ``buil
 gives the layout, the activity and the power, and for each rail the worst drop, its location, the total
 current and the bumps that feed it.
 
-The bad input ``tests/cases/ir_peak/no_vss_bumps.csv`` is the bump map of the present die with every VSS bump
-removed.
+The bad input ``tests/cases/ir_peak/no_vss_bumps.csv`` is the bump map of an earlier die (175.824 x 254.880 um)
+with every VSS bump removed. It fails on any die, because the check stops before the analysis when a rail has no
+bump.
 
 Results at placement
 --------------------
 
-These figures come from ``make own-checks CHECK_STAGE=6_dplace`` on the placement that the flow wrote at 17:56
-on 2026-12-20: 99,675 cells, 11 macros, a die of 175.824 x 254.880 um and 24 bumps. It was synthesized from the
-working tree, whose completion unit was not yet committed, and the reset check ran on the same RTL. Wires are
-estimated from placement, and there is no clock tree yet.
+These figures come from ``make own-checks CHECK_STAGE=6_dplace`` on the placement that the flow wrote at 18:16
+on 2026-12-20 from commit 3abf1e5 (request queue of 8 entries): 80,262 cells, 11 macros, a die of
+165.024 x 237.600 um and 20 bumps. The reset check ran on the RTL of the same commit. Wires are estimated from
+placement, and there is no clock tree yet.
 
 =============  ==========================================================  =========  =======
 Check          Result                                                      Limit      Verdict
 =============  ==========================================================  =========  =======
 Reset          0 of 33,463 samples unknown over 2,499 cycles (seed 1)      0          PASS
-SLVT           0 SLVT, 6,033 LVT (6.1%), 93,642 RVT (93.9%)                35%        PASS
-Idle power     0.303 mW against 60.65 mW, 0.5%                             15%        PASS
-IR, VDD        9.05 mV, 1.29% at 103.0 mW (147.1 mA)                       3%         PASS
-IR, VSS        8.10 mV, 1.16% at 103.0 mW (147.1 mA)                       3%         PASS
+SLVT           0 SLVT, 3,650 LVT (4.5%), 76,612 RVT (95.5%)                35%        PASS
+Idle power     0.298 mW against 51.15 mW, 0.6%                             15%        PASS
+IR, VDD        7.70 mV, 1.10% at 91.4 mW (130.6 mA)                        3%         PASS
+IR, VSS        8.17 mV, 1.17% at 91.4 mW (130.6 mA)                        3%         PASS
 =============  ==========================================================  =========  =======
 
 Both bench runs passed on the netlist. The idle window ran from 480 to 3,480 ns and the workload window from
-1,080 to 4,080 ns, in which the netlist took 998 headers and 998 beats per 1,000 cycles. At idle, 0.277 mW is
-the internal power of the registers that stay clocked, and 0.023 mW is leakage. At full load the registers draw
-37.1 mW, the logic 17.6 mW and the clock gates and buffers 5.9 mW. The IR analysis used the workload's
-activity, 60.65 mW of cells and 22.00 mW of macros before the factor of 1.25, and found the worst points
-at (67.72, 118.53) um on VDD and (64.91, 118.26) um on VSS, both on M1 in the middle band.
+1,080 to 4,080 ns, in which the netlist took 1,000 headers and 1,000 beats per 1,000 cycles. At idle, 0.277 mW
+is the internal power of the registers that stay clocked, and 0.018 mW is leakage. 54,395 of 82,665 nets stayed
+unknown through the idle window, against 2,541 through the workload window. At full load the registers draw
+30.5 mW, the logic 16.0 mW and the clock gates and buffers 4.7 mW.
+
+The IR analysis used the workload's activity, 51.14 mW of cells and 22.00 mW of macros before the factor of
+1.25. The worst VDD point is the supply pin of the write tag macro ``u_completion.g_tag_table[1].u_tags.u_macro``
+at (158.40, 19.10) um, and the worst VSS point a repair buffer at (74.90, 91.26) um.
 
 Every bad input failed, as it must:
 
 =============  ==============================================================================
 Bad input      Result
 =============  ==============================================================================
-Reset          ``s_axil_bvalid`` and ``s_axil_wready`` unknown in 7,291 of 32,909 samples
+Reset          ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_bvalid`` unknown in 7,291 of
+               32,909 samples
 SLVT           40.0% SLVT in 10 cells
-Idle power     35.04 mW against 64.53 mW, 54.3%, and the workload test fails on the netlist
+Idle power     28.45 mW against 55.05 mW, 51.7%, and the workload test fails on the netlist
 IR             VSS fed by no bump
 =============  ==============================================================================
 
-A bump map with a single VSS bump (``B0_1``) was also analyzed with the workload's activity. VSS then dropped
-151.0 mV, 21.57%, and the check failed on that rail.
+A bump map of this die with a single VSS bump (``B0_1``) was also analyzed with the workload's activity. VSS
+then dropped 109.0 mV, 15.57%, and the check failed on that rail.
 
 What is not checked
 -------------------
