@@ -29,7 +29,11 @@ Placement density overflow      0.100
 ==============================  ============================================
 
 The register file row runs from 53.8 um to the east edge at 162.9 um, so it reaches about 29 um past the
-middle of the die. The floorplan check passes, and the early sign-off run passes the placed DEF in both modes.
+middle of the die. The floorplan check passes. The early sign-off run passes the placed DEF (SIGNOFF PARTIAL,
+lock, placement, exceptions, constrained and sdc) with a configuration that adds to the committed one the two
+modes (``func`` from ``constraints/func.sdc`` and ``constraints/rma_engine.sdc``, ``shift`` from
+``constraints/shift.sdc``) and a port entry that gives the scan ports up to 0.1 ns in ``func``. Without such an
+entry, sign-off refuses any delay on the scan ports in ``func``, and without a delay they are unconstrained.
 
 Worst paths
 -----------
