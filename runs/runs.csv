@@ -1,5 +1,5 @@
 run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 01-first-synthesis,2026-12-20,detailed placement,79.7,0.0,22.2,0.100 (placement density),not routed,21892,86459
 02-power-grid,2026-12-20,detailed placement,92.1,0.0,22.2,0.098 (placement density),not routed,21840,85561
-04-scan-chains,2026-12-20,detailed placement,105.9,0.0,22.3,0.098 (placement density),not routed,21757,84675
+03-scan-chains,2026-12-20,detailed placement,105.9,0.0,22.3,0.098 (placement density),not routed,21757,84675
 04-whole-rtl,2026-12-20,detailed placement,52.9,0.0,17.9,0.100 (placement density),not routed,21895,80273
