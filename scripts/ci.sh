@@ -36,7 +36,7 @@ signoff_step() {
 step bench signoff_step bench signoff/rma_engine.toml --only lock,design,bench,mutants
 step flow make ci-flow
 step equivalence make ci-equivalence
-step early signoff_step early signoff/rma_engine.toml --early build/flow/3_place.def
+step early signoff_step early signoff/rma_engine.toml --early build/flow/placed.def
 step floorplan make ci-floorplan
 
 if [ ${#missed[@]} -gt 0 ]; then

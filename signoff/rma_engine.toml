@@ -1,6 +1,27 @@
 include = "signoff/rma_engine.limits.toml"
 design = "design.json"
 
+[files]
+synth = "build/synth/rma_engine.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc", "constraints/rma_engine.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# The scan ports carry a nominal 100 ps in the functional constraints, where scan_en holds every chain still
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]
