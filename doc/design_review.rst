@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture was reviewed before design work by working concrete cases through it and recomputing its budgets. Rows R1 to R12 are the first review, and rows S1 to S6 a second review of the revised specification. Every finding is fixed in the specification (``doc/specification.rst``) or the interface specification (``doc/interface.rst``). Runs named ``test=NAME`` are runs of the testbench, selected with ``+test=NAME``.
+The architecture was reviewed before design work by working concrete cases through it and recomputing its budgets. Rows R1 to R12 are the first review, rows S1 to S6 a second review of the revised specification, rows P1 to P7 the findings of the protocol models (``doc/protocol_models.rst``), and rows W1 and W2 weaknesses found later in simulation. Every finding is fixed in the specification (``doc/specification.rst``) or the interface specification (``doc/interface.rst``). Runs named ``test=NAME`` are runs of the testbench, selected with ``+test=NAME``.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +30,7 @@ The architecture was reviewed before design work by working concrete cases throu
    * - R4
      - A control edge falls on every other core edge. A one-cycle core strobe is missed by the control side, and a one-cycle control strobe is seen twice by the core, so one error-log pop removes two entries. A core reset while ``csr`` waits for a counter read leaves RVALID low for ever.
      - Serious
-     - The core tracks the control clock's phase, transfers are held levels taken once, and error events are counted in the core. Each domain sees the other's reset, core accesses answer SLVERR during a core reset, and answers from before a control reset are discarded.
+     - Every transfer between the domains is a toggle handshake whose levels are held until taken, so it acts once whatever the phase, and error events are counted in the core. Each domain sees the other's reset, core accesses answer SLVERR during a core reset, and answers from before a control reset are discarded.
      - ``test=errors``, ``test=core_reset``, ``test=control_reset``, crossings check of the sign-off run
    * - R5
      - Software rewrites a descriptor word by word. A put with the new key arrives between two writes, passes against the old bounds and writes into the old window.
@@ -46,7 +46,7 @@ The architecture was reviewed before design work by working concrete cases throu
      - An SDFH flop inverts from its scan input into its state, so a chain of N cells holds N inversions, the first before the first cell. A description with N-1 inversions between cells loads every cell inverted.
      - Serious
      - The chain description is generated cell by cell from the stitched netlist. The shift simulation uses patterns that are not symmetric and compares cell states by instance name.
-     - Scan shift run (planned)
+     - ``make scan-sim`` (shift simulation through every chain, with a corrupted description that must fail)
    * - R8
      - A queue entry is about 660 bits and the 512-bit stage registers about 8,100 flops, so 16 entries need about 19,500 flops rather than 16,000, and the first outline fits only 8 entries. The SRAM hold fix alone needs about 7,800 buffers.
      - Serious
@@ -103,4 +103,50 @@ The architecture was reviewed before design work by working concrete cases throu
      - A write error response takes the burst out of the in-flight count without adding bytes and is logged. A read error sets HOSTERR in that reply beat and is logged.
      - ``test=errors``
 
-The review also recomputed three budgets that needed no change: the uncontended fence release (6 stages against 7 cycles), the one-cycle counter forwarding (about 700 of 970 ps) and the descriptor read into its register (about 420 to 450 of 970 ps). The fence margin holds only if the fence check is driven from the next state of the in-flight bit (see the specification, Fence release). It is covered by ``test=fence`` and the sign-off run.
+   * - P1
+     - A completion on counter 0 empties its in-flight count in the same cycle that a new put's increment to counter 0 sits in the issue register. If the zero detect wins, a fenced get behind the new put issues while its write is open.
+     - Serious
+     - The set from the issue register wins over the clear, and ``fence_busy`` also looks at the issue register.
+     - ``test=fence`` (case ``fence_issue_meets_release``)
+   * - P2
+     - Two updates of one counter two cycles apart read the macro while the first result is being written, and use the old word.
+     - Serious
+     - The word being written is kept one more cycle and forwarded.
+     - ``test=counters`` (case ``counter_update_two_apart``)
+   * - P3
+     - A pending increment joins only a free slot, so it is left out when its counter's completion takes the slot, and a pending register then holds the counter being written back.
+     - Serious
+     - The slot merges every source that names its counter, pending registers included.
+     - ``test=counters`` (case ``pending_joins_completion``)
+   * - P4
+     - A tag is freed at the B handshake while its entry is still being read, and a new burst overwrites the entry.
+     - Serious
+     - A tag is freed in the cycle its entry is read.
+     - ``test=counters`` (case ``tag_reuse_after_b``)
+   * - P5
+     - The high word is read from the live counter rather than the latch, and a completion between the two reads tears the value.
+     - Serious
+     - ``CNT_LO`` latches the whole word and ``CNT_HI`` returns the latch.
+     - ``test=counter_access`` (case ``counter_high_after_update``)
+   * - P6
+     - A software read leaves out the counter's pending increment, so ``CNT_HI`` misses a burst in flight.
+     - Serious
+     - A software read merges its counter's pending increment.
+     - ``test=counter_access`` (case ``counter_read_with_pending``)
+   * - P7
+     - The in-flight count plus pending increments exceeds the number of tags while completions are in the pipeline.
+     - Minor
+     - The sum stays below 260, so the 9-bit fields hold it. No change.
+     - Message model, three-tag run
+   * - W1
+     - A get split at 4 KiB becomes two bursts from one request, and the request path takes one cycle for each burst, so a stream with split gets stays below one request per cycle.
+     - Minor
+     - None. The throughput target counts host-aligned 64-byte traffic, and each split get costs exactly one cycle.
+     - ``test=workload`` (second window, ``mixed_headers_per_kcycle`` against ``mixed_split_gets``)
+   * - W2
+     - The four root clock-gate enables can be stuck open without any change at the ports, so no port test can catch that fault.
+     - Minor
+     - None in the design. The idle power check (``doc/checks.rst``) fails when every gate is held open.
+     - Idle power check
+
+The review also recomputed three budgets that needed no change: the uncontended fence release (6 stages against 7 cycles), the one-cycle counter forwarding (about 700 of 970 ps) and the descriptor read into its register (about 420 to 450 of 970 ps). As built, the release takes exactly 7 cycles (4 in ``completion`` and 3 in ``mem_master``), so it has no margin. It is measured by ``test=fence``.

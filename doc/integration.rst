@@ -13,7 +13,7 @@ Port          func     shift    Source
 ``ctrl_clk``  500 MHz  100 MHz  Divided 2:1 from the source of ``clk`` in ``func``
 ============  =======  =======  ==================================================
 
-In ``func`` the rising edges of ``ctrl_clk`` must coincide with every other rising edge of ``clk`` at the block pins. It does not matter which of the two ``clk`` edges is chosen, because the core domain tracks the control clock's phase itself. The block's constraints declare ``ctrl_clk`` as a generated clock of ``clk`` divided by two, and paths between the domains are timed as synchronous paths of one core period with the two trees balanced inside the block. Any skew between the two pins therefore comes off the slack of those paths, so you must deliver both clocks from one divider point with matched routes. The slack left for that skew is reported by the sign-off run (planned).
+In ``func`` the rising edges of ``ctrl_clk`` must coincide with every other rising edge of ``clk`` at the block pins. It does not matter which of the two ``clk`` edges is chosen, because every transfer between the domains is a handshake that acts once whatever the phase. The block's constraints declare ``ctrl_clk`` as a generated clock of ``clk`` divided by two, and paths between the domains are timed as synchronous paths of one core period with the two trees balanced inside the block. Any skew between the two pins therefore comes off the slack of those paths, so you must deliver both clocks from one divider point with matched routes. The slack left for that skew is reported by the sign-off run (planned).
 
 In ``shift`` the tester drives ``clk`` and ``ctrl_clk`` from one source at 10 ns, in phase, and the constraints declare ``ctrl_clk`` as an undivided generated clock of ``clk``.
 

@@ -22,10 +22,10 @@ Unit              Function                                                      
 ``get_return``    R port register, get contexts, beat counters, reply register   1 x 64x64 1R1W (get contexts)               ``clk``, gate 4
 ``csr``           AXI4-Lite slave, registers, descriptor staging, ``irq``        none                                        ``ctrl_clk``
 ``csr_core``      Core side of register access, error counters and error log     none                                        ``clk``
-``clock_reset``   Reset synchronizers, control clock phase, root clock gates     none                                        both
+``clock_reset``   Reset synchronizers, root clock gates                          none                                        both
 ================  =============================================================  ==========================================  ===============
 
-``request_path`` holds the parser, the window check and the payload alignment. ``REQ_QUEUE_DEPTH`` is a parameter of ``rma_engine`` (16 planned, 8 to 32 allowed).
+``request_path`` holds the parser, the window check and the payload alignment. ``REQ_QUEUE_DEPTH`` is a parameter of ``rma_engine`` (8 to 32 allowed). It is set to 8, because the first synthesis gave 77,086 cells at 16 entries with the completion unit still a stub (run 01), already past the planned 50,000 cells, and 8 is the allowed depth nearest that plan.
 
 Pipeline
 --------
@@ -167,7 +167,7 @@ Clock                      Port     Period  Mode                                
 
 Setup uncertainty is 30 ps and hold uncertainty 8 ps. On-chip variation is 5% on cells and nets, 10% on macro cells.
 
-The rising edges of ``ctrl_clk`` coincide with every other rising edge of ``clk`` at the block pins. The constraints declare ``ctrl_clk`` as a generated clock of ``clk`` divided by two, so paths between the domains are timed as synchronous paths of one core period and carry no exception, and the clock tree is balanced across both clocks. The core domain keeps the control clock's phase in a register that samples a toggle of the control domain. Every transfer between the domains is a level held until the other side has taken it, so no event is lost and none acts twice.
+The rising edges of ``ctrl_clk`` coincide with every other rising edge of ``clk`` at the block pins. The constraints declare ``ctrl_clk`` as a generated clock of ``clk`` divided by two, so paths between the domains are timed as synchronous paths of one core period and carry no exception, and the clock tree is balanced across both clocks. Every transfer between the domains is a toggle handshake whose levels are held until the other side has taken them, so no event is lost and none acts twice, whichever core edge coincides with a control edge. The core therefore keeps no copy of the control clock's phase.
 
 Resets
 ------
