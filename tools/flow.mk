@@ -14,3 +14,6 @@ SIMULATE_RTL = tools/rtl_sim.sh
 
 # Netlist simulation with activity: a file list, the top modules, the scope, a start in ns, the SAIF and plusargs
 SIMULATE_ACTIVITY = tools/activity_sim.sh
+
+# Equivalence of a netlist with the RTL: the netlist and a work folder, with --expect-difference for a bad netlist
+CHECK_EQUIVALENCE = tools/equivalence.sh
