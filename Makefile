@@ -7,6 +7,7 @@ SHELL := /bin/bash
 include tools/flow.mk
 include flow/scan.mk
 include flow/checks.mk
+include flow/equivalence.mk
 
 BUILD := build
 FLOW := $(BUILD)/flow
