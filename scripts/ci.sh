@@ -33,7 +33,7 @@ signoff_step() {
   grep -q '^SIGNOFF \(PASS\|OPEN\|PARTIAL\)' "$log" && [ "$status" -eq 0 ]
 }
 
-step bench signoff_step bench signoff/rma_engine.toml --only lock,design,bench,mutants
+step bench signoff_step bench signoff/rma_engine.toml --only lock,design,bench,coverage,mutants
 step flow make ci-flow
 step equivalence make ci-equivalence
 step early signoff_step early signoff/rma_engine.toml --early build/flow/placed.def
