@@ -1,10 +1,16 @@
-include = "signoff/rma_engine.limits.toml"
+include = ["signoff/rma_engine.limits.toml", "signoff/rma_engine.sources.toml"]
 design = "design.json"
 
 [files]
 synth = "build/synth/rma_engine.v"
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
+
+# Power over the sustained workload, fed at the bumps
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
 
 # Modes
 [[mode]]
