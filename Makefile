@@ -18,7 +18,7 @@ MACROS := fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64
 OPENROAD := openroad -exit -no_splash
 FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: all synth floorplan grid place ir placed-def picture ci ci-flow ci-floorplan clean-flow FORCE
+.PHONY: all synth floorplan grid place cts groute route eco gds signoff power-sources ir placed-def picture ci ci-flow ci-floorplan clean-flow FORCE
 
 all: place
 
@@ -26,6 +26,11 @@ synth: $(NETLIST)
 floorplan: $(FLOW)/1_floorplan.odb
 grid: $(FLOW)/3_grid.odb
 place: $(FLOW)/6_dplace.odb
+cts: $(FLOW)/7_cts.odb
+groute: $(FLOW)/8_groute.odb
+route: $(FLOW)/9_droute.odb
+eco: $(FLOW)/10_eco.odb
+gds: $(FLOW)/final.gds
 ir: $(FLOW)/ir/summary.txt
 
 # Stage inputs
@@ -42,6 +47,10 @@ INPUTS_4_gplace := $(KEYS)/3_grid.key flow/place.tcl $(FLOW_COMMON)
 INPUTS_5_repair := $(KEYS)/4_stitch.key flow/repair.tcl $(FLOW_COMMON)
 INPUTS_6_dplace := $(KEYS)/5_repair.key flow/detail.tcl $(FLOW_COMMON)
 INPUTS_ir := $(KEYS)/6_dplace.key flow/ir.tcl $(FLOW_COMMON)
+INPUTS_7_cts := $(KEYS)/6_dplace.key flow/cts.tcl $(FLOW_COMMON)
+INPUTS_8_groute := $(KEYS)/7_cts.key flow/groute.tcl $(FLOW_COMMON)
+INPUTS_9_droute := $(KEYS)/8_groute.key flow/route.tcl $(FLOW_COMMON)
+INPUTS_10_eco := $(KEYS)/9_droute.key flow/eco.tcl $(FLOW_COMMON)
 
 # Content keys
 # Each key holds the hashes of its stage's inputs, the previous key among them, and changes only with them.
@@ -53,6 +62,10 @@ $(KEYS)/4_gplace.key: $(KEYS)/3_grid.key
 $(KEYS)/5_repair.key: $(KEYS)/4_stitch.key
 $(KEYS)/6_dplace.key: $(KEYS)/5_repair.key
 $(KEYS)/ir.key: $(KEYS)/6_dplace.key
+$(KEYS)/7_cts.key: $(KEYS)/6_dplace.key
+$(KEYS)/8_groute.key: $(KEYS)/7_cts.key
+$(KEYS)/9_droute.key: $(KEYS)/8_groute.key
+$(KEYS)/10_eco.key: $(KEYS)/9_droute.key
 $(KEYS)/%.key: FORCE
 	@flow/stage_key.sh $@ $(INPUTS_$*)
 
@@ -88,6 +101,30 @@ $(FLOW)/5_repair.odb: $(KEYS)/5_repair.key | $(FLOW)/4_stitch.odb
 $(FLOW)/6_dplace.odb: $(KEYS)/6_dplace.key | $(FLOW)/5_repair.odb
 	$(LAYOUT) flow/detail.tcl 2>&1 | tee $(LOGS)/6_dplace.log
 
+$(FLOW)/7_cts.odb: $(KEYS)/7_cts.key | $(FLOW)/6_dplace.odb
+	$(LAYOUT) flow/cts.tcl 2>&1 | tee $(LOGS)/7_cts.log
+
+$(FLOW)/8_groute.odb: $(KEYS)/8_groute.key | $(FLOW)/7_cts.odb
+	$(LAYOUT) flow/groute.tcl 2>&1 | tee $(LOGS)/8_groute.log
+
+$(FLOW)/9_droute.odb: $(KEYS)/9_droute.key | $(FLOW)/8_groute.odb
+	$(LAYOUT) flow/route.tcl 2>&1 | tee $(LOGS)/9_droute.log
+
+# The ECO stage writes the final DEF and netlist beside its database.
+$(FLOW)/10_eco.odb: $(KEYS)/10_eco.key | $(FLOW)/9_droute.odb
+	$(LAYOUT) flow/eco.tcl 2>&1 | tee $(LOGS)/10_eco.log
+
+# GDS of the final layout
+# The register file and RAM macros of the kit have no layout, so they stay empty cells.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_[LR]_1x_*.lef) \
+    $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+
+$(FLOW)/final.gds: $(FLOW)/10_eco.odb flow/stream_gds.py
+	python3 flow/stream_gds.py $(FLOW)/final.def $@ --top rma_engine --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(CELL_GDS)) --allow-empty 'fake*' 2>&1 | tee $(LOGS)/gds.log
+
 # Static IR drop at placement
 $(FLOW)/ir/summary.txt: $(KEYS)/ir.key | $(FLOW)/6_dplace.odb
 	$(LAYOUT) flow/ir.tcl 2>&1 | tee $(LOGS)/ir.log
@@ -102,6 +139,23 @@ PICTURE_DEF ?= $(FLOW)/placed.def
 PICTURE_PNG ?= $(BUILD)/layout.png
 picture:
 	PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$(PICTURE_PNG) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl
+
+# Power sources of sign-off, from the bump map and the grid
+power-sources: $(FLOW)/3_grid.odb
+	python3 scripts/power_sources.py $(FLOW)/bumps.csv $(FLOW)/3_grid.def signoff/rma_engine.sources.toml
+
+# Whole sign-off on the final layout, then the own checks and the scan shift simulation
+# Every part runs, so that one run lists every failure, and the target fails if any part did.
+signoff: $(FLOW)/final.gds
+	python3 scripts/power_sources.py $(FLOW)/bumps.csv $(FLOW)/3_grid.def $(BUILD)/power_sources.toml
+	@echo "signoff: the committed power sources must match this grid"
+	cmp $(BUILD)/power_sources.toml signoff/rma_engine.sources.toml
+	@failed=""; \
+	signoff run signoff/rma_engine.toml 2>&1 | tee $(LOGS)/signoff.log || failed="$$failed sign-off"; \
+	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	$(MAKE) --no-print-directory scan-sim SCAN_STAGE=10_eco || failed="$$failed scan-sim"; \
+	echo "signoff: $${failed:- every part passed}"; \
+	test -z "$$failed"
 
 # Continuous integration
 ci:

@@ -13,10 +13,27 @@ proc read_constraints {files} {
 }
 
 # Stop on gaps in the constraints
+# An input port that drives nothing is listed as an unconstrained endpoint once its delay takes a reference pin
+# behind the clock tree, though it starts no path, so such ports are left out.
 proc check_constrained {} {
     tee -variable text -quiet { check_setup -verbose }
-    if {[string trim $text] ne ""} {
-        puts $text
+    set block [ord::get_db_block]
+    set kept {}
+    set group {}
+    foreach line [concat [split $text \n] {{}}] {
+        if {[string trim $line] eq ""} continue
+        if {![string is space [string index $line 0]]} {
+            if {[llength $group] > 1} { lappend kept {*}$group }
+            set group [list $line]
+            continue
+        }
+        set port [$block findBTerm [string trim $line]]
+        if {$port ne "NULL" && [$port getIoType] eq "INPUT" && [llength [[$port getNet] getITerms]] == 0} continue
+        lappend group $line
+    }
+    if {[llength $group] > 1} { lappend kept {*}$group }
+    if {[llength $kept]} {
+        puts [join $kept \n]
         error "constraints: unconstrained endpoints, unclocked registers or ports without delay"
     }
     puts "constraints: every endpoint constrained"
@@ -78,4 +95,12 @@ proc report_timing_summary {stage} {
     report_tns -max -digits 1
     report_worst_slack -min -digits 1
     report_design_area
+}
+
+# Write the worst paths and limit violations of a stage
+proc write_timing_reports {name} {
+    file mkdir build/flow/reports
+    report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > build/flow/reports/$name.setup.rpt
+    report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > build/flow/reports/$name.hold.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > build/flow/reports/$name.electrical.rpt
 }

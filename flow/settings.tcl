@@ -27,6 +27,7 @@ proc corner_libs {corner} {
     return $files
 }
 set slow_libs [corner_libs SS]
+set fast_libs [corner_libs FF]
 
 # Cells left out
 # Flops without a scan twin and latches are barred, so every register maps to DFFHQN and can take SDFH later.

@@ -1,0 +1,190 @@
+# Clock tree
+
+source flow/open.tcl
+open_stage_corners 6_dplace
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Take the SRAM clock pins off the clock nets
+# The tree builder would put the macros on a tree of their own, clocked well ahead of the registers that they
+# talk to. Their pins go back onto the register tree once it is built.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin {clk wclk rclk} {
+        set term [$inst findITerm $pin]
+        if {$term eq "NULL" || [$term getNet] eq "NULL"} continue
+        lappend macro_clocks [list $term [$term getNet]]
+        $term disconnect
+    }
+}
+puts "cts: [llength $macro_clocks] macro clock pins taken off the tree"
+
+# Build the trees
+# Clock wires run on M5 and above, so they are estimated with M5's resistance, not the platform's 51 ohm/um.
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+clock_tree_synthesis \
+    -root_buf BUFx12f_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -sink_clustering_size 24 \
+    -sink_clustering_max_diameter 40
+
+# Clock cells and the leaf nets below a clock net
+proc is_clock_buffer {inst} {
+    regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]
+}
+
+proc leaf_nets {net} {
+    set leaves {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        set sinks 0
+        foreach term [$net getITerms] {
+            if {![$term isInputSignal]} continue
+            set inst [$term getInst]
+            if {[is_clock_buffer $inst]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            } else {
+                incr sinks
+            }
+        }
+        if {$sinks > 0} { lappend leaves $net }
+    }
+    return $leaves
+}
+
+proc driver_of {net} {
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} { return [$term getInst] }
+    }
+    return ""
+}
+
+proc pin_centre {term} {
+    set box [$term getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Give each SRAM a clock buffer of its own at the level of the leaf buffers
+# The buffer takes its input from the net that drives the leaf buffer nearest the macro, in the macro's own gated
+# branch, so the macro is clocked with the registers around it. It stands in the pin channel, west of the pins.
+set macro_pins [dict create]
+foreach entry $macro_clocks {
+    lassign $entry term net
+    dict lappend macro_pins [$term getInst] $term
+    dict set macro_nets [$term getInst] $net
+}
+dict for {macro terms} $macro_pins {
+    lassign [pin_centre [lindex $terms 0]] x y
+    set best ""
+    set best_distance 1e30
+    foreach leaf [leaf_nets [dict get $macro_nets $macro]] {
+        set driver [driver_of $leaf]
+        if {$driver eq "" || ![is_clock_buffer $driver]} continue
+        lassign [$driver getLocation] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$distance < $best_distance} {
+            set best $driver
+            set best_distance $distance
+        }
+    }
+    set parent [[$best findITerm A] getNet]
+    set pins {}
+    foreach term $terms {
+        $term connect $parent
+        lappend pins [get_pins [$macro getName]/[[$term getMTerm] getName]]
+    }
+    set name [string map {. _ \\ "" [ _ ] _} [$macro getName]]
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $pins \
+        -location [list [expr {$x / double($dbu) - 2.0}] [expr {$y / double($dbu)}]] \
+        -buffer_name clkbuf_macro_$name -net_name clknet_macro_$name
+    puts [format "cts: %s clocked from %s, %.1f um from its leaf buffer" [$macro getName] [$parent getName] \
+        [expr {$best_distance / double($dbu)}]]
+}
+
+# Time against the built tree
+# The port budgets count from the registers' mean clock arrival, which exists only once the tree is built.
+set ::clock_tree_built 1
+read_sdc constraints/rma_engine.sdc
+estimate_parasitics -placement
+
+# Delay the control clock to the core clock's mean arrival
+# Paths between the two clocks are single-cycle, and the control tree is much smaller, so buffers between the
+# ctrl_clk port and its tree bring its registers to the core registers' mean arrival at the slow corner.
+set port [[$block findBTerm ctrl_clk] getBBox]
+set port_x [expr {([$port xMin] + [$port xMax]) / 2}]
+set port_y [expr {([$port yMin] + [$port yMax]) / 2}]
+set gap [expr {[mean_clock_arrival core_clk slow] - [mean_clock_arrival ctrl_clk slow]}]
+set added 0
+while {$gap > 12.0} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets ctrl_clk] \
+        -location [list [expr {$port_x / double($dbu)}] [expr {$port_y / double($dbu) + 2.0 + $added}]] \
+        -buffer_name clkbuf_ctrl_delay -net_name clknet_ctrl_delay
+    incr added
+    estimate_parasitics -placement
+    set gap [expr {[mean_clock_arrival core_clk slow] - [mean_clock_arrival ctrl_clk slow]}]
+    puts [format "cts: %d control clock delay buffers, %.1f ps behind the core clock" $added $gap]
+}
+
+report_timing_summary clock_tree
+
+# Write the tree figures by clock and by gated branch
+# Each register is counted under the clock gate right above it, or under the free-running trunk.
+proc branch_of_sinks {} {
+    set branch [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set gate [string map {\\ ""} [regsub {\.u_icg$} [$inst getName] ""]]
+        foreach leaf [leaf_nets [[$inst findITerm GCLK] getNet]] {
+            foreach term [$leaf getITerms] {
+                if {![$term isInputSignal]} continue
+                dict set branch [string map {\\ ""} "[[$term getInst] getName]/[[$term getMTerm] getName]"] $gate
+            }
+        }
+    }
+    return $branch
+}
+
+proc report_tree {} {
+    set branch [branch_of_sinks]
+    foreach clock {core_clk ctrl_clk} {
+        dict for {corner pins} [::clock_arrival::sinks $clock] {
+            set groups [dict create]
+            dict for {pin time} $pins {
+                set name [get_full_name $pin]
+                set key [expr {[dict exists $branch $name] ? [dict get $branch $name] : "$clock trunk"}]
+                dict lappend groups $key $time
+            }
+            puts [format "%s at %s: mean arrival %.1f ps" $clock $corner [::clock_arrival::mean $pins]]
+            dict for {key times} $groups {
+                set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+                puts [format "  %-64s %6d registers, arrival %.1f to %.1f ps, mean %.1f ps" $key [llength $times] \
+                    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $mean]
+            }
+        }
+    }
+    foreach corner {slow fast} {
+        report_clock_skew -setup -corner $corner -digits 1
+        report_clock_skew -hold -corner $corner -digits 1
+    }
+}
+file mkdir build/flow/reports
+tee -file build/flow/reports/clock_tree.rpt report_tree
+
+# Repair setup, then hold at both corners
+# The SRAM inputs need 50 ps of hold in their views, and sign-off reads a few ps less hold than this estimate.
+repair_design
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 15
+detailed_placement
+check_placement -verbose
+
+global_connect
+check_supplies
+check_constrained
+estimate_parasitics -placement
+report_timing_summary repair_after_tree
+write_timing_reports cts
+save_stage 7_cts
