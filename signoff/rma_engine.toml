@@ -51,3 +51,24 @@ reason = "the chains are stitched by location after global placement, and the RT
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "a lockup latch holds the shift data where a chain passes from the control clock to the core clock"
+
+# Response bit 0 only tells EXOKAY from OKAY and DECERR from SLVERR, and the engine treats both pairs alike
+[[allow]]
+what = "unread_input"
+names = ["m_axi_bresp[0]", "m_axi_rresp[0]"]
+reason = "an error is any response with bit 1 set, so bit 0 of BRESP and RRESP changes nothing"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_clock_reset.u_core_reset.meta_q"]
+modes = ["func"]
+reason = "the core reset pin is asynchronous and enters through the two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ctrl_rst_n"]
+to = ["u_clock_reset.u_ctrl_reset.meta_q"]
+modes = ["func"]
+reason = "the control reset pin is asynchronous and enters through the two-flop reset synchronizer"
