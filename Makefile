@@ -154,8 +154,8 @@ signoff: $(FLOW)/final.gds
 	signoff run signoff/rma_engine.toml 2>&1 | tee $(LOGS)/signoff.log || failed="$$failed sign-off"; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
 	$(MAKE) --no-print-directory scan-sim SCAN_STAGE=10_eco || failed="$$failed scan-sim"; \
-	echo "signoff: $${failed:- every part passed}"; \
-	test -z "$$failed"
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every part passed"
 
 # Continuous integration
 ci:

@@ -151,6 +151,25 @@ where reply beats with random tags leave from the start state before the synchro
 The two unread response bits and the two reset synchronizers need entries of their own or a change in the RTL.
 Each failure stands in ``signoff/pending`` with its figure.
 
+Own checks
+----------
+
+``make signoff`` then ran the own checks on ``final.def`` with sign-off's parasitics, and the scan shift
+simulation on the netlist of the ECO stage. All of them pass, and every bad input fails as it must.
+
+===============================  =================================================  ==========
+Check                            Result                                             Limit
+===============================  =================================================  ==========
+Reset, four-state                33,463 samples over 2,499 cycles, none unknown     none
+SLVT share                       0.0% of 88,594 cells (LVT 8.8%, RVT 91.2%)         35%
+Idle power                       1.2% of full load (0.68 of 57.53 mW)               15%
+IR drop at 1.25 times peak       VDD 1.41%, VSS 1.43%                               3%
+Scan shift                       16 chains, 21,710 cells, 3 loads, no mismatch      none
+===============================  =================================================  ==========
+
+The own IR check counts the macros at the specification's 22.0 mW and reads the workload's activity, and it
+stays under half of its limit. That agrees with the diagnosis of sign-off's IR failure above.
+
 Not run or not checked
 ----------------------
 
