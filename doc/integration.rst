@@ -1,7 +1,7 @@
 Integration
 ===========
 
-``rma_engine`` is a flat hard macro with its own power grid, fed from bumps directly above it. You connect two clocks, two resets, the scan ports and four bus interfaces, and you place the block so that each interface faces its neighbor. Ports, registers and the behavior of each reset at the ports are specified in the interface specification (``doc/interface.rst``). This document gives what you need at the boundary.
+``rma_engine`` is a flat hard macro with its own power grid, fed from bumps directly above it. You connect two clocks, two resets, the scan ports and four bus interfaces, and you place the block so that each interface faces its neighbor. The die is 165.024 x 237.600 um (run 04). Ports, registers and the behavior of each reset at the ports are specified in the interface specification (``doc/interface.rst``). This document gives what you need at the boundary.
 
 Clocks
 ------
@@ -13,7 +13,7 @@ Port          func     shift    Source
 ``ctrl_clk``  500 MHz  100 MHz  Divided 2:1 from the source of ``clk`` in ``func``
 ============  =======  =======  ==================================================
 
-In ``func`` the rising edges of ``ctrl_clk`` must coincide with every other rising edge of ``clk`` at the block pins. It does not matter which of the two ``clk`` edges is chosen, because every transfer between the domains is a handshake that acts once whatever the phase. The block's constraints declare ``ctrl_clk`` as a generated clock of ``clk`` divided by two, and paths between the domains are timed as synchronous paths of one core period with the two trees balanced inside the block. Any skew between the two pins therefore comes off the slack of those paths, so you must deliver both clocks from one divider point with matched routes. The slack left for that skew is reported by the sign-off run (planned).
+In ``func`` the rising edges of ``ctrl_clk`` must coincide with every other rising edge of ``clk`` at the block pins. It does not matter which of the two ``clk`` edges is chosen, because every transfer between the domains is a handshake that acts once whatever the phase. The block's constraints declare ``ctrl_clk`` as a generated clock of ``clk`` divided by two, and paths between the domains are timed as synchronous paths of one core period with the two trees balanced inside the block. Any skew between the two pins therefore comes off the slack of those paths, so you must deliver both clocks from one divider point with matched routes. In the routed block the mean arrivals of the two trees are 9.7 ps apart at SS and 2.4 ps at FF, and the worst hold slack of the block is +10.4 ps at FF (run 05). The slack of the crossing paths alone, which is what is left for that skew, is not yet reported (planned, sign-off run).
 
 In ``shift`` the tester drives ``clk`` and ``ctrl_clk`` from one source at 10 ns, in phase, and the constraints declare ``ctrl_clk`` as an undivided generated clock of ``clk``.
 
@@ -60,16 +60,16 @@ Port          Dir  Width  Use
 ``scan_out``  out  16     Chain outputs
 ============  ===  =====  ==================================
 
-The block has two modes. In ``func`` you must hold ``scan_en`` low. In ``shift`` ``scan_en`` is high, every clock gate inside is held open, and the 16 chains shift at 100 MHz with both clocks running. Every register is in a chain, and the chains are about 1,620 cells long at the planned queue depth. Scan ports have 4.0 ns input and output budgets against the 10 ns shift clock.
+The block has two modes. In ``func`` you must hold ``scan_en`` low. In ``shift`` ``scan_en`` is high, every clock gate inside is held open, and the 16 chains shift at 100 MHz with both clocks running. Every register is in a chain, and the chains are about 1,360 cells long (21,710 flops and one lockup latch in 16 chains, run 04). Scan ports have 4.0 ns input and output budgets against the 10 ns shift clock.
 
-The cells are SDFH flops, which invert from the scan input into their state. The chain description lists, for every chain, the ordered cells with the inversions before each, as the tester flow needs them to translate cell data into shift data. It is generated from the stitched netlist (planned, with the scan shift run).
+The cells are SDFH flops, which invert from the scan input into their state. The chain description lists, for every chain, the ordered cells with the inversions before each, as the tester flow needs them to translate cell data into shift data. It is generated from the stitched netlist, and the scan shift simulation loaded and unloaded every chain through it without a mismatch (run 05).
 
 Power and bumps
 ---------------
 
-The supply nets are ``VDD`` and ``VSS``. The block routes signals on M1 to M7 and uses M8 and M9 for power only, so the top level must not route over the block. VDD and VSS bumps alternate at a 50 um pitch in both directions, centered on the outline, and land on the block's M9 straps. The bump map is written by the project and handed over with the block (planned, with the power grid run).
+The supply nets are ``VDD`` and ``VSS``. The block routes signals on M1 to M7 and uses M8 and M9 for power only, so the top level must not route over the block. VDD and VSS bumps alternate at a 50 um pitch in both directions, centered on the outline, and land on the block's M9 straps. The bump map is written by the flow from the floorplan, 20 bumps on this die (run 02), and is handed over with the block.
 
-The block meets a static drop of 3% per rail at 1.25 times peak power, measured from the bump to every cell. This is the whole limit at block level, so any drop in the package or in the bumps themselves must be budgeted above it. Peak power is first estimated at 62 to 82 mW, 22 mW of which are the macros at the specification's fixed figures.
+The block is designed for a static drop of at most 3% per rail at 1.25 times peak power, measured from the bump to every cell. This is the whole limit at block level, so any drop in the package or in the bumps themselves must be budgeted above it. Peak power is about 80 mW, 57.5 mW of standard cells under the peak workload (run 05) and 22 mW of macros at the specification's fixed figures. The own IR check measured 1.41% on VDD and 1.43% on VSS at 1.25 times peak (run 05). The sign-off IR check still fails, at 3.52% and 2.44% against 2.4% at peak, because it also counts the placeholder internal power of the kit's macro views, and stays open until sign-off reads the flow's macro views without it.
 
 Pins
 ----
@@ -102,15 +102,15 @@ Hand-off views
 ===========  =======================================================================  =======
 View         Content                                                                  Status
 ===========  =======================================================================  =======
-GDS          Routed layout merged with the standard cells and macros                  Planned
+GDS          Routed layout merged with the standard cells and macros                  Built (run 05)
 LEF          Abstract with outline, pins on their edges and layers, and obstructions  Planned
 Liberty      Timing of the block at the slow and fast corners                         Planned
-Netlist      Final Verilog netlist with scan chains stitched                          Planned
-SPEF         Parasitics extracted from the routed layout                              Planned
+Netlist      Final Verilog netlist with scan chains stitched                          Built (run 05)
+SPEF         Parasitics extracted from the routed layout                              Built (run 05)
 SDC          Constraints of the block by mode (``constraints/``)                      Written
-Bump map     VDD and VSS bump sites on M9                                             Planned
-IR report    Static drop at 1.25 times peak power                                     Planned
-Scan chains  Ordered cells and inversions of every chain                              Planned
+Bump map     VDD and VSS bump sites on M9                                             Built (run 02)
+IR report    Static drop at 1.25 times peak power                                     Open (run 05)
+Scan chains  Ordered cells and inversions of every chain                              Built (run 05)
 ===========  =======================================================================  =======
 
-The Makefile builds every view from a clean checkout with the installed tools (planned, the Makefile has no hand-off target yet). The tools that run each step are listed in ``tools/README.rst``.
+The Makefile builds the GDS and the final netlist from a clean checkout (``make gds``), and sign-off extracts the parasitics. A hand-off target that builds every view is planned. The tools that run each step are listed in ``tools/README.rst``.

@@ -3,9 +3,9 @@ Specification
 
 Torbernite-RMA is the remote memory access engine of one 400G port of the NIC. It serves one-sided puts and gets from the transport layer into memory windows that software has registered. A request enters on the west edge, is checked against its window descriptor, and leaves as AXI4 traffic to host memory on the east edge. Write responses return out of order and update completion counters. Read data returns from the east and leaves as reply beats on the west edge. Software configures the engine over AXI4-Lite on the north edge.
 
-The engine is one flat hardened block, ``rma_engine``, in ASAP7 at 1.0 GHz. It holds about 50,000 cells and 11 SRAM macros and has its own power grid fed from bumps. Ports, registers, header and descriptor formats, and the ordering rules seen at the ports are specified in the interface specification (``doc/interface.rst``). This document gives the design behind them and derives its sizes and margins.
+The engine is one flat hardened block, ``rma_engine``, in ASAP7 at 1.0 GHz. It holds about 71,400 synthesized cells and 11 SRAM macros and has its own power grid fed from bumps. Ports, registers, header and descriptor formats, and the ordering rules seen at the ports are specified in the interface specification (``doc/interface.rst``). This document gives the design behind them and derives its sizes and margins.
 
-Figures that are not yet measured are marked *planned*, with the run that will measure them. Runs are recorded under ``runs/``. No synthesis, layout or bench run of the engine has been made yet, and ``request_path`` and ``completion`` are still stubs, so every figure below is derived by hand.
+The sizes below are derived by hand. Where a run has measured one, the result follows with the run that made it. Runs are recorded under ``runs/``. Bench figures come from the bench check of the first whole sign-off run (run 05), which runs ``test=workload``, ``test=fence``, ``test=counters``, ``test=latency`` and ``test=backpressure``. Figures that no run has measured yet are marked *planned*, with the run that will measure them. Every figure on an SRAM path rests on the typical-only macro models and is an estimate.
 
 Units
 -----
@@ -25,7 +25,7 @@ Unit              Function                                                      
 ``clock_reset``   Reset synchronizers, root clock gates                          none                                        both
 ================  =============================================================  ==========================================  ===============
 
-``request_path`` holds the parser, the window check and the payload alignment. ``REQ_QUEUE_DEPTH`` is a parameter of ``rma_engine`` (8 to 32 allowed). It is set to 8, because the first synthesis gave 77,086 cells at 16 entries with the completion unit still a stub (run 01), already past the planned 50,000 cells, and 8 is the allowed depth nearest that plan.
+``request_path`` holds the parser, the window check and the payload alignment. ``REQ_QUEUE_DEPTH`` is a parameter of ``rma_engine`` (8 to 32 allowed). It is set to 8, because the first synthesis gave 77,086 cells at 16 entries with the completion unit still a stub (run 01), already past the planned 50,000 cells, and 8 is the allowed depth nearest that plan. At depth 8 the whole RTL synthesizes to 71,386 to 71,397 cells, 21,710 of them registers (runs 04 and 05).
 
 Pipeline
 --------
@@ -52,7 +52,7 @@ Cycle  Register that holds the request in this cycle
 9      AW and W output registers. ``m_axi_awvalid`` and ``m_axi_wvalid`` are high.
 =====  =========================================================================================================
 
-An aligned single-beat put therefore reaches AW and W in cycle 9 when the queue is empty. Stages 1 to 6 are planned (``request_path`` is not yet written), and stages 7 to 9 are as built in ``mem_master``. A put that fails the check is dropped at stage 4 with its payload. The header fields that later stages need travel beside the payload, and ``req_tready`` falls only when the skid register is full.
+An aligned single-beat put therefore reaches AW and W in cycle 9 when the queue is empty. Stages 1 to 6 are built in ``request_path`` (``rx_parser``, ``window_check`` and ``payload_align``), and stages 7 to 9 in ``mem_master``. A put that fails the check is dropped at stage 4 with its payload. The header fields that later stages need travel beside the payload, and ``req_tready`` falls only when the skid register is full.
 
 A put is split into bursts at every 4 KiB host boundary, so it makes one or two bursts. A burst of ``n`` bytes whose first byte lies at host byte lane ``a`` (the host address modulo 64) takes ceil((``a`` + ``n``) / 64) W beats, against ceil(``n`` / 64) payload beats. The rotator needs a second beat only when the put's last byte spills past the end of a host beat, so a put never needs more than one W beat beyond its payload beats.
 
@@ -68,6 +68,8 @@ Put                                 Payload beats  W beats  Bursts
 ==================================  =============  =======  ======
 
 A stream of unaligned 64-byte puts needs two W beats for every request beat, so it runs at half rate on the W channel, 500 puts per 1,000 cycles. Only host-aligned puts count toward the throughput target of one header and one 64-byte beat per cycle. Unaligned streams are measured and reported separately by ``test=workload`` (planned).
+
+``test=workload`` measured 1,000 headers and 1,000 beats per 1,000 cycles for host-aligned puts mixed with one-line gets (run 05). A second window with gets of up to four lines measured 997 to 998, with each get split at 4 KiB costing one cycle (997 with 8 split gets in 3,000 cycles).
 
 A request queue entry holds one W beat with its burst fields (data 512, strobes 64, address 64, tag 8, last and flags), about 660 bits. An unaligned put takes one entry per W beat.
 
@@ -121,7 +123,7 @@ In-flight bits and fence
 
 A 512-bit register holds one in-flight-nonzero bit per counter, so the fence check needs no macro read. The issue stage sets a counter's bit in the cycle it issues a burst. The update pipeline clears the bit only when the in-flight count reaches zero and no increment for that counter is pending in the pipeline or in the pending registers.
 
-A request with ``fence`` set whose counter bit is set waits at the issue stage, and every later request waits behind it. A fenced request that follows an issue on its own counter sees the bit that this issue set one cycle earlier, so it waits for that burst too. An uncontended fence releases in 6 cycles against the limit of 7 (see `Fence release`_).
+A request with ``fence`` set whose counter bit is set waits at the issue stage, and every later request waits behind it. A fenced request that follows an issue on its own counter sees the bit that this issue set one cycle earlier, so it waits for that burst too. An uncontended fence releases in 7 cycles, exactly the limit (see `Fence release`_).
 
 Host errors
 ~~~~~~~~~~~
@@ -151,7 +153,7 @@ The 11 macros take 7,540 um\ :sup:`2` and are counted at 22 mW in total. Every m
 
 The project simulates its own behavioral models of the three macros (``sim/``). The kit ships no correct model of the register files, and its RAM model ORs written data into the word. The own models give a read-before-write RAM and register files whose read returns the old word during a same-cycle write, which the counter forwarding relies on.
 
-The macros have typical Liberty views only. Their cell delays carry a 10% derate in place of the 5% used for standard cells, and every figure that rests on them, SRAM paths and power alike, is an estimate. The kit's macro Liberty states placeholder power. Power analysis counts each macro at the figure in the table, and the flow builds run-time copies of the macro Liberty with internal power removed and timing unchanged (``flow/macro_liberty.py``), so the placeholder is not counted as well.
+The macros have typical Liberty views only. Their cell delays carry a 10% derate in place of the 5% used for standard cells, and every figure that rests on them, SRAM paths and power alike, is an estimate. The kit's macro Liberty states placeholder power. Power analysis counts each macro at the figure in the table, and the flow builds run-time copies of the macro Liberty with internal power removed and timing unchanged (``flow/macro_liberty.py``), so the placeholder is not counted as well. Sign-off still reads the kit's macro Liberty and so counts both (see `Power grid and bumps`_).
 
 Clocks
 ------
@@ -181,9 +183,9 @@ After a core reset in the middle of a packet, the transport layer goes on sendin
 Modes and scan
 --------------
 
-The block has two modes, ``func`` and ``shift``. Full scan puts every register into one of 16 chains (``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_en``), about 1,620 cells each at ``REQ_QUEUE_DEPTH`` 16. Shift at 100 MHz loads a chain in about 16 us. Synthesis maps every register to a DFFHQN flop, and the flow swaps them for SDFH scan flops after the floorplan and stitches the chains by location after a first global placement (planned). While ``scan_en`` is high every clock gate is held open, so that every chain shifts.
+The block has two modes, ``func`` and ``shift``. Full scan puts every register into one of 16 chains (``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_en``), about 1,360 cells each at ``REQ_QUEUE_DEPTH`` 8 (21,710 flops and one lockup latch, run 04). Shift at 100 MHz loads a chain in about 14 us. Synthesis maps every register to a DFFHQN flop, and the flow swaps them for SDFH scan flops after the floorplan and stitches the chains by location after a first global placement. While ``scan_en`` is high every clock gate is held open, so that every chain shifts.
 
-An SDFH flop inverts from its scan input into its state. A chain of N cells therefore holds N inversions, the first between ``scan_in`` and the first cell, plus one for every register whose complement synthesis keeps. The chain description is generated from the stitched netlist, cell by cell, with the inversion count before each cell. The scan shift simulation loads and unloads patterns that are not symmetric through the tester's translation and compares cell states by instance name (planned, scan shift run).
+An SDFH flop inverts from its scan input into its state. A chain of N cells therefore holds N inversions, the first between ``scan_in`` and the first cell, plus one for every register whose complement synthesis keeps. The chain description is generated from the stitched netlist, cell by cell, with the inversion count before each cell. The scan shift simulation loads and unloads patterns that are not symmetric through the tester's translation and compares cell states by instance name. It passed three loads through all 16 chains without a mismatch (run 05).
 
 Clock gating and idle power
 ---------------------------
@@ -200,7 +202,7 @@ Request valid register, gate enables, reset synchronizers  about 10   ``clk``
 ``csr``                                                    about 480  ``ctrl_clk``
 =========================================================  =========  ============
 
-The wide registers of ``csr_core`` (error counters, error log and the 128-bit data register, about 690 flops) sit under a gate of their own, opened one cycle ahead of every update. At idle about 320 flops toggle at the core rate, counting the control domain at half rate, against about 25,800 under full load, so the flop clock pins come to about 1.2% of their full-load power. The trunk above the gates and the leakage of the whole block add to this. The figure is measured from the activity of ``test=idle`` against that of ``test=workload`` (planned, idle run).
+The wide registers of ``csr_core`` (error counters, error log and the 128-bit data register, about 690 flops) sit under a gate of their own, opened one cycle ahead of every update. At idle about 320 flops toggle at the core rate, counting the control domain at half rate, against about 25,800 under full load, so the flop clock pins come to about 1.2% of their full-load power. The trunk above the gates and the leakage of the whole block add to this. The figure is measured from the activity of ``test=idle`` against that of ``test=workload``. The idle check of run 05 measured 1.2% (0.68 of 57.53 mW), against the limit of 15%.
 
 Floorplan
 ---------
@@ -208,14 +210,14 @@ Floorplan
 Outline
 ~~~~~~~
 
-The outline is a rectangle at 52% utilization and no longer than 1.5:1, planned at 1:1.45 to leave room for rounding to the grid. It is taller than wide, which gives the heavily pinned west and east edges their length and keeps the west-to-east crossing short. The outline follows from the cell area of the first synthesis and is frozen at RTL freeze. `Area and outline`_ gives the estimate for each queue depth.
+The outline is a rectangle at 52% utilization and no longer than 1.5:1, planned at 1:1.45 to leave room for rounding to the grid. It is taller than wide, which gives the heavily pinned west and east edges their length and keeps the west-to-east crossing short. The outline was set from the cell area of the whole RTL at depth 8 (run 04). The core is 160.704 x 233.280 um and the die 165.024 x 237.600 um (aspect 0.695, or 1:1.44), and the synthesized cells fill 51.8% of the core. The outline is frozen at RTL freeze. `Area and outline`_ gives the estimate for each queue depth.
 
 Macros
 ~~~~~~
 
 The four descriptor macros stand in a row along the north edge, in its middle and clear of the west edge, each with a channel of about 9 um on its west side. The row is about 103 um wide. ``request_path``'s check stages sit directly south of it, and ``csr`` and the AXI4-Lite pins take the north edge beside it.
 
-The seven register-file macros stand in a row along the south edge from the east edge westward, each with a channel of about 7 um, under ``completion`` and ``get_return``. The row is about 108 um wide, so it reaches about 20 um past the middle of a 170 um outline. The channels hold the pin escapes and the hold buffers of the macro inputs.
+The seven register-file macros stand in a row along the south edge from the east edge westward, each with a channel of about 7 um, under ``completion`` and ``get_return``. The row is about 108 um wide. As placed it runs from 53.8 um to 162.9 um, about 29 um past the middle of the die (run 04). The channels hold the pin escapes and the hold buffers of the macro inputs.
 
 Every macro is placed on the manufacturing grid with a halo, in R0 or MY only, by a floorplan script that finds the macros by master name.
 
@@ -246,9 +248,19 @@ Power grid and bumps
 
 Signals route on M1 to M7. M8 and M9 carry power only. The grid has M1 and M2 rails, coarse M5 straps over the macros, sparse M6 and M7 straps that leave tracks for the buses in the middle band, and dense wide straps on M8 and M9.
 
-VDD and VSS bumps alternate at a 50 um pitch in both directions and land on M9, so the nearest bump of the same rail is 70.7 um away on the diagonal. The bump map is written by the project and read by both the grid script and the IR analysis, and each bump is modeled as the M9 strap points under its pad. The array is centered on the outline, which at 170 x 247 um gives 4 columns and 5 rows, ten bumps per rail.
+VDD and VSS bumps alternate at a 50 um pitch in both directions and land on M9, so the nearest bump of the same rail is 70.7 um away on the diagonal. The bump map is written by the project and read by both the grid script and the IR analysis, and each bump is modeled as the M9 strap points under its pad. The array is centered on the outline, which on the 165.024 x 237.600 um die gives 4 columns and 5 rows, ten bumps per rail (run 02).
 
-The limit is 3% static drop per rail at 1.25 times peak power. Static drop scales with current, so it is held as 2.4% at the power of the peak workload, which is the figure the sign-off IR check measures. Peak load is the sustained run of back-to-back 64-byte puts across all counter banks with every macro busy. A first estimate of peak power is 40 to 60 mW of standard cells and 22 mW of macros, 62 to 82 mW, or 1.5 to 2.0 W/mm\ :sup:`2` on a 170 x 247 um outline. At 0.7 V each VDD bump then carries about 9 to 12 mA. The drop is measured from the first placement on, with the activity of ``test=workload`` (planned, placement IR run).
+The limit is 3% static drop per rail at 1.25 times peak power. Static drop scales with current, so it is held as 2.4% at the power of the peak workload, which is the figure the sign-off IR check measures. Peak load is the sustained run of back-to-back 64-byte puts across all counter banks with every macro busy. The first estimate was 40 to 60 mW of standard cells and 22 mW of macros. With the activity of ``test=workload`` the routed block draws 57.5 mW in standard cells (run 05), so peak power is about 80 mW, or 2.0 W/mm\ :sup:`2` on the die. At 0.7 V each VDD bump then carries about 11 mA.
+
+============================================================  ==========  ==========  ==========
+Drop                                                          VDD         VSS         Limit
+============================================================  ==========  ==========  ==========
+Placement, flat activity (run 04)                             1.14%       0.94%       2.4%
+Routed, own check, workload activity, 1.25 x peak (run 05)    1.41%       1.43%       3%
+Routed, sign-off check, workload activity (run 05)            3.52%       2.44%       2.4%
+============================================================  ==========  ==========  ==========
+
+The own check counts the macros at the specification's 22.0 mW. The sign-off check fails because it reads the kit's macro Liberty, whose placeholder internal power (5.4 mW a register file, 2.7 mW a RAM) comes on top of the specification's figures, so the macros draw 71.9 mW for 22.0. Sign-off must read the flow's copies of the macro Liberty without that power, and the check is open until it does.
 
 Budgets
 -------
@@ -287,12 +299,25 @@ Beat counters (64 x 6), context free list and offer                        about
 Request queue, per entry                                                   660
 =========================================================================  ===========
 
+Synthesis of the whole RTL gave 21,710 registers at depth 8 (run 04), against 20,600 counted here. The first synthesis counted the units at depth 16 with ``completion`` a stub (run 01). ``mem_master`` and ``get_return`` match the count. ``request_path`` holds about 1,300 flops more, nearly all in ``payload_align`` (5,128), whose stages carry the burst plan of both halves of a split request and per-lane select and shift masks beside the beat.
+
+==============================  ====================  ==================================================
+Unit                            Counted at depth 16   Synthesized
+==============================  ====================  ==================================================
+``request_path``                5,720                 7,042 (run 01)
+``mem_master``                  13,540                13,497 (run 01)
+``completion``                  1,900                 1,787 registers on its root gate (run 05)
+``get_return``                  3,430                 3,484 (run 01)
+``csr``, ``csr_core``,          about 1,250           1,109 (run 01)
+``clock_reset``
+==============================  ====================  ==================================================
+
 Area and outline
 ~~~~~~~~~~~~~~~~
 
 Cell area is estimated at 0.44 um\ :sup:`2` per flop (the SDFHx1 at 0.36 um\ :sup:`2` and its share of the muxes in front of it) plus about 2,900 um\ :sup:`2` for the rotator, the compares and adders, the clock tree and the hold buffers. The core area is the cell area plus 7,540 um\ :sup:`2` of macros, divided by 0.52. Cells count the flops, about one combinational cell per flop and about 5,600 hold buffers.
 
-The hold buffers come from the macro inputs. Of the 1,558 macro input pins, 448 are write masks tied high in the wrappers and carry no path. The other 1,110 need about five buffers each to meet the kit's 50 ps hold, which the 10% derate raises to 55 ps, at the fast corner.
+The hold buffers come from the macro inputs. Of the 1,558 macro input pins, 448 are write masks tied high in the wrappers and carry no path. The other 1,110 need about five buffers each to meet the kit's 50 ps hold, which the 10% derate raises to 55 ps, at the fast corner. Hold repair added 8,280 buffers, nearly all on SRAM inputs (6,725 after the clock tree and 1,555 on the global routes, run 05).
 
 ===================  ======  ===============  ==========  ============  ============
 ``REQ_QUEUE_DEPTH``  Flops   Cell area (um2)  Core (um2)  Outline (um)  Cells
@@ -302,7 +327,7 @@ The hold buffers come from the macro inputs. Of the 1,558 macro input pins, 448 
 32                   36,400  18,900           50,900      188 x 271     about 78,000
 ===================  ======  ===============  ==========  ============  ============
 
-With these counts depth 8 comes nearest the planned 50,000 cells, and the planned depth of 16 gives about 57,000. The estimate of one combinational cell per flop is the least certain figure here. The depth is therefore set, within 8 to 32, from the cell count of the first synthesis, and the outline follows from its cell area (planned, first synthesis run). Note that the depth also sets how long a host stall stays hidden from the transport port (see `Sustained put rate under host latency`_).
+With these counts depth 8 comes nearest the planned 50,000 cells, and the planned depth of 16 gives about 57,000. The depth was set to 8 after the first synthesis gave 77,086 cells at 16 without ``completion`` (run 01). At depth 8 the whole RTL gave 71,397 cells (run 04) against about 47,000 here. Synthesis maps about 2.3 small combinational cells to each flop rather than one, so the count is higher while the area estimate held. The core of 160.704 x 233.280 um (37,490 um\ :sup:`2`) matches the row for depth 8. After routing the block holds 88,594 cells without fill and taps (run 05). Note that the depth also sets how long a host stall stays hidden from the transport port (see `Sustained put rate under host latency`_).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -318,7 +343,7 @@ Ports                 Clock         Outside delay  Left inside after 30 ps uncer
 All, shift mode       10 ns         4.0 ns         5.97 ns
 ====================  ============  =============  ===================================
 
-The port registers are placed within about 20 um of their pins, so the margin is several hundred picoseconds on every interface. The port register skew against the mean arrival is checked at sign-off (planned, sign-off run).
+The port registers are placed within about 20 um of their pins, so the margin is several hundred picoseconds on every interface. Sign-off measured the port register skew against the mean arrival at 8.8 ps, within its limit (run 05).
 
 SRAM read path
 ~~~~~~~~~~~~~~
@@ -335,7 +360,7 @@ Register setup                                                          about 30
 **Budget (1,000 ps less 30 ps uncertainty)**                            **970**
 ======================================================================  =============
 
-The compare stage that follows starts from a register and holds a 32-bit equality, a 41-bit add and compare for the bounds and the host address add, about 350 ps. Both rest on the typical macro model and are estimates until the first synthesis timing (planned).
+The compare stage that follows starts from a register and holds a 32-bit equality, a 41-bit add and compare for the bounds and the host address add, about 350 ps. Both rest on the typical macro model and are estimates. Neither is among the worst paths. At placement the worst ``window_check`` endpoint had 64.1 ps of slack with ideal clocks (run 04), and at sign-off no path of the block has less than +100.6 ps at SS (run 05).
 
 Forwarding path
 ~~~~~~~~~~~~~~~
@@ -353,7 +378,7 @@ Wire and register setup                                      about 110
 **Budget**                                                   **970**
 ===========================================================  =============
 
-The path from the result register through the same mux and add is about 240 ps shorter. The margin of about 270 ps is measured at the first synthesis and at sign-off (planned).
+The path from the result register through the same mux and add is about 240 ps shorter. At placement this was the worst path of the block, with 52.9 ps of slack rather than about 270 ps (run 04, ideal clocks). The macro took the 240 ps counted, and the mux and add behind it 580 ps against about 350 ps counted. At sign-off the worst setup slack of the block is +100.6 ps at SS (run 05), and the record does not name its endpoint.
 
 Fence release
 ~~~~~~~~~~~~~
@@ -367,13 +392,13 @@ Cycle  Step
 2      Tag macro input register. The macro reads, and the entry's counter drives the counter macro address.
 3      Counter macro input register. The macro reads, and the update and the zero detect against the pending
        registers run. The result register and the in-flight bit are loaded at the end of the cycle.
-4      Fence sample register in the issue stage, loaded from the next state of the in-flight bit. The held
-       request advances.
-5      Request queue entry.
-6      AW or AR output register. ``m_axi_awvalid`` or ``m_axi_arvalid`` is high.
+4      In-flight bit register. ``fence_busy`` falls.
+5      Fence sample register in the issue stage. The held request advances.
+6      Request queue entry.
+7      AW or AR output register. ``m_axi_awvalid`` or ``m_axi_arvalid`` is high.
 =====  =====================================================================================================
 
-The release takes 6 cycles against the limit of 7, one cycle of margin. ``mem_master`` samples the fence check one cycle before it uses it, to keep the counter lookup out of the issue path. The margin therefore holds only if ``completion`` drives the fence check from the next state of the in-flight bit, in cycle 3. Driven from the bit register, the release takes 7 cycles, exactly the limit. It is measured by ``test=fence`` (planned).
+The release takes 7 cycles, 4 in ``completion`` and 3 in ``mem_master``, which is exactly the limit. ``mem_master`` samples the fence check one cycle before it uses it, to keep the counter lookup out of the issue path. The plan was 6 cycles, with the check driven from the next state of the in-flight bit in cycle 3. As built, ``completion`` drives ``fence_busy`` from the bit register, which costs the cycle of margin. ``test=fence`` measured 7 cycles for uncontended fences and for a fence on every counter (run 05).
 
 Counter streams
 ~~~~~~~~~~~~~~~
@@ -386,7 +411,20 @@ A stream of host-aligned 64-byte puts issues one burst and completes one burst p
 
 *Random counters over 512, with 200 cycles of host latency.* Each bank gets an issue and a completion with probability 1/4 each, so an issue loses the slot to a completion of another counter in 1/16 of cycles per bank. If a pending increment waited for the next update of its own counter, that update would mostly be its own completion one round trip later, so each register would be held for up to 200 cycles. A bank would need about 1/16 x 166 = 10 registers (166 cycles is the expected time to the next update of the counter within the round trip), and with four the pending registers of the four banks drain at most 16 increments per 200 cycles. The put rate *r* then settles where the losses, *r*\ :sup:`2`/4 per cycle, equal that drain, at about 0.57 puts per cycle.
 
-Pending increments are therefore also applied in any cycle in which their bank has no other update. A bank has no issue and no completion in (3/4)\ :sup:`2` = 9/16 of cycles, so a pending increment waits about two cycles. The number of full pending registers in a bank falls off by a factor of 1/16 / 9/16 = 1/9 per register, so all four are full in about 1.5 x 10\ :sup:`-4` of cycles and an issue stall occurs about 0.04 times per 1,000 cycles. ``test=counters`` runs the one-counter, stride-4 and random-counter streams (planned).
+Pending increments are therefore also applied in any cycle in which their bank has no other update. A bank has no issue and no completion in (3/4)\ :sup:`2` = 9/16 of cycles, so a pending increment waits about two cycles. The number of full pending registers in a bank falls off by a factor of 1/16 / 9/16 = 1/9 per register, so all four are full in about 1.5 x 10\ :sup:`-4` of cycles and an issue stall occurs about 0.04 times per 1,000 cycles.
+
+``test=counters`` measured these streams (run 05):
+
+===============================================  =====================
+Stream                                           Puts per 1,000 cycles
+===============================================  =====================
+One counter                                      1,000
+Stride 4 over counters 2, 6, 10 and 14           1,000
+Random over 512, 200 cycles of host latency      999
+Six counters of one bank, slowest of four banks  805
+===============================================  =====================
+
+Six counters of one bank fill its four pending registers, so the issue stage stalls. That rate is reported and is not held to a target.
 
 Sustained put rate under host latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -402,26 +440,30 @@ up to 256            1.0
 1,000                0.26
 ===================  ==============
 
-The request queue does not raise this rate, because its entries already hold tags. It absorbs stalls of ``m_axi_awready`` or ``m_axi_wready``: a stall of up to about ``REQ_QUEUE_DEPTH`` cycles (8, 16 or 32) fills the queue without ``req_tready`` falling, and a longer one reaches the transport port. Gets are bounded in the same way by 64 contexts, at about 64 / *R* bursts per cycle. ``test=latency`` and ``test=backpressure`` measure both (planned).
+The request queue does not raise this rate, because its entries already hold tags. It absorbs stalls of ``m_axi_awready`` or ``m_axi_wready``: a stall of up to about ``REQ_QUEUE_DEPTH`` cycles (8, 16 or 32) fills the queue without ``req_tready`` falling, and a longer one reaches the transport port. Gets are bounded in the same way by 64 contexts, at about 64 / *R* bursts per cycle.
+
+At 300 cycles of host latency ``test=latency`` measured 825 puts and 209 one-beat gets per 1,000 cycles (run 05), against 0.85 and 0.21 per cycle from these bounds. Each tag and context is also held for some cycles of the engine's own pipeline, so the round trip comes to about 306 to 310 cycles. ``test=backpressure`` found an AW and W stall of 4 cycles hidden from the transport port and one of 8 cycles not, at depth 8 (run 05). The bench steps the stall by 4 cycles, so the hidden length lies between 4 and 7 cycles, short of the planned ``REQ_QUEUE_DEPTH``. The cause of the shortfall is not yet analyzed.
 
 Targets
 ~~~~~~~
 
-===========================================  ===============================================  ===============================
-Target                                       Plan                                             Measured by (all planned)
-===========================================  ===============================================  ===============================
-Setup at SS 0.63 V 100 C, hold at SS and FF  Every stage ends in a register, 5% OCV, 10% on   Sign-off run
-                                             macros, 30/8 ps uncertainty
-Throughput, host-aligned puts                One header and one beat per cycle, at least 998  ``test=workload``
-                                             per 1,000 cycles
-Fence release                                6 cycles, limit 7                                ``test=fence``
-Counter forwarding                           About 700 of 970 ps                              First synthesis, sign-off run
-Cells                                        About 57,000 at depth 16                         First synthesis, sign-off size
-Utilization 52%, aspect at most 1.5          Outline from the first synthesis                 Floorplan check in CI
-SLVT at most 35% of cells                    LVT and RVT only                                 Own script on the final netlist
-Static IR 3% at 1.25 x peak                  Bumps and M8/M9 mesh, held at 2.4% at peak       Placement IR run, sign-off run
-Standard-cell idle power at most 15%         Four root gates, about 1.2% on flop clock pins   Idle run
-===========================================  ===============================================  ===============================
+===========================================  ===============================================  ==================================================
+Target                                       Plan                                             Result
+===========================================  ===============================================  ==================================================
+Setup at SS 0.63 V 100 C, hold at SS and FF  Every stage ends in a register, 5% OCV, 10% on   Met in both modes, +100.6 ps setup at SS, +10.4 ps
+                                             macros, 30/8 ps uncertainty                      hold at FF (run 05)
+Throughput, host-aligned puts                One header and one beat per cycle, at least 998  1,000 headers and 1,000 beats (``test=workload``,
+                                             per 1,000 cycles                                 run 05)
+Fence release                                6 cycles, limit 7                                7 cycles as built (``test=fence``, run 05)
+Counter forwarding                           About 700 of 970 ps                              52.9 ps of slack at placement (run 04)
+Cells                                        About 57,000 at depth 16                         71,397 at depth 8 (run 04), 88,594 routed
+                                                                                              (run 05)
+Utilization 52%, aspect at most 1.5          Outline from the first synthesis                 51.8%, aspect 0.695 (run 04)
+SLVT at most 35% of cells                    LVT and RVT only                                 0.0% of 88,594 cells (run 05)
+Static IR 3% at 1.25 x peak                  Bumps and M8/M9 mesh, held at 2.4% at peak       1.41% and 1.43% (own check), sign-off check open
+                                                                                              at 3.52% and 2.44% (run 05)
+Standard-cell idle power at most 15%         Four root gates, about 1.2% on flop clock pins   1.2% (run 05)
+===========================================  ===============================================  ==================================================
 
 Verification
 ------------
