@@ -8,6 +8,7 @@ include tools/flow.mk
 include flow/scan.mk
 include flow/checks.mk
 include flow/equivalence.mk
+include flow/views.mk
 
 BUILD := build
 FLOW := $(BUILD)/flow
