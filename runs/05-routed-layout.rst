@@ -146,6 +146,10 @@ in the south-east row, which puts 42 mW there, each about 50 um from the nearest
 points of the VDD drop lie between the macro and the straps around it. The flow's own copies of the macro
 Liberty leave that power out, and sign-off needs the same views for each macro.
 
+A sign-off run of the ir check alone (``--only ir``), with a scratch configuration whose ``[[macro]]`` entries
+name the flow's copies of the macro Liberty for every corner, reads 1.17% on VDD and 1.16% on VSS at the same
+places. The committed configuration still names the kit's views, so the failure stands until it changes.
+
 The other failures do not come from the layout. Both netlists fail every bench run in its first two cycles,
 where reply beats with random tags leave from the start state before the synchronized core reset reaches them.
 The two unread response bits and the two reset synchronizers need entries of their own or a change in the RTL.
