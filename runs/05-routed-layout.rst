@@ -153,7 +153,13 @@ places. The committed configuration still names the kit's views, so the failure 
 The other failures do not come from the layout. Both netlists fail every bench run in its first two cycles,
 where reply beats with random tags leave from the start state before the synchronized core reset reaches them.
 The two unread response bits and the two reset synchronizers need entries of their own or a change in the RTL.
-Each failure stands in ``signoff/pending`` with its figure.
+Each failure stood in ``signoff/pending`` with its figure.
+
+A second whole run, with ``--record``, came after the allow and crossing entries and the bench's rule for the
+first reset cycles had landed. In it ``structure``, ``crossings`` and ``gatesim`` fail only on their pending rows,
+under which nothing failed any more, and those rows were then removed. The IR drop is the one open item, and
+``runs/signoff.csv`` holds that run's figures (power 128.7 mW with the kit's macro power in it). With the pending
+list as committed, a whole run is expected to end ``SIGNOFF OPEN``.
 
 Own checks
 ----------
