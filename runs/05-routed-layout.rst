@@ -156,10 +156,10 @@ The two unread response bits and the two reset synchronizers need entries of the
 Each failure stood in ``signoff/pending`` with its figure.
 
 A second whole run, with ``--record``, came after the allow and crossing entries and the bench's rule for the
-first reset cycles had landed. In it ``structure``, ``crossings`` and ``gatesim`` fail only on their pending rows,
-under which nothing failed any more, and those rows were then removed. The IR drop is the one open item, and
-``runs/signoff.csv`` holds that run's figures (power 128.7 mW with the kit's macro power in it). With the pending
-list as committed, a whole run is expected to end ``SIGNOFF OPEN``.
+first reset cycles had landed. In it ``structure``, ``crossings`` and ``gatesim`` fail only on their pending
+rows, under which nothing failed any more, and those rows were then removed. The IR drop is the one open item,
+and ``runs/signoff.csv`` holds that run's figures (power 128.7 mW with the kit's macro power in it). No whole
+run has been made with the pending list as committed.
 
 Own checks
 ----------
