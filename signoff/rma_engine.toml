@@ -28,17 +28,22 @@ modes = ["func"]
 input_ns = [0.0, 0.1]
 output_ns = [0.0, 0.1]
 
+# The macro views are the flow's copies of the kit's, with timing unchanged and no internal power, because
+# the specification counts each macro's power on its own
 [[macro]]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]
+lib = { typical = "build/lib/fakeram_256x128.lib" }
 
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
+lib = { typical = "build/lib/fakeregfile_128x64.lib" }
 
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["sim/fakeregfile_64x64.sv"]
+lib = { typical = "build/lib/fakeregfile_64x64.lib" }
 
 # Scan
 [[inserted]]
@@ -72,3 +77,14 @@ from = ["ctrl_rst_n"]
 to = ["u_clock_reset.u_ctrl_reset.meta_q"]
 modes = ["func"]
 reason = "the control reset pin is asynchronous and enters through the two-flop reset synchronizer"
+
+# Outline frozen with the RTL
+[[goal]]
+figure = "die_width_um"
+min = 165.0
+max = 165.1
+
+[[goal]]
+figure = "die_height_um"
+min = 237.5
+max = 237.7
