@@ -4,3 +4,4 @@ run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 03-scan-chains,2026-12-20,detailed placement,105.9,0.0,22.3,0.098 (placement density),not routed,21757,84675
 04-whole-rtl,2026-12-20,detailed placement,52.9,0.0,17.9,0.100 (placement density),not routed,21895,80273
 05-routed-layout,2026-12-20,sign-off on the routed layout,100.6,0.0,10.4,0 (global route),0,22646,88594
+06-signoff-pass,2026-12-20,whole sign-off (SIGNOFF PASS),100.6,0.0,10.4,0 (global route),0,22646,88594

@@ -25,7 +25,7 @@ rma_engine,exceptions,6
 rma_engine,hold_slack_ns,0.010415
 rma_engine,max_delays_ns,3
 rma_engine,period_ns,1
-rma_engine,power_mw,128.714
+rma_engine,power_mw,78.8002
 rma_engine,setup_slack_ns,0.100577
 rma_engine,synth_cells,71386
 rma_engine,timed_endpoints,91648
