@@ -69,7 +69,7 @@ Power and bumps
 
 The supply nets are ``VDD`` and ``VSS``. The block routes signals on M1 to M7 and uses M8 and M9 for power only, so the top level must not route over the block. VDD and VSS bumps alternate at a 50 um pitch in both directions, centered on the outline, and land on the block's M9 straps. The bump map is written by the flow from the floorplan, 20 bumps on this die (run 02), and is handed over with the block.
 
-The block is designed for a static drop of at most 3% per rail at 1.25 times peak power, measured from the bump to every cell. This is the whole limit at block level, so any drop in the package or in the bumps themselves must be budgeted above it. Peak power is about 80 mW, 57.5 mW of standard cells under the peak workload (run 05) and 22 mW of macros at the specification's fixed figures. The own IR check measured 1.41% on VDD and 1.43% on VSS at 1.25 times peak (run 05). The sign-off IR check still fails, at 3.52% and 2.44% against 2.4% at peak, because it also counts the placeholder internal power of the kit's macro views, and stays open until sign-off reads the flow's macro views without it.
+The block is designed for a static drop of at most 3% per rail at 1.25 times peak power, measured from the bump to every cell. This is the whole limit at block level, so any drop in the package or in the bumps themselves must be budgeted above it. Peak power is about 80 mW, 57.5 mW of standard cells under the peak workload (run 05) and 22 mW of macros at the specification's fixed figures. The own IR check measured 1.41% on VDD and 1.43% on VSS at 1.25 times peak (run 05). The sign-off IR check measured 1.17% on the worst rail against 2.4% at peak (run 06), with the macros at the specification's figures.
 
 Pins
 ----

@@ -153,7 +153,7 @@ The 11 macros take 7,540 um\ :sup:`2` and are counted at 22 mW in total. Every m
 
 The project simulates its own behavioral models of the three macros (``sim/``). The kit ships no correct model of the register files, and its RAM model ORs written data into the word. The own models give a read-before-write RAM and register files whose read returns the old word during a same-cycle write, which the counter forwarding relies on.
 
-The macros have typical Liberty views only. Their cell delays carry a 10% derate in place of the 5% used for standard cells, and every figure that rests on them, SRAM paths and power alike, is an estimate. The kit's macro Liberty states placeholder power. Power analysis counts each macro at the figure in the table, and the flow builds run-time copies of the macro Liberty with internal power removed and timing unchanged (``flow/macro_liberty.py``), so the placeholder is not counted as well. Sign-off still reads the kit's macro Liberty and so counts both (see `Power grid and bumps`_).
+The macros have typical Liberty views only. Their cell delays carry a 10% derate in place of the 5% used for standard cells, and every figure that rests on them, SRAM paths and power alike, is an estimate. The kit's macro Liberty states placeholder power. Power analysis counts each macro at the figure in the table, and the flow builds run-time copies of the macro Liberty with internal power removed and timing unchanged (``flow/macro_liberty.py``), so the placeholder is not counted as well. Sign-off reads the same copies through its macro entries, so it counts each macro once (see `Power grid and bumps`_).
 
 Clocks
 ------
@@ -257,10 +257,11 @@ Drop                                                          VDD         VSS   
 ============================================================  ==========  ==========  ==========
 Placement, flat activity (run 04)                             1.14%       0.94%       2.4%
 Routed, own check, workload activity, 1.25 x peak (run 05)    1.41%       1.43%       3%
-Routed, sign-off check, workload activity (run 05)            3.52%       2.44%       2.4%
+Routed, sign-off check, kit's macro power (run 05)            3.52%       2.44%       2.4%
+Routed, sign-off check, specification's macro power (run 06)  1.17%       below       2.4%
 ============================================================  ==========  ==========  ==========
 
-The own check counts the macros at the specification's 22.0 mW. The sign-off check fails because it reads the kit's macro Liberty, whose placeholder internal power (5.4 mW a register file, 2.7 mW a RAM) comes on top of the specification's figures, so the macros draw 71.9 mW for 22.0. Sign-off must read the flow's copies of the macro Liberty without that power, and the check is open until it does.
+The own check counts the macros at the specification's 22.0 mW. In run 05 the sign-off check failed because it read the kit's macro Liberty, whose placeholder internal power (5.4 mW a register file, 2.7 mW a RAM) came on top of the specification's figures, so the macros drew 71.9 mW for 22.0. With the flow's copies it passes at 1.17%, the worst rail (run 06).
 
 Budgets
 -------
@@ -460,8 +461,8 @@ Cells                                        About 57,000 at depth 16           
                                                                                               (run 05)
 Utilization 52%, aspect at most 1.5          Outline from the first synthesis                 51.8%, aspect 0.695 (run 04)
 SLVT at most 35% of cells                    LVT and RVT only                                 0.0% of 88,594 cells (run 05)
-Static IR 3% at 1.25 x peak                  Bumps and M8/M9 mesh, held at 2.4% at peak       1.41% and 1.43% (own check), sign-off check open
-                                                                                              at 3.52% and 2.44% (run 05)
+Static IR 3% at 1.25 x peak                  Bumps and M8/M9 mesh, held at 2.4% at peak       1.41% and 1.43% (own check, run 05), sign-off
+                                                                                              1.17% at peak (run 06)
 Standard-cell idle power at most 15%         Four root gates, about 1.2% on flop clock pins   1.2% (run 05)
 ===========================================  ===============================================  ==================================================
 
