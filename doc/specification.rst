@@ -258,7 +258,7 @@ Drop                                                          VDD         VSS   
 Placement, flat activity (run 04)                             1.14%       0.94%       2.4%
 Routed, own check, workload activity, 1.25 x peak (run 05)    1.41%       1.43%       3%
 Routed, sign-off check, kit's macro power (run 05)            3.52%       2.44%       2.4%
-Routed, sign-off check, specification's macro power (run 06)  1.17%       below       2.4%
+Routed, sign-off check, specification's macro power (run 06)  1.17%       <= 1.17%    2.4%
 ============================================================  ==========  ==========  ==========
 
 The own check counts the macros at the specification's 22.0 mW. In run 05 the sign-off check failed because it read the kit's macro Liberty, whose placeholder internal power (5.4 mW a register file, 2.7 mW a RAM) came on top of the specification's figures, so the macros drew 71.9 mW for 22.0. With the flow's copies it passes at 1.17%, the worst rail (run 06).
