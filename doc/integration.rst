@@ -103,14 +103,14 @@ Hand-off views
 View         Content                                                                  Status
 ===========  =======================================================================  =======
 GDS          Routed layout merged with the standard cells and macros                  Built (run 05)
-LEF          Abstract with outline, pins on their edges and layers, and obstructions  Planned
-Liberty      Timing of the block at the slow and fast corners                         Planned
+LEF          Abstract with outline, pins on their edges and layers, and obstructions  Built (run 06 layout)
+Liberty      Timing of the block at the SS, TT and FF corners                         Built (run 06 layout)
 Netlist      Final Verilog netlist with scan chains stitched                          Built (run 05)
-SPEF         Parasitics extracted from the routed layout                              Built (run 05)
+SPEF         Parasitics extracted from the routed layout, by corner                   Built (run 06 layout)
 SDC          Constraints of the block by mode (``constraints/``)                      Written
 Bump map     VDD and VSS bump sites on M9                                             Built (run 02)
-IR report    Static drop at 1.25 times peak power                                     Open (run 05)
+IR report    Static drop at 1.25 times peak power                                     Built, 1.41% and 1.43% (run 05)
 Scan chains  Ordered cells and inversions of every chain                              Built (run 05)
 ===========  =======================================================================  =======
 
-The Makefile builds the GDS and the final netlist from a clean checkout (``make gds``), and sign-off extracts the parasitics. A hand-off target that builds every view is planned. The tools that run each step are listed in ``tools/README.rst``.
+``make views`` builds every view from a clean checkout and collects them in ``build/views``. Each corner's Liberty and SPEF are written in a session of their own, from constraints without the input drivers, so the timing model does not count a driver into its arcs. The views' parasitics come from the flow's own extraction, and sign-off extracts its own. The tools that run each step are listed in ``tools/README.rst``.
