@@ -15,12 +15,15 @@ set cell_lefs [list $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef $lef_dir/asap7sc7p5
 set macro_lefs [lmap master $macro_masters { string cat $lef_dir/$master.lef }]
 
 # Liberty by corner
+# Each group is read at the release that the kit's platform lists. The kit also holds a later release of the
+# RVT simple gates at FF only, whose delays would otherwise replace those that sign-off reads.
 # Macro views come last and from build/lib, where their placeholder power is removed.
+set lib_releases {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
 proc corner_libs {corner} {
     set files {}
     foreach vt {LVT RVT} {
-        foreach group {AO INVBUF OA SEQ SIMPLE} {
-            lappend files {*}[lsort [glob $::lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*]]
+        dict for {group release} $::lib_releases {
+            lappend files [lindex [glob $::lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${release}.lib*] 0]
         }
     }
     foreach master $::macro_masters { lappend files build/lib/$master.lib }
