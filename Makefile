@@ -19,7 +19,8 @@ MACROS := fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64
 OPENROAD := openroad -exit -no_splash
 FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: all synth floorplan grid place cts groute route eco gds signoff power-sources ir placed-def picture ci ci-flow ci-floorplan clean-flow FORCE
+.PHONY: all synth floorplan grid place cts groute route eco gds signoff power-sources ir placed-def picture ci ci-flow ci-floorplan clean-flow \
+    correlate macro-paths FORCE
 
 all: place
 
@@ -51,7 +52,7 @@ INPUTS_ir := $(KEYS)/6_dplace.key flow/ir.tcl $(FLOW_COMMON)
 INPUTS_7_cts := $(KEYS)/6_dplace.key flow/cts.tcl $(FLOW_COMMON)
 INPUTS_8_groute := $(KEYS)/7_cts.key flow/groute.tcl $(FLOW_COMMON)
 INPUTS_9_droute := $(KEYS)/8_groute.key flow/route.tcl $(FLOW_COMMON)
-INPUTS_10_eco := $(KEYS)/9_droute.key flow/eco.tcl $(FLOW_COMMON)
+INPUTS_10_eco := $(KEYS)/9_droute.key flow/eco.tcl tools/eco_repair.tcl $(FLOW_COMMON)
 
 # Content keys
 # Each key holds the hashes of its stage's inputs, the previous key among them, and changes only with them.
@@ -140,6 +141,21 @@ PICTURE_DEF ?= $(FLOW)/placed.def
 PICTURE_PNG ?= $(BUILD)/layout.png
 picture:
 	PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$(PICTURE_PNG) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl
+
+# Flow timing against sign-off's on the final layout
+# Sign-off's worst endpoints are timed in the flow too, and a sample of nets compares the two extractions.
+SIGNOFF_RUN ?= $(BUILD)/signoff/rma_engine
+correlate: $(FLOW)/10_eco.odb
+	@mkdir -p $(FLOW)/reports
+	python3 scripts/correlate.py --signoff $(SIGNOFF_RUN) --pins $(FLOW)/reports/signoff_ends.tsv
+	CORRELATE_STAGE=10_eco CORRELATE_OUT=$(FLOW)/reports/flow_ends.tsv CORRELATE_PINS=$(FLOW)/reports/signoff_ends.tsv \
+	    $(LAYOUT) flow/correlate.tcl 2>&1 | tee $(LOGS)/correlate.log
+	python3 scripts/correlate.py --signoff $(SIGNOFF_RUN) --flow $(FLOW)/reports/flow_ends.tsv \
+	    --flow-spef $(FLOW)/parasitics/10_eco.spef --report $(FLOW)/reports/correlation.rpt
+
+# Slack and hold cells of each SRAM's paths on the final layout
+macro-paths: $(FLOW)/10_eco.odb
+	$(LAYOUT) scripts/macro_paths.tcl 2>&1 | tee $(LOGS)/macro_paths.log
 
 # Power sources of sign-off, from the bump map and the grid
 power-sources: $(FLOW)/3_grid.odb

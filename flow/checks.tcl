@@ -104,3 +104,36 @@ proc write_timing_reports {name} {
     report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > build/flow/reports/$name.hold.rpt
     report_check_types -max_slew -max_capacitance -max_fanout -violators > build/flow/reports/$name.electrical.rpt
 }
+
+# Collect the figures that an ECO round changes
+proc eco_figures {} {
+    set block [ord::get_db_block]
+    set cells 0
+    set buffers 0
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[string match FILLER* $master] || [string match TAPCELL* $master]} continue
+        incr cells
+        if {[string match BUF* $master]} { incr buffers }
+    }
+    set counts {}
+    foreach check {max_slew max_capacitance max_fanout} {
+        tee -variable text -quiet [list report_check_types -$check -violators]
+        dict set counts $check [regexp -all -line {\(VIOLATED\)} $text]
+    }
+    list setup_ps [format %.1f [worst_slack -max]] tns_ps [format %.1f [total_negative_slack -max]] \
+        hold_ps [format %.1f [worst_slack -min]] \
+        slew [dict get $counts max_slew] capacitance [dict get $counts max_capacitance] \
+        fanout [dict get $counts max_fanout] cells $cells buffers $buffers
+}
+
+# Write the figures before and after an ECO
+proc write_eco_report {before after file} {
+    set handle [open $file w]
+    puts $handle [format "%-12s %10s %10s" figure before after]
+    dict for {key value} $before {
+        puts $handle [format "%-12s %10s %10s" $key $value [dict get $after $key]]
+    }
+    close $handle
+    puts "eco: [string trim [exec cat $file]]"
+}

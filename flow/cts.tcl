@@ -97,7 +97,7 @@ dict for {macro terms} $macro_pins {
         lappend pins [get_pins [$macro getName]/[[$term getMTerm] getName]]
     }
     set name [string map {. _ \\ "" [ _ ] _} [$macro getName]]
-    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $pins \
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $pins \
         -location [list [expr {$x / double($dbu) - 2.0}] [expr {$y / double($dbu)}]] \
         -buffer_name clkbuf_macro_$name -net_name clknet_macro_$name
     puts [format "cts: %s clocked from %s, %.1f um from its leaf buffer" [$macro getName] [$parent getName] \
@@ -109,6 +109,60 @@ dict for {macro terms} $macro_pins {
 set ::clock_tree_built 1
 read_sdc constraints/rma_engine.sdc
 estimate_parasitics -placement
+
+# Clock each SRAM ahead of the registers
+# The macro inputs ask for 50 ps of hold, and the counter banks' read data starts the worst setup paths, while
+# the paths into the macros have over 200 ps to spare. Each macro buffer therefore moves up its branch, one
+# level at a time, until the macro's clock pins lead the registers' mean arrival by macro_lead at the slow
+# corner. The buffer stays beside the macro.
+proc late_arrival {pin corner} {
+    tee -variable text -quiet [list report_arrival -scene $corner -digits 3 $pin]
+    if {![regexp {\(core_clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> time]} {
+        error "cts: no rising arrival at [get_full_name $pin]: $text"
+    }
+    return $time
+}
+
+set macro_lead 40.0
+set register_mean [mean_clock_arrival core_clk slow]
+set macro_taps [dict create]
+dict for {macro terms} $macro_pins {
+    set buffer [driver_of [[lindex $terms 0] getNet]]
+    set pin [get_pins [$macro getName]/[[[lindex $terms 0] getMTerm] getName]]
+    set levels 0
+    while {1} {
+        set lead [expr {$register_mean - [late_arrival $pin slow]}]
+        if {$lead >= $macro_lead} break
+        set tap [[$buffer findITerm A] getNet]
+        set driver [driver_of $tap]
+        if {$driver eq "" || ![is_clock_buffer $driver]} break
+        set input [$buffer findITerm A]
+        $input disconnect
+        $input connect [[$driver findITerm A] getNet]
+        estimate_parasitics -placement
+        incr levels
+    }
+    if {$levels > 0} {
+        dict lappend macro_taps [[$buffer findITerm A] getNet] [get_pins [$buffer getName]/A]
+    }
+}
+
+# Drive the way to the macros from one buffer beside each tap
+# Without it the long wires to the macros load the upper net and delay every register below it.
+set count 0
+dict for {tap loads} $macro_taps {
+    lassign [[driver_of $tap] getLocation] tap_x tap_y
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $loads \
+        -location [list [expr {$tap_x / double($dbu)}] [expr {$tap_y / double($dbu)}]] \
+        -buffer_name clkbuf_macro_tap_$count -net_name clknet_macro_tap_$count
+    incr count
+}
+estimate_parasitics -placement
+dict for {macro terms} $macro_pins {
+    set pin [get_pins [$macro getName]/[[[lindex $terms 0] getMTerm] getName]]
+    puts [format "cts: %s leads the registers by %.1f ps" [$macro getName] \
+        [expr {[mean_clock_arrival core_clk slow] - [late_arrival $pin slow]}]]
+}
 
 # Delay the control clock to the core clock's mean arrival
 # Paths between the two clocks are single-cycle, and the control tree is much smaller, so buffers between the
@@ -174,10 +228,12 @@ file mkdir build/flow/reports
 tee -file build/flow/reports/clock_tree.rpt report_tree
 
 # Repair setup, then hold at both corners
-# The SRAM inputs need 50 ps of hold in their views, and sign-off reads a few ps less hold than this estimate.
+# Hold is repaired to a small margin here, since routing adds delay to most short paths, and the routed
+# stages repair what remains on extracted wires.
 repair_design
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 15
+free_delay_cells
+repair_timing -hold -hold_margin 3
 detailed_placement
 check_placement -verbose
 

@@ -22,6 +22,6 @@ check_supplies
 save_stage 9_droute
 
 # Time on the extracted wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+time_routed 9_droute
 report_timing_summary detailed_route
 write_timing_reports route
