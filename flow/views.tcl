@@ -1,21 +1,24 @@
-# Hand-off views
+# Hand-off views of one corner
 
 source flow/settings.tcl
-set_thread_count $threads
+set_thread_count 4
 set corner $::env(VIEW_CORNER)
 set out build/views
-file mkdir $out
+set work build/views_work
+file mkdir $out $work
 
-# Read the final layout at one corner
+# Read the final layout at this corner
 # Each corner runs in a session of its own, because with several corners loaded the fast view takes the slow
 # corner's clock-to-output and hides hold misses at the level above.
 read_db build/flow/10_eco.odb
 foreach lib [corner_libs $corner] { read_liberty $lib }
+puts "views: read the final layout with the $corner libraries"
 
-# Read the constraints without the input drivers
-# The timing model would otherwise count the driver of each port into every arc of the view.
+# Write the model constraints without the input drivers
+# The timing model would otherwise count each port's driver, the clock ports' too, into every arc of the view.
+# scan_en stays free as in the flow, so the scan ports keep their arcs.
 set text {}
-foreach file {constraints/rma_engine.sdc constraints/common.sdc constraints/func.sdc} {
+foreach file {constraints/rma_engine.sdc constraints/common.sdc} {
     set handle [open $file]
     foreach line [split [read $handle] "\n"] {
         if {[string match "set_driving_cell*" $line]} continue
@@ -24,27 +27,38 @@ foreach file {constraints/rma_engine.sdc constraints/common.sdc constraints/func
     }
     close $handle
 }
-set view_sdc $out/rma_engine_views.sdc
-set handle [open $view_sdc w]
-puts $handle $text
+set model_sdc $work/rma_engine_model.sdc
+set handle [open $model_sdc w]
+puts -nonewline $handle $text
 close $handle
-read_sdc $view_sdc
-set_propagated_clock [all_clocks]
 
-# Extract parasitics from the routed wires
+# Extract the routed wires, or read the layout's own parasitics
+# Extraction alone leaves the timer without wires, so the result goes through a SPEF file in both cases.
+set spef $out/rma_engine_$corner.spef
 source $platform/setRC.tcl
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/rma_engine_$corner.spef
+if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
+    file copy -force $::env(VIEW_SPEF) $spef
+    puts "views: parasitics from $::env(VIEW_SPEF)"
+} else {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $spef
+    puts "views: extracted parasitics into $spef"
+}
+read_spef $spef
+
+# Time the block on the model constraints
+set ::clock_tree_built 1
+read_sdc $model_sdc
+set_propagated_clock [all_clocks]
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 
 # Write the timing model
-write_timing_model $out/rma_engine_$corner.lib
+write_timing_model -library_name rma_engine_$corner $out/rma_engine_$corner.lib
+puts "views: wrote $out/rma_engine_$corner.lib"
 
-# Write the abstract, netlist and constraints once
+# Write the abstract once
 if {$corner eq "TT"} {
     write_abstract_lef -bloat_occupied_layers $out/rma_engine.lef
-    write_verilog $out/rma_engine.v
-    foreach file {rma_engine.sdc common.sdc func.sdc shift.sdc} {
-        file copy -force constraints/$file $out/$file
-    }
+    puts "views: wrote $out/rma_engine.lef"
 }
-puts "views: wrote the $corner views in $out"
