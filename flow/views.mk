@@ -8,8 +8,10 @@ VIEWS_WORK := build/views_work
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
 VIEW_LAYOUT := build/flow/10_eco.odb
+TIMER := sta -no_splash -exit
 
-.PHONY: views
+.PHONY: views views-check views-check-abstract views-check-abstract-case views-check-sdc views-check-sdc-case \
+    views-check-scan views-compare views-compare-case
 
 # Timing model and parasitics of each corner, in a session of its own
 # The typical session also writes the abstract.
@@ -55,3 +57,64 @@ VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/rma_engine_$(corner).lib
 
 views: $(VIEW_FILES)
 	@echo "views: $(VIEWS) holds $(words $(VIEW_FILES)) files"
+
+# Read-back of the views in fresh sessions
+# Every check runs, and each bad-input case must fail, so one run lists every failure.
+VIEW_CHECKS := views-check-abstract-case views-check-abstract views-check-sdc-case views-check-sdc views-check-scan \
+    views-compare-case views-compare
+
+views-check: views
+	@failed=""; \
+	for target in $(VIEW_CHECKS); do \
+	  echo "=== $$target"; \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	count=$$(echo $$failed | wc -w); \
+	echo "views check: $$(( $(words $(VIEW_CHECKS)) - count )) passed, $$count failed$${failed:+ ($$failed )}"; \
+	test -z "$$failed"
+
+# Abstract and timing models as the router reads them, with one pin renamed for the bad case
+ABSTRACT_CHECK = ABSTRACT_LEF=$(1) ABSTRACT_EXPECT=$(2) ABSTRACT_WORK=$(VIEWS_WORK)/abstract \
+    ABSTRACT_CORNERS="$(VIEW_CORNERS)" $(LAYOUT) scripts/views_abstract.tcl
+
+views-check-abstract:
+	$(call ABSTRACT_CHECK,$(VIEWS)/rma_engine.lef,pass)
+
+views-check-abstract-case:
+	@mkdir -p $(VIEWS_WORK)
+	sed 's/\<irq\>/irq_n/' $(VIEWS)/rma_engine.lef > $(VIEWS_WORK)/renamed_pin.lef
+	$(call ABSTRACT_CHECK,$(VIEWS_WORK)/renamed_pin.lef,fail)
+
+# Constraints of each mode against the final netlist, the kit's and the macros' Liberty and the parasitics
+# The router's timer reads every mode at both corners, and OpenSTA reads the functional mode as a second tool. OpenSTA
+# passes no clock through a clock gate whose test enable is held at 1, so in shift mode it leaves the gated
+# registers unclocked.
+SDC_CHECK = SDC_CHECK_FILE=$(2) SDC_CHECK_CORNER=$(3) SDC_CHECK_EXPECT=$(4) SDC_CHECK_NETLIST=$(VIEWS)/rma_engine.v \
+    SDC_CHECK_SPEF=$(VIEWS)/rma_engine_$(3).spef $(1) scripts/views_sdc.tcl
+
+views-check-sdc:
+	$(call SDC_CHECK,$(LAYOUT),$(VIEWS)/rma_engine_func.sdc,SS,pass)
+	$(call SDC_CHECK,$(LAYOUT),$(VIEWS)/rma_engine_func.sdc,FF,pass)
+	$(call SDC_CHECK,$(LAYOUT),$(VIEWS)/rma_engine_shift.sdc,SS,pass)
+	$(call SDC_CHECK,$(LAYOUT),$(VIEWS)/rma_engine_shift.sdc,FF,pass)
+	$(call SDC_CHECK,$(TIMER),$(VIEWS)/rma_engine_func.sdc,SS,pass)
+
+views-check-sdc-case:
+	@mkdir -p $(VIEWS_WORK)
+	sed 's/get_ports rst_n\]/get_ports rst_nn]/' $(VIEWS)/rma_engine_func.sdc > $(VIEWS_WORK)/wrong_port.sdc
+	$(call SDC_CHECK,$(LAYOUT),$(VIEWS_WORK)/wrong_port.sdc,SS,fail)
+	$(call SDC_CHECK,$(TIMER),$(VIEWS_WORK)/wrong_port.sdc,SS,fail)
+
+# Shift simulation on the views' chain description and netlist, with its own corrupted description
+views-check-scan: scan-case
+	python3 scripts/scan_shift.py --description $(VIEWS)/rma_engine.stil --netlist $(VIEWS)/rma_engine.v \
+	    --simulator "$(SIMULATE_NETLIST)" --work $(VIEWS_WORK)/scan --self-test
+
+# Timing models against flat timing of the routed block at the slow and fast corners
+COMPARE = python3 scripts/views_compare.py --layout-tool "$(LAYOUT)" --views $(VIEWS) --work $(VIEWS_WORK)/compare
+
+views-compare:
+	$(COMPARE) --corners SS FF --report $(VIEWS_WORK)/compare.rpt
+
+views-compare-case:
+	$(COMPARE) --corners SS --model-corner FF --report $(VIEWS_WORK)/compare_case.rpt --expect-fail
