@@ -1,7 +1,9 @@
 Integration
 ===========
 
-``rma_engine`` is a flat hard macro with its own power grid, fed from bumps directly above it. You connect two clocks, two resets, the scan ports and four bus interfaces, and you place the block so that each interface faces its neighbor. The die is 165.024 x 237.600 um (run 04). Ports, registers and the behavior of each reset at the ports are specified in the interface specification (``doc/interface.rst``). This document gives what you need at the boundary.
+``rma_engine`` is a flat hard macro with its own power grid, fed from bumps directly above it. It holds about 88,600 placed cells and 11 SRAM macros (run 05). You connect two clocks, two resets, the scan ports and four bus interfaces, and you place the block so that each interface faces its neighbor. The die is 165.024 x 237.600 um (run 04). Ports, registers and the behavior of each reset at the ports are specified in the interface specification. This document gives what you need at the boundary.
+
+Every figure names the run that made it. The runs 01 to 06 are recorded under ``runs/``. Figures marked "views check" were measured by ``make views-check`` on the layout of run 06.
 
 Clocks
 ------
@@ -14,6 +16,18 @@ Port          func     shift    Source
 ============  =======  =======  ==================================================
 
 In ``func`` the rising edges of ``ctrl_clk`` must coincide with every other rising edge of ``clk`` at the block pins. It does not matter which of the two ``clk`` edges is chosen, because every transfer between the domains is a handshake that acts once whatever the phase. The block's constraints declare ``ctrl_clk`` as a generated clock of ``clk`` divided by two, and paths between the domains are timed as synchronous paths of one core period with the two trees balanced inside the block. Any skew between the two pins therefore comes off the slack of those paths, so you must deliver both clocks from one divider point with matched routes. In the routed block the mean arrivals of the two trees are 9.7 ps apart at SS and 2.4 ps at FF, and the worst hold slack of the block is +10.4 ps at FF (run 05). The slack of the crossing paths alone, which is what is left for that skew, is not yet reported (planned, sign-off run).
+
+The block's clock trees add the insertion delay below between each clock pin and its registers. The mean arrivals are those that the port budgets count from, and the Liberty views carry the earliest register arrival and the latest register or SRAM clock arrival as clock tree arcs, without derates (views check).
+
+======  ==================  =======================  ==================================
+Corner  ``clk`` mean (ps)   ``ctrl_clk`` mean (ps)   ``clk`` earliest to latest (ps)
+======  ==================  =======================  ==================================
+SS      270.6               265.5                    245.4 to 308.9
+TT      200.1               198.7                    181.5 to 227.1
+FF      160.6               160.5                    143.5 to 180.9
+======  ==================  =======================  ==================================
+
+At the block pins, the rising edges of ``ctrl_clk`` must fall on rising edges of ``clk`` with no offset. Inside, the control tree was padded so that its registers are clocked within 5.1 ps of the core registers' mean at SS and 0.1 ps at FF on the views' parasitics (views check), where the flow's own clock tree report gave 9.7 and 2.4 ps (run 05). Your top-level tree must therefore deliver both pins with the same latency, and clock the neighbors of each interface at about the block's mean arrival, because the budgets below count from there.
 
 In ``shift`` the tester drives ``clk`` and ``ctrl_clk`` from one source at 10 ns, in phase, and the constraints declare ``ctrl_clk`` as an undivided generated clock of ``clk``.
 
@@ -31,7 +45,7 @@ Port            Domain                  Connect
 
 Both resets are active low and asynchronous at the pin. Each passes a two-register synchronizer in its own domain, so it takes effect two or three cycles of its clock after the pin falls and ends two or three cycles after the pin rises. Hold a reset low for at least four cycles of its clock with the clock running. The pins are constrained to one period of their own clock from the pin to the first synchronizer stage.
 
-Either reset may be asserted alone, at any time, and the other domain keeps running. The host fabric behind ``m_axi_`` must be reset with ``rst_n``, as AXI4 requires, so that no response to a transaction from before a core reset arrives after it. The AXI4-Lite master must be reset with ``ctrl_rst_n``.
+Either reset may be asserted alone, at any time, and the other domain keeps running. No order of release is required. At power-up you can release ``ctrl_rst_n`` and ``rst_n`` in either order or together, and software waits for ``STATUS.ready`` as described below before it uses the core registers. The host fabric behind ``m_axi_`` must be reset with ``rst_n``, as AXI4 requires, so that no response to a transaction from before a core reset arrives after it. The AXI4-Lite master must be reset with ``ctrl_rst_n``.
 
 After a core reset
 ~~~~~~~~~~~~~~~~~~
@@ -60,30 +74,30 @@ Port          Dir  Width  Use
 ``scan_out``  out  16     Chain outputs
 ============  ===  =====  ==================================
 
-The block has two modes. In ``func`` you must hold ``scan_en`` low. In ``shift`` ``scan_en`` is high, every clock gate inside is held open, and the 16 chains shift at 100 MHz with both clocks running. Every register is in a chain, and the chains are about 1,360 cells long (21,710 flops and one lockup latch in 16 chains, run 04). Scan ports have 4.0 ns input and output budgets against the 10 ns shift clock.
+The block has two modes. In ``func`` you must hold ``scan_en`` low. In ``shift`` ``scan_en`` is high, every clock gate inside is held open, and the 16 chains shift at 100 MHz with both clocks running. Every register is in a chain. The chain description of the final layout holds 21,710 cells, 14 chains of 1,357 cells and two of 1,356, and one lockup latch (views check). The latch is ``scan_lockup_10``, a ``DLLx1_ASAP7_75t_R`` in chain 10 where the chain passes from ``ctrl_clk`` to ``clk``, and it is transparent while its launching clock is low. One load takes 1,357 shift cycles, 13.6 us at 100 MHz. Scan ports have 4.0 ns input and output budgets against the 10 ns shift clock.
 
-The cells are SDFH flops, which invert from the scan input into their state. The chain description lists, for every chain, the ordered cells with the inversions before each, as the tester flow needs them to translate cell data into shift data. It is generated from the stitched netlist, and the scan shift simulation loaded and unloaded every chain through it without a mismatch (run 05).
+The cells are SDFH flops, which invert from the scan input into their state. The chain description lists, for every chain, the ordered cells with the inversions before each, as the tester flow needs them to translate cell data into shift data. The scan guide describes its format. The shift simulation loaded and unloaded every chain of the final netlist through the hand-off copy of the description without a mismatch, and failed on every cell with a corrupted copy (views check).
 
-Power and bumps
----------------
+Outline and pins
+----------------
 
-The supply nets are ``VDD`` and ``VSS``. The block routes signals on M1 to M7 and uses M8 and M9 for power only, so the top level must not route over the block. VDD and VSS bumps alternate at a 50 um pitch in both directions, centered on the outline, and land on the block's M9 straps. The bump map is written by the flow from the floorplan, 20 bumps on this die (run 02), and is handed over with the block.
+The outline is the die, 165.024 x 237.600 um, with the origin at its lower left corner. Every signal pin is a 0.024 um wide shape on the outline, on the layers below (views check, from the LEF abstract).
 
-The block is designed for a static drop of at most 3% per rail at 1.25 times peak power, measured from the bump to every cell. This is the whole limit at block level, so any drop in the package or in the bumps themselves must be budgeted above it. Peak power is about 80 mW, 57.5 mW of standard cells under the peak workload (run 05) and 22 mW of macros at the specification's fixed figures. The own IR check measured 1.41% on VDD and 1.43% on VSS at 1.25 times peak (run 05). The sign-off IR check measured 1.17% on the worst rail against 2.4% at peak (run 06), with the macros at the specification's figures.
-
-Pins
-----
-
-=====  ===========================================================  =====  =========
+=====  ===========================================================  =====  ===========================
 Edge   Ports                                                        Pins   Layers
-=====  ===========================================================  =====  =========
-West   ``req_``, ``rsp_`` (transport layer)                         1,330  M4 and M6
-East   ``m_axi_`` (host memory)                                     1,276  M4 and M6
-North  ``s_axil_``, ``irq`` (configuration)                         99     M5 and M7
-South  ``clk``, ``ctrl_clk``, ``rst_n``, ``ctrl_rst_n``, ``scan_``  37     M5 and M7
-=====  ===========================================================  =====  =========
+=====  ===========================================================  =====  ===========================
+West   ``req_``, ``rsp_`` (transport layer)                         1,330  M4 (790), M6 (540)
+East   ``m_axi_`` (host memory)                                     1,276  M4 (763), M6 (513)
+North  ``s_axil_``, ``irq`` (configuration)                         99     M5 (57), M7 (42)
+South  ``clk``, ``ctrl_clk``, ``rst_n``, ``ctrl_rst_n``, ``scan_``  37     M5 (24), M7 (13)
+=====  ===========================================================  =====  ===========================
 
-Every port is registered inside the block. The block is timed with these conditions at its boundary, counted from the mean clock arrival at the port registers:
+The abstract blocks every layer from M1 to M9 over the whole outline, so no layer is left free above the block and the top level must not route over it. Signals reach the pins from outside the outline on the pin's own layer. The block keeps 2.16 um between its outline and its core on every side, so it can abut its neighbors' keep-outs without a halo of its own.
+
+Port budgets
+------------
+
+Every port is registered inside the block. The block is timed with these conditions at its boundary, counted from the mean clock arrival at the registers (see Clocks):
 
 ====================  ============  ===========  ===========
 Ports                 Clock         Delay (max)  Delay (min)
@@ -94,23 +108,115 @@ Ports                 Clock         Delay (max)  Delay (min)
 All (``shift``)       10 ns         4.0 ns       0 ps
 ====================  ============  ===========  ===========
 
-Every input is assumed to be driven by ``BUFx4_ASAP7_75t_R``, and every output drives 10 fF. The neighbor on each edge must meet the other side of these budgets. The transport neighbor sits next to the west edge, and the host interface is reached across the die.
+The budgets assume that every input is driven by ``BUFx4_ASAP7_75t_R`` and that every output drives 10 fF. Both resets are bound to one period of their own clock from the pin, with no hold check. The neighbor on each edge must meet the other side of these budgets. The transport neighbor sits next to the west edge, and the host interface is reached across the die.
+
+A minimum delay of 0 ps means that data launched by a neighbor must not change before the block's mean register arrival. Seen from the clock pin, the inputs ask for hold times of 108 to 220 ps at SS and 108 to 128 ps at FF (views check, worst port of each interface), so the neighbors must be clocked late by about the block's insertion delay, which a balanced top-level tree does.
+
+Power and bumps
+---------------
+
+The supply nets are ``VDD`` and ``VSS``. The block routes signals on M2 to M7 and uses M8 and M9 for power only. Its supply pins are 31 straps of each net on M9, 1.6 um wide, alternating at 5.2 um and running the height of the core. VDD and VSS bumps alternate at a 50 um pitch in both directions, centered on the outline, each with a 20 um pad on the M9 straps of its net. The bump map (``rma_engine.bumps.csv``) gives the 20 bumps, 10 of each net, with their centers in um from the block's origin (run 02).
+
+The block is designed for a static drop of at most 3% per rail at 1.25 times peak power, measured from the bump to every cell. This is the whole limit at block level, so any drop in the package or in the bumps themselves must be budgeted above it.
+
+===============================  ===================================================  ===================
+Figure                           Value                                                Run
+===============================  ===================================================  ===================
+Peak power, standard cells       57.5 mW, workload activity at TT                     run 05
+Peak power, SRAM macros          22.0 mW, the specification's fixed figures           run 05
+Idle power, standard cells       0.68 mW, 1.2% of peak                                run 05
+Own IR check at 1.25 x peak      VDD 1.41%, VSS 1.43% of 0.7 V (under half of 3%)     run 05
+Own IR check at 1.25 x peak      VDD 1.41% (9.89 mV), VSS 1.43% (10.00 mV)            views check
+Sign-off IR check at peak        1.17% (8.2 mV) on the worst rail, limit 2.4%         run 06
+===============================  ===================================================  ===================
+
+The views check reran the own IR check on the views' typical parasitics, which put the standard cells at 58.3 mW.
+
+Estimates
+---------
+
+The SRAM macros have typical views only. Their timing is derated by 10% either way in place of the 5% of the standard cells, and their power is the specification's fixed figure at every corner, with none of their own. Every path into or out of an SRAM, the SRAM share of peak power and the IR figures are therefore estimates. The port paths do not pass through an SRAM, so the port timing of the views is not affected.
 
 Hand-off views
 --------------
 
-===========  =======================================================================  =======
-View         Content                                                                  Status
-===========  =======================================================================  =======
-GDS          Routed layout merged with the standard cells and macros                  Built (run 05)
-LEF          Abstract with outline, pins on their edges and layers, and obstructions  Built (run 06 layout)
-Liberty      Timing of the block at the SS, TT and FF corners                         Built (run 06 layout)
-Netlist      Final Verilog netlist with scan chains stitched                          Built (run 05)
-SPEF         Parasitics extracted from the routed layout, by corner                   Built (run 06 layout)
-SDC          Constraints of the block by mode (``constraints/``)                      Written
-Bump map     VDD and VSS bump sites on M9                                             Built (run 02)
-IR report    Static drop at 1.25 times peak power                                     Built, 1.41% and 1.43% (run 05)
-Scan chains  Ordered cells and inversions of every chain                              Built (run 05)
-===========  =======================================================================  =======
+``make views`` builds every view from a clean checkout, running the flow up to its final stage first, and collects them in ``build/views``. Each corner's Liberty and SPEF are written in a session of their own from the routed layout.
 
-``make views`` builds every view from a clean checkout and collects them in ``build/views``. Each corner's Liberty and SPEF are written in a session of their own, from constraints without the input drivers, so the timing model does not count a driver into its arcs. The views' parasitics come from the flow's own extraction, and sign-off extracts its own. The tools that run each step are listed in ``tools/README.rst``.
+=========  ===================================  ==================================================================
+View       File                                 Content
+=========  ===================================  ==================================================================
+GDS        ``rma_engine.gds``                   Routed layout merged with the standard cells
+Netlist    ``rma_engine.v``                     Final Verilog netlist with the scan chains stitched
+LEF        ``rma_engine.lef``                   Outline, pins by edge and layer, supply straps, obstructions
+Liberty    ``rma_engine_{SS,TT,FF}.lib``        Timing model of the block at each corner
+SPEF       ``rma_engine_{SS,TT,FF}.spef``       Parasitics extracted from the routed layout
+SDC        ``rma_engine_{func,shift}.sdc``      Constraints of each mode, standing alone
+Bump map   ``rma_engine.bumps.csv``             VDD and VSS bump sites on M9
+IR report  ``rma_engine.ir.rpt``                Static drop at 1.25 times peak power
+Chains     ``rma_engine.stil``                  Ordered cells and inversions of every chain
+=========  ===================================  ==================================================================
+
+GDS
+~~~
+
+The SRAM macros (``fakeram_256x128``, ``fakeregfile_128x64``, ``fakeregfile_64x64``) appear in the GDS as empty cells under their own names, placed and wired to. The kit's macros have no layout, so you must merge your memory layouts into these cells before DRC and LVS, and the GDS of the block cannot pass either on its own.
+
+Liberty
+~~~~~~~
+
+The timing models were written from the block's constraints without ``set_driving_cell``, because the model would otherwise count the clock port's driver into every arc. They contain no clock uncertainty, which you set at the top. Their setup and hold tables include the block's 5% derates, but their clock tree and clock-to-output arcs are written without derates, so you must derate the block instance as any other cell (``set_timing_derate -early 0.95 -late 1.05 -cell_delay`` on it, which your top-level derates already do when they apply to every cell). The parasitics come from the flow's own extraction, and the kit has one set of extraction rules, so the three SPEF files hold the same wires.
+
+Constraints
+~~~~~~~~~~~
+
+The committed constraints count each port budget from the register whose clock arrives nearest the mean arrival, through a helper that the sign-off tools provide. The hand-off SDC has that helper resolved. Each budget is written with ``-reference_pin`` and the full name of that register's clock pin, chosen with SS, TT and FF loaded together so that one file holds at every corner. The header of each file gives the pin and the mean arrivals at each corner. If your timer takes no ``-reference_pin``, you can add the mean arrival of the corner to each budget instead. The files set the propagated clocks, the input drivers and the output loads, and read with only the netlist, the Liberty files of the kit and the SRAMs, and the SPEF. They are generated by ``flow/handoff_sdc.tcl`` and are not kept in the repository.
+
+Reading the views back
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make views-check`` reads the views back in fresh sessions. Each check has a bad input that must fail, and the target fails if any check or bad case does not behave.
+
+========================  =============================================================  ======================================
+Target                    Check                                                          Bad input (must fail)
+========================  =============================================================  ======================================
+``views-check-abstract``  The router reads the LEF and all three Liberty models, links    Pin ``irq`` renamed in the LEF
+                          the block into a top with the netlist's ports, and matches
+                          the pins, directions and outline with the final netlist
+``views-check-sdc``       Each mode's SDC against the final netlist, the kit's and the   Port ``rst_n`` misspelled in the SDC
+                          SRAMs' Liberty and the SPEF, at SS and FF in the router's
+                          timer and ``func`` at SS in OpenSTA: no warning while
+                          reading and no unconstrained endpoint
+``views-check-scan``      Shift simulation of the views' netlist through the views'      Description without each chain's
+                          chain description                                              first inversion
+``views-compare``         Every port of the SS and FF models against flat timing of the  FF model read at SS
+                          routed block, within 3 ps
+========================  =============================================================  ======================================
+
+Every check passed, and every bad input failed (views check). Two ports, bit 0 of ``m_axi_bresp`` and ``m_axi_rresp``, drive nothing and are left out of the endpoint count. OpenSTA passes no clock through a clock gate whose test enable is held at 1, so it leaves the gated registers unclocked in ``shift`` (42,046 unconstrained endpoints), and only the router's timer checks that mode.
+
+The comparison times every port from zero delay at the clock pins, with 10 fF on every output and no uncertainty. Setup and hold are what an input asks for at the pin, and the late and early figures are the clock-to-output times. Each row gives the worst port of the interface in flat timing, and the largest difference over all 2,740 data ports was 0.56 ps (views check).
+
+============  ===========  ==============  ==============  ==============  ==============
+Ports         Figure       SS Liberty      SS flat         FF Liberty      FF flat
+============  ===========  ==============  ==============  ==============  ==============
+``req_``      setup        108.7           108.7           36.8            36.9
+``req_``      hold         179.4           179.4           122.2           122.2
+``req_``      late         491.5           491.0           265.9           265.8
+``req_``      early        414.6           414.8           231.4           231.5
+``rsp_``      setup        126.5           126.5           44.1            44.1
+``rsp_``      hold         165.8           165.8           107.7           107.7
+``rsp_``      late         500.3           500.2           271.1           270.9
+``rsp_``      early        365.4           365.6           207.6           207.7
+``m_axi_``    setup        74.9            74.9            15.1            15.1
+``m_axi_``    hold         220.2           220.2           127.8           127.8
+``m_axi_``    late         574.7           574.6           310.7           310.5
+``m_axi_``    early        363.0           363.2           206.8           206.9
+``s_axil_``   setup        124.9           125.0           34.1            34.1
+``s_axil_``   hold         202.7           202.7           125.8           125.8
+``s_axil_``   late         629.1           628.7           329.3           329.1
+``s_axil_``   early        420.1           420.5           236.5           236.5
+============  ===========  ==============  ==============  ==============  ==============
+
+All figures are in ps.
+
+The tools that run each step are listed in the tools guide.
