@@ -88,3 +88,9 @@ max = 165.1
 figure = "die_height_um"
 min = 237.5
 max = 237.7
+
+# The clock gate watch binds into the gate cells, which the bench itself may not reach, so it runs as a bench of its own
+[[extra_bench]]
+top = "rma_tb"
+files = ["tb/rma_ref_model.sv", "tb/rma_tb.sv", "tb/rma_gate_watch.sv"]
+plusargs = ["+test=idle +gate_watch"]
