@@ -146,7 +146,7 @@ The architecture was reviewed before design work by working concrete cases throu
    * - W2
      - The four root clock-gate enables can be stuck open without any change at the ports, so no port test can catch that fault.
      - Minor
-     - None in the design. The idle power check (``doc/checks.rst``) fails when every gate is held open.
-     - Idle power check
+     - None in the design. A clock gate watch, bound to the gate cells in a bench of its own (``tb/rma_gate_watch.sv``), fails the idle run when a gate's enable is high or its clock pulses two cycles after the last register answer, and every run when a gate stays open eight cycles after the traffic has drained. The testbench itself may not reach inside the design. The idle power check (``doc/checks.rst``) also fails when every gate is held open.
+     - ``test=idle +gate_watch`` (extra bench of the sign-off configuration), idle power check
 
 The review also recomputed three budgets that needed no change: the uncontended fence release (6 stages against 7 cycles), the one-cycle counter forwarding (about 700 of 970 ps) and the descriptor read into its register (about 420 to 450 of 970 ps). As built, the release takes exactly 7 cycles (4 in ``completion`` and 3 in ``mem_master``), so it has no margin. It is measured by ``test=fence``.

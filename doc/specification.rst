@@ -318,7 +318,7 @@ Area and outline
 
 Cell area is estimated at 0.44 um\ :sup:`2` per flop (the SDFHx1 at 0.36 um\ :sup:`2` and its share of the muxes in front of it) plus about 2,900 um\ :sup:`2` for the rotator, the compares and adders, the clock tree and the hold buffers. The core area is the cell area plus 7,540 um\ :sup:`2` of macros, divided by 0.52. Cells count the flops, about one combinational cell per flop and about 5,600 hold buffers.
 
-The hold buffers come from the macro inputs. Of the 1,558 macro input pins, 448 are write masks tied high in the wrappers and carry no path. The other 1,110 need about five buffers each to meet the kit's 50 ps hold, which the 10% derate raises to 55 ps, at the fast corner. Hold repair added 8,280 buffers, nearly all on SRAM inputs (6,725 after the clock tree and 1,555 on the global routes, run 05).
+The hold estimate above assumed that the hold buffers come from the macro inputs, whose views ask for 50 ps of hold. The routed layouts showed otherwise. Of the 8,280 hold buffers of run 05, 15 led to a macro input, while 4,906 led to scan inputs and 2,991 to data inputs of flops. They came from the repair margins, 15 ps after the clock tree and 10 ps on the global routes, which were set while the flow's timing disagreed with sign-off's, and which every short flop-to-flop and scan path then had to meet. With the flow timed on its own extraction, within 1.5 ps of sign-off's hold (run 07), the margins are 3 ps after the tree and 2 ps on extracted wires, the HB delay cells are allowed, and the macros are clocked ahead of their registers. The layout of run 07 holds 2,597 hold cells. 1,816 follow a flop, and all but 8 of these lie on scan paths between neighbours in a chain, where the scan input sees the clock-to-output time alone and the clock skew between the two flops. 749 follow an input port, whose minimum delay of 0 ps at the mean clock arrival the port budgets fix. No macro input has one.
 
 ===================  ======  ===============  ==========  ============  ============
 ``REQ_QUEUE_DEPTH``  Flops   Cell area (um2)  Core (um2)  Outline (um)  Cells
@@ -441,9 +441,9 @@ up to 256            1.0
 1,000                0.26
 ===================  ==============
 
-The request queue does not raise this rate, because its entries already hold tags. It absorbs stalls of ``m_axi_awready`` or ``m_axi_wready``: a stall of up to about ``REQ_QUEUE_DEPTH`` cycles (8, 16 or 32) fills the queue without ``req_tready`` falling, and a longer one reaches the transport port. Gets are bounded in the same way by 64 contexts, at about 64 / *R* bursts per cycle.
+The request queue does not raise this rate, because its entries already hold tags. It absorbs stalls of ``m_axi_awready`` or ``m_axi_wready``. Starting from an empty queue, a stall of up to ``REQ_QUEUE_DEPTH`` - 2 cycles (6, 14 or 30) fills the queue without ``req_tready`` falling, and a longer one reaches the transport port. Two entries are lost to registered flags, which keep the queue's pop out of its 659-bit write enable. An entry always spends one cycle in the queue, because the count and the empty flag are registers, so one entry is taken at full rate. The full flag is also a register, so a write is refused in a cycle that pops a full queue, which leaves seven entries usable. The skid buffer of the AW and W channels adds nothing, since its own ready is registered and restarts the pop one cycle late. Taking the pop into the write enable would give ``REQ_QUEUE_DEPTH`` - 1 cycles, at the cost of a 659-bit enable that waits on ``m_axi_awready``. Two more entries give the planned 8 cycles for about 1,300 flops. Note that a stream that stays at full rate drains no entry after a stall, so each later stall reaches the port at once, whatever the depth, until a gap in the traffic empties the queue. Gets are bounded in the same way by 64 contexts, at about 64 / *R* bursts per cycle.
 
-At 300 cycles of host latency ``test=latency`` measured 825 puts and 209 one-beat gets per 1,000 cycles (run 05), against 0.85 and 0.21 per cycle from these bounds. Each tag and context is also held for some cycles of the engine's own pipeline, so the round trip comes to about 306 to 310 cycles. ``test=backpressure`` found an AW and W stall of 4 cycles hidden from the transport port and one of 8 cycles not, at depth 8 (run 05). The bench steps the stall by 4 cycles, so the hidden length lies between 4 and 7 cycles, short of the planned ``REQ_QUEUE_DEPTH``. The cause of the shortfall is not yet analyzed.
+At 300 cycles of host latency ``test=latency`` measured 825 puts and 209 one-beat gets per 1,000 cycles (run 05), against 0.85 and 0.21 per cycle from these bounds. Each tag and context is also held for some cycles of the engine's own pipeline, so the round trip comes to about 306 to 310 cycles. ``test=backpressure`` steps the AW and W stall by one cycle, each from a drained queue, and measured 6 cycles hidden from the transport port at depth 8, which matches ``REQ_QUEUE_DEPTH`` - 2 (testbench of commit 96bb1eb). Run 05 had found between 4 and 7 cycles, because its stalls followed each other in a stream at full rate, so the queue still held the backlog of the stall before. Stalling AW alone or W alone gives the same 6 cycles, since every single-beat put needs room on both channels.
 
 Targets
 ~~~~~~~
