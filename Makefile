@@ -52,7 +52,7 @@ INPUTS_ir := $(KEYS)/6_dplace.key flow/ir.tcl $(FLOW_COMMON)
 INPUTS_7_cts := $(KEYS)/6_dplace.key flow/cts.tcl $(FLOW_COMMON)
 INPUTS_8_groute := $(KEYS)/7_cts.key flow/groute.tcl $(FLOW_COMMON)
 INPUTS_9_droute := $(KEYS)/8_groute.key flow/route.tcl $(FLOW_COMMON)
-INPUTS_10_eco := $(KEYS)/9_droute.key flow/eco.tcl tools/eco_repair.tcl $(FLOW_COMMON)
+INPUTS_10_eco := $(KEYS)/9_droute.key flow/eco_hold.tcl flow/eco.tcl tools/eco_repair.tcl $(FLOW_COMMON)
 
 # Content keys
 # Each key holds the hashes of its stage's inputs, the previous key among them, and changes only with them.
@@ -112,8 +112,10 @@ $(FLOW)/8_groute.odb: $(KEYS)/8_groute.key | $(FLOW)/7_cts.odb
 $(FLOW)/9_droute.odb: $(KEYS)/9_droute.key | $(FLOW)/8_groute.odb
 	$(LAYOUT) flow/route.tcl 2>&1 | tee $(LOGS)/9_droute.log
 
-# The ECO stage writes the final DEF and netlist beside its database.
+# The ECO stage repairs hold at the fast corner alone, then setup, hold and limits at both corners, and writes
+# the final DEF and netlist beside its database.
 $(FLOW)/10_eco.odb: $(KEYS)/10_eco.key | $(FLOW)/9_droute.odb
+	$(LAYOUT) flow/eco_hold.tcl 2>&1 | tee $(LOGS)/10_hold.log
 	$(LAYOUT) flow/eco.tcl 2>&1 | tee $(LOGS)/10_eco.log
 
 # GDS of the final layout
@@ -162,13 +164,15 @@ power-sources: $(FLOW)/3_grid.odb
 	python3 scripts/power_sources.py $(FLOW)/bumps.csv $(FLOW)/3_grid.def signoff/rma_engine.sources.toml
 
 # Whole sign-off on the final layout, then the own checks and the scan shift simulation
-# Every part runs, so that one run lists every failure, and the target fails if any part did.
+# Every part runs, so that one run lists every failure, and the target fails if any part did. SIGNOFF_FLAGS
+# passes options such as --record to the sign-off run.
+SIGNOFF_FLAGS ?=
 signoff: $(FLOW)/final.gds
 	python3 scripts/power_sources.py $(FLOW)/bumps.csv $(FLOW)/3_grid.def $(BUILD)/power_sources.toml
 	@echo "signoff: the committed power sources must match this grid"
 	cmp $(BUILD)/power_sources.toml signoff/rma_engine.sources.toml
 	@failed=""; \
-	signoff run signoff/rma_engine.toml 2>&1 | tee $(LOGS)/signoff.log || failed="$$failed sign-off"; \
+	signoff run signoff/rma_engine.toml $(SIGNOFF_FLAGS) 2>&1 | tee $(LOGS)/signoff.log || failed="$$failed sign-off"; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
 	$(MAKE) --no-print-directory scan-sim SCAN_STAGE=10_eco || failed="$$failed scan-sim"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \

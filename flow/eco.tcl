@@ -1,12 +1,12 @@
 # Timing and electrical ECO
 
 source flow/open.tcl
-open_stage_corners 9_droute
+open_stage_corners 10_hold
 set ::clock_tree_built 1
 read_sdc constraints/rma_engine.sdc
 
-# Time the routed layout
-time_routed 9_droute
+# Time the layout after the hold pass at both corners
+read_spef build/flow/parasitics/10_hold.spef
 report_timing_summary eco_before
 write_timing_reports eco_before
 set before [eco_figures]
@@ -17,6 +17,7 @@ set before [eco_figures]
 remove_fillers
 free_delay_cells
 source tools/eco_repair.tcl
+repair_routed 0 2
 check_placement -verbose
 
 # Fill the rows again

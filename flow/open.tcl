@@ -34,6 +34,16 @@ proc open_stage_corners {stage} {
     set_routing_layers -signal M2-M7 -clock M4-M7
 }
 
+# Read a saved stage for timing at the fast corner alone
+proc open_stage_fast {stage} {
+    read_db build/flow/$stage.odb
+    foreach lib $::fast_libs { read_liberty $lib }
+    read_constraints constraints/rma_engine.sdc
+    source $::platform/setRC.tcl
+    set_dont_use $::dont_use
+    set_routing_layers -signal M2-M7 -clock M4-M7
+}
+
 # Save a stage as database and DEF
 proc save_stage {stage} {
     write_db build/flow/$stage.odb
@@ -47,6 +57,5 @@ proc time_routed {name} {
     extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
     file mkdir build/flow/parasitics
     write_spef build/flow/parasitics/$name.spef
-    read_spef -corner slow build/flow/parasitics/$name.spef
-    read_spef -corner fast build/flow/parasitics/$name.spef
+    read_spef build/flow/parasitics/$name.spef
 }
