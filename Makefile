@@ -150,10 +150,12 @@ SIGNOFF_RUN ?= $(BUILD)/signoff/rma_engine
 correlate: $(FLOW)/10_eco.odb
 	@mkdir -p $(FLOW)/reports
 	python3 scripts/correlate.py --signoff $(SIGNOFF_RUN) --pins $(FLOW)/reports/signoff_ends.tsv
-	CORRELATE_STAGE=10_eco CORRELATE_OUT=$(FLOW)/reports/flow_ends.tsv CORRELATE_PINS=$(FLOW)/reports/signoff_ends.tsv \
-	    $(LAYOUT) flow/correlate.tcl 2>&1 | tee $(LOGS)/correlate.log
-	python3 scripts/correlate.py --signoff $(SIGNOFF_RUN) --flow $(FLOW)/reports/flow_ends.tsv \
-	    --flow-spef $(FLOW)/parasitics/10_eco.spef --report $(FLOW)/reports/correlation.rpt
+	for side in setup hold; do \
+	  CORRELATE_STAGE=10_eco CORRELATE_SIDE=$$side CORRELATE_OUT=$(FLOW)/reports/flow_$$side.tsv \
+	      CORRELATE_PINS=$(FLOW)/reports/signoff_ends.tsv $(LAYOUT) flow/correlate.tcl 2>&1 | tee $(LOGS)/correlate_$$side.log; \
+	done
+	python3 scripts/correlate.py --signoff $(SIGNOFF_RUN) --flow $(FLOW)/reports/flow_setup.tsv \
+	    $(FLOW)/reports/flow_hold.tsv --flow-spef $(FLOW)/parasitics/10_eco.spef --report $(FLOW)/reports/correlation.rpt
 
 # Slack and hold cells of each SRAM's paths on the final layout
 macro-paths: $(FLOW)/10_eco.odb

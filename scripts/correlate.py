@@ -19,9 +19,9 @@ def flow_slacks(path):
     slacks = {}
     for line in Path(path).read_text().splitlines():
         fields = line.split("\t")
-        if len(fields) != 5:
+        if len(fields) != 4:
             fail(f"unparsed line in {path}: {line}")
-        side, _, end, start, slack = fields
+        side, end, start, slack = fields
         slacks.setdefault((side, end), (float(slack), start))
     return slacks
 
@@ -93,7 +93,7 @@ def sample_nets(nets, pattern, count, seed):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--flow", help="endpoint slacks written by flow/correlate.tcl")
+    parser.add_argument("--flow", nargs="+", help="endpoint slacks written by flow/correlate.tcl")
     parser.add_argument("--pins", help="write sign-off's worst endpoints to this file and stop")
     parser.add_argument("--signoff", required=True, help="sign-off run folder")
     parser.add_argument("--flow-spef")
@@ -112,7 +112,9 @@ def main():
         return
     if not (args.flow and args.flow_spef and args.report):
         fail("--flow, --flow-spef and --report are needed")
-    flow = flow_slacks(args.flow)
+    flow = {}
+    for path in args.flow:
+        flow.update(flow_slacks(path))
     lines = ["Worst endpoints of sign-off against the flow (ps)", ""]
     summary = []
     for side, corner in (("setup", "SS"), ("hold", "FF")):
