@@ -6,3 +6,4 @@ run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 05-routed-layout,2026-12-20,sign-off on the routed layout,100.6,0.0,10.4,0 (global route),0,22646,88594
 06-signoff-pass,2026-12-20,whole sign-off (SIGNOFF PASS),100.6,0.0,10.4,0 (global route),0,22646,88594
 07-closure,2026-12-20,whole sign-off (FAIL: record only),110.5,0.0,2.9,0 (global route; 41 tracks over the adjusted capacity),0,22173,82656
+08-release,2026-12-21,whole sign-off of release 1.0 (SIGNOFF PASS),110.5,0.0,2.9,0 (global route; 41 tracks over the adjusted capacity),0,22173,82656
