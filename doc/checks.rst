@@ -214,11 +214,31 @@ IR             VSS fed by no bump
 A bump map of this die with a single VSS bump (``B0_1``) was also analyzed with the workload's activity. VSS
 then dropped 109.0 mV, 15.57%, and the check failed on that rail.
 
+Results on the release layout
+-----------------------------
+
+These figures come from ``make own-checks`` in the sign-off run of release 1.0 (run 08), on the final netlist
+and the flow's final extraction (``build/flow/parasitics/10_eco.spef``): 82,656 cells with the clock tree,
+11 macros and 20 bumps.
+
+=============  ==========================================================  =========  =======
+Check          Result                                                      Limit      Verdict
+=============  ==========================================================  =========  =======
+Reset          0 of 33,463 samples unknown over 2,499 cycles (seed 1)      0          PASS
+SLVT           0 SLVT, 5,975 LVT (7.2%), 76,681 RVT (92.8%)                35%        PASS
+Idle power     0.678 mW against 56.770 mW, 1.2%                            15%        PASS
+IR, VDD        10.60 mV, 1.51% at 1.25 x (56.77 + 22.00) mW                3%         PASS
+IR, VSS        10.60 mV, 1.51% at 1.25 x (56.77 + 22.00) mW                3%         PASS
+=============  ==========================================================  =========  =======
+
+At full load the clock tree and gates draw 10.4 mW, the registers 30.5 mW and the logic 15.9 mW. At idle the
+clock draws 0.382 mW, the registers 0.287 mW and the logic 0.009 mW. Every bad input failed again, as it must.
+The flow's extraction reads about 20% more capacitance than sign-off's, so these power figures lie about 3%
+above sign-off's 55.3 mW.
+
 What is not checked
 -------------------
 
-* The final layout has not been checked, since the layout is not yet routed. Its netlist and SPEF will replace
-  the placed netlist and the estimated wires, and its clock tree will add the trunk to the idle figure.
 * The reset check runs on the RTL with one seed. The netlist's reset is left to sign-off's gate-level
   simulation.
 * The netlist runs have no delays, so glitches are not counted in the idle power.

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture was reviewed before design work by working concrete cases through it and recomputing its budgets. Rows R1 to R12 are the first review, rows S1 to S6 a second review of the revised specification, rows P1 to P7 the findings of the protocol models (``doc/protocol_models.rst``), and rows W1 and W2 weaknesses found later in simulation. Every finding is fixed in the specification (``doc/specification.rst``) or the interface specification (``doc/interface.rst``). Runs named ``test=NAME`` are runs of the testbench, selected with ``+test=NAME``.
+The architecture was reviewed before design work by working concrete cases through it and recomputing its budgets. Rows R1 to R12 are the first review, rows S1 to S6 a second review of the revised specification, rows P1 to P7 the findings of the protocol models (``doc/protocol_models.rst``), and rows W1 to W3 weaknesses found later in simulation. Every finding is fixed in the specification (``doc/specification.rst``) or the interface specification (``doc/interface.rst``). Runs named ``test=NAME`` are runs of the testbench, selected with ``+test=NAME``.
 
 .. list-table::
    :header-rows: 1
@@ -148,5 +148,10 @@ The architecture was reviewed before design work by working concrete cases throu
      - Minor
      - None in the design. A clock gate watch, bound to the gate cells in a bench of its own (``tb/rma_gate_watch.sv``), fails the idle run when a gate's enable is high or its clock pulses two cycles after the last register answer, and every run when a gate stays open eight cycles after the traffic has drained. The testbench itself may not reach inside the design. The idle power check (``doc/checks.rst``) also fails when every gate is held open.
      - ``test=idle +gate_watch`` (extra bench of the sign-off configuration), idle power check
+   * - W3
+     - From an empty queue, an AW and W stall of 7 cycles reaches ``req_tready`` at ``REQ_QUEUE_DEPTH`` 8, while the plan expected the queue to hide a stall of about its depth.
+     - Minor
+     - None in the design. The registered count, empty and full flags of the queue cost two entries, and taking the pop into the 659-bit write enable would win back one. The specification states that the queue hides ``REQ_QUEUE_DEPTH`` - 2 cycles.
+     - ``test=backpressure`` (``aw_stall_hidden_cycles``)
 
 The review also recomputed three budgets that needed no change: the uncontended fence release (6 stages against 7 cycles), the one-cycle counter forwarding (about 700 of 970 ps) and the descriptor read into its register (about 420 to 450 of 970 ps). As built, the release takes exactly 7 cycles (4 in ``completion`` and 3 in ``mem_master``), so it has no margin. It is measured by ``test=fence``.

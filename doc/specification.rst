@@ -202,7 +202,7 @@ Request valid register, gate enables, reset synchronizers  about 10   ``clk``
 ``csr``                                                    about 480  ``ctrl_clk``
 =========================================================  =========  ============
 
-The wide registers of ``csr_core`` (error counters, error log and the 128-bit data register, about 690 flops) sit under a gate of their own, opened one cycle ahead of every update. At idle about 320 flops toggle at the core rate, counting the control domain at half rate, against about 25,800 under full load, so the flop clock pins come to about 1.2% of their full-load power. The trunk above the gates and the leakage of the whole block add to this. The figure is measured from the activity of ``test=idle`` against that of ``test=workload``. The idle check of run 05 measured 1.2% (0.68 of 57.53 mW), against the limit of 15%.
+The wide registers of ``csr_core`` (error counters, error log and the 128-bit data register, about 690 flops) sit under a gate of their own, opened one cycle ahead of every update. At idle about 320 flops toggle at the core rate, counting the control domain at half rate, against about 25,800 under full load, so the flop clock pins come to about 1.2% of their full-load power. The trunk above the gates and the leakage of the whole block add to this. The figure is measured from the activity of ``test=idle`` against that of ``test=workload``. The idle check of run 05 measured 1.2% (0.68 of 57.53 mW), and that of run 08 1.2% (0.68 of 56.77 mW), against the limit of 15%.
 
 Floorplan
 ---------
@@ -250,7 +250,7 @@ Signals route on M1 to M7. M8 and M9 carry power only. The grid has M1 and M2 ra
 
 VDD and VSS bumps alternate at a 50 um pitch in both directions and land on M9, so the nearest bump of the same rail is 70.7 um away on the diagonal. The bump map is written by the project and read by both the grid script and the IR analysis, and each bump is modeled as the M9 strap points under its pad. The array is centered on the outline, which on the 165.024 x 237.600 um die gives 4 columns and 5 rows, ten bumps per rail (run 02).
 
-The limit is 3% static drop per rail at 1.25 times peak power. Static drop scales with current, so it is held as 2.4% at the power of the peak workload, which is the figure the sign-off IR check measures. Peak load is the sustained run of back-to-back 64-byte puts across all counter banks with every macro busy. The first estimate was 40 to 60 mW of standard cells and 22 mW of macros. With the activity of ``test=workload`` the routed block draws 57.5 mW in standard cells (run 05), so peak power is about 80 mW, or 2.0 W/mm\ :sup:`2` on the die. At 0.7 V each VDD bump then carries about 11 mA.
+The limit is 3% static drop per rail at 1.25 times peak power. Static drop scales with current, so it is held as 2.4% at the power of the peak workload, which is the figure the sign-off IR check measures. Peak load is the sustained run of back-to-back 64-byte puts across all counter banks with every macro busy. The first estimate was 40 to 60 mW of standard cells and 22 mW of macros. With the activity of ``test=workload`` the routed block draws 55.3 mW in standard cells at sign-off (run 08, 57.5 mW in run 05), so peak power is about 77 mW, or 2.0 W/mm\ :sup:`2` on the die. At 0.7 V each VDD bump then carries about 11 mA.
 
 ============================================================  ==========  ==========  ==========
 Drop                                                          VDD         VSS         Limit
@@ -259,6 +259,8 @@ Placement, flat activity (run 04)                             1.14%       0.94% 
 Routed, own check, workload activity, 1.25 x peak (run 05)    1.41%       1.43%       3%
 Routed, sign-off check, kit's macro power (run 05)            3.52%       2.44%       2.4%
 Routed, sign-off check, specification's macro power (run 06)  1.17%       <= 1.17%    2.4%
+Release layout, own check, 1.25 x peak (run 08)               1.51%       1.51%       3%
+Release layout, sign-off check at peak (run 08)               1.25%       <= 1.25%    2.4%
 ============================================================  ==========  ==========  ==========
 
 The own check counts the macros at the specification's 22.0 mW. In run 05 the sign-off check failed because it read the kit's macro Liberty, whose placeholder internal power (5.4 mW a register file, 2.7 mW a RAM) came on top of the specification's figures, so the macros drew 71.9 mW for 22.0. With the flow's copies it passes at 1.17%, the worst rail (run 06).
@@ -318,7 +320,7 @@ Area and outline
 
 Cell area is estimated at 0.44 um\ :sup:`2` per flop (the SDFHx1 at 0.36 um\ :sup:`2` and its share of the muxes in front of it) plus about 2,900 um\ :sup:`2` for the rotator, the compares and adders, the clock tree and the hold buffers. The core area is the cell area plus 7,540 um\ :sup:`2` of macros, divided by 0.52. Cells count the flops, about one combinational cell per flop and about 5,600 hold buffers.
 
-The hold estimate above assumed that the hold buffers come from the macro inputs, whose views ask for 50 ps of hold. The routed layouts showed otherwise. Of the 8,280 hold buffers of run 05, 15 led to a macro input, while 4,906 led to scan inputs and 2,991 to data inputs of flops. They came from the repair margins, 15 ps after the clock tree and 10 ps on the global routes, which were set while the flow's timing disagreed with sign-off's, and which every short flop-to-flop and scan path then had to meet. With the flow timed on its own extraction, within 1.5 ps of sign-off's hold (run 07), the margins are 3 ps after the tree and 2 ps on extracted wires, the HB delay cells are allowed, and the macros are clocked ahead of their registers. The layout of run 07 holds 2,597 hold cells. 1,816 follow a flop, and all but 8 of these lie on scan paths between neighbours in a chain, where the scan input sees the clock-to-output time alone and the clock skew between the two flops. 749 follow an input port, whose minimum delay of 0 ps at the mean clock arrival the port budgets fix. No macro input has one.
+The hold estimate above assumed that the hold buffers come from the macro inputs, whose views ask for 50 ps of hold. The routed layouts showed otherwise. Of the 8,280 hold buffers of run 05, 15 led to a macro input, while 4,906 led to scan inputs and 2,991 to data inputs of flops. They came from the repair margins, 15 ps after the clock tree and 10 ps on the global routes, which were set while the flow's timing disagreed with sign-off's, and which every short flop-to-flop and scan path then had to meet. With the flow timed on its own extraction, within 1.5 ps of sign-off's hold (run 07), the margins are 3 ps after the tree and 2 ps on extracted wires, the HB delay cells are allowed, and the macros are clocked ahead of their registers. The layout of run 07 holds 2,597 hold cells. 1,816 follow a flop, and all but 8 of these lie on scan paths between neighbours in a chain, where the scan input sees the clock-to-output time alone and the clock skew between the two flops. Each of those 1,805 links joins flops on different leaf nets of the clock tree, while none of the 11,656 links within one leaf needed a cell. 749 follow an input port, whose minimum delay of 0 ps at the mean clock arrival the port budgets fix. No macro input has one.
 
 ===================  ======  ===============  ==========  ============  ============
 ``REQ_QUEUE_DEPTH``  Flops   Cell area (um2)  Core (um2)  Outline (um)  Cells
@@ -328,7 +330,7 @@ The hold estimate above assumed that the hold buffers come from the macro inputs
 32                   36,400  18,900           50,900      188 x 271     about 78,000
 ===================  ======  ===============  ==========  ============  ============
 
-With these counts depth 8 comes nearest the planned 50,000 cells, and the planned depth of 16 gives about 57,000. The depth was set to 8 after the first synthesis gave 77,086 cells at 16 without ``completion`` (run 01). At depth 8 the whole RTL gave 71,397 cells (run 04) against about 47,000 here. Synthesis maps about 2.3 small combinational cells to each flop rather than one, so the count is higher while the area estimate held. The core of 160.704 x 233.280 um (37,490 um\ :sup:`2`) matches the row for depth 8. After routing the block holds 88,594 cells without fill and taps (run 05). Note that the depth also sets how long a host stall stays hidden from the transport port (see `Sustained put rate under host latency`_).
+With these counts depth 8 comes nearest the planned 50,000 cells, and the planned depth of 16 gives about 57,000. The depth was set to 8 after the first synthesis gave 77,086 cells at 16 without ``completion`` (run 01). At depth 8 the whole RTL gave 71,397 cells (run 04) against about 47,000 here. Synthesis maps about 2.3 small combinational cells to each flop rather than one, so the count is higher while the area estimate held. The core of 160.704 x 233.280 um (37,490 um\ :sup:`2`) matches the row for depth 8. After routing the block holds 88,594 cells without fill and taps (run 05), and 82,656 with the hold repair of run 07 (run 08). Note that the depth also sets how long a host stall stays hidden from the transport port (see `Sustained put rate under host latency`_).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -344,7 +346,7 @@ Ports                 Clock         Outside delay  Left inside after 30 ps uncer
 All, shift mode       10 ns         4.0 ns         5.97 ns
 ====================  ============  =============  ===================================
 
-The port registers are placed within about 20 um of their pins, so the margin is several hundred picoseconds on every interface. Sign-off measured the port register skew against the mean arrival at 8.8 ps, within its limit (run 05).
+The port registers are placed within about 20 um of their pins, so the margin is several hundred picoseconds on every interface. Sign-off measured the port register skew against the mean arrival at 8.8 ps (run 05) and 8.5 ps (run 08), within its limit.
 
 SRAM read path
 ~~~~~~~~~~~~~~
@@ -361,7 +363,7 @@ Register setup                                                          about 30
 **Budget (1,000 ps less 30 ps uncertainty)**                            **970**
 ======================================================================  =============
 
-The compare stage that follows starts from a register and holds a 32-bit equality, a 41-bit add and compare for the bounds and the host address add, about 350 ps. Both rest on the typical macro model and are estimates. Neither is among the worst paths. At placement the worst ``window_check`` endpoint had 64.1 ps of slack with ideal clocks (run 04), and at sign-off no path of the block has less than +100.6 ps at SS (run 05).
+The compare stage that follows starts from a register and holds a 32-bit equality, a 41-bit add and compare for the bounds and the host address add, about 350 ps. Both rest on the typical macro model and are estimates. Neither is among the worst paths. At placement the worst ``window_check`` endpoint had 64.1 ps of slack with ideal clocks (run 04), and at sign-off no path of the block has less than +110.5 ps at SS (run 08). The descriptor macros are clocked 31 to 62 ps ahead of their registers, which gives the read path more than 480 ps of slack on the flow's extraction (run 07).
 
 Forwarding path
 ~~~~~~~~~~~~~~~
@@ -379,7 +381,7 @@ Wire and register setup                                      about 110
 **Budget**                                                   **970**
 ===========================================================  =============
 
-The path from the result register through the same mux and add is about 240 ps shorter. At placement this was the worst path of the block, with 52.9 ps of slack rather than about 270 ps (run 04, ideal clocks). The macro took the 240 ps counted, and the mux and add behind it 580 ps against about 350 ps counted. At sign-off the worst setup slack of the block is +100.6 ps at SS (run 05), and the record does not name its endpoint.
+The path from the result register through the same mux and add is about 240 ps shorter. At placement this was the worst path of the block, with 52.9 ps of slack rather than about 270 ps (run 04, ideal clocks). The macro took the 240 ps counted, and the mux and add behind it 580 ps against about 350 ps counted. At sign-off the path from the counter macro through the mux and add into ``result_word_q`` has +119.7 ps at SS, behind the burst plan of ``payload_align`` (+110.5 ps) and the tag offer of ``completion`` (+114.4 ps) (run 07, the same layout as run 08).
 
 Fence release
 ~~~~~~~~~~~~~
@@ -443,7 +445,7 @@ up to 256            1.0
 
 The request queue does not raise this rate, because its entries already hold tags. It absorbs stalls of ``m_axi_awready`` or ``m_axi_wready``. Starting from an empty queue, a stall of up to ``REQ_QUEUE_DEPTH`` - 2 cycles (6, 14 or 30) fills the queue without ``req_tready`` falling, and a longer one reaches the transport port. Two entries are lost to registered flags, which keep the queue's pop out of its 659-bit write enable. An entry always spends one cycle in the queue, because the count and the empty flag are registers, so one entry is taken at full rate. The full flag is also a register, so a write is refused in a cycle that pops a full queue, which leaves seven entries usable. The skid buffer of the AW and W channels adds nothing, since its own ready is registered and restarts the pop one cycle late. Taking the pop into the write enable would give ``REQ_QUEUE_DEPTH`` - 1 cycles, at the cost of a 659-bit enable that waits on ``m_axi_awready``. Two more entries give the planned 8 cycles for about 1,300 flops. Note that a stream that stays at full rate drains no entry after a stall, so each later stall reaches the port at once, whatever the depth, until a gap in the traffic empties the queue. Gets are bounded in the same way by 64 contexts, at about 64 / *R* bursts per cycle.
 
-At 300 cycles of host latency ``test=latency`` measured 825 puts and 209 one-beat gets per 1,000 cycles (run 05), against 0.85 and 0.21 per cycle from these bounds. Each tag and context is also held for some cycles of the engine's own pipeline, so the round trip comes to about 306 to 310 cycles. ``test=backpressure`` steps the AW and W stall by one cycle, each from a drained queue, and measured 6 cycles hidden from the transport port at depth 8, which matches ``REQ_QUEUE_DEPTH`` - 2 (testbench of commit 96bb1eb). Run 05 had found between 4 and 7 cycles, because its stalls followed each other in a stream at full rate, so the queue still held the backlog of the stall before. Stalling AW alone or W alone gives the same 6 cycles, since every single-beat put needs room on both channels.
+At 300 cycles of host latency ``test=latency`` measured 825 puts and 209 one-beat gets per 1,000 cycles (run 05), against 0.85 and 0.21 per cycle from these bounds. Each tag and context is also held for some cycles of the engine's own pipeline, so the round trip comes to about 306 to 310 cycles. ``test=backpressure`` steps the AW and W stall by one cycle, each from a drained queue, and measured 6 cycles hidden from the transport port at depth 8 (run 08), which matches ``REQ_QUEUE_DEPTH`` - 2. Run 05 had found between 4 and 7 cycles, because its stalls followed each other in a stream at full rate, so the queue still held the backlog of the stall before. Stalling AW alone or W alone gives the same 6 cycles, since every single-beat put needs room on both channels.
 
 Targets
 ~~~~~~~
@@ -451,19 +453,19 @@ Targets
 ===========================================  ===============================================  ==================================================
 Target                                       Plan                                             Result
 ===========================================  ===============================================  ==================================================
-Setup at SS 0.63 V 100 C, hold at SS and FF  Every stage ends in a register, 5% OCV, 10% on   Met in both modes, +100.6 ps setup at SS, +10.4 ps
-                                             macros, 30/8 ps uncertainty                      hold at FF (run 05)
+Setup at SS 0.63 V 100 C, hold at SS and FF  Every stage ends in a register, 5% OCV, 10% on   Met in both modes, +110.5 ps setup at SS, +2.9 ps
+                                             macros, 30/8 ps uncertainty                      hold at FF (run 08)
 Throughput, host-aligned puts                One header and one beat per cycle, at least 998  1,000 headers and 1,000 beats (``test=workload``,
                                              per 1,000 cycles                                 run 05)
 Fence release                                6 cycles, limit 7                                7 cycles as built (``test=fence``, run 05)
 Counter forwarding                           About 700 of 970 ps                              52.9 ps of slack at placement (run 04)
-Cells                                        About 57,000 at depth 16                         71,397 at depth 8 (run 04), 88,594 routed
-                                                                                              (run 05)
+Cells                                        About 57,000 at depth 16                         71,397 at depth 8 (run 04), 82,656 routed
+                                                                                              (run 08)
 Utilization 52%, aspect at most 1.5          Outline from the first synthesis                 51.8%, aspect 0.695 (run 04)
-SLVT at most 35% of cells                    LVT and RVT only                                 0.0% of 88,594 cells (run 05)
-Static IR 3% at 1.25 x peak                  Bumps and M8/M9 mesh, held at 2.4% at peak       1.41% and 1.43% (own check, run 05), sign-off
-                                                                                              1.17% at peak (run 06)
-Standard-cell idle power at most 15%         Four root gates, about 1.2% on flop clock pins   1.2% (run 05)
+SLVT at most 35% of cells                    LVT and RVT only                                 0.0% of 82,656 cells (run 08)
+Static IR 3% at 1.25 x peak                  Bumps and M8/M9 mesh, held at 2.4% at peak       1.51% and 1.51% (own check, run 08), sign-off
+                                                                                              1.25% at peak (run 08)
+Standard-cell idle power at most 15%         Four root gates, about 1.2% on flop clock pins   1.2% (run 08)
 ===========================================  ===============================================  ==================================================
 
 Verification
