@@ -82,8 +82,9 @@ ECO on routed parasitics
 
 Stage 10 now reads the routed database and its extraction, repairs hold at the fast corner alone, then setup,
 hold, slew and capacitance at both corners, in rounds that legalize, route and extract again, and writes
-``eco_hold.rpt`` and ``eco.rpt`` with the figures before and after. No input is chosen by file date. On this
-layout both passes found nothing under their margins:
+``eco_hold.rpt`` and ``eco.rpt`` with the figures before and after. No input is chosen by file date. The
+fast-corner pass was added after this run, at commit c9c556b, and left the layout unchanged. On this layout
+both passes found nothing under their margins:
 
 ::
 
