@@ -15,7 +15,8 @@ RTL                        ``rtl/`` at commit 3abf1e5 (``REQ_QUEUE_DEPTH`` = 8),
 Testbench                  ``tb/`` with the clock gate watch, 12 runs and one extra run
 Constraints                ``constraints/``, modes ``func`` and ``shift``
 Layout                     ``make signoff`` at commit 28ada09, run 08 (the same layout as run 07)
-Sign-off                   Run 08, ``SIGNOFF PASS`` with ``--record``, figures in ``runs/signoff.csv``
+Sign-off                   Run 08, ``SIGNOFF PASS`` with ``--record``, figures in ``runs/signoff.csv``, and
+                           ``SIGNOFF PASS`` again with ``--release`` on the same build
 Own checks                 Run 08: reset, SLVT, idle power, IR at 1.25 x peak, scan shift simulation
 Hand-off views             ``make views`` in the same clone, read back by ``make views-check``
 =========================  ===================================================================================
@@ -59,7 +60,7 @@ Open items
   buffer overshot the core mean. The crossing paths keep +18.0 ps of hold at FF.
 - The clock gate watch that catches the three root-gate mutants binds into the gate cells, so it runs as an
   extra bench of the sign-off configuration. At a release run (``signoff run --release``) only the testbench
-  counts, and it catches 28 of 30 and 19 of 20 mutants. The release was signed off without ``--release``.
+  counts, and it catches 28 of 30 and 19 of 20 mutants, which meets the bars (run 08, ``--release``).
 - The fence release takes exactly 7 cycles, the limit, with no margin.
 - A get split at 4 KiB costs one request cycle (W1 of the design review).
 - Counter carry past 2^32 is not reached in simulation.

@@ -82,9 +82,21 @@ against the final netlist in the router's timer and ``func`` also in OpenSTA, sh
 views' netlist through the views' chain description, and compared the models with flat timing. Each bad input
 failed, as it must.
 
+Release bars
+------------
+
+``signoff run signoff/rma_engine.toml --release`` then ran on the same build of the clone, with the figures
+just recorded. It ended ``SIGNOFF PASS`` with 29 checks passed, ``record`` among them, in 48 minutes. At a
+release only the testbench counts toward the mutant bars, and it caught 28 of 30 and 19 of 20, with the three
+root-gate mutants surviving there.
+
+::
+
+    PASS  record       33 of 33 items passed, 0 s
+    SIGNOFF PASS rma_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Not checked
 -----------
 
-The run was not made with ``--release``, where only the testbench counts toward the mutant bars (28 of 30
-and 19 of 20, which pass them). The SRAM views are typical only, so every SRAM path and the macro power are
+The SRAM views are typical only, so every SRAM path and the macro power are
 estimates. The DRC deck ran on 82 of the die's 408 windows. The SRAM macros are empty cells in the GDS.
