@@ -9,7 +9,7 @@ LAYOUT = laypnr -exit -no_splash
 # Gate-level simulation of a netlist: a file list, the top module and plusargs
 SIMULATE_NETLIST = tools/netlist_sim.sh
 
-# RTL simulation in four states: a file list, the top module, a seed and plusargs
+# RTL simulation in four states: a file list, the top modules, a seed and plusargs
 SIMULATE_RTL = tools/rtl_sim.sh
 
 # Netlist simulation with activity: a file list, the top modules, the scope, a start in ns, the SAIF and plusargs
