@@ -20,7 +20,7 @@ OPENROAD := openroad -exit -no_splash
 FLOW_HOME ?= /opt/orfs/flow
 
 .PHONY: all synth floorplan grid place cts groute route eco gds signoff power-sources ir placed-def picture ci ci-flow ci-floorplan clean-flow \
-    correlate macro-paths FORCE
+    correlate macro-paths power-breakdown FORCE
 
 all: place
 
@@ -156,6 +156,20 @@ correlate: $(FLOW)/10_eco.odb
 	done
 	python3 scripts/correlate.py --signoff $(SIGNOFF_RUN) --flow $(FLOW)/reports/flow_setup.tsv \
 	    $(FLOW)/reports/flow_hold.tsv --flow-spef $(FLOW)/parasitics/10_eco.spef --report $(FLOW)/reports/correlation.rpt
+
+# Power by class, unit and register group, from a sign-off run on the final layout and a register dump of the RTL
+# over the run's workload window
+POWER := $(BUILD)/power
+power-breakdown: $(FLOW)/10_eco.odb
+	@mkdir -p $(POWER)
+	POWER_ODB=$(FLOW)/10_eco.odb POWER_NETLIST=$(POWER)/connections.tsv $(LAYOUT) scripts/power_netlist.tcl
+	printf '%s\n' $$(cat rtl/files.f sim/files.f tb/files.f) tests/power/register_dump.sv >$(POWER)/dump.f
+	read start end < <(python3 scripts/power_breakdown.py --run $(SIGNOFF_RUN) --window); \
+	$(SIMULATE_RTL) $(POWER)/dump.f rma_tb,register_dump 1 +test=workload +period_ns=1.0 \
+	    +dump_from_ns=$$start +dump_to_ns=$$end +dump_file=$(POWER)/registers.vcd +vcd_arrays
+	python3 scripts/power_breakdown.py --run $(SIGNOFF_RUN) --connections $(POWER)/connections.tsv \
+	    --changes $(POWER)/registers.vcd -o $(POWER)/breakdown.txt
+	cat $(POWER)/breakdown.txt
 
 # Slack and hold cells of each SRAM's paths on the final layout
 macro-paths: $(FLOW)/10_eco.odb
