@@ -192,6 +192,36 @@ Clock gating and idle power
 
 Four root clock gates stop whole branches near the clock root: one for ``request_path``, ``mem_master``, ``completion`` and ``get_return`` each. Each enable is registered one cycle ahead from upstream activity and outstanding work, so the path from the enable to a gate near the root starts at a register. A gate is held open while its domain is in reset, during the clearing after a core reset, and while ``scan_en`` is high. The R and B port registers sit under the ``get_return`` and ``completion`` gates, because responses arrive only while work is outstanding. The request skid register is clocked only when it loads.
 
+Below the root gates, the wide registers that hold their value in most cycles of the workload are clocked
+only in the cycles in which they load. Each has a clock gate of its own through the ``clock_gate`` wrapper,
+whose enable is the register's load condition and whose test enable is ``scan_en``. A gated register has no
+hold multiplexer, and the gate's enable replaces the multiplexer's select. The gates were chosen from the power
+breakdown of release 1.0 (run 09).
+
+=========================================  ==========  =====  =============================================================
+Registers                                  Unit        Flops  Gate opens in a cycle in which
+=========================================  ==========  =====  =============================================================
+Request queue entry, one gate each (8)     mem_master  659    a beat waits in the issue slots, the queue is not full and the
+                                                              entry is the next to be written
+Issue slot, one gate each (2)              mem_master  726    the slot takes a beat from ``payload_align``
+Skid register of each output register      mem_master  78-630 the output register's input takes a word (AW, W, AR and the
+(AW, W, AR, reply)                         get_return         reply)
+Output register (AW, W, AR, reply)         mem_master  78-630 the output register is empty or its port takes the word, and
+                                           get_return         a new word is there (in the skid or at the input)
+R port stage (data, ID, response, last)    get_return  522    the R handshake completes (``m_axi_rvalid`` and
+                                                              ``m_axi_rready``)
+Context read stage (data, error, index)    get_return  519    the R port stage holds a beat that moves on
+Reply build stage (data, error, index,     get_return  583    the context read stage holds a beat that moves on
+context)
+=========================================  ==========  =====  =============================================================
+
+The output registers and the R port stage keep their last word while their valid flag is low, where they
+loaded every free cycle before. Nothing reads them then, and the ports show a word only with its valid flag.
+The remaining groups of 32 flops or more that run 09 lists are left ungated. The burst plan registers of
+``payload_align`` load on every head beat, which is every beat of the workload. Each of the others holds 64
+flops or fewer and would save under 0.1 mW, and the context store register's load condition comes from the
+issue decision, which is too late in the cycle for a gate.
+
 Idle means the link is up with no requests. The limit is standard-cell idle power at most 15% of full-load power. At idle the following registers still toggle:
 
 =========================================================  =========  ============

@@ -5,6 +5,7 @@ module get_return
 (
   input  logic                      clk,
   input  logic                      rst,
+  input  logic                      scan_en,
   output logic                      context_valid,
   output logic [CONTEXT_BITS-1:0]   context_id,
   input  logic                      context_take,
@@ -66,6 +67,7 @@ module get_return
   logic                    rready_q;
   logic                    port_valid_q;
   logic [CONTEXT_BITS-1:0] port_id_q;
+  logic                    port_clk;
   logic [DATA_BITS-1:0]    port_data_q;
   logic                    port_error_q;
   logic                    port_last_q;
@@ -76,6 +78,7 @@ module get_return
 
   // Context read stage
   logic                    read_valid_q;
+  logic                    read_clk;
   logic [DATA_BITS-1:0]    read_data_q;
   logic                    read_error_q;
   logic [5:0]              read_index_q;
@@ -84,6 +87,7 @@ module get_return
 
   // Reply build stage
   logic                    build_valid_q;
+  logic                    build_clk;
   logic [DATA_BITS-1:0]    build_data_q;
   logic                    build_error_q;
   logic [5:0]              build_index_q;
@@ -205,13 +209,19 @@ module get_return
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rready_q) begin
-      port_id_q <= m_axi_rid;
-      port_data_q <= m_axi_rdata;
-      port_error_q <= m_axi_rresp == 2'b10 || m_axi_rresp == 2'b11;
-      port_last_q <= m_axi_rlast;
-    end
+  // Clock the port stage only for a beat that it takes
+  clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (rready_q && m_axi_rvalid),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    port_id_q <= m_axi_rid;
+    port_data_q <= m_axi_rdata;
+    port_error_q <= m_axi_rresp == 2'b10 || m_axi_rresp == 2'b11;
+    port_last_q <= m_axi_rlast;
   end
 
   // Count beats per context, and free it on rlast
@@ -261,12 +271,17 @@ module get_return
 
   assign read_valid_next = port_move || (read_valid_q && !read_move);
 
-  always_ff @(posedge clk) begin
-    if (port_move) begin
-      read_data_q <= port_data_q;
-      read_error_q <= port_error_q;
-      read_index_q <= port_index;
-    end
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (port_move),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_data_q <= port_data_q;
+    read_error_q <= port_error_q;
+    read_index_q <= port_index;
   end
 
   // Reply build stage, with the context registered after the macro
@@ -280,13 +295,18 @@ module get_return
 
   assign build_valid_next = read_move || (build_valid_q && !reply_in_ready);
 
-  always_ff @(posedge clk) begin
-    if (read_move) begin
-      build_data_q <= read_data_q;
-      build_error_q <= read_error_q;
-      build_index_q <= read_index_q;
-      build_entry_q <= context_read;
-    end
+  clock_gate u_build_gate (
+    .clk         (clk),
+    .enable      (read_move),
+    .test_enable (scan_en),
+    .gated_clk   (build_clk)
+  );
+
+  always_ff @(posedge build_clk) begin
+    build_data_q <= read_data_q;
+    build_error_q <= read_error_q;
+    build_index_q <= read_index_q;
+    build_entry_q <= context_read;
   end
 
   // Mark the requested lanes of this beat
@@ -344,6 +364,7 @@ module get_return
   ) u_reply (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .in_valid  (reply_in_valid),
     .in_data   (reply_in_data),
     .in_ready  (reply_in_ready),

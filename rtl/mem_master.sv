@@ -7,6 +7,7 @@ module mem_master
 ) (
   input  logic                      clk,
   input  logic                      rst,
+  input  logic                      scan_en,
   input  logic                      beat_valid,
   input  beat_t                     beat,
   output logic                      beat_ready,
@@ -62,7 +63,7 @@ module mem_master
   } entry_t;
 
   // Issue slots
-  beat_t      slot_q [2];
+  beat_t [1:0] slot_q;
   logic [1:0] slot_valid_q;
   logic [1:0] slot_valid_next;
   logic       write_slot_q;
@@ -80,7 +81,7 @@ module mem_master
   logic advance;
 
   // Request queue
-  entry_t               queue_q [DEPTH];
+  entry_t [DEPTH-1:0]   queue_q;
   logic [DEPTH-1:0]     queue_write_q;
   logic [DEPTH-1:0]     queue_read_q;
   logic [COUNT_BITS-1:0] queue_count_q;
@@ -108,12 +109,23 @@ module mem_master
   assign head = slot_q[read_slot_q];
   assign head_valid = slot_valid_q[read_slot_q];
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 2; i++) begin
-      if (beat_take && write_slot_q == 1'(i)) begin
-        slot_q[i] <= beat;
-      end
+  // Clock each slot only when it takes a beat
+  for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+    logic  slot_clk;
+    beat_t data_q;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (beat_take && write_slot_q == 1'(slot)),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      data_q <= beat;
     end
+
+    assign slot_q[slot] = data_q;
   end
 
   always_comb begin
@@ -180,13 +192,23 @@ module mem_master
   end
 
   // Write the free entry whenever a head waits, and commit it on advance.
-  // The write enable then depends on registers only.
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (head_valid && !queue_full_q && queue_write_q[i]) begin
-        queue_q[i] <= queue_in;
-      end
+  // The write enable then depends on registers only, and it gates the entry's clock.
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_queue
+    logic   entry_clk;
+    entry_t data_q;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (head_valid && !queue_full_q && queue_write_q[entry]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      data_q <= queue_in;
     end
+
+    assign queue_q[entry] = data_q;
   end
 
   // Read the head entry through a one-hot pointer
@@ -237,6 +259,7 @@ module mem_master
   ) u_address (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .in_valid  (address_in_valid),
     .in_data   ({queue_head.id, queue_head.address, queue_head.beats}),
     .in_ready  (address_in_ready),
@@ -250,6 +273,7 @@ module mem_master
   ) u_write (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .in_valid  (write_in_valid),
     .in_data   ({queue_head.last, queue_head.strobe, queue_head.data}),
     .in_ready  (write_in_ready),
@@ -263,6 +287,7 @@ module mem_master
   ) u_read (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .in_valid  (read_in_valid),
     .in_data   ({queue_head.id[CONTEXT_BITS-1:0], queue_head.address, queue_head.beats}),
     .in_ready  (read_in_ready),

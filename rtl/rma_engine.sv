@@ -242,6 +242,7 @@ module rma_engine
   ) u_mem_master (
     .clk               (clk_memory),
     .rst               (core_rst),
+    .scan_en           (scan_en),
     .beat_valid        (beat_valid),
     .beat              (beat),
     .beat_ready        (beat_ready),
@@ -311,6 +312,7 @@ module rma_engine
   get_return u_get_return (
     .clk                     (clk_get),
     .rst                     (core_rst),
+    .scan_en                 (scan_en),
     .context_valid           (context_valid),
     .context_id              (context_id),
     .context_take            (context_take),

@@ -5,6 +5,7 @@ module skid_buffer #(
 ) (
   input  logic             clk,
   input  logic             rst,
+  input  logic             scan_en,
   input  logic             in_valid,
   input  logic [WIDTH-1:0] in_data,
   output logic             in_ready,
@@ -19,6 +20,8 @@ module skid_buffer #(
   logic [WIDTH-1:0] skid_data_q;
   logic             take;
   logic             out_load;
+  logic             skid_clk;
+  logic             out_clk;
 
   // Accept only while the skid is empty, so in_ready is a register
   assign in_ready = !skid_valid_q;
@@ -40,17 +43,28 @@ module skid_buffer #(
   end
 
   // Copy every accepted word, the skid keeps it only if the output holds
-  always_ff @(posedge clk) begin
-    if (take) begin
-      skid_data_q <= in_data;
-    end
+  clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data_q <= in_data;
   end
 
   // Refill the output from the skid first
-  always_ff @(posedge clk) begin
-    if (out_load) begin
-      out_data_q <= skid_valid_q ? skid_data_q : in_data;
-    end
+  // The output is clocked only for a new word, so it keeps the last word while out_valid is low.
+  clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (out_load && (skid_valid_q || take)),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_data_q <= skid_valid_q ? skid_data_q : in_data;
   end
 
   assign out_valid = out_valid_q;

@@ -18,6 +18,7 @@ module get_return_tb
   } reply_beat_t;
 
   logic clk = 1'b0;
+  logic scan_en = 1'b0;
   logic rst = 1'b1;
 
   logic                      context_valid;

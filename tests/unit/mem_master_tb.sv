@@ -29,6 +29,7 @@ module mem_master_tb
   } write_t;
 
   logic clk = 1'b0;
+  logic scan_en = 1'b0;
   logic rst = 1'b1;
 
   logic                      beat_valid = 1'b0;
