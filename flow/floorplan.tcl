@@ -10,7 +10,7 @@ read_constraints constraints/rma_engine.sdc
 check_constrained
 source $platform/setRC.tcl
 
-# Size the core from the synthesized area
+# Measure the synthesized area
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -18,16 +18,14 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
-set utilization 0.52
-set height_per_width 1.45
-set core_area [expr {$cell_area / $utilization}]
 
-# Snap the core to 0.432 um across (sites and M5 tracks) and 2.16 um up (rows and M4 tracks), so that the
-# macros land on tracks and rows.
+# Keep the outline of release 1.0
+# The core was sized at RTL freeze to the synthesized area over 0.52, at 1.45 times as tall as wide, and snapped
+# to 0.432 um across (sites and M5 tracks) and 2.16 um up (rows and M4 tracks). Pins and bumps were placed on
+# that outline, so it stays fixed while later RTL uses less area.
 set step_x 0.432
-set step_y 2.16
-set core_width [expr {$step_x * ceil(sqrt($core_area / $height_per_width) / $step_x)}]
-set core_height [expr {$step_y * ceil($core_area / $core_width / $step_y)}]
+set core_width 160.704
+set core_height 233.280
 set margin 2.16
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]

@@ -20,6 +20,7 @@ proc um {value} { expr {$value / $::dbu} }
 
 # Plan figures
 set utilization_plan 0.52
+set outline {165.024 237.6}
 set macro_halo 1.08
 set macro_count {fakeram_256x128 4 fakeregfile_128x64 6 fakeregfile_64x64 1}
 set channel_least {fakeram_256x128 8.5 fakeregfile_128x64 6.5 fakeregfile_64x64 6.5}
@@ -78,6 +79,9 @@ set height [um [$die dy]]
 set aspect [expr {$width / $height}]
 if {$aspect < 0.6666 || $aspect > 1.5} { fault [format "die aspect %.3f outside 0.6666 to 1.5" $aspect] }
 if {$height < $width} { fault "die is not tall ($width x $height um)" }
+if {abs($width - [lindex $outline 0]) > 0.001 || abs($height - [lindex $outline 1]) > 0.001} {
+    fault [format "die %.3f x %.3f um is not the frozen outline %.3f x %.3f um" $width $height {*}$outline]
+}
 
 # Measure the synthesized area from the netlist
 set masters {}
@@ -96,8 +100,8 @@ while {[gets $netlist line] >= 0} {
 close $netlist
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {$synthesized / $core_area}]
-if {abs($utilization - $utilization_plan) > 0.01} {
-    fault [format "synthesized area %.0f um2 fills %.1f%% of the core, not %.0f%%" $synthesized [expr {100 * $utilization}] [expr {100 * $utilization_plan}]]
+if {$utilization > $utilization_plan + 0.01} {
+    fault [format "synthesized area %.0f um2 fills %.1f%% of the core, over %.0f%%" $synthesized [expr {100 * $utilization}] [expr {100 * $utilization_plan}]]
 }
 set placed 0.0
 foreach inst [$block getInsts] {
