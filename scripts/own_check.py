@@ -71,3 +71,22 @@ class Check:
         self.say(f"{os.path.basename(arguments[0])} ended with status {status} after {time.time() - start:.0f} s, "
                  f"log in {log_path}")
         return status
+
+
+def read_list(path):
+    return [line.strip() for line in open(path) if line.strip() and not line.startswith("//")]
+
+
+def faulty_copy(check, sources, patch, work):
+    """Copy the RTL under work and apply the fault patch to the copy."""
+    root = os.path.join(work, "fault")
+    shutil.rmtree(root, ignore_errors=True)
+    for source in sources:
+        os.makedirs(os.path.join(root, os.path.dirname(source)), exist_ok=True)
+        shutil.copy(source, os.path.join(root, source))
+    result = subprocess.run(["patch", "-p1", "--batch", "--forward", "-d", root, "-i", os.path.abspath(patch)],
+                            capture_output=True, text=True)
+    if result.returncode != 0:
+        check.cannot_run(f"{patch} does not apply: {result.stdout.strip()} {result.stderr.strip()}")
+    check.say(f"fault {patch} applied to a copy of the RTL in {root}")
+    return [os.path.join(root, source) for source in sources]
