@@ -1,5 +1,6 @@
 # Verdicts and tool runs of the project's own checks
 
+import argparse
 import os
 import shlex
 import shutil
@@ -90,3 +91,31 @@ def faulty_copy(check, sources, patch, work):
         check.cannot_run(f"{patch} does not apply: {result.stdout.strip()} {result.stderr.strip()}")
     check.say(f"fault {patch} applied to a copy of the RTL in {root}")
     return [os.path.join(root, source) for source in sources]
+
+
+def rtl_options(work, timeout):
+    """Options of a check that simulates the RTL, or a copy of it with a fault planted."""
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--simulator", required=True, help="simulator hook: FILE_LIST TOP SEED [+PLUSARG ...]")
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--fault", help="patch that plants a fault in a copy of the RTL")
+    parser.add_argument("--expect-fail", action="store_true", help="pass only if the check fails")
+    parser.add_argument("--work", default=work)
+    parser.add_argument("--timeout", type=int, default=timeout)
+    return parser
+
+
+def rtl_file_list(check, args, benches, name):
+    """Write the file list of the RTL, or of its faulty copy, with the models and benches, and return its path."""
+    check.need_files("rtl/files.f", "sim/files.f", *benches)
+    design = read_list("rtl/files.f")
+    models = read_list("sim/files.f")
+    check.need_files(*design, *models)
+    os.makedirs(args.work, exist_ok=True)
+    if args.fault:
+        check.need_files(args.fault)
+        design = faulty_copy(check, design, args.fault, args.work)
+    file_list = os.path.join(args.work, name)
+    with open(file_list, "w") as out:
+        out.write("\n".join(design + models + benches) + "\n")
+    return file_list

@@ -1,42 +1,24 @@
 #!/usr/bin/env python3
 # Four-state reset check
 
-import argparse
 import os
 import shlex
 
-from own_check import Check, faulty_copy, read_list
+from own_check import Check, rtl_file_list, rtl_options
 
 BENCH = "tests/reset/reset_x_tb.sv"
 
 
 def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--simulator", required=True, help="simulator hook: FILE_LIST TOP SEED [+PLUSARG ...]")
-    parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--fault", help="patch that plants a fault in a copy of the RTL")
-    parser.add_argument("--expect-fail", action="store_true", help="pass only if the check fails")
-    parser.add_argument("--work", default="build/checks/reset")
-    parser.add_argument("--timeout", type=int, default=300)
-    args = parser.parse_args()
+    args = rtl_options("build/checks/reset", 300).parse_args()
     check = Check("reset_x", args.expect_fail)
 
     # Collect the sources
-    check.need_files("rtl/files.f", "sim/files.f", BENCH)
-    design = read_list("rtl/files.f")
-    models = read_list("sim/files.f")
-    check.need_files(*design, *models)
-    os.makedirs(args.work, exist_ok=True)
-    if args.fault:
-        check.need_files(args.fault)
-        design = faulty_copy(check, design, args.fault, args.work)
     tag = "fault" if args.fault else "rtl"
-    file_list = os.path.join(args.work, f"files_{tag}.f")
-    with open(file_list, "w") as out:
-        out.write("\n".join(design + models + [BENCH]) + "\n")
+    file_list = rtl_file_list(check, args, [BENCH], f"files_{tag}.f")
 
     # Simulate and read the verdict
-    check.say(f"simulating {len(design)} RTL files with seed {args.seed}")
+    check.say(f"simulating {file_list} with seed {args.seed}")
     log_path = os.path.join(args.work, f"sim_{tag}.log")
     status = check.run(shlex.split(args.simulator) + [file_list, "reset_x_tb", str(args.seed)], log_path,
                        args.timeout, show=lambda line: line.startswith("reset_x:"))
