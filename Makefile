@@ -9,6 +9,7 @@ include flow/scan.mk
 include flow/checks.mk
 include flow/equivalence.mk
 include flow/views.mk
+include flow/load_gates.mk
 
 BUILD := build
 FLOW := $(BUILD)/flow

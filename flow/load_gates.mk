@@ -1,0 +1,21 @@
+# Load clock gates
+
+# The Makefile reads this file ahead of its own paths and first target, so the paths here are written out and
+# the default goal is handed back.
+.DEFAULT_GOAL := all
+
+.PHONY: load-gates load-gates-rtl load-gates-case
+
+# Bad inputs: an output register clocked in every free cycle, and a test enable tied low
+LOAD_GATES_CASES := output_free_cycle build_scan_low
+
+load-gates: load-gates-rtl load-gates-case
+
+load-gates-rtl:
+	python3 -B scripts/load_gates.py --simulator "$(SIMULATE_RTL)"
+
+load-gates-case:
+	for case in $(LOAD_GATES_CASES); do \
+	  python3 -B scripts/load_gates.py --simulator "$(SIMULATE_RTL)" --fault tests/cases/load_gates/$$case.patch \
+	      --work build/checks/load_gates_$$case --expect-fail; \
+	done
