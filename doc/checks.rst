@@ -6,6 +6,9 @@ and the project checks them with scripts of its own: no control output may be un
 35% of the cells may be SLVT, standard-cell power at idle may be at most 15% of that at full load, and the
 static IR drop may be at most 3% of the supply on each rail at 1.25 times peak power.
 
+The clock gates that release 1.1 adds below the root gates have a check of their own on the RTL,
+``make load-gates``, which needs no layout and is not part of ``make own-checks`` (see `Load clock gate check`_).
+
 Each script prints its progress as it runs and ends on one verdict line, ``NAME: PASS, ...`` or
 ``NAME: FAIL, ...``. It exits with 0 on a pass and 1 on a fail. It exits with 2, after a line
 ``NAME: ERROR, cannot run: ...``, when a tool or file is missing, a report lacks a section, a line cannot be
@@ -170,6 +173,114 @@ current and the bumps that feed it.
 The bad input ``tests/cases/ir_peak/no_vss_bumps.csv`` is the bump map of an earlier die (175.824 x 254.880 um)
 with every VSS bump removed. It fails on any die, because the check stops before the analysis when a rail has no
 bump.
+
+Load clock gate check
+---------------------
+
+Each wide register group in the table of the specification's section "Clock gating and idle power" has a
+clock gate of its own that must open exactly in the cycles in which the group loads. ``tb/rma_load_gates.sv``
+holds the checker, which binds into ``mem_master``, ``skid_buffer`` and ``get_return`` and into every gate
+cell, and a second top, ``rma_shift_gates_tb``. The testbench is not changed. ``scripts/load_gates.py`` runs
+both on the RTL in the four-state simulator (``SIMULATE_RTL``):
+
+1. Every testbench run that sign-off makes (the 12 of ``design.json``) runs once with the checker.
+2. The workload runs again with the window that it printed (``FIGURE workload_start_ns`` and
+   ``workload_end_ns``), and the checker reports the share of cycles in which each gate was open. The repeated
+   run must print the same window.
+3. ``rma_shift_gates_tb`` runs with ``scan_en`` high.
+
+``make load-gates`` runs the check and then its two bad inputs, and takes about 25 s. Outputs go to
+``build/checks/load_gates*/``.
+
+Load condition
+~~~~~~~~~~~~~~
+
+On every rising edge of ``clk`` with ``scan_en`` low, the checker compares each gate's open state, ``ENA`` or
+``SE`` of the cell, with the load condition that it forms from the unit's ports and from counts that it keeps
+itself. A gate open without a load, or closed for one, is a fault. The first 10 faults are printed with their
+time and gate, and all are counted. After the testbench's verdict the checker prints ``load gates: PASS`` or
+``load gates: FAIL`` and raises an error on a fault.
+
+=========================  ===================================================================================
+Gates                      Open when
+=========================  ===================================================================================
+Request queue entry (8)    a beat waits in the issue slots, the queue holds fewer than 8 entries, and the entry
+                           is next by the checker's write count
+Issue slot (2)             ``beat_valid`` and ``beat_ready`` of ``mem_master``, and the slot is next in turn
+Skid register (4)          the output stage takes a word at its input (``in_valid`` and ``in_ready``)
+Output register (4)        the stage holds no word or its port takes the word, and the skid holds a word or the
+                           input takes one
+R port stage               ``m_axi_rvalid`` and ``m_axi_rready``
+Context read stage         the R port stage holds a beat, and the context read stage is empty or its beat moves on
+Reply build stage          the context read stage holds a beat, and the build stage is empty or the reply output
+                           stage is ready
+=========================  ===================================================================================
+
+The checker counts the beats in the issue slots and the entries in the queue from the beats that
+``mem_master`` takes, the words that the W and AR output stages take from the queue, and the issue decision
+(``advance``), which moves the head beat into the queue. No port shows a later beat of a put entering the
+queue, so the issue decision is the one internal signal that the counts read. The words in each output stage
+come from its input and output handshakes, and the beats in the R stages from the R handshake and the ready of
+the reply output stage.
+
+Shift
+~~~~~
+
+``rma_shift_gates_tb`` drives both clock ports from one 100 MHz clock with ``scan_en`` high. Both resets are
+held for 16 edges and released for 400 more, which is long enough for the engine to clear its tables and go
+idle, so the root gates close but for ``scan_en``. A watch on every gate cell fails an edge of the cell's
+clock without a pulse of its gated clock, and a gate whose own enable was high on every edge, since
+``scan_en`` was then never seen holding it open. The bench also counts the gates. The design has 32:
+
+====================================  =====
+Gates                                 Count
+====================================  =====
+Root gates                            4
+``csr_core`` wide registers           1
+``pair_queue`` entries, 3 instances   6
+Load gates of the table               21
+====================================  =====
+
+Bad inputs
+~~~~~~~~~~
+
+``make load-gates-case`` applies each patch to a copy of the RTL and passes only if the check fails.
+``tests/cases/load_gates/output_free_cycle.patch`` clocks the output register of every skid buffer in every
+free cycle, as in release 1.0. ``tests/cases/load_gates/build_scan_low.patch`` ties the test enable of the reply
+build stage's gate low.
+
+Results
+~~~~~~~
+
+On the RTL of commit f12801b, every gate opened only for a load in all 12 runs, and all 32 gates pulsed on all
+416 edges in shift. Over the workload window (1,080 to 4,080 ns, 3,000 cycles) the gates were open in these
+shares of the cycles, averaged over the gates of a group:
+
+=========================================  ==========
+Gates                                      Open
+=========================================  ==========
+Request queue entries                      0.125
+Issue slots                                0.500
+AW and W skid and output registers         0.875
+AR skid and output registers               0.125
+Reply skid and output registers            0.125
+R port, context read, reply build stages   0.125
+=========================================  ==========
+
+The first bad input fails every run, the first fault 3.5 ns after power-up, because each output register
+then opens in every cycle in which it holds no word or its port takes one. Its output registers were open in 1.000 of the workload's
+cycles. The second passes every testbench run and fails in shift, where the reply build gate gives no pulse on
+413 of the 416 edges.
+
+What it leaves out
+~~~~~~~~~~~~~~~~~~
+
+* The root gates and the ``csr_core`` gate are checked only in shift. The clock gate watch of ``tb/run.sh``
+  checks that they close at idle.
+* Cycles before a unit's first reset are not judged, since its state is unknown there.
+* The load check binds to the RTL's units and runs on the RTL alone. The shift bench binds only to the gate
+  cells, whose names the netlists keep, but it runs on the RTL too.
+* The check runs with one seed, and a glitch of an enable within a cycle is not seen.
 
 Results at placement
 --------------------
