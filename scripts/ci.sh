@@ -34,6 +34,7 @@ signoff_step() {
 }
 
 step bench signoff_step bench signoff/rma_engine.toml --only lock,design,bench,coverage,mutants
+step load-gates make load-gates
 step flow make ci-flow
 step equivalence make ci-equivalence
 step early signoff_step early signoff/rma_engine.toml --early build/flow/placed.def
