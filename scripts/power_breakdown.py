@@ -78,6 +78,27 @@ def read_connections(path):
     return masters, pins, loads, drivers
 
 
+def read_wire_capacitance(path):
+    """Total wire capacitance of each net in fF"""
+    names = {}
+    capacitance = {}
+    in_map = False
+    with open(path) as spef:
+        for line in spef:
+            if line.startswith("*NAME_MAP"):
+                in_map = True
+            elif in_map and line.startswith("*") and not line.startswith("*D_NET") and " " in line:
+                key, name = line.split(None, 1)
+                names[key] = name.strip().replace("\\", "")
+            elif line.startswith("*D_NET"):
+                in_map = False
+                _, key, total = line.split()[:3]
+                capacitance[names.get(key, key)] = float(total) * 1e3
+    if not capacitance:
+        fail(f"{path} holds no nets")
+    return capacitance
+
+
 def unit_of(name):
     if name.startswith("scan_lockup"):
         return "scan"
@@ -193,6 +214,23 @@ def main():
                     if direction == "out" and out_net not in clock_root:
                         queue.append((out_net, root))
 
+    # Find each clock cell's level below its port
+    clock_level = {}
+    for net, root in clock_root.items():
+        driver = drivers.get(net)
+        if driver is None or driver[0].startswith("port:"):
+            continue
+        level = 1
+        inst = driver[0]
+        while True:
+            inputs = [n for p, d, n in pins[inst] if d == "in" and (p == "A" or p == "CLK")]
+            upstream = drivers.get(inputs[0]) if inputs else None
+            if upstream is None or upstream[0].startswith("port:"):
+                break
+            inst = upstream[0]
+            level += 1
+        clock_level[driver[0]] = level
+
     # Classify every cell
     cell_class = {}
     for inst, master in masters.items():
@@ -282,6 +320,25 @@ def main():
         group["clock"] += clock_rate[0] / (2.0 * frequency)
         group["data"] += data_rate[0] / frequency
 
+    # Sum the clock tree by level
+    wires = read_wire_capacitance(f"{args.run}/parasitics/TT.spef")
+    levels = collections.defaultdict(lambda: {"cells": 0, "power": 0.0, "masters": collections.Counter(),
+                                              "wire": 0.0, "sinks": 0, "leaves": 0})
+    for inst, level in clock_level.items():
+        if cell_class.get(inst) not in ("clock tree", "clock gates"):
+            continue
+        row = levels[level]
+        row["cells"] += 1
+        row["power"] += power[inst][3]
+        row["masters"][masters[inst].split("_")[0]] += 1
+        for pin, direction, net in pins[inst]:
+            if direction != "out":
+                continue
+            row["wire"] += wires.get(net, 0.0)
+            sinks = [load for load, _ in loads.get(net, ()) if load not in clock_level]
+            row["sinks"] += len(sinks)
+            row["leaves"] += bool(sinks)
+
     changes = {}
     if args.changes:
         changes = read_changes(args.changes, window_cycles, 1000)
@@ -305,6 +362,14 @@ def main():
         for unit in units:
             cells = [table[(name, unit)][1] * 1e3 for name in CLASSES]
             out.write(f"{unit:16s}" + "".join(f"{value:14.2f}" for value in cells) + f"{sum(cells):10.2f}\n")
+        out.write("\nClock tree by level below the clock ports (gates count as a level)\n")
+        out.write(f"{'level':>5s} {'cells':>6s} {'mW':>7s} {'wire fF':>8s} {'sinks':>6s} {'fF/sink':>7s}  cells by kind\n")
+        for level in sorted(levels):
+            row = levels[level]
+            per_sink = f"{row['wire'] / row['sinks']:7.2f}" if row["sinks"] else f"{'-':>7s}"
+            kinds = ", ".join(f"{count} {name}" for name, count in row["masters"].most_common())
+            out.write(f"{level:5d} {row['cells']:6d} {row['power'] * 1e3:7.2f} {row['wire']:8.0f} {row['sinks']:6d} "
+                      f"{per_sink}  {kinds}\n")
         out.write(f"\nRegister groups of {args.least_flops} flops or more, clocked in at least half the cycles, "
                   "by power\n")
         out.write(f"{'group':58s} {'flops':>6s} {'enable':>6s} {'clocked':>8s} {'bit':>6s} {'changed':>8s} "
