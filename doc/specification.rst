@@ -395,6 +395,19 @@ Register setup                                                          about 30
 
 The compare stage that follows starts from a register and holds a 32-bit equality, a 41-bit add and compare for the bounds and the host address add, about 350 ps. Both rest on the typical macro model and are estimates. Neither is among the worst paths. At placement the worst ``window_check`` endpoint had 64.1 ps of slack with ideal clocks (run 04), and at sign-off no path of the block has less than +110.5 ps at SS (run 08). The descriptor macros are clocked 31 to 62 ps ahead of their registers, which gives the read path more than 480 ps of slack on the flow's extraction (run 07).
 
+Setup floor for downsizing
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After its repair rounds the ECO stage gives setup slack back as smaller cells on every path whose slack at SS
+exceeds 50 ps, the release floor of the worst setup slack in ``func``, and keeps that floor on every such path.
+Two allowances keep the floor safe:
+
+- The flow's extraction reads 5 to 12 ps less setup slack than sign-off's (run 07). That difference is kept as
+  margin rather than spent, so a path that ends at the floor in the flow reads 55 ps or more at sign-off.
+- The SRAM paths rest on typical views, which sign-off times at SS with a 10% derate. How far a real slow-corner
+  macro would fall outside that is unknown, so the cells on paths into and out of the macros are held out of
+  the downsizing and keep their slack (480 ps or more on the descriptor read, run 07).
+
 Forwarding path
 ~~~~~~~~~~~~~~~
 

@@ -110,11 +110,15 @@ proc eco_figures {} {
     set block [ord::get_db_block]
     set cells 0
     set buffers 0
+    set area 0.0
+    set dbu [$block getDbUnitsPerMicron]
     foreach inst [$block getInsts] {
-        set master [[$inst getMaster] getName]
-        if {[string match FILLER* $master] || [string match TAPCELL* $master]} continue
+        set master [$inst getMaster]
+        set name [$master getName]
+        if {[string match FILLER* $name] || [string match TAPCELL* $name] || [$master isBlock]} continue
         incr cells
-        if {[string match BUF* $master]} { incr buffers }
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        if {[string match BUF* $name]} { incr buffers }
     }
     set counts {}
     foreach check {max_slew max_capacitance max_fanout} {
@@ -124,7 +128,7 @@ proc eco_figures {} {
     list setup_ps [format %.1f [worst_slack -max]] tns_ps [format %.1f [total_negative_slack -max]] \
         hold_ps [format %.1f [worst_slack -min]] \
         slew [dict get $counts max_slew] capacitance [dict get $counts max_capacitance] \
-        fanout [dict get $counts max_fanout] cells $cells buffers $buffers
+        fanout [dict get $counts max_fanout] cells $cells buffers $buffers area_um2 [format %.0f $area]
 }
 
 # Write the figures before and after an ECO

@@ -20,6 +20,30 @@ source tools/eco_repair.tcl
 repair_routed 0 2
 check_placement -verbose
 
+# Downsize cells on paths with setup slack above the floor
+# The floor and the exclusion of the SRAM paths, whose slow-corner delays rest on typical views, are derived in
+# the specification (Setup floor for downsizing).
+set macro_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fake*"]]
+set macro_cells {}
+foreach cell [concat \
+    [get_fanin -to [get_pins -quiet $macro_pins -filter "direction == input"] -only_cells -flat] \
+    [get_fanout -from [get_pins -quiet $macro_pins -filter "direction == output"] -only_cells -flat]] {
+    if {[get_full_name $cell] ne ""} { lappend macro_cells $cell }
+}
+set_dont_touch $macro_cells
+puts "eco: [llength $macro_cells] cells on SRAM paths held out of the downsizing"
+time_routed 10_repair
+set recover_before [eco_figures]
+global_route -start_incremental
+repair_timing -recover_power 100 -setup_margin 50
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc build/flow/reports/recover_drc.rpt -verbose 1
+unset_dont_touch $macro_cells
+check_placement -verbose
+time_routed 10_recover
+write_eco_report $recover_before [eco_figures] build/flow/reports/eco_recover.rpt
+
 # Fill the rows again
 filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 check_placement -verbose
