@@ -7,7 +7,7 @@
 .PHONY: stitch scan-chains scan-case scan-sim
 
 # Stitch stage, between global placement and repair
-INPUTS_4_stitch = build/keys/4_gplace.key flow/scan_stitch.tcl $(FLOW_COMMON)
+INPUTS_4_stitch = build/keys/4_gplace.key flow/scan_stitch.tcl flow/scan_common.tcl $(FLOW_COMMON)
 build/keys/4_stitch.key: build/keys/4_gplace.key
 
 build/flow/4_stitch.odb: build/keys/4_stitch.key | build/flow/4_gplace.odb

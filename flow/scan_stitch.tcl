@@ -1,91 +1,22 @@
 # Scan chain stitching
 
 source flow/open.tcl
+source flow/scan_common.tcl
 read_db build/flow/4_gplace.odb
 
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set chain_count 16
-set reset_ports {rst_n ctrl_rst_n}
-set lockup_master [$db findMaster DLLx1_ASAP7_75t_R]
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
 
-# Buffers and inverters
-proc is_buffer {inst} {
-    regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]
-}
-
-# Trace a net back through buffers, and through clock gates for clocks
-proc source_of {net} {
-    while {[llength [$net getBTerms]] == 0} {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver $iterm }
-        }
-        if {$driver eq ""} { return "" }
-        set inst [$driver getInst]
-        if {[is_buffer $inst]} {
-            set net [[$inst findITerm A] getNet]
-        } elseif {[string match ICG* [[$inst getMaster] getName]]} {
-            set net [[$inst findITerm CLK] getNet]
-        } else {
-            return $driver
-        }
-        if {$net eq "NULL"} { return "" }
-    }
-    return [[lindex [$net getBTerms] 0] getName]
-}
-
-# Collect the scan flops with their clock
-set flops {}
-set clock_of [dict create]
-set clock_roots [dict create]
-set unclocked {}
-foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    lappend flops $inst
-    set clock_net [[$inst findITerm CLK] getNet]
-    if {![dict exists $clock_roots $clock_net]} {
-        dict set clock_roots $clock_net [expr {$clock_net eq "NULL" ? "" : [source_of $clock_net]}]
-    }
-    set root [dict get $clock_roots $clock_net]
-    if {[llength $root] != 1 || [$block findBTerm $root] eq "NULL"} { lappend unclocked [$inst getName] }
-    dict set clock_of $inst $root
-}
-if {[llength $unclocked]} {
-    error "stitch: [llength $unclocked] scan flops without a clock port, first [lrange $unclocked 0 4]"
-}
+# Find the flops, their clocks and the reset synchronizers
+set flops [scan_flops]
+set clock_of [clock_ports stitch $flops]
 set flop_total [llength $flops]
-
-# Pair each reset synchronizer's first stage with its second
-# The first stage samples the reset pin. Its chain successor is the stage it feeds, so the first stage drives
-# nothing but the second and never ends a chain.
-set second_stage [dict create]
+set second_stage [synchronizer_pairs stitch $flops {rst_n ctrl_rst_n}]
 set in_pair [dict create]
-foreach inst $flops {
-    if {[source_of [[$inst findITerm D] getNet]] ni $reset_ports} continue
-    set followers {}
-    set nets [list [[$inst findITerm QN] getNet]]
-    while {[llength $nets]} {
-        set nets [lassign $nets net]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set load [$iterm getInst]
-            if {[is_buffer $load]} {
-                lappend nets [[$load findITerm Y] getNet]
-            } elseif {[string match SDFH* [[$load getMaster] getName]] && [[$iterm getMTerm] getName] eq "D"} {
-                lappend followers $load
-            }
-        }
-    }
-    if {[llength $followers] != 1} {
-        error "stitch: reset synchronizer [$inst getName] feeds [llength $followers] flops, not one"
-    }
-    dict set second_stage $inst [lindex $followers 0]
-    dict set in_pair [lindex $followers 0] 1
-    puts "stitch: reset synchronizer [$inst getName] then [[lindex $followers 0] getName]"
-}
+foreach second [dict values $second_stage] { dict set in_pair $second 1 }
 
 # Build placement units, a synchronizer pair being one
 set units {}
@@ -97,49 +28,6 @@ foreach inst $flops {
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
     lappend units [list $x $y $members [dict get $clock_of $inst]]
-}
-
-proc flop_count {units} {
-    set count 0
-    foreach unit $units { incr count [llength [lindex $unit 2]] }
-    return $count
-}
-
-# Cut units into consecutive groups of near-equal flop count
-proc cut {units groups} {
-    set total [flop_count $units]
-    set result {}
-    set group {}
-    set done 0
-    set index 1
-    foreach unit $units {
-        lappend group $unit
-        incr done [llength [lindex $unit 2]]
-        if {$index < $groups && $done >= round(double($total) * $index / $groups)} {
-            lappend result $group
-            set group {}
-            incr index
-        }
-    }
-    lappend result $group
-    return $result
-}
-
-# Order units by a snake walk over columns about 3 um wide
-# An even number of columns makes the walk start and end on the south side of its region, near the scan ports.
-proc snake {units} {
-    if {[llength $units] == 0} { return {} }
-    set units [lsort -real -index 0 $units]
-    set width [expr {[lindex $units end 0] - [lindex $units 0 0]}]
-    set columns [expr {max(2, 2 * round($width / 6.0))}]
-    set columns [expr {min($columns, [llength $units])}]
-    set order {}
-    set direction -decreasing
-    foreach column [cut $units $columns] {
-        set direction [expr {$direction eq "-increasing" ? "-decreasing" : "-increasing"}]
-        lappend order {*}[lsort -real -index 1 $direction $column]
-    }
-    return $order
 }
 
 # Give each clock other than the largest chains of its own
@@ -208,15 +96,6 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
 }
 
-# Create a cell beside another, to be legalized with the rest
-proc add_cell {master name beside} {
-    set inst [odb::dbInst_create [ord::get_db_block] $master $name]
-    lassign [$beside getLocation] x y
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    return $inst
-}
-
 # Stitch each chain from scan_in to scan_out
 set stitched [dict create]
 set lockups 0
@@ -234,18 +113,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
                 lassign [$inst getLocation] x1 y1
                 set wire [expr {$wire + (abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
             }
+
+            # Pass to another clock through a lockup latch
             set clock [dict get $clock_of $inst]
-
-            # Hold the data of the last flop of a clock for half a cycle in a lockup latch
             if {$previous ne "" && $clock ne [dict get $clock_of $previous]} {
-                set latch [add_cell $lockup_master scan_lockup_$chain $previous]
-                [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
-                [$latch findITerm D] connect $previous_net
-                set previous_net [odb::dbNet_create $block scan_lockup_q_$chain]
-                [$latch findITerm Q] connect $previous_net
-
-                # Keep repair from sizing or removing the latch
-                $latch setDoNotTouch 1
+                set previous_net [add_lockup $chain $previous $previous_net]
                 incr lockups
                 puts "stitch: chain $chain lockup latch from [dict get $clock_of $previous] to $clock"
             }
@@ -285,51 +157,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         $chain $length $wire [expr {$x0 / $dbu}] [expr {$y0 / $dbu}] [expr {$x1 / $dbu}] [expr {$y1 / $dbu}]]
 }
 
-# Stop on a scan flop left out
-set left [lsearch -all -inline -not [lmap inst $flops {
-    expr {[dict exists $stitched $inst] ? "" : [$inst getName]}
-}] {}]
-if {[llength $left]} {
-    error "stitch: [llength $left] scan flops left unstitched, first [lrange $left 0 4]"
-}
+# Check the chains and the scan enables
+check_chains stitch $flops $stitched $lengths
 set sorted [lsort -integer $lengths]
 puts "stitch: $flop_total flops in $chain_count chains, [lindex $sorted 0] to [lindex $sorted end] long, $lockups lockup latches"
-
-# Check that every scan enable reaches scan_en
-# Placement has already built a buffer tree on scan_en for its fanout limit, and repair keeps it within the
-# design rules, so stitching leaves the scan enables on the nets they have.
-set levels 0
-set buffers 0
-set widest 0
-set reached 0
-set nets [list [$block findNet scan_en]]
-while {[llength $nets]} {
-    set next {}
-    foreach net $nets {
-        set loads 0
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            incr loads
-            set inst [$iterm getInst]
-            if {[is_buffer $inst]} {
-                lappend next [[$inst findITerm Y] getNet]
-                incr buffers
-            } elseif {[[$iterm getMTerm] getName] eq "SE"} {
-                incr reached
-            }
-        }
-        set widest [expr {max($widest, $loads)}]
-    }
-    if {[llength $next]} { incr levels }
-    set nets $next
-}
-set enables [expr {$flop_total + [llength [lsearch -all [lmap inst [$block getInsts] {
-    string match ICG* [[$inst getMaster] getName]
-}] 1]]}]
-if {$reached != $enables} {
-    error "stitch: scan_en reaches $reached of $enables scan enables"
-}
-puts "stitch: scan_en reaches $reached scan enables through $buffers buffers in $levels levels, fanout at most $widest"
+check_scan_enable stitch $flop_total
 
 global_connect
 check_supplies
