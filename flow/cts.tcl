@@ -182,6 +182,10 @@ while {$gap > 12.0} {
     puts [format "cts: %d control clock delay buffers, %.1f ps behind the core clock" $added $gap]
 }
 
+# Stitch the scan chains again by clock leaf
+# Hold repair then sees the new links.
+source flow/scan_restitch.tcl
+
 report_timing_summary clock_tree
 
 # Write the tree figures by clock and by gated branch

@@ -26,13 +26,6 @@ proc source_of {net} {
     return [[lindex [$net getBTerms] 0] getName]
 }
 
-# Scan flops of the block
-proc scan_flops {} {
-    lsearch -all -inline -not [lmap inst [[ord::get_db_block] getInsts] {
-        expr {[string match SDFH* [[$inst getMaster] getName]] ? $inst : ""}
-    }] {}
-}
-
 # Find the clock port of each scan flop
 proc clock_ports {tag flops} {
     set block [ord::get_db_block]
@@ -84,6 +77,19 @@ proc synchronizer_pairs {tag flops reset_ports} {
     return $second_stage
 }
 
+# Find the scan flops, their clocks and the reset synchronizers
+# The results go into the globals flops, clock_of, second_stage and in_pair, which the walks below read.
+proc find_scan_flops {tag} {
+    upvar #0 flops flops clock_of clock_of second_stage second_stage in_pair in_pair
+    set flops [lsearch -all -inline -not [lmap inst [[ord::get_db_block] getInsts] {
+        expr {[string match SDFH* [[$inst getMaster] getName]] ? $inst : ""}
+    }] {}]
+    set clock_of [clock_ports $tag $flops]
+    set second_stage [synchronizer_pairs $tag $flops {rst_n ctrl_rst_n}]
+    set in_pair [dict create]
+    foreach second [dict values $second_stage] { dict set in_pair $second 1 }
+}
+
 proc flop_count {units} {
     set count 0
     foreach unit $units { incr count [llength [lindex $unit 2]] }
@@ -125,6 +131,124 @@ proc snake {units} {
         lappend order {*}[lsort -real -index 1 $direction $column]
     }
     return $order
+}
+
+# Centre of an instance in um
+proc centre_of {inst} {
+    set box [$inst getBBox]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+# Cumulative flop counts that cut a total into near-equal parts
+proc ends_of {total parts} {
+    set ends {}
+    for {set index 1} {$index <= $parts} {incr index} {
+        lappend ends [expr {round(double($total) * $index / $parts)}]
+    }
+    return $ends
+}
+
+# Share sorted units out into regions that end at given flop counts
+# The unit in which a count falls is cut, its flops taken in the order that key gives, each synchronizer pair as
+# one, and builder makes units of the two pieces. A region can therefore end one flop late.
+proc split_units {units ends key builder} {
+    set regions {}
+    set region {}
+    set done 0
+    foreach unit $units {
+        set members [lindex $unit 2]
+        while {[llength $regions] < [llength $ends] - 1 &&
+               $done + [llength $members] > [lindex $ends [llength $regions]]} {
+            set items {}
+            foreach inst $members {
+                if {[dict exists $::in_pair $inst]} continue
+                set item [list $inst]
+                if {[dict exists $::second_stage $inst]} { lappend item [dict get $::second_stage $inst] }
+                lappend items [list [{*}$key $inst] $item]
+            }
+            set taken {}
+            set members {}
+            foreach entry [lsort -real -index 0 $items] {
+                if {$done < [lindex $ends [llength $regions]]} {
+                    lappend taken {*}[lindex $entry 1]
+                    incr done [llength [lindex $entry 1]]
+                } else {
+                    lappend members {*}[lindex $entry 1]
+                }
+            }
+            if {[llength $taken]} { lappend region [{*}$builder $taken] }
+            lappend regions $region
+            set region {}
+            set unit ""
+        }
+        if {[llength $members]} {
+            lappend region [expr {$unit eq "" ? [{*}$builder $members] : $unit}]
+            incr done [llength $members]
+        }
+    }
+    lappend regions $region
+    return $regions
+}
+
+# Share units out into chains, numbered from west to east
+# Each clock other than the largest gets chains of its own, filled up with the nearest units of the largest
+# clock, so the chains stay balanced at the cost of one lockup latch each. The rest of the largest clock is cut
+# into strips across the core. A chain is returned as its parts by clock, each walked as a snake. The smaller
+# clock's walk runs backwards to end in the west, where the walk of the filling units begins.
+proc chain_regions {tag units chain_count builder} {
+    # Sort the clocks by flop count
+    set by_clock [dict create]
+    foreach unit $units { dict lappend by_clock [lindex $unit 3] $unit }
+    set clocks [lsort -command [list apply {{by_clock a b} {
+        expr {[flop_count [dict get $by_clock $b]] - [flop_count [dict get $by_clock $a]]}
+    }} $by_clock] [dict keys $by_clock]]
+    set main_clock [lindex $clocks 0]
+    set main_units [dict get $by_clock $main_clock]
+    set chain_length [expr {double([flop_count $units]) / $chain_count}]
+    set across {apply {{inst} { lindex [centre_of $inst] 0 }}}
+
+    # Fill the chains of each smaller clock with the nearest units of the largest
+    set groups {}
+    foreach clock [lrange $clocks 1 end] {
+        set own [dict get $by_clock $clock]
+        set own_chains [expr {int(ceil([flop_count $own] / $chain_length))}]
+        set fill [expr {round($own_chains * $chain_length) - [flop_count $own]}]
+        set xs [lsort -real [lmap unit $own { lindex $unit 0 }]]
+        set ys [lsort -real [lmap unit $own { lindex $unit 1 }]]
+        set x0 [lindex $xs [expr {[llength $xs] / 2}]]
+        set y0 [lindex $ys [expr {[llength $ys] / 2}]]
+        set nearness [list apply {{x0 y0 inst} {
+            lassign [centre_of $inst] x y
+            expr {hypot($x - $x0, $y - $y0)}
+        }} $x0 $y0]
+        set main_units [lmap entry [lsort -real -index 0 [lmap unit $main_units {
+            list [expr {hypot([lindex $unit 0] - $x0, [lindex $unit 1] - $y0)}] $unit
+        }]] { lindex $entry 1 }]
+        lassign [split_units $main_units [list $fill [flop_count $main_units]] $nearness $builder] filler main_units
+        set region [lsort -real -index 0 [concat $own $filler]]
+        foreach part [split_units $region [ends_of [flop_count $region] $own_chains] $across $builder] {
+            lappend groups [list [lreverse [snake [lsearch -all -inline -index 3 -exact $part $clock]]] \
+                [snake [lsearch -all -inline -index 3 -exact $part $main_clock]]]
+        }
+        puts "$tag: $clock has [flop_count $own] flops in $own_chains chain, filled with [flop_count $filler] flops of $main_clock"
+    }
+
+    # Cut the rest into strips across the core
+    set strips [expr {$chain_count - [llength $groups]}]
+    set main_units [lsort -real -index 0 $main_units]
+    foreach strip [split_units $main_units [ends_of [flop_count $main_units] $strips] $across $builder] {
+        lappend groups [list [snake $strip]]
+    }
+
+    # Number the chains from west to east
+    set groups [lmap group $groups {
+        set x 0.0
+        set units_of_group [concat {*}$group]
+        foreach unit $units_of_group { set x [expr {$x + [lindex $unit 0]}] }
+        list [expr {$x / max(1, [llength $units_of_group])}] $group
+    }]
+    lmap entry [lsort -real -index 0 $groups] { lindex $entry 1 }
 }
 
 # Create a cell beside another, to be legalized with the rest

@@ -11,76 +11,24 @@ set chain_count 16
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
 
 # Find the flops, their clocks and the reset synchronizers
-set flops [scan_flops]
-set clock_of [clock_ports stitch $flops]
+find_scan_flops stitch
 set flop_total [llength $flops]
-set second_stage [synchronizer_pairs stitch $flops {rst_n ctrl_rst_n}]
-set in_pair [dict create]
-foreach second [dict values $second_stage] { dict set in_pair $second 1 }
 
 # Build placement units, a synchronizer pair being one
+proc flop_unit {members} {
+    list {*}[centre_of [lindex $members 0]] $members [dict get $::clock_of [lindex $members 0]]
+}
+
 set units {}
 foreach inst $flops {
     if {[dict exists $in_pair $inst]} continue
     set members [list $inst]
     if {[dict exists $second_stage $inst]} { lappend members [dict get $second_stage $inst] }
-    set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    lappend units [list $x $y $members [dict get $clock_of $inst]]
+    lappend units [flop_unit $members]
 }
 
-# Give each clock other than the largest chains of its own
-# The chains of a smaller clock are filled up with the nearest flops of the largest one, so the chains stay
-# balanced at the cost of one lockup latch each. The smaller clock's walk runs backwards to end in the west,
-# where the walk of the filling flops begins.
-set by_clock [dict create]
-foreach unit $units { dict lappend by_clock [lindex $unit 3] $unit }
-set clocks [lsort -command {apply {{a b} {
-    expr {[flop_count [dict get $::by_clock $b]] - [flop_count [dict get $::by_clock $a]]}
-}}} [dict keys $by_clock]]
-set main_clock [lindex $clocks 0]
-set main_units [dict get $by_clock $main_clock]
-set chain_length [expr {double($flop_total) / $chain_count}]
-set groups {}
-foreach clock [lrange $clocks 1 end] {
-    set own [dict get $by_clock $clock]
-    set own_chains [expr {int(ceil([flop_count $own] / $chain_length))}]
-    set fill [expr {round($own_chains * $chain_length) - [flop_count $own]}]
-    set xs [lsort -real [lmap unit $own { lindex $unit 0 }]]
-    set ys [lsort -real [lmap unit $own { lindex $unit 1 }]]
-    set x0 [lindex $xs [expr {[llength $xs] / 2}]]
-    set y0 [lindex $ys [expr {[llength $ys] / 2}]]
-    set main_units [lsort -real -index 4 [lmap unit $main_units {
-        lappend unit [expr {hypot([lindex $unit 0] - $x0, [lindex $unit 1] - $y0)}]
-    }]]
-    set taken 0
-    set split 0
-    while {$taken < $fill} {
-        incr taken [llength [lindex $main_units $split 2]]
-        incr split
-    }
-    set filler [lmap unit [lrange $main_units 0 [expr {$split - 1}]] { lrange $unit 0 3 }]
-    set main_units [lmap unit [lrange $main_units $split end] { lrange $unit 0 3 }]
-    foreach region [cut [lsort -real -index 0 [concat $own $filler]] $own_chains] {
-        set own_part [lsearch -all -inline -index 3 -exact $region $clock]
-        set main_part [lsearch -all -inline -index 3 -exact $region $main_clock]
-        lappend groups [concat [lreverse [snake $own_part]] [snake $main_part]]
-    }
-    puts "stitch: $clock has [flop_count $own] flops in $own_chains chain, filled with $taken flops of $main_clock"
-}
-
-# Split the rest into strips across the core, each a chain
-foreach strip [cut [lsort -real -index 0 $main_units] [expr {$chain_count - [llength $groups]}]] {
-    lappend groups [snake $strip]
-}
-
-# Number the chains from west to east
-set groups [lsort -real -index 0 [lmap group $groups {
-    set x 0.0
-    foreach unit $group { set x [expr {$x + [lindex $unit 0]}] }
-    list [expr {$x / max(1, [llength $group])}] $group
-}]]
+# Share the units out into chains
+set groups [lmap group [chain_regions stitch $units $chain_count flop_unit] { concat {*}$group }]
 
 # Remove the constant drivers of the scan outputs
 for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -106,7 +54,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set previous ""
     set length 0
     set wire 0
-    foreach unit [lindex $groups $chain 1] {
+    foreach unit [lindex $groups $chain] {
         foreach inst [lindex $unit 2] {
             if {$previous ne ""} {
                 lassign [$previous getLocation] x0 y0
@@ -151,7 +99,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         odb::dbNet_destroy $previous_net
     }
     lappend lengths $length
-    lassign [[lindex $groups $chain 1 0 2 0] getLocation] x0 y0
+    lassign [[lindex $groups $chain 0 2 0] getLocation] x0 y0
     lassign [$previous getLocation] x1 y1
     puts [format "stitch: chain %2d %5d flops, %5.0f um between flops, from (%.0f, %.0f) to (%.0f, %.0f) um" \
         $chain $length $wire [expr {$x0 / $dbu}] [expr {$y0 / $dbu}] [expr {$x1 / $dbu}] [expr {$y1 / $dbu}]]
