@@ -19,24 +19,55 @@ Port                Direction  Use
 Chains
 ------
 
-The chains are stitched after global placement by ``flow/scan_stitch.tcl``, which reads ``4_gplace`` and writes
-``4_stitch``. The repair stage must read ``4_stitch`` for the later stages to carry the chains. Until the scan
-inputs are stitched, each one is tied to its flop's data input.
+The chains are stitched twice. The stitch stage (``flow/scan_stitch.tcl``) reads ``4_gplace``, orders the
+flops by location and writes ``4_stitch``, which repair must read for the later stages to carry the chains.
+Once the clock tree is built, the clock tree stage stitches the chains again by clock leaf with
+``flow/scan_restitch.tcl``, ahead of its setup and hold repair, and these are the chains of the final layout.
+Until the scan inputs are stitched, each one is tied to its flop's data input.
 
 Each flop's clock is found by tracing its clock pin back through buffers and clock gates to a port. The 282
 flops on ``ctrl_clk`` go into one chain of their own, which is filled up to the common length with the
 nearest ``clk`` flops. The other ``clk`` flops are cut into 15 vertical strips of equal count across the core.
-Within each region, the flops are ordered by a snake walk over columns about 3 um wide. The column count is
-even, so that a walk starts and ends at the south edge, where the scan ports are. Chains are numbered from
-west to east.
+In the stitch stage, the flops of each region are ordered by a snake walk over columns about 3 um wide. The
+column count is even, so that a walk starts and ends at the south edge, where the scan ports are. Chains are
+numbered from west to east.
 
 The two stages of each reset synchronizer stay together, first stage then second, so that the first stage
 feeds only the second and never ends a chain. A chain that ends on a first stage fails the sign-off crossing
 check.
 
 The constant that the RTL drives onto each ``scan_out`` port is removed, and the last flop's ``QN`` net with its
-loads becomes the port's net. Repair then buffers the port as it does every other. The stage stops if any scan
-flop is left off a chain, and it reports each chain's length and its wire length between flops.
+loads becomes the port's net. Repair then buffers the port as it does every other.
+
+Both stitches stop if a scan flop is left off a chain, if a chain is more than one flop off the mean length,
+or if a scan enable does not reach ``scan_en``. They report each chain's length and its wire between flops.
+
+Re-stitch by clock leaf
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A scan link between flops on different leaf nets of the clock tree sees the skew between the two leaves, and
+the clock-to-output time of the launching flop is all that it has against it. On the layout of run 07 most
+hold cells sat on such links, while no link within one leaf needed a cell. The re-stitch therefore keeps the
+flops of each leaf together, so that a chain passes to another leaf about once every 22 flops.
+
+The re-stitch shares the flops out into the same regions as the stitch stage, but with whole leaves as units.
+Where a region's flop count falls inside a leaf, the leaf is split there, so the chain lengths stay as they
+were. The leaves of a region are first ordered by the snake walk over their centres. Runs of leaves are then
+walked backwards where that lowers the sum of the link costs, which is the wire between leaf centres plus
+10 um for each ps by which a leaf is clocked after the leaf before it, taking the mean clock arrival of its
+flops at the fast corner. A link from a later leaf to an earlier one is safe for hold by its skew alone. Within
+a leaf, each flop is followed by the nearest flop left on that leaf, starting from the one nearest the flop
+before.
+
+A reset synchronizer's first stage goes last on its leaf, followed by its second stage. Where the second stage
+sits on another leaf, the two leaves form one unit with the first stage's leaf walked first, so both leaves
+stay whole.
+
+Each chain starts at the buffer that repair put on its ``scan_in`` port and ends at the buffer of its
+``scan_out`` port. The buffers and inverters that drove nothing but old links are removed, with the old
+lockup latch, and the stage's repair then buffers the new links where they need it. The re-stitch reports the
+links between leaves and the scan wire before and after, in the lines of ``build/logs/7_cts.log`` that begin
+with ``restitch:``.
 
 Lockup latches
 --------------
@@ -47,19 +78,21 @@ data launched on a rising edge is held until the falling edge and the capturing 
 This gives the capturing side about half a shift period of hold margin against skew between the two clock
 trees. The latch is marked dont-touch, so repair neither sizes nor removes it.
 
-The first placement (see Results) needs exactly one latch, ``scan_lockup_2``, from ``ctrl_clk`` to ``clk`` in
-chain 2. The final netlist otherwise holds no latch, so the sign-off configuration must list ``scan_lockup_*``
-under ``[[allow]]`` with ``what = "latch"``.
+Each stitch needs exactly one latch, from ``ctrl_clk`` to ``clk``, in the chain that carries the ``ctrl_clk``
+flops. It was ``scan_lockup_2`` on the first placement (see Results) and is ``scan_lockup_10`` on the current
+layout, where the re-stitch clocks it from the leaf net of the last ``ctrl_clk`` flop. The final netlist
+otherwise holds no latch, so the sign-off configuration must list ``scan_lockup_*`` under ``[[allow]]`` with
+``what = "latch"``.
 
 Scan enable
 -----------
 
 Timing-driven global placement already buffers ``scan_en`` for the fanout limit, and repair keeps the tree
-within the slew and capacitance limits. The stitch stage leaves every scan enable on the net it has and
-checks that all of them, 25,132 flops and 10 clock gates, reach ``scan_en`` through buffers only. After
-stitching the tree had 1,302 buffers in 10 levels with a fanout of at most 64. After a trial repair and
-detailed placement it had 1,360 buffers in 12 levels with a fanout of at most 47, and no slew, capacitance or
-fanout violation.
+within the slew and capacitance limits. Both stitches leave every scan enable on the net it has and check
+that all of them, 25,132 flops and 10 clock gates in the first synthesis, reach ``scan_en`` through buffers
+only. After stitching the tree had 1,302 buffers in 10 levels with a fanout of at most 64. After a trial
+repair and detailed placement it had 1,360 buffers in 12 levels with a fanout of at most 47, and no slew,
+capacitance or fanout violation.
 
 Chain description
 -----------------
@@ -139,13 +172,16 @@ You run the stages and checks with make:
 Target               Result
 ===================  =================================================================================
 ``stitch``           ``build/flow/4_stitch.odb`` and ``.def``, log in ``build/logs/4_stitch.log``
+``cts``              ``build/flow/7_cts.odb`` with the re-stitched chains, log in ``build/logs/7_cts.log``
 ``scan-chains``      ``build/scan/rma_engine.stil``
 ``scan-case``        the description of the three-cell case, compared with the expected one
 ``scan-sim``         ``scan-case``, then the shift simulation and its self-test
 ===================  =================================================================================
 
 ``SCAN_STAGE=6_dplace`` (or any later stage) makes the description and the netlist from that stage, so you
-can check that repair kept the chains. The description is generated and is not kept in the repository.
+can check that repair kept the chains. From ``7_cts`` on, these are the re-stitched chains, and
+``make signoff`` simulates those of ``10_eco``. The description is generated and is not kept in the
+repository.
 
 Shift simulation
 ----------------
@@ -229,3 +265,10 @@ with its inverter replaced by a buffer differed from the expected one in the mar
 
 Not checked: shift timing at sign-off corners, and the lockup latch in a simulation with delays. The
 simulation runs the cells without delay, so it shows order and inversion, not hold margin.
+
+Re-stitch
+~~~~~~~~~
+
+The re-stitch by clock leaf on the layout of run 07 is recorded in "Scan re-stitch by clock leaf"
+(``runs/09-scan-restitch.rst``), section Before and after. It cut the links between leaves from 9,989 to 988
+and the hold cells on scan links from 1,808 to 84, for 0.7% more scan wire.
