@@ -270,5 +270,5 @@ Re-stitch
 ~~~~~~~~~
 
 The re-stitch by clock leaf on the layout of run 07 is recorded in "Scan re-stitch by clock leaf"
-(``runs/09-scan-restitch.rst``), section Before and after. It cut the links between leaves from 9,989 to 988
+(``runs/10-scan-restitch.rst``), section Before and after. It cut the links between leaves from 9,989 to 988
 and the hold cells on scan links from 1,808 to 84, for 0.7% more scan wire.
