@@ -207,7 +207,8 @@ Gates                      Open when
 Request queue entry (8)    a beat waits in the issue slots, the queue holds fewer than 8 entries, and the entry
                            is next by the checker's write count
 Issue slot (2)             ``beat_valid`` and ``beat_ready`` of ``mem_master``, and the slot is next in turn
-Skid register (4)          the output stage takes a word at its input (``in_valid`` and ``in_ready``)
+Skid register (4)          the output stage takes a word at its input (``in_valid`` and ``in_ready``) while its
+                           output holds a word that its port does not take
 Output register (4)        the stage holds no word or its port takes the word, and the skid holds a word or the
                            input takes one
 R port stage               ``m_axi_rvalid`` and ``m_axi_rready``

@@ -42,10 +42,10 @@ module skid_buffer #(
     end
   end
 
-  // Copy every accepted word, the skid keeps it only if the output holds
+  // Clock the skid only for a word that the held output leaves to it
   clock_gate u_skid_gate (
     .clk         (clk),
-    .enable      (take),
+    .enable      (take && !out_load),
     .test_enable (scan_en),
     .gated_clk   (skid_clk)
   );
