@@ -253,7 +253,7 @@ build stage's gate low.
 Results
 ~~~~~~~
 
-On the RTL of commit f12801b, every gate opened only for a load in all 12 runs, and all 32 gates pulsed on all
+On the RTL of commit f9d1a03, every gate opened only for a load in all 12 runs, and all 32 gates pulsed on all
 416 edges in shift. Over the workload window (1,080 to 4,080 ns, 3,000 cycles) the gates were open in these
 shares of the cycles, averaged over the gates of a group:
 
@@ -262,11 +262,13 @@ Gates                                      Open
 =========================================  ==========
 Request queue entries                      0.125
 Issue slots                                0.500
-AW and W skid and output registers         0.875
-AR skid and output registers               0.125
-Reply skid and output registers            0.125
+AW and W output registers                  0.875
+AR and reply output registers              0.125
+Skid registers                             0.000
 R port, context read, reply build stages   0.125
 =========================================  ==========
+
+The skids load only while their port holds the output register, which the workload never does.
 
 The first bad input fails every run, the first fault 3.5 ns after power-up, because each output register
 then opens in every cycle in which it holds no word or its port takes one. Its output registers were open in 1.000 of the workload's
