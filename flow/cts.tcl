@@ -234,6 +234,7 @@ tee -file build/flow/reports/clock_tree.rpt report_tree
 # Repair setup, then hold at both corners
 # Hold is repaired to a small margin here, since routing adds delay to most short paths, and the routed
 # stages repair what remains on extracted wires.
+time_inputs_at_fast_mean
 repair_design
 repair_timing -setup -setup_margin 10
 free_delay_cells

@@ -34,6 +34,7 @@ repair_timing -setup -setup_margin 5
 # Hold is repaired only where it fails. The tree stage left every end 3 ps in hand on placement estimates, and
 # padding the ends that now meet narrowly would add a second cell to most of them, while the routed stage
 # repairs what extraction still finds.
+time_inputs_at_fast_mean
 free_delay_cells
 repair_timing -hold -hold_margin -0.5
 detailed_placement

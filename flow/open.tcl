@@ -59,3 +59,27 @@ proc time_routed {name} {
     write_spef build/flow/parasitics/$name.spef
     read_spef build/flow/parasitics/$name.spef
 }
+
+# Count the inputs' hold budgets from the fast corner's mean arrival
+# With both corners loaded, the constraints take one reference register for both, nearest the mean at every
+# corner, whose fast arrival can lie 5 ps from the fast mean. Sign-off times each corner alone, from a register
+# at that corner's own mean, so the minimum input delays are set again from such a register at the fast corner.
+proc time_inputs_at_fast_mean {} {
+    set groups [list \
+        core_clk [get_ports -filter "direction == input" {req_* rsp_* m_axi_* scan_en scan_in*}] \
+        ctrl_clk [get_ports -filter "direction == input" s_axil_*]]
+    foreach {clock ports} $groups {
+        set arrivals [dict get [::clock_arrival::sinks $clock] fast]
+        set mean [::clock_arrival::mean $arrivals]
+        set nearest ""
+        set distance 1e30
+        dict for {pin time} $arrivals {
+            if {abs($time - $mean) < $distance} {
+                set nearest $pin
+                set distance [expr {abs($time - $mean)}]
+            }
+        }
+        set_input_delay -clock $clock -reference_pin $nearest -min 0 $ports
+        puts [format "inputs: %s hold budgets from %s, %.2f ps from the fast mean" $clock [get_full_name $nearest] $distance]
+    }
+}
