@@ -53,7 +53,7 @@ INPUTS_ir := $(KEYS)/6_dplace.key flow/ir.tcl $(FLOW_COMMON)
 INPUTS_7_cts := $(KEYS)/6_dplace.key flow/cts.tcl flow/scan_restitch.tcl flow/scan_common.tcl $(FLOW_COMMON)
 INPUTS_8_groute := $(KEYS)/7_cts.key flow/groute.tcl $(FLOW_COMMON)
 INPUTS_9_droute := $(KEYS)/8_groute.key flow/route.tcl $(FLOW_COMMON)
-INPUTS_10_eco := $(KEYS)/9_droute.key flow/eco_hold.tcl flow/eco.tcl tools/eco_repair.tcl $(FLOW_COMMON)
+INPUTS_10_eco := $(KEYS)/9_droute.key flow/eco.tcl flow/eco_hold.tcl flow/eco_report.tcl tools/eco_repair.tcl $(FLOW_COMMON)
 
 # Content keys
 # Each key holds the hashes of its stage's inputs, the previous key among them, and changes only with them.
@@ -118,6 +118,7 @@ $(FLOW)/9_droute.odb: $(KEYS)/9_droute.key | $(FLOW)/8_groute.odb
 $(FLOW)/10_eco.odb: $(KEYS)/10_eco.key | $(FLOW)/9_droute.odb
 	$(LAYOUT) flow/eco_hold.tcl 2>&1 | tee $(LOGS)/10_hold.log
 	$(LAYOUT) flow/eco.tcl 2>&1 | tee $(LOGS)/10_eco.log
+	$(LAYOUT) flow/eco_report.tcl 2>&1 | tee $(LOGS)/10_report.log
 
 # GDS of the final layout
 # The register file and RAM macros of the kit have no layout, so they stay empty cells.

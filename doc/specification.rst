@@ -398,15 +398,21 @@ The compare stage that follows starts from a register and holds a 32-bit equalit
 Setup floor for downsizing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-After its repair rounds the ECO stage gives setup slack back as smaller cells on every path whose slack at SS
-exceeds 50 ps, the release floor of the worst setup slack in ``func``, and keeps that floor on every such path.
-Two allowances keep the floor safe:
+After its repair rounds the ECO stage gives setup slack back as smaller cells. Every cell whose worst path at SS
+keeps 40 ps over a floor of 50 ps, the release floor of the worst setup slack in ``func``, takes the next smaller
+drive of its family in the same threshold flavor, and the repair that follows restores the floor on any path
+that several such changes took below it. These allowances keep the floor safe:
 
 - The flow's extraction reads 5 to 12 ps less setup slack than sign-off's (run 07). That difference is kept as
   margin rather than spent, so a path that ends at the floor in the flow reads 55 ps or more at sign-off.
 - The SRAM paths rest on typical views, which sign-off times at SS with a 10% derate. How far a real slow-corner
-  macro would fall outside that is unknown, so the cells on paths into and out of the macros are held out of
-  the downsizing and keep their slack (480 ps or more on the descriptor read, run 07).
+  macro would fall outside that is unknown, so the cells on paths into and out of the macros keep their size
+  and their slack (480 ps or more on the descriptor read, run 07).
+- Hold cells, port buffers and the clock network keep their cells, so that hold and the port and clock
+  figures do not move with the downsizing.
+
+Hold is repaired at FF with 4.5 ps in hand, the release floor of 2.9 ps plus the 1.5 ps by which the flow's
+extraction can read more hold slack than sign-off's.
 
 Forwarding path
 ~~~~~~~~~~~~~~~

@@ -1,4 +1,4 @@
-# Timing and electrical ECO
+# Setup and electrical ECO
 
 source flow/open.tcl
 open_stage_corners 10_hold
@@ -7,42 +7,80 @@ read_sdc constraints/rma_engine.sdc
 
 # Time the layout after the hold pass at both corners
 read_spef build/flow/parasitics/10_hold.spef
+time_inputs_at_fast_mean
 report_timing_summary eco_before
 write_timing_reports eco_before
 set before [eco_figures]
 
 # Repair setup, hold, slew and capacitance on the extracted wires
-# Each round extracts, repairs, legalizes the changed cells and routes them again. Hold is repaired with 2 ps in
-# hand, because the flow's extraction reads up to 1.5 ps more hold slack at FF than sign-off's does.
+# Each round extracts, repairs, legalizes the changed cells and routes them again. Setup is repaired to the
+# floor of 50 ps that the specification derives (Setup floor for downsizing), and hold to the margin of the
+# fast-corner pass before.
 remove_fillers
 free_delay_cells
 source tools/eco_repair.tcl
-repair_routed 0 2
+set setup_floor 50
+set hold_margin 4.5
+repair_routed $setup_floor $hold_margin
 check_placement -verbose
 
-# Downsize cells on paths with setup slack above the floor
-# The floor and the exclusion of the SRAM paths, whose slow-corner delays rest on typical views, are derived in
-# the specification (Setup floor for downsizing).
+# Downsize cells on paths with setup slack well above the floor
+# Each cell whose worst path at the slow corner keeps 40 ps over the floor of 50 ps takes the next smaller drive
+# of its family, in the same threshold flavor. The SRAM paths, whose slow-corner delays rest on typical views,
+# the hold cells, the port buffers and the clock network keep their cells, as the specification derives (Setup
+# floor for downsizing). The repair that follows restores the floor on any path that the change took below it.
 set macro_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fake*"]]
-set macro_cells {}
+set kept [dict create]
 foreach cell [concat \
     [get_fanin -to [get_pins -quiet $macro_pins -filter "direction == input"] -only_cells -flat] \
     [get_fanout -from [get_pins -quiet $macro_pins -filter "direction == output"] -only_cells -flat]] {
-    if {[get_full_name $cell] ne ""} { lappend macro_cells $cell }
+    dict set kept [get_full_name $cell] 1
 }
-set_dont_touch $macro_cells
-puts "eco: [llength $macro_cells] cells on SRAM paths held out of the downsizing"
+set families [dict create]
+foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+        set name [$master getName]
+        if {![regexp {^(.+?)x(p?[0-9]+(?:p[0-9]+)?)f?_(ASAP7_75t_[LR])$} $name -> base size flavor]} continue
+        if {[llength [lsearch -all -inline [lmap pattern $dont_use { string match $pattern $name }] 1]]} continue
+        set size [string map {p .} $size]
+        if {[string index $size 0] eq "."} { set size 0$size }
+        dict lappend families "$base $flavor" [list $size $name]
+    }
+}
 time_routed 10_repair
 set recover_before [eco_figures]
+set changes {}
+foreach cell [get_cells *] {
+    set name [get_full_name $cell]
+    if {[dict exists $kept $name] || [regexp {^(hold|input|output|clkbuf|clkload|scan_)} $name]} continue
+    set master [get_property $cell ref_name]
+    if {![regexp {^(.+?)x(p?[0-9]+(?:p[0-9]+)?)f?_(ASAP7_75t_[LR])$} $master -> base size flavor]} continue
+    if {![dict exists $families "$base $flavor"]} continue
+    set outputs [get_pins -of_objects $cell -filter "direction == output"]
+    if {[llength $outputs] != 1 || [sta::is_clock [lindex $outputs 0]]} continue
+    set slack [get_property $outputs slack_max]
+    if {$slack eq "INF" || $slack < $setup_floor + 40} continue
+    set size [string map {p .} $size]
+    if {[string index $size 0] eq "."} { set size 0$size }
+    set smaller ""
+    foreach entry [lsort -real -index 0 [dict get $families "$base $flavor"]] {
+        if {[lindex $entry 0] < $size} { set smaller [lindex $entry 1] }
+    }
+    if {$smaller ne ""} { lappend changes $cell $smaller }
+}
 global_route -start_incremental
-repair_timing -recover_power 100 -setup_margin 50
+foreach {cell smaller} $changes { replace_cell $cell $smaller }
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc build/flow/reports/recover_drc.rpt -verbose 1
-unset_dont_touch $macro_cells
 check_placement -verbose
 time_routed 10_recover
+puts "eco: [expr {[llength $changes] / 2}] cells downsized, [dict size $kept] on SRAM paths kept"
 write_eco_report $recover_before [eco_figures] build/flow/reports/eco_recover.rpt
+
+# Repair what the downsizing left short of the floors, slew or capacitance
+repair_routed $setup_floor $hold_margin
+check_placement -verbose
 
 # Fill the rows again
 filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

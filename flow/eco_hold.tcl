@@ -15,10 +15,12 @@ report_timing_summary eco_hold_before
 set before [eco_figures]
 
 # Repair hold on the extracted wires
+# The margin of 4.5 ps keeps sign-off's hold at FF at the release floor of 2.9 ps, since the flow's extraction
+# reads up to 1.5 ps more hold slack than sign-off's (run 07).
 remove_fillers
 free_delay_cells
 source tools/eco_repair.tcl
-repair_routed 0 2
+repair_routed 0 4.5
 check_placement -verbose
 
 # Fill the rows again
