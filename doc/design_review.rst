@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture was reviewed before design work by working concrete cases through it and recomputing its budgets. Rows R1 to R12 are the first review, rows S1 to S6 a second review of the revised specification, rows P1 to P7 the findings of the protocol models (``doc/protocol_models.rst``), and rows W1 to W3 weaknesses found later in simulation. Every finding is fixed in the specification (``doc/specification.rst``) or the interface specification (``doc/interface.rst``). Runs named ``test=NAME`` are runs of the testbench, selected with ``+test=NAME``.
+The architecture was reviewed before design work by working concrete cases through it and recomputing its budgets. Rows R1 to R12 are the first review, rows S1 to S6 a second review of the revised specification, rows P1 to P7 the findings of the protocol models (``doc/protocol_models.rst``), rows W1 to W3 weaknesses found later in simulation, and rows G1 to G8 a review of the register clock gates and the downsizing of release 1.1 against the requirements and the revised specification. Every finding is fixed in the specification (``doc/specification.rst``) or the interface specification (``doc/interface.rst``). Runs named ``test=NAME`` are runs of the testbench, selected with ``+test=NAME``.
 
 .. list-table::
    :header-rows: 1
@@ -153,5 +153,45 @@ The architecture was reviewed before design work by working concrete cases throu
      - Minor
      - None in the design. The registered count, empty and full flags of the queue cost two entries, and taking the pop into the 659-bit write enable would win back one. The specification states that the queue hides ``REQ_QUEUE_DEPTH`` - 2 cycles.
      - ``test=backpressure`` (``aw_stall_hidden_cycles``)
+   * - G1
+     - The new gates open only for a load, and nothing loads during a reset, so the payload outputs of the AW, W, AR and reply stages (``m_axi_awid``, ``m_axi_awlen``, ``m_axi_wstrb``, ``rsp_tkeep`` and others) stay unknown after power-up until the first transfer.
+     - Moderate
+     - None in the design. The registers had no reset in release 1.0 either, and AXI4 and AXI4-Stream give a payload meaning only with its valid flag. The interface specification now states that these outputs are unknown until the first transfer and hold the last word while valid is low. The four-state reset check samples valid flags and ready outputs in every cycle, and payloads only with their valid flag.
+     - ``make check-reset``
+   * - G2
+     - The gate table gave the R port stage 522 flops against 521 in its fields. If the extra flop were the valid flag, a beat would move on again in every cycle until the next R handshake.
+     - Moderate
+     - The count is 520 (ID 6, data 512, response error 1, last 1), and the valid flag stays on the free-running clock. The table is corrected.
+     - Load gate check (``make load-gates``), ``test=split``, ``test=errors``
+   * - G3
+     - The interface specification said nothing about payload while valid is low, so a mutant that widens an output gate (loading every free cycle, as in release 1.0), or ties a gate's test enable low, changes nothing that a port test may check.
+     - Moderate
+     - The interface specification states the payload while valid is low. The load gate check compares every gate's enable with the specification's load condition in every cycle of every run and pulses every gate in shift, with two planted faults that must fail. The testbench alone caught 28 of 30 and 19 of 20 mutants after the change.
+     - ``make load-gates``, mutants of the sign-off run
+   * - G4
+     - The downsizing protects setup only, so it could shrink a hold cell after an input port, or make a flop's clock-to-output faster by unloading it, and take away hold that was repaired to 2 ps.
+     - Moderate
+     - Hold cells, port buffers, the clock network and the SRAM paths keep their cells. Hold is repaired at FF with 4.5 ps in hand before the downsizing and again after it, and the final hold is read at the fast corner alone.
+     - ECO reports of the release run (``eco_recover.rpt``, ``final_fast.hold.rpt``), sign-off slack
+   * - G5
+     - Chains stitched by location link flops of different queue entries, now on different gated branches, so about 5,000 more links cross clock leaves and need hold cells.
+     - Minor
+     - The chains are stitched again by clock leaf after the tree is built (``flow/scan_restitch.tcl``).
+     - Runs 10 and 11 (hold cells on scan links)
+   * - G6
+     - The AW and W skid gates opened on every accepted word, 7 cycles in 8 of the workload, though a skid keeps a word only while its output waits on the port.
+     - Minor
+     - A skid gate now opens only for a word that the held output leaves to it. In the workload the skids stay closed.
+     - ``make load-gates`` (open shares)
+   * - G7
+     - Without the hold multiplexers the synthesized cells fill about 50% of the frozen core, and the specification still gave 52%.
+     - Minor
+     - The outline stays frozen with its pins, bumps and grid. The specification gives the new figure (47.4%), and the floorplan check holds the die to the outline and the synthesized area to at most 52%.
+     - ``make ci-floorplan``
+   * - G8
+     - The idle estimate divided by 25,800 flops, the count at ``REQ_QUEUE_DEPTH`` 16, and did not allow for the new gates, which lower the full-load power and so raise the idle share.
+     - Minor
+     - The estimate is restated for 21,710 flops and the gated full load, and the idle check measures it on the release layout.
+     - Idle power check of the release run
 
 The review also recomputed three budgets that needed no change: the uncontended fence release (6 stages against 7 cycles), the one-cycle counter forwarding (about 700 of 970 ps) and the descriptor read into its register (about 420 to 450 of 970 ps). As built, the release takes exactly 7 cycles (4 in ``completion`` and 3 in ``mem_master``), so it has no margin. It is measured by ``test=fence``.

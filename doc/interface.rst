@@ -5,6 +5,8 @@ The engine has five interfaces. The transport layer sends requests on ``req_`` a
 
 All ports except ``s_axil_`` and ``irq`` are timed by ``clk`` (the core clock, 1.0 GHz). ``s_axil_`` and ``irq`` are timed by ``ctrl_clk`` (500 MHz). Every input and output is registered inside the block.
 
+The payload outputs of the ``rsp_`` stream and of the AW, W and AR channels (every output of the channel other than its valid flag) hold the last transferred word while the valid flag is low. Before the first transfer after power-up they are unknown, and a core reset leaves them as they are. Only the valid flags and the ready outputs have reset values.
+
 Ports
 -----
 
