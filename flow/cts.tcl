@@ -27,8 +27,8 @@ estimate_parasitics -placement
 clock_tree_synthesis \
     -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-    -sink_clustering_size 24 \
-    -sink_clustering_max_diameter 40
+    -sink_clustering_size 32 \
+    -sink_clustering_max_diameter 50
 
 # Clock cells and the leaf nets below a clock net
 proc is_clock_buffer {inst} {

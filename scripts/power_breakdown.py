@@ -175,15 +175,24 @@ def main():
     args = parser.parse_args()
 
     # Read the run's figures and workload window
+    # A run of the power check alone has no bench figures, and its activity run names the window instead.
     try:
         with open(f"{args.run}/report.json") as report:
             figures = json.load(report)["figures"]
-        start_ns = figures["bench_workload_start_ns"]
-        end_ns = figures["bench_workload_end_ns"]
-        macro_mw = figures["macro_power_mw"]
         total_mw = figures["power_mw"]
+        macro_mw = figures.get("macro_power_mw")
+        start_ns = figures.get("bench_workload_start_ns")
+        end_ns = figures.get("bench_workload_end_ns")
     except (OSError, KeyError, ValueError) as error:
-        fail(f"no workload window or power figures in {args.run}/report.json ({error})")
+        fail(f"no power figures in {args.run}/report.json ({error})")
+    if start_ns is None or end_ns is None:
+        try:
+            with open(f"{args.run}/activity/run.log.cmd") as command:
+                text = command.read()
+            start_ns = float(re.search(r"\+so_from_ns=([0-9.]+)", text).group(1))
+            end_ns = float(re.search(r"\+so_to_ns=([0-9.]+)", text).group(1))
+        except (OSError, AttributeError) as error:
+            fail(f"no workload window in {args.run} ({error})")
     if args.window:
         print(f"{start_ns:g} {end_ns:g}")
         return
@@ -192,6 +201,8 @@ def main():
     window_cycles = round((end_ns - start_ns) * CORE_HZ * 1e-9)
 
     power = read_power(f"{args.run}/power/instances.tsv")
+    if macro_mw is None:
+        macro_mw = sum(total for cell, _, _, total in power.values() if MACRO.match(cell)) * 1e3
     activity = read_activity(f"{args.run}/activity/activity.tcl")
     masters, pins, loads, drivers = read_connections(args.connections)
     print(f"power breakdown: {len(power)} instances with power, {len(masters)} connected instances")
