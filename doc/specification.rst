@@ -232,7 +232,7 @@ Request valid register, gate enables, reset synchronizers  about 10   ``clk``
 ``csr``                                                    about 480  ``ctrl_clk``
 =========================================================  =========  ============
 
-The wide registers of ``csr_core`` (error counters, error log and the 128-bit data register, about 690 flops) sit under a gate of their own, opened one cycle ahead of every update. At idle about 320 flops toggle at the core rate, counting the control domain at half rate, against about 25,800 under full load, so the flop clock pins come to about 1.2% of their full-load power. The trunk above the gates and the leakage of the whole block add to this. The figure is measured from the activity of ``test=idle`` against that of ``test=workload``. The idle check of run 05 measured 1.2% (0.68 of 57.53 mW), and that of run 08 1.2% (0.68 of 56.77 mW), against the limit of 15%.
+The wide registers of ``csr_core`` (error counters, error log and the 128-bit data register, about 690 flops) sit under a gate of their own, opened one cycle ahead of every update. At idle about 320 flops toggle at the core rate, counting the control domain at half rate. Under full load the 21,710 flops take about 15,100 clock edges a cycle, because the gated groups below the root gates are clocked only when they load (the registers' power fell from 29.6 to 20.6 mW with the gates, runs 08 and 11), so the flop clock pins at idle come to about 2.1% of their full-load power. The trunk above the gates and the leakage of the whole block add to this. The figure is measured from the activity of ``test=idle`` against that of ``test=workload``. The idle check of run 05 measured 1.2% (0.68 of 57.53 mW), and that of run 08 1.2% (0.68 of 56.77 mW), against the limit of 15%.
 
 Floorplan
 ---------
@@ -240,7 +240,7 @@ Floorplan
 Outline
 ~~~~~~~
 
-The outline is a rectangle at 52% utilization and no longer than 1.5:1, planned at 1:1.45 to leave room for rounding to the grid. It is taller than wide, which gives the heavily pinned west and east edges their length and keeps the west-to-east crossing short. The outline was set from the cell area of the whole RTL at depth 8 (run 04). The core is 160.704 x 233.280 um and the die 165.024 x 237.600 um (aspect 0.695, or 1:1.44), and the synthesized cells fill 51.8% of the core. The outline is frozen at RTL freeze. `Area and outline`_ gives the estimate for each queue depth.
+The outline is a rectangle at 52% utilization and no longer than 1.5:1, planned at 1:1.45 to leave room for rounding to the grid. It is taller than wide, which gives the heavily pinned west and east edges their length and keeps the west-to-east crossing short. The outline was set from the cell area of the whole RTL at depth 8 (run 04). The core is 160.704 x 233.280 um and the die 165.024 x 237.600 um (aspect 0.695, or 1:1.44), and the synthesized cells fill 51.8% of the core. The outline is frozen at RTL freeze. `Area and outline`_ gives the estimate for each queue depth. Release 1.1 keeps the outline with its pins, bumps and grid. Its register clock gates removed the hold multiplexers in front of about 9,400 flops, so the RTL now synthesizes to 59,677 cells, which with the macros fill 47.4% of the core.
 
 Macros
 ~~~~~~
