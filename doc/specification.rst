@@ -240,7 +240,7 @@ Floorplan
 Outline
 ~~~~~~~
 
-The outline is a rectangle at 52% utilization and no longer than 1.5:1, planned at 1:1.45 to leave room for rounding to the grid. It is taller than wide, which gives the heavily pinned west and east edges their length and keeps the west-to-east crossing short. The outline was set from the cell area of the whole RTL at depth 8 (run 04). The core is 160.704 x 233.280 um and the die 165.024 x 237.600 um (aspect 0.695, or 1:1.44), and the synthesized cells fill 51.8% of the core. The outline is frozen at RTL freeze. `Area and outline`_ gives the estimate for each queue depth. Release 1.1 keeps the outline with its pins, bumps and grid. Its register clock gates removed the hold multiplexers in front of about 9,400 flops, so the RTL now synthesizes to 59,677 cells, which with the macros fill 47.4% of the core.
+The outline is a rectangle at 52% utilization and no longer than 1.5:1, planned at 1:1.45 to leave room for rounding to the grid. It is taller than wide, which gives the heavily pinned west and east edges their length and keeps the west-to-east crossing short. The outline was set from the cell area of the whole RTL at depth 8 (run 04). The core is 160.704 x 233.280 um and the die 165.024 x 237.600 um (aspect 0.695, or 1:1.44), and the synthesized cells fill 51.8% of the core. The outline is frozen at RTL freeze. `Area and outline`_ gives the estimate for each queue depth. Release 1.1 keeps the outline with its pins, bumps and grid. Its register clock gates removed the hold multiplexers in front of about 9,400 flops, so the RTL now synthesizes to 59,666 cells, which with the macros fill 47.4% of the core (run 11).
 
 Macros
 ~~~~~~
