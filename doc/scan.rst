@@ -272,3 +272,8 @@ Re-stitch
 The re-stitch by clock leaf on the layout of run 07 is recorded in "Scan re-stitch by clock leaf"
 (``runs/10-scan-restitch.rst``), section Before and after. It cut the links between leaves from 9,989 to 988
 and the hold cells on scan links from 1,808 to 84, for 0.7% more scan wire.
+
+On the gated registers of release 1.1, whose queue entries, slots and stages each sit on a gated branch, the
+chains stitched by location crossed leaves 14,172 times. The re-stitch left 852 links between the 855 leaves,
+for 44,520 um of scan wire against 32,184 um, and 421 hold cells on scan links with the ECO's 4.5 ps of hold
+margin (run 11, ``build/logs/7_cts.log``).
