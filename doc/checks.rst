@@ -331,24 +331,25 @@ then dropped 109.0 mV, 15.57%, and the check failed on that rail.
 Results on the release layout
 -----------------------------
 
-These figures come from ``make own-checks`` in the sign-off run of release 1.0 (run 08), on the final netlist
-and the flow's final extraction (``build/flow/parasitics/10_eco.spef``): 82,656 cells with the clock tree,
-11 macros and 20 bumps.
+These figures come from ``make own-checks`` in the sign-off runs of release 1.1 (runs 11 and 12, the same
+layout), on the final netlist and the flow's final extraction (``build/flow/parasitics/10_eco.spef``): 69,455
+cells with the clock tree, 11 macros and 20 bumps.
 
 =============  ==========================================================  =========  =======
 Check          Result                                                      Limit      Verdict
 =============  ==========================================================  =========  =======
 Reset          0 of 33,463 samples unknown over 2,499 cycles (seed 1)      0          PASS
-SLVT           0 SLVT, 5,975 LVT (7.2%), 76,681 RVT (92.8%)                35%        PASS
-Idle power     0.678 mW against 56.770 mW, 1.2%                            15%        PASS
-IR, VDD        10.60 mV, 1.51% at 1.25 x (56.77 + 22.00) mW                3%         PASS
-IR, VSS        10.60 mV, 1.51% at 1.25 x (56.77 + 22.00) mW                3%         PASS
+SLVT           0 SLVT, 4,155 LVT (6.0%), 65,300 RVT (94.0%)                35%        PASS
+Idle power     0.639 mW against 38.432 mW, 1.7%                            15%        PASS
+IR, VDD        10.40 mV, 1.49% at 1.25 x (38.43 + 22.00) mW                3%         PASS
+IR, VSS        10.70 mV, 1.53% at 1.25 x (38.43 + 22.00) mW                3%         PASS
 =============  ==========================================================  =========  =======
 
-At full load the clock tree and gates draw 10.4 mW, the registers 30.5 mW and the logic 15.9 mW. At idle the
-clock draws 0.382 mW, the registers 0.287 mW and the logic 0.009 mW. Every bad input failed again, as it must.
+At full load the clock tree and gates draw 6.7 mW, the registers 21.1 mW and the logic 10.6 mW. At idle the
+clock draws 0.347 mW, the registers 0.287 mW and the logic 0.005 mW. Every bad input failed again, as it must.
 The flow's extraction reads about 20% more capacitance than sign-off's, so these power figures lie about 3%
-above sign-off's 55.3 mW.
+above sign-off's 37.5 mW. In release 1.0 (run 08) the same checks read an idle share of 1.2% (0.678 of
+56.770 mW) and 1.51% on each rail. The idle share rose because full load fell by a third.
 
 What is not checked
 -------------------

@@ -1,9 +1,9 @@
 Integration
 ===========
 
-``rma_engine`` is a flat hard macro with its own power grid, fed from bumps directly above it. It holds 82,656 placed cells and 11 SRAM macros (run 08). You connect two clocks, two resets, the scan ports and four bus interfaces, and you place the block so that each interface faces its neighbor. The die is 165.024 x 237.600 um (run 04). Ports, registers and the behavior of each reset at the ports are specified in the interface specification. This document gives what you need at the boundary.
+``rma_engine`` is a flat hard macro with its own power grid, fed from bumps directly above it. It holds 69,455 placed cells and 11 SRAM macros (run 12). You connect two clocks, two resets, the scan ports and four bus interfaces, and you place the block so that each interface faces its neighbor. The die is 165.024 x 237.600 um (run 04). Ports, registers and the behavior of each reset at the ports are specified in the interface specification. This document gives what you need at the boundary.
 
-Every figure names the run that made it. The runs 01 to 08 are recorded under ``runs/``, and run 08 is the sign-off run of release 1.0. Figures marked "views check" were measured by ``make views-check`` on the layout of run 08.
+Every figure names the run that made it. The runs are recorded under ``runs/``. Run 12 is the sign-off run of release 1.1 and run 08 that of release 1.0. Figures marked "views check" were measured by ``make views-check`` on the layout of run 12. Release 1.1 keeps the outline, pins, bump map, grid and port budgets of release 1.0, so the abstract and the SDC are unchanged in content. The clock arrivals, the timing models and the power figures changed with the new layout.
 
 Clocks
 ------
@@ -15,19 +15,19 @@ Port          func     shift    Source
 ``ctrl_clk``  500 MHz  100 MHz  Divided 2:1 from the source of ``clk`` in ``func``
 ============  =======  =======  ==================================================
 
-In ``func`` the rising edges of ``ctrl_clk`` must coincide with every other rising edge of ``clk`` at the block pins. It does not matter which of the two ``clk`` edges is chosen, because every transfer between the domains is a handshake that acts once whatever the phase. The block's constraints declare ``ctrl_clk`` as a generated clock of ``clk`` divided by two, and paths between the domains are timed as synchronous paths of one core period with the two trees balanced inside the block. Any skew between the two pins therefore comes off the slack of those paths, so you must deliver both clocks from one divider point with matched routes. In the routed block the control registers are clocked 15.7 ps after the core registers' mean at SS and 12.4 ps after it at FF (run 08). The worst hold slack of the block is +2.9 ps at FF (run 08). On the crossing paths alone, the flow's timing on its own extraction gives +18.0 ps of hold at FF from ``clk`` to ``ctrl_clk`` and +36.8 ps from ``ctrl_clk`` to ``clk``, and at least +239 ps of setup at SS (layout of run 08). So ``ctrl_clk`` may arrive at most about 17 ps after ``clk`` at the pins, and at most about 35 ps before it, which leaves 1.2 ps for the flow's hold reading against sign-off's.
+In ``func`` the rising edges of ``ctrl_clk`` must coincide with every other rising edge of ``clk`` at the block pins. It does not matter which of the two ``clk`` edges is chosen, because every transfer between the domains is a handshake that acts once whatever the phase. The block's constraints declare ``ctrl_clk`` as a generated clock of ``clk`` divided by two, and paths between the domains are timed as synchronous paths of one core period with the two trees balanced inside the block. Any skew between the two pins therefore comes off the slack of those paths, so you must deliver both clocks from one divider point with matched routes. In the routed block the control registers are clocked 0.3 ps before the core registers' mean at SS and 2.5 ps after it at FF (run 12). The worst hold slack of the block is +10.5 ps at FF (run 12), on an output path. On the crossing paths alone, the flow's timing on its own extraction gives +24.6 ps of hold at FF from ``clk`` to ``ctrl_clk`` and +23.9 ps from ``ctrl_clk`` to ``clk``, and at least +168 ps of setup at SS (layout of run 12). So ``ctrl_clk`` may arrive at most about 23 ps after ``clk`` at the pins, and at most about 22 ps before it, which leaves 1.5 ps for the flow's hold reading against sign-off's. In release 1.0 the control registers were clocked 15.7 ps late, which allowed 17 ps late and 35 ps early.
 
 The block's clock trees add the insertion delay below between each clock pin and its registers. The mean arrivals are those that the port budgets count from, and the Liberty views carry the earliest and the latest clock arrival at a register or SRAM as clock tree arcs, without derates (views check). The earliest arrivals are those of the descriptor macros, which are clocked ahead of their registers.
 
 ======  ==================  =======================  ==================================
 Corner  ``clk`` mean (ps)   ``ctrl_clk`` mean (ps)   ``clk`` earliest to latest (ps)
 ======  ==================  =======================  ==================================
-SS      274.1               290.1                    182.7 to 286.7
-TT      202.4               216.9                    140.5 to 211.7
-FF      162.3               174.7                    117.0 to 170.2
+SS      284.3               285.2                    203.7 to 292.9
+TT      209.9               213.2                    157.6 to 215.8
+FF      168.2               171.4                    131.4 to 175.8
 ======  ==================  =======================  ==================================
 
-At the block pins, the rising edges of ``ctrl_clk`` must fall on rising edges of ``clk`` with no offset. Inside, the control tree was padded with buffers behind its port, so that its registers are clocked 16.0 ps after the core registers' mean at SS and 12.4 ps after it at FF on the views' parasitics (views check). Your top-level tree must therefore deliver both pins with the same latency, and clock the neighbors of each interface at about the block's mean arrival, because the budgets below count from there.
+At the block pins, the rising edges of ``ctrl_clk`` must fall on rising edges of ``clk`` with no offset. Inside, the control tree was padded with buffers behind its port, so that its registers are clocked 0.9 ps after the core registers' mean at SS and 3.2 ps after it at FF on the views' parasitics (views check). Your top-level tree must therefore deliver both pins with the same latency, and clock the neighbors of each interface at about the block's mean arrival, because the budgets below count from there.
 
 In ``shift`` the tester drives ``clk`` and ``ctrl_clk`` from one source at 10 ns, in phase, and the constraints declare ``ctrl_clk`` as an undivided generated clock of ``clk``.
 
@@ -110,7 +110,7 @@ All (``shift``)       10 ns         4.0 ns       0 ps
 
 The budgets assume that every input is driven by ``BUFx4_ASAP7_75t_R`` and that every output drives 10 fF. Both resets are bound to one period of their own clock from the pin, with no hold check. The neighbor on each edge must meet the other side of these budgets. The transport neighbor sits next to the west edge, and the host interface is reached across the die.
 
-A minimum delay of 0 ps means that data launched by a neighbor must not change before the block's mean register arrival. Seen from the clock pin, the inputs ask for hold times of 174 to 237 ps at SS and 112 to 149 ps at FF (views check, worst port of each interface), so the neighbors must be clocked late by about the block's insertion delay, which a balanced top-level tree does. The worst hold slack inside the block, +2.9 ps at FF (run 08), is on an input path of this kind, so leave room for it in your top-level hold margin.
+A minimum delay of 0 ps means that data launched by a neighbor must not change before the block's mean register arrival. Seen from the clock pin, the inputs ask for hold times of 173 to 232 ps at SS and 120 to 139 ps at FF (views check, worst port of each interface), so the neighbors must be clocked late by about the block's insertion delay, which a balanced top-level tree does. The block repairs hold on these paths to +4.5 ps at FF on its own extraction, so sign-off reads at least +3 ps on them (the block's worst hold, +10.5 ps at FF in run 12, is on an output path). Leave room for that margin in your top-level hold budget.
 
 Power and bumps
 ---------------
@@ -122,14 +122,14 @@ The block is designed for a static drop of at most 3% per rail at 1.25 times pea
 ===============================  ===================================================  ===================
 Figure                           Value                                                Run
 ===============================  ===================================================  ===================
-Peak power, standard cells       55.3 mW, workload activity at TT                     run 08
-Peak power, SRAM macros          22.0 mW, the specification's fixed figures           run 08
-Idle power, standard cells       0.68 mW, 1.2% of 56.8 mW at full load (own check)    run 08
-Own IR check at 1.25 x peak      VDD 1.51% (10.6 mV), VSS 1.51% (10.6 mV) of 0.7 V    run 08
-Sign-off IR check at peak        1.25% (8.7 mV) on the worst rail, limit 2.4%         run 08
+Peak power, standard cells       37.5 mW, workload activity at TT                     run 12
+Peak power, SRAM macros          22.0 mW, the specification's fixed figures           run 12
+Idle power, standard cells       0.64 mW, 1.7% of 38.4 mW at full load (own check)    run 12
+Own IR check at 1.25 x peak      VDD 1.49% (10.4 mV), VSS 1.53% (10.7 mV) of 0.7 V    run 12
+Sign-off IR check at peak        1.24% (8.7 mV) on the worst rail, limit 2.4%         run 12
 ===============================  ===================================================  ===================
 
-The own checks read the flow's final extraction, whose capacitance is about 20% above sign-off's, so their standard-cell power is 56.8 mW against sign-off's 55.3 mW. The IR report of the views, on the views' typical parasitics and the workload's activity, gives the same 1.51% on each rail (run 08).
+The own checks read the flow's final extraction, whose capacitance is about 20% above sign-off's, so their standard-cell power is 38.4 mW against sign-off's 37.5 mW. The IR report of the views, on the views' typical parasitics and the workload's activity, gives the same 1.49% on VDD and 1.53% on VSS (views check).
 
 Estimates
 ---------
@@ -191,29 +191,29 @@ Target                    Check                                                 
                           routed block, within 3 ps
 ========================  =============================================================  ======================================
 
-Every check passed, and every bad input failed (views check). Two ports, bit 0 of ``m_axi_bresp`` and ``m_axi_rresp``, drive nothing and are left out of the endpoint count. OpenSTA passes no clock through a clock gate whose test enable is held at 1, so it leaves the gated registers unclocked in ``shift`` (42,046 unconstrained endpoints), and only the router's timer checks that mode.
+Every check passed, and every bad input failed (views check). Two ports, bit 0 of ``m_axi_bresp`` and ``m_axi_rresp``, drive nothing and are left out of the endpoint count. OpenSTA passes no clock through a clock gate whose test enable is held at 1, so it leaves the gated registers unclocked in ``shift`` (42,046 unconstrained endpoints on the layout of release 1.0), and only the router's timer checks that mode.
 
-The comparison times every port from zero delay at the clock pins, with 10 fF on every output and no uncertainty. Setup and hold are what an input asks for at the pin, and the late and early figures are the clock-to-output times. Each row gives the worst port of the interface in flat timing, and the largest difference over all 2,740 data ports was 0.63 ps (views check).
+The comparison times every port from zero delay at the clock pins, with 10 fF on every output and no uncertainty. Setup and hold are what an input asks for at the pin, and the late and early figures are the clock-to-output times. Each row gives the worst port of the interface in flat timing, and the largest difference over all 2,740 data ports was 0.68 ps (views check).
 
 ============  ===========  ==============  ==============  ==============  ==============
 Ports         Figure       SS Liberty      SS flat         FF Liberty      FF flat
 ============  ===========  ==============  ==============  ==============  ==============
-``req_``      setup        94.9            94.9            33.2            33.2
-``req_``      hold         201.8           201.8           127.0           127.0
-``req_``      late         492.8           492.4           266.7           266.5
-``req_``      early        415.3           415.5           232.0           232.1
-``rsp_``      setup        109.2           109.2           36.1            36.1
-``rsp_``      hold         174.5           174.5           112.1           112.1
-``rsp_``      late         505.1           504.9           273.1           273.0
-``rsp_``      early        369.8           370.0           209.4           209.5
-``m_axi_``    setup        17.4            17.4            4.2             4.2
-``m_axi_``    hold         226.1           226.1           135.6           135.6
-``m_axi_``    late         594.3           594.0           335.2           334.9
-``m_axi_``    early        363.3           363.5           206.3           206.4
-``s_axil_``   setup        42.8            42.7            -17.3           -17.3
-``s_axil_``   hold         236.9           236.9           149.2           149.2
-``s_axil_``   late         617.4           617.4           337.7           337.5
-``s_axil_``   early        426.5           426.9           242.0           242.1
+``req_``      setup        87.7            87.7            19.1            19.1
+``req_``      hold         187.5           187.5           126.1           126.1
+``req_``      late         485.3           485.1           265.3           265.1
+``req_``      early        417.5           417.7           231.3           231.5
+``rsp_``      setup        137.2           137.2           42.2            42.2
+``rsp_``      hold         173.2           173.2           120.3           120.3
+``rsp_``      late         551.8           551.4           294.8           294.6
+``rsp_``      early        371.3           371.5           211.4           211.5
+``m_axi_``    setup        95.7            95.7            28.5            28.5
+``m_axi_``    hold         231.9           231.9           133.3           133.3
+``m_axi_``    late         599.0           598.8           314.1           314.0
+``m_axi_``    early        370.8           371.0           209.0           209.1
+``s_axil_``   setup        89.4            89.4            12.6            12.6
+``s_axil_``   hold         218.3           218.3           138.5           138.5
+``s_axil_``   late         653.8           653.5           345.3           344.9
+``s_axil_``   early        418.6           419.1           238.2           238.2
 ============  ===========  ==============  ==============  ==============  ==============
 
 All figures are in ps.

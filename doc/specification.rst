@@ -232,7 +232,7 @@ Request valid register, gate enables, reset synchronizers  about 10   ``clk``
 ``csr``                                                    about 480  ``ctrl_clk``
 =========================================================  =========  ============
 
-The wide registers of ``csr_core`` (error counters, error log and the 128-bit data register, about 690 flops) sit under a gate of their own, opened one cycle ahead of every update. At idle about 320 flops toggle at the core rate, counting the control domain at half rate. Under full load the 21,710 flops take about 15,100 clock edges a cycle, because the gated groups below the root gates are clocked only when they load (the registers' power fell from 29.6 to 20.6 mW with the gates, runs 08 and 11), so the flop clock pins at idle come to about 2.1% of their full-load power. The trunk above the gates and the leakage of the whole block add to this. The figure is measured from the activity of ``test=idle`` against that of ``test=workload``. The idle check of run 05 measured 1.2% (0.68 of 57.53 mW), and that of run 08 1.2% (0.68 of 56.77 mW), against the limit of 15%.
+The wide registers of ``csr_core`` (error counters, error log and the 128-bit data register, about 690 flops) sit under a gate of their own, opened one cycle ahead of every update. At idle about 320 flops toggle at the core rate, counting the control domain at half rate. Under full load the 21,710 flops take about 15,100 clock edges a cycle, because the gated groups below the root gates are clocked only when they load (the registers' power fell from 29.6 to 20.6 mW with the gates, runs 08 and 11), so the flop clock pins at idle come to about 2.1% of their full-load power. The trunk above the gates and the leakage of the whole block add to this. The figure is measured from the activity of ``test=idle`` against that of ``test=workload``. The idle check of run 05 measured 1.2% (0.68 of 57.53 mW), that of run 08 1.2% (0.68 of 56.77 mW), and that of run 12 1.7% (0.64 of 38.43 mW), against the limit of 15%.
 
 Floorplan
 ---------
@@ -291,6 +291,8 @@ Routed, sign-off check, kit's macro power (run 05)            3.52%       2.44% 
 Routed, sign-off check, specification's macro power (run 06)  1.17%       <= 1.17%    2.4%
 Release layout, own check, 1.25 x peak (run 08)               1.51%       1.51%       3%
 Release layout, sign-off check at peak (run 08)               1.25%       <= 1.25%    2.4%
+Release 1.1, own check, 1.25 x peak (run 12)                  1.49%       1.53%       3%
+Release 1.1, sign-off check at peak (run 12)                  1.24%       <= 1.24%    2.4%
 ============================================================  ==========  ==========  ==========
 
 The own check counts the macros at the specification's 22.0 mW. In run 05 the sign-off check failed because it read the kit's macro Liberty, whose placeholder internal power (5.4 mW a register file, 2.7 mW a RAM) came on top of the specification's figures, so the macros drew 71.9 mW for 22.0. With the flow's copies it passes at 1.17%, the worst rail (run 06).
@@ -376,7 +378,7 @@ Ports                 Clock         Outside delay  Left inside after 30 ps uncer
 All, shift mode       10 ns         4.0 ns         5.97 ns
 ====================  ============  =============  ===================================
 
-The port registers are placed within about 20 um of their pins, so the margin is several hundred picoseconds on every interface. Sign-off measured the port register skew against the mean arrival at 8.8 ps (run 05) and 8.5 ps (run 08), within its limit.
+The port registers are placed within about 20 um of their pins, so the margin is several hundred picoseconds on every interface. Sign-off measured the port register skew against the mean arrival at 8.8 ps (run 05), 8.5 ps (run 08) and 8.9 ps (run 12), within its limit of 50 ps.
 
 SRAM read path
 ~~~~~~~~~~~~~~
@@ -393,7 +395,7 @@ Register setup                                                          about 30
 **Budget (1,000 ps less 30 ps uncertainty)**                            **970**
 ======================================================================  =============
 
-The compare stage that follows starts from a register and holds a 32-bit equality, a 41-bit add and compare for the bounds and the host address add, about 350 ps. Both rest on the typical macro model and are estimates. Neither is among the worst paths. At placement the worst ``window_check`` endpoint had 64.1 ps of slack with ideal clocks (run 04), and at sign-off no path of the block has less than +110.5 ps at SS (run 08). The descriptor macros are clocked 31 to 62 ps ahead of their registers, which gives the read path more than 480 ps of slack on the flow's extraction (run 07).
+The compare stage that follows starts from a register and holds a 32-bit equality, a 41-bit add and compare for the bounds and the host address add, about 350 ps. Both rest on the typical macro model and are estimates. Neither is among the worst paths. At placement the worst ``window_check`` endpoint had 64.1 ps of slack with ideal clocks (run 04), and at sign-off no path of the block has less than +110.5 ps at SS (run 08) and +62.7 ps in release 1.1 (run 12). The descriptor macros are clocked 31 to 62 ps ahead of their registers in release 1.0 and 24 to 49 ps in release 1.1, which gives the read path more than 480 ps of slack (run 07) and 468 ps or more (run 11) on the flow's extraction.
 
 Setup floor for downsizing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -407,7 +409,7 @@ that several such changes took below it. These allowances keep the floor safe:
   margin rather than spent, so a path that ends at the floor in the flow reads 55 ps or more at sign-off.
 - The SRAM paths rest on typical views, which sign-off times at SS with a 10% derate. How far a real slow-corner
   macro would fall outside that is unknown, so the cells on paths into and out of the macros keep their size
-  and their slack (480 ps or more on the descriptor read, run 07).
+  and their slack (468 ps or more on the descriptor read, run 11).
 - Hold cells, port buffers and the clock network keep their cells, so that hold and the port and clock
   figures do not move with the downsizing.
 
@@ -430,7 +432,7 @@ Wire and register setup                                      about 110
 **Budget**                                                   **970**
 ===========================================================  =============
 
-The path from the result register through the same mux and add is about 240 ps shorter. At placement this was the worst path of the block, with 52.9 ps of slack rather than about 270 ps (run 04, ideal clocks). The macro took the 240 ps counted, and the mux and add behind it 580 ps against about 350 ps counted. At sign-off the path from the counter macro through the mux and add into ``result_word_q`` has +119.7 ps at SS, behind the burst plan of ``payload_align`` (+110.5 ps) and the tag offer of ``completion`` (+114.4 ps) (run 07, the same layout as run 08).
+The path from the result register through the same mux and add is about 240 ps shorter. At placement this was the worst path of the block, with 52.9 ps of slack rather than about 270 ps (run 04, ideal clocks). The macro took the 240 ps counted, and the mux and add behind it 580 ps against about 350 ps counted. At sign-off the path from the counter macro through the mux and add into ``result_word_q`` has +119.7 ps at SS, behind the burst plan of ``payload_align`` (+110.5 ps) and the tag offer of ``completion`` (+114.4 ps) (run 07, the same layout as run 08). In release 1.1 the counter macros' read paths keep 75 to 86 ps on the flow's extraction (run 11), because the macros are clocked 9 to 13 ps after their registers' mean.
 
 Fence release
 ~~~~~~~~~~~~~
@@ -502,19 +504,20 @@ Targets
 ===========================================  ===============================================  ==================================================
 Target                                       Plan                                             Result
 ===========================================  ===============================================  ==================================================
-Setup at SS 0.63 V 100 C, hold at SS and FF  Every stage ends in a register, 5% OCV, 10% on   Met in both modes, +110.5 ps setup at SS, +2.9 ps
-                                             macros, 30/8 ps uncertainty                      hold at FF (run 08)
+Setup at SS 0.63 V 100 C, hold at SS and FF  Every stage ends in a register, 5% OCV, 10% on   Met in both modes, +62.7 ps setup at SS, +10.5 ps
+                                             macros, 30/8 ps uncertainty                      hold at FF (run 12)
 Throughput, host-aligned puts                One header and one beat per cycle, at least 998  1,000 headers and 1,000 beats (``test=workload``,
-                                             per 1,000 cycles                                 run 05)
-Fence release                                6 cycles, limit 7                                7 cycles as built (``test=fence``, run 05)
+                                             per 1,000 cycles                                 run 12)
+Fence release                                6 cycles, limit 7                                7 cycles as built (``test=fence``, run 12)
 Counter forwarding                           About 700 of 970 ps                              52.9 ps of slack at placement (run 04)
-Cells                                        About 57,000 at depth 16                         71,397 at depth 8 (run 04), 82,656 routed
-                                                                                              (run 08)
-Utilization 52%, aspect at most 1.5          Outline from the first synthesis                 51.8%, aspect 0.695 (run 04)
-SLVT at most 35% of cells                    LVT and RVT only                                 0.0% of 82,656 cells (run 08)
-Static IR 3% at 1.25 x peak                  Bumps and M8/M9 mesh, held at 2.4% at peak       1.51% and 1.51% (own check, run 08), sign-off
-                                                                                              1.25% at peak (run 08)
-Standard-cell idle power at most 15%         Four root gates, about 1.2% on flop clock pins   1.2% (run 08)
+Cells                                        About 57,000 at depth 16                         71,397 at depth 8 (run 04); with the register
+                                                                                              gates 59,666 synthesized, 69,455 routed (run 12)
+Utilization 52%, aspect at most 1.5          Outline from the first synthesis                 51.8%, aspect 0.695 (run 04); 47.4% in the same
+                                                                                              outline with the register gates (run 11)
+SLVT at most 35% of cells                    LVT and RVT only                                 0.0% of 69,455 cells (run 12)
+Static IR 3% at 1.25 x peak                  Bumps and M8/M9 mesh, held at 2.4% at peak       1.49% and 1.53% (own check, run 12), sign-off
+                                                                                              1.24% at peak (run 12)
+Standard-cell idle power at most 15%         Four root gates, about 2.1% on flop clock pins   1.7% (run 12)
 ===========================================  ===============================================  ==================================================
 
 Verification

@@ -9,3 +9,4 @@ run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 08-release,2026-12-21,whole sign-off of release 1.0 (SIGNOFF PASS),110.5,0.0,2.9,0 (global route; 41 tracks over the adjusted capacity),0,22173,82656
 10-scan-restitch,2026-12-21,routed layout (flow timing; sign-off not run),46.8,0.0,5.7,0 (global route; 35 tracks over the adjusted capacity),0,22040,80812
 11-power-recovery,2026-12-21,whole sign-off with --record (SIGNOFF PASS),62.7,0.0,10.5,0 (global route; 66 tracks over the adjusted capacity),0,20437,69455
+12-release-1.1,2026-12-21,whole sign-off of release 1.1 (SIGNOFF PASS; again with --record),62.7,0.0,10.5,0 (global route; 66 tracks over the adjusted capacity),0,20437,69455
