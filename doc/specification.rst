@@ -240,23 +240,38 @@ Floorplan
 Outline
 ~~~~~~~
 
-The outline is a rectangle at 52% utilization and no longer than 1.5:1, planned at 1:1.45 to leave room for rounding to the grid. It is taller than wide, which gives the heavily pinned west and east edges their length and keeps the west-to-east crossing short. The outline was set from the cell area of the whole RTL at depth 8 (run 04). The core is 160.704 x 233.280 um and the die 165.024 x 237.600 um (aspect 0.695, or 1:1.44), and the synthesized cells fill 51.8% of the core. The outline is frozen at RTL freeze. `Area and outline`_ gives the estimate for each queue depth. Release 1.1 keeps the outline with its pins, bumps and grid. Its register clock gates removed the hold multiplexers in front of about 9,400 flops, so the RTL now synthesizes to 59,666 cells, which with the macros fill 47.4% of the core (run 11).
+The outline is a rectangle at 52% utilization and no longer than 1.5:1, planned at 1:1.45 to leave room for rounding to the grid. It is taller than wide, which gives the heavily pinned west and east edges their length and keeps the west-to-east crossing short. The width is the square root of the core area over 1.45, rounded up to 0.432 um (the common step of the sites and the M5 tracks). The height is 1.45 times the width, rounded to the nearest 2.16 um (the common step of the rows and the M4 tracks). An IO ring of 2.16 um on each side gives the die.
+
+Release 1.2 derives the outline again from the release 1.1 netlist, whose synthesized cells and macros take 17,822 um\ :sup:`2` (10,282 um\ :sup:`2` of cells and 7,540 of macros). At 52% the core needs 34,273 um\ :sup:`2`, so the width is 153.792 um and the height 222.480 um.
+
+=====================  ==========================  ==========================  ==========================
+Outline                Release 1.0 (run 04)        Release 1.1 (run 12)        Release 1.2
+=====================  ==========================  ==========================  ==========================
+Cells and macros       19,405 um2                  17,822 um2                  17,822 um2
+Core                   160.704 x 233.280 um        160.704 x 233.280 um        153.792 x 222.480 um
+Die                    165.024 x 237.600 um        165.024 x 237.600 um        158.112 x 226.800 um
+Die area               39,210 um2                  39,210 um2                  35,860 um2
+Aspect                 0.695 (1:1.44)              0.695 (1:1.44)              0.697 (1:1.43)
+Utilization            51.8%                       47.4%                       52.1%
+=====================  ==========================  ==========================  ==========================
+
+The planned aspect still leaves every edge and the middle band room to spare (below), so it is kept. A squarer outline would shorten the west and east edges, whose pins set the height, and a taller one would lengthen the west-to-east crossing of the payload. The outline is fixed in the floorplan script and does not follow later syntheses, because pins and bumps are placed on it. The floorplan check fails an outline whose synthesized cells and macros fill less than 51% or more than 53% of the core. `Area and outline`_ gives the estimate for each queue depth.
 
 Macros
 ~~~~~~
 
-The four descriptor macros stand in a row along the north edge, in its middle and clear of the west edge, each with a channel of about 9 um on its west side. The row is about 103 um wide. ``request_path``'s check stages sit directly south of it, and ``csr`` and the AXI4-Lite pins take the north edge beside it.
+The four descriptor macros stand in a row along the north edge, in its middle and clear of the west edge, each with a channel of 9.072 um on its west side. The row is 103.5 um wide and runs from 27.2 um to 130.8 um, which leaves about 25 um of core on each side. ``request_path``'s check stages sit directly south of it, and ``csr`` and the AXI4-Lite pins take the north edge east of it.
 
-The seven register-file macros stand in a row along the south edge from the east edge westward, each with a channel of about 7 um, under ``completion`` and ``get_return``. The row is about 108 um wide. As placed it runs from 53.8 um to 162.9 um, about 29 um past the middle of the die (run 04). The channels hold the pin escapes and the hold buffers of the macro inputs.
+The seven register-file macros stand in a row along the south edge from the east edge westward, each with a channel of 7.128 um, under ``completion`` and ``get_return``. The row is 109.1 um wide and runs from 46.9 um to 156.0 um, which leaves 44.7 um of core west of it for the clock, reset and scan pins. The channels hold the pin escapes and the hold buffers of the macro inputs.
 
 Every macro is placed on the manufacturing grid with a halo, in R0 or MY only, by a floorplan script that finds the macros by master name.
 
 Middle band
 ~~~~~~~~~~~
 
-Between the two rows, a band free of macros carries the put payload and its rotator from the request port on the west to the request queue and W on the east, and the get data from R on the east to the reply register on the west. The band is the outline height less the descriptor row (84 um), the register-file row (33.6 um) and the halos, about 110 um at ``REQ_QUEUE_DEPTH`` 8 and 125 um at 16. The 512-bit buses never cross a macro, above which only M6 runs west to east.
+Between the two rows, a band free of macros carries the put payload and its rotator from the request port on the west to the request queue and W on the east, and the get data from R on the east to the reply register on the west. The band is the core height less the descriptor row (84 um) and the register-file row (33.6 um), 104.9 um in release 1.2 (115.7 um in the outline of releases 1.0 and 1.1), and 102.7 um outside the halos. The 512-bit buses never cross a macro, above which only M6 runs west to east.
 
-A vertical cut through the band crosses about 1,300 signals: the put beat with strobes and burst fields going east, and the read data and reply going west. M4 and M6 give about 36 horizontal tracks per um, about 4,000 in a 110 um band, so the buses take about a third of them.
+A vertical cut through the band crosses about 1,300 signals: the put beat with strobes and burst fields going east, and the read data and reply going west. M4 and M6 give about 36 horizontal tracks per um, about 3,780 in the 104.9 um band, so the buses take about 34% of them (31% in the old band). The core grid leaves M3 to M6 to the signals. Its only straps below M8 are the M7 straps, which run north to south and take about 6% of the M7 tracks: 14 sets of a VDD and a VSS strap at 10.95 um, an edge pair at each side and a pair beside the east side of each macro.
 
 Pins
 ~~~~
@@ -271,14 +286,14 @@ South  ``clk``, ``ctrl_clk``, ``rst_n``, ``ctrl_rst_n``,  37     M5 and M7
        ``scan_en``, ``scan_in``, ``scan_out``
 =====  =================================================  =====  =========
 
-Over a west edge of about 240 um, 1,330 pins need about 5.5 per um against 36 tracks per um on M4 and M6. The pins are spread along the edge in the order of their port registers.
+Over the west edge of 226.8 um, 1,330 pins need 5.9 per um, and over the east edge 1,276 pins need 5.6 per um, against 36 tracks per um on M4 and M6. The 99 pins of the north edge share the 25 um east of the descriptor row, 4.0 per um against 36 tracks per um on M5 and M7, and the 37 pins of the south edge share the 44.7 um west of the register files. The pins are spread along each edge in the order of their port registers.
 
 Power grid and bumps
 --------------------
 
 Signals route on M1 to M7. M8 and M9 carry power only. The grid has M1 and M2 rails, coarse M5 straps over the macros, sparse M6 and M7 straps that leave tracks for the buses in the middle band, and dense wide straps on M8 and M9.
 
-VDD and VSS bumps alternate at a 50 um pitch in both directions and land on M9, so the nearest bump of the same rail is 70.7 um away on the diagonal. The bump map is written by the project and read by both the grid script and the IR analysis, and each bump is modeled as the M9 strap points under its pad. The array is centered on the outline, which on the 165.024 x 237.600 um die gives 4 columns and 5 rows, ten bumps per rail (run 02).
+VDD and VSS bumps alternate at a 50 um pitch in both directions and land on M9, so the nearest bump of the same rail is 70.7 um away on the diagonal. The bump map is written by the project and read by both the grid script and the IR analysis, and each bump is modeled as the M9 strap points under its pad. The array is centered on the outline. The 165.024 x 237.600 um die of releases 1.0 and 1.1 held 4 columns and 5 rows, ten bumps per rail (run 02). The 158.112 x 226.800 um die of release 1.2 holds the same array, with the outer columns 4.1 um from the west and east edges (7.5 um before) and the outer rows 13.4 um from the south and north edges (18.8 um before), so about 14 um of each outer pad lies over the die. At 1.25 times the release 1.1 peak of 59.5 mW (37.5 mW of standard cells and 22.0 of SRAM, run 12), 74.4 mW, each VDD bump carries 10.6 mA at 0.7 V. The power density rises with the smaller die from 1.5 to 1.7 W/mm\ :sup:`2`, while each bump feeds a smaller share of the die.
 
 The limit is 3% static drop per rail at 1.25 times peak power. Static drop scales with current, so it is held as 2.4% at the power of the peak workload, which is the figure the sign-off IR check measures. Peak load is the sustained run of back-to-back 64-byte puts across all counter banks with every macro busy. The first estimate was 40 to 60 mW of standard cells and 22 mW of macros. With the activity of ``test=workload`` the routed block draws 55.3 mW in standard cells at sign-off (run 08, 57.5 mW in run 05), so peak power is about 77 mW, or 2.0 W/mm\ :sup:`2` on the die. At 0.7 V each VDD bump then carries about 11 mA.
 
@@ -512,8 +527,9 @@ Fence release                                6 cycles, limit 7                  
 Counter forwarding                           About 700 of 970 ps                              52.9 ps of slack at placement (run 04)
 Cells                                        About 57,000 at depth 16                         71,397 at depth 8 (run 04); with the register
                                                                                               gates 59,666 synthesized, 69,455 routed (run 12)
-Utilization 52%, aspect at most 1.5          Outline from the first synthesis                 51.8%, aspect 0.695 (run 04); 47.4% in the same
-                                                                                              outline with the register gates (run 11)
+Utilization 52%, aspect at most 1.5          Outline from the first synthesis, derived again  51.8%, aspect 0.695 (run 04); 47.4% in the same
+                                             from the release 1.1 netlist                     outline with the register gates (run 11); 52.1%,
+                                                                                              aspect 0.697 *planned* for release 1.2
 SLVT at most 35% of cells                    LVT and RVT only                                 0.0% of 69,455 cells (run 12)
 Static IR 3% at 1.25 x peak                  Bumps and M8/M9 mesh, held at 2.4% at peak       1.49% and 1.53% (own check, run 12), sign-off
                                                                                               1.24% at peak (run 12)

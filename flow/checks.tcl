@@ -141,3 +141,32 @@ proc write_eco_report {before after file} {
     close $handle
     puts "eco: [string trim [exec cat $file]]"
 }
+
+# Report the worst path of each floorplan-sensitive class
+# These are the paths that the outline and the macro rows set: the descriptor read into the key and bounds
+# compare, the payload beat from the rotator into the request queue, the queue's flags back into the request path,
+# the rotator itself, and the enables of the clock gates.
+proc write_path_classes {name} {
+    set classes [list \
+        descriptor_read [list -from [get_cells u_request_path.u_window_check.g_bank*.u_table.u_macro]] \
+        descriptor_compare [list -from [get_cells u_request_path.u_window_check.entry_q*]] \
+        payload_crossing [list -from [get_cells u_request_path.u_payload_align.*] -to [get_cells u_mem_master.*]] \
+        rotator [list -from [get_cells u_request_path.u_payload_align.*] -to [get_cells u_request_path.u_payload_align.*]] \
+        queue_to_request [list -from [get_cells u_mem_master.*] -to [get_cells u_request_path.*]] \
+        root_gate_enables [list -to [get_pins u_clock_reset.u_gate_*.u_icg/ENA]] \
+        register_gate_enables [list -to [get_pins -hierarchical *gate.u_icg/ENA]]]
+    set report [open build/flow/reports/$name.classes.rpt w]
+    foreach {class selection} $classes {
+        sta::redirect_string_begin
+        report_checks -path_delay max {*}$selection -format full_clock_expanded -digits 1
+        set text [sta::redirect_string_end]
+        if {![regexp {(-?[0-9.]+)\s+slack} $text -> slack]} {
+            error "path classes: no path in class $class"
+        }
+        regexp {Startpoint: (\S+)} $text -> from
+        regexp {Endpoint: (\S+)} $text -> to
+        puts [format "path class %-22s %7.1f ps  %s -> %s" $class $slack $from $to]
+        puts $report "=== $class\n$text"
+    }
+    close $report
+}

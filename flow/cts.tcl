@@ -248,4 +248,5 @@ check_constrained
 estimate_parasitics -placement
 report_timing_summary repair_after_tree
 write_timing_reports cts
+write_path_classes cts
 save_stage 7_cts

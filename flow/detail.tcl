@@ -24,5 +24,6 @@ foreach clock {core_clk ctrl_clk} {
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > build/flow/reports/hold.rpt
 report_tns -digits 1 > build/flow/reports/tns.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > build/flow/reports/electrical.rpt
+write_path_classes placed
 
 save_stage 6_dplace

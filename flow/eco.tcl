@@ -99,4 +99,5 @@ write_verilog build/flow/final.v
 time_routed 10_eco
 report_timing_summary eco_after
 write_timing_reports final
+write_path_classes final
 write_eco_report $before [eco_figures] build/flow/reports/eco.rpt

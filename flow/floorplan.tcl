@@ -19,13 +19,13 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 
-# Keep the outline of release 1.0
-# The core was sized at RTL freeze to the synthesized area over 0.52, at 1.45 times as tall as wide, and snapped
-# to 0.432 um across (sites and M5 tracks) and 2.16 um up (rows and M4 tracks). Pins and bumps were placed on
-# that outline, so it stays fixed while later RTL uses less area.
+# Outline of release 1.2
+# The core was sized from the release 1.1 netlist (17,822 um2 of cells and macros) over 0.52, at 1.45 times as
+# tall as wide: the width rounded up to 0.432 um (sites and M5 tracks), the height to the nearest 2.16 um (rows
+# and M4 tracks). Pins and bumps follow the outline, so it is fixed here rather than taken from each synthesis.
 set step_x 0.432
-set core_width 160.704
-set core_height 233.280
+set core_width 153.792
+set core_height 222.480
 set margin 2.16
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]

@@ -47,4 +47,5 @@ check_constrained
 estimate_parasitics -global_routing
 report_timing_summary global_route_repair
 write_timing_reports groute
+write_path_classes groute
 save_stage 8_groute

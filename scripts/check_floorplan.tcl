@@ -19,8 +19,8 @@ proc fault {text} {
 proc um {value} { expr {$value / $::dbu} }
 
 # Plan figures
-set utilization_plan 0.52
-set outline {165.024 237.6}
+set utilization_band {0.51 0.53}
+set outline {158.112 226.8}
 set macro_halo 1.08
 set macro_count {fakeram_256x128 4 fakeregfile_128x64 6 fakeregfile_64x64 1}
 set channel_least {fakeram_256x128 8.5 fakeregfile_128x64 6.5 fakeregfile_64x64 6.5}
@@ -42,6 +42,8 @@ if {[info exists ::env(CHECK_FAULTS)]} {
     [lindex $macros 0] setPlacementStatus PLACED
     [lindex $macros 0] setOrient MX
     $block setDieArea [odb::Rect x [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMax] * 2}]]
+    $block setCoreArea [odb::Rect x [$core xMin] [$core yMin] [$core xMax] [expr {[$die yMax] * 2 - [$core yMin]}]]
+    set core [$block getCoreArea]
     set target [lindex $macros 1]
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getType] eq "CORE" && ![string match TAPCELL* [[$inst getMaster] getName]]} {
@@ -100,8 +102,10 @@ while {[gets $netlist line] >= 0} {
 close $netlist
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {$synthesized / $core_area}]
-if {$utilization > $utilization_plan + 0.01} {
-    fault [format "synthesized area %.0f um2 fills %.1f%% of the core, over %.0f%%" $synthesized [expr {100 * $utilization}] [expr {100 * $utilization_plan}]]
+lassign $utilization_band utilization_low utilization_high
+if {$utilization < $utilization_low || $utilization > $utilization_high} {
+    fault [format "synthesized area %.0f um2 fills %.1f%% of the core, outside %.0f%% to %.0f%%" $synthesized \
+        [expr {100 * $utilization}] [expr {100 * $utilization_low}] [expr {100 * $utilization_high}]]
 }
 set placed 0.0
 foreach inst [$block getInsts] {
@@ -293,7 +297,7 @@ puts "check: $flops scan flops, [expr {$unstitched ? "none stitched yet" : "all 
 
 # Verdict
 if {[info exists ::env(CHECK_FAULTS)]} {
-    set wanted {{is turned MX} {die aspect} {within the halo} {planned east} {not a scan flop} {left off the chains}}
+    set wanted {{is turned MX} {die aspect} {outside 51% to 53%} {within the halo} {planned east} {not a scan flop} {left off the chains}}
     set missed [lmap text $wanted { expr {[lsearch -glob $faults "*$text*"] < 0 ? $text : [continue]} }]
     if {[llength $missed]} {
         puts "check: FAIL, faults put in but not found: [join $missed {, }]"

@@ -64,6 +64,7 @@ def main():
     parser.add_argument("png")
     parser.add_argument("--um-per-pixel", type=float, default=0.5)
     parser.add_argument("--lef", nargs="*", default=[])
+    parser.add_argument("--congestion", help="global-route congestion report, whose overflowing cells are marked")
     args = parser.parse_args()
 
     # Read macro sizes
@@ -98,6 +99,16 @@ def main():
         column = min(width - 1, max(0, int((int(x) / units - die[0]) / scale)))
         row = min(height - 1, max(0, int((int(y) / units - die[1]) / scale)))
         pixels[height - 1 - row][column] = (255, 255, 0)
+
+    # Mark overflowing routing cells in white
+    if args.congestion:
+        boxes = re.findall(r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", open(args.congestion).read())
+        for box in boxes:
+            x0, y0, x1, y1 = ((float(value) - die[index % 2]) / scale for index, value in enumerate(box))
+            for row in range(max(0, int(y0) - 1), min(height, int(y1) + 2)):
+                for column in range(max(0, int(x0) - 1), min(width, int(x1) + 2)):
+                    pixels[height - 1 - row][column] = (255, 255, 255)
+        print(f"picture: {len(boxes)} congested routing cells marked")
 
     write_png(args.png, width, height, pixels)
     print(f"picture: wrote {args.png}")
