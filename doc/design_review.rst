@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture was reviewed before design work by working concrete cases through it and recomputing its budgets. Rows R1 to R12 are the first review, rows S1 to S6 a second review of the revised specification, rows P1 to P7 the findings of the protocol models (``doc/protocol_models.rst``), rows W1 to W3 weaknesses found later in simulation, and rows G1 to G8 a review of the register clock gates and the downsizing of release 1.1 against the requirements and the revised specification. Every finding is fixed in the specification (``doc/specification.rst``) or the interface specification (``doc/interface.rst``). Runs named ``test=NAME`` are runs of the testbench, selected with ``+test=NAME``.
+The architecture was reviewed before design work by working concrete cases through it and recomputing its budgets. Rows R1 to R12 are the first review, rows S1 to S6 a second review of the revised specification, rows P1 to P7 the findings of the protocol models (``doc/protocol_models.rst``), rows W1 to W3 weaknesses found later in simulation, rows G1 to G8 a review of the register clock gates and the downsizing of release 1.1 against the requirements and the revised specification, and rows F1 to F3 a review of the outline of release 1.2, derived again at 52% for the release 1.1 netlist, against the requirements and the revised specification before it was laid out. Every finding is fixed in the specification (``doc/specification.rst``) or the interface specification (``doc/interface.rst``). Runs named ``test=NAME`` are runs of the testbench, selected with ``+test=NAME``.
 
 .. list-table::
    :header-rows: 1
@@ -193,5 +193,22 @@ The architecture was reviewed before design work by working concrete cases throu
      - Minor
      - The estimate is restated for 21,710 flops and the gated full load, and the idle check measures it on the release layout.
      - Idle power check of the release run
+   * - F1
+     - The 4 x 5 bump array does not fit the 158.112 um die. Centred at a 50 um pitch, its outer columns stand 4.056 um from the west and east edges, so each of the 10 outer 20 um pads reaches 5.9 um past the die, onto a neighbour's area in the chip's bump array. Four columns need 170 um of width. The pads of releases 1.0 and 1.1 already reached 2.5 um past the edge.
+     - Serious
+     - The bump map keeps every pad on the die: 3 columns and 5 rows, 29.1 um from the west and east edges, 8 VDD and 7 VSS bumps. The review estimated the worst drop at about 2.1% at 1.25 times peak (bound 2.6%, limit 3%) and 1.7% at peak (bound 2.1%, held 2.4%). The floorplan check fails a pad past the die and is seen to fail on the 4 x 5 map and on a planted bump.
+     - ``make ci-floorplan``, own IR check and sign-off IR of the release run
+   * - F2
+     - The specification gave 10.6 mA for each VDD bump at 1.25 times peak, which is the mean. The bumps at the edges of the array feed more of the die than the inner ones, and the worst bump was estimated at about 18 mA.
+     - Minor
+     - The specification gives the mean for each rail of the new array (13.3 mA for VDD, 15.2 mA for VSS) and states that the worst bump carries more, about 18 mA by the estimate.
+     - Own IR check of the release run
+   * - F3
+     - The M7 straps reach the rails through via stacks every 0.54 um, whose landings block part of the M4 and M6 tracks under each strap, so at a strap column the 1,300 crossing signals take 44 to 59% of the tracks that run straight through, against the 34% of the whole band that the specification gave. The specification also listed M6 straps in the core grid, which has none.
+     - Minor
+     - The specification gives both shares and names the straps that are built. No change to the grid, because the share stays well below overflow. The congestion map of the first global route is read at the strap columns.
+     - Trial global route of run 13 (overflow and congestion map)
+
+The review of release 1.2 also worked through cases that needed no change: the outline (35,860 um\ :sup:`2`, aspect 1.434, 52.09%, with 312 um\ :sup:`2` of growth and 372 um\ :sup:`2` of shrinkage left before the floorplan check fails), the pins per edge (at most 16% of the tracks of an edge), the descriptor read (about 77 um of wire to the farthest bit, about 380 of 970 ps) and the clock tree (4 to 5 levels below each root gate, about 330 ps of insertion at SS, the farthest sink 354 um from the clock pin against 368 um before).
 
 The review also recomputed three budgets that needed no change: the uncontended fence release (6 stages against 7 cycles), the one-cycle counter forwarding (about 700 of 970 ps) and the descriptor read into its register (about 420 to 450 of 970 ps). As built, the release takes exactly 7 cycles (4 in ``completion`` and 3 in ``mem_master``), so it has no margin. It is measured by ``test=fence``.

@@ -271,7 +271,7 @@ Middle band
 
 Between the two rows, a band free of macros carries the put payload and its rotator from the request port on the west to the request queue and W on the east, and the get data from R on the east to the reply register on the west. The band is the core height less the descriptor row (84 um) and the register-file row (33.6 um), 104.9 um in release 1.2 (115.7 um in the outline of releases 1.0 and 1.1), and 102.7 um outside the halos. The 512-bit buses never cross a macro, above which only M6 runs west to east.
 
-A vertical cut through the band crosses about 1,300 signals: the put beat with strobes and burst fields going east, and the read data and reply going west. M4 and M6 give about 36 horizontal tracks per um, about 3,780 in the 104.9 um band, so the buses take about 34% of them (31% in the old band). The core grid leaves M3 to M6 to the signals. Its only straps below M8 are the M7 straps, which run north to south and take about 6% of the M7 tracks: 14 sets of a VDD and a VSS strap at 10.95 um, an edge pair at each side and a pair beside the east side of each macro.
+A vertical cut through the band crosses about 1,300 signals: the put beat with strobes and burst fields going east, and the read data and reply going west. M4 and M6 give about 36 horizontal tracks per um, about 3,780 in the 104.9 um band, so the buses take about 34% of them (31% in the old band). The core grid leaves M3 to M6 to the signals. Its only straps below M8 are the M7 straps, which run north to south and take about 6% of the M7 tracks: 14 sets of a VDD and a VSS strap at 10.95 um, an edge pair at each side and a pair beside the east side of each macro. Each M7 strap reaches the rails of its net through a via stack every 0.54 um, whose landings take part of the M4 and M6 tracks under the strap, so in the routing cells of a strap column the buses take 44 to 59% of the tracks that run straight through (39 to 53% in the old band).
 
 Pins
 ~~~~
@@ -291,9 +291,9 @@ Over the west edge of 226.8 um, 1,330 pins need 5.9 per um, and over the east ed
 Power grid and bumps
 --------------------
 
-Signals route on M1 to M7. M8 and M9 carry power only. The grid has M1 and M2 rails, coarse M5 straps over the macros, sparse M6 and M7 straps that leave tracks for the buses in the middle band, and dense wide straps on M8 and M9.
+Signals route on M1 to M7. M8 and M9 carry power only. The grid has M1 and M2 rails, sparse M7 straps that leave M3 to M6 to the buses in the middle band, coarse M5, M6 and M7 straps over the macros, and dense wide straps on M8 and M9.
 
-VDD and VSS bumps alternate at a 50 um pitch in both directions and land on M9, so the nearest bump of the same rail is 70.7 um away on the diagonal. The bump map is written by the project and read by both the grid script and the IR analysis, and each bump is modeled as the M9 strap points under its pad. The array is centered on the outline. The 165.024 x 237.600 um die of releases 1.0 and 1.1 held 4 columns and 5 rows, ten bumps per rail (run 02). The 158.112 x 226.800 um die of release 1.2 holds the same array, with the outer columns 4.1 um from the west and east edges (7.5 um before) and the outer rows 13.4 um from the south and north edges (18.8 um before), so about 14 um of each outer pad lies over the die. At 1.25 times the release 1.1 peak of 59.5 mW (37.5 mW of standard cells and 22.0 of SRAM, run 12), 74.4 mW, each VDD bump carries 10.6 mA at 0.7 V. The power density rises with the smaller die from 1.5 to 1.7 W/mm\ :sup:`2`, while each bump feeds a smaller share of the die.
+VDD and VSS bumps alternate at a 50 um pitch in both directions and land on M9, so the nearest bump of the same rail is 70.7 um away on the diagonal. The bump map is written by the project and read by both the grid script and the IR analysis, and each bump is modeled as the M9 strap points under its pad. The array is centered on the outline with every 20 um pad on the die, because a pad past the edge would land on a neighbour's area in the chip's bump array. The 165.024 x 237.600 um die of releases 1.0 and 1.1 held 4 columns and 5 rows, ten bumps per rail (run 02), and its outer pads reached 2.5 um past the west and east edges. Four columns need 170 um of width, so the 158.112 x 226.800 um die of release 1.2 holds 3 columns and 5 rows, 29.1 um from the west and east edges and 13.4 um from the south and north edges: 8 VDD bumps and 7 VSS bumps. At 1.25 times the release 1.1 peak of 59.5 mW (37.5 mW of standard cells and 22.0 of SRAM, run 12), 74.4 mW, the rails carry 106 mA at 0.7 V, a mean of 13.3 mA per VDD bump and 15.2 mA per VSS bump. The bumps at the edges of the array feed a larger share of the die than the inner ones, so the worst bump carries more than the mean (estimated at about 18 mA). The power density rises with the smaller die from 1.5 to 1.7 W/mm\ :sup:`2`.
 
 The limit is 3% static drop per rail at 1.25 times peak power. Static drop scales with current, so it is held as 2.4% at the power of the peak workload, which is the figure the sign-off IR check measures. Peak load is the sustained run of back-to-back 64-byte puts across all counter banks with every macro busy. The first estimate was 40 to 60 mW of standard cells and 22 mW of macros. With the activity of ``test=workload`` the routed block draws 55.3 mW in standard cells at sign-off (run 08, 57.5 mW in run 05), so peak power is about 77 mW, or 2.0 W/mm\ :sup:`2` on the die. At 0.7 V each VDD bump then carries about 11 mA.
 

@@ -23,9 +23,9 @@ def main():
     args.die_width = (int(corners[2]) - int(corners[0])) / units
     args.die_height = (int(corners[3]) - int(corners[1])) / units
 
-    # Centre the 50 um grid on the die, with every bump centre on the die
-    columns = math.floor(args.die_width / PITCH) + 1
-    rows = math.floor(args.die_height / PITCH) + 1
+    # Centre the 50 um grid on the die, with every pad on the die
+    columns = math.floor((args.die_width - PAD) / PITCH) + 1
+    rows = math.floor((args.die_height - PAD) / PITCH) + 1
     x0 = (args.die_width - (columns - 1) * PITCH) / 2
     y0 = (args.die_height - (rows - 1) * PITCH) / 2
 

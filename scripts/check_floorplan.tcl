@@ -115,6 +115,28 @@ foreach inst [$block getInsts] {
 puts [format "check: die %.2f x %.2f um, synthesized %.1f%%, placed %.1f%% of the core" \
     $width $height [expr {100 * $utilization}] [expr {100 * $placed / $core_area}]]
 
+# Bump pads on the die
+# A pad that reaches past the die would land on a neighbour's area in the chip's bump array.
+puts "check: bumps"
+set bump_map [expr {[info exists ::env(CHECK_BUMPS)] ? $::env(CHECK_BUMPS) : "build/flow/bumps.csv"}]
+set bumps {}
+set map [open $bump_map]
+while {[gets $map line] >= 0} {
+    if {[regexp {^B} $line]} { lappend bumps [split $line ,] }
+}
+close $map
+if {[llength $bumps] == 0} { fault "$bump_map holds no bumps" }
+if {[info exists ::env(CHECK_FAULTS)]} { lappend bumps [list B_fault VDD 4.0 13.4 20] }
+foreach bump $bumps {
+    lassign $bump name net x y pad
+    set half [expr {$pad / 2.0}]
+    if {$x - $half < [um [$die xMin]] || $x + $half > [um [$die xMax]] ||
+        $y - $half < [um [$die yMin]] || $y + $half > [um [$die yMax]]} {
+        fault "bump $name pad reaches past the die"
+    }
+}
+puts "check: [llength $bumps] bumps"
+
 # Macros
 puts "check: macros"
 set grid [[ord::get_db_tech] getManufacturingGrid]
@@ -297,7 +319,7 @@ puts "check: $flops scan flops, [expr {$unstitched ? "none stitched yet" : "all 
 
 # Verdict
 if {[info exists ::env(CHECK_FAULTS)]} {
-    set wanted {{is turned MX} {die aspect} {outside 51% to 53%} {within the halo} {planned east} {not a scan flop} {left off the chains}}
+    set wanted {{is turned MX} {die aspect} {outside 51% to 53%} {reaches past the die} {within the halo} {planned east} {not a scan flop} {left off the chains}}
     set missed [lmap text $wanted { expr {[lsearch -glob $faults "*$text*"] < 0 ? $text : [continue]} }]
     if {[llength $missed]} {
         puts "check: FAIL, faults put in but not found: [join $missed {, }]"
