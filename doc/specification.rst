@@ -428,8 +428,11 @@ that several such changes took below it. These allowances keep the floor safe:
 - Hold cells, port buffers and the clock network keep their cells, so that hold and the port and clock
   figures do not move with the downsizing.
 
-Hold is repaired at FF with 4.5 ps in hand, the release floor of 2.9 ps plus the 1.5 ps by which the flow's
-extraction can read more hold slack than sign-off's.
+Hold is repaired at FF with 8.5 ps in hand, the release floor of 2.9 ps plus the 5.4 ps by which the flow's
+extraction read more hold slack than sign-off's on the worst input paths of the release 1.2 layout (run 15,
+``make correlate``), rounded up. Release 1.1 used 4.5 ps, from the 1.5 ps measured on the release 1.0 layout
+(run 07). Only the ends under the margin are repaired, so the larger margin costs a cell on each end between
+the two margins and no more.
 
 Forwarding path
 ~~~~~~~~~~~~~~~

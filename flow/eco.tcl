@@ -20,7 +20,7 @@ remove_fillers
 free_delay_cells
 source tools/eco_repair.tcl
 set setup_floor 50
-set hold_margin 4.5
+set hold_margin 8.5
 repair_routed $setup_floor $hold_margin
 check_placement -verbose
 

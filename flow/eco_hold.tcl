@@ -15,12 +15,13 @@ report_timing_summary eco_hold_before
 set before [eco_figures]
 
 # Repair hold on the extracted wires
-# The margin of 4.5 ps keeps sign-off's hold at FF at the release floor of 2.9 ps, since the flow's extraction
-# reads up to 1.5 ps more hold slack than sign-off's (run 07).
+# The margin of 8.5 ps keeps sign-off's hold at FF at the release floor of 2.9 ps, since the flow's extraction
+# read up to 5.4 ps more hold slack than sign-off's on the input paths of the release 1.2 layout (run 15).
 remove_fillers
 free_delay_cells
 source tools/eco_repair.tcl
-repair_routed 0 4.5
+set hold_margin 8.5
+repair_routed 0 $hold_margin
 check_placement -verbose
 
 # Fill the rows again

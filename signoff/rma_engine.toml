@@ -78,16 +78,16 @@ to = ["u_clock_reset.u_ctrl_reset.meta_q"]
 modes = ["func"]
 reason = "the control reset pin is asynchronous and enters through the two-flop reset synchronizer"
 
-# Outline frozen with the RTL
+# Outline of release 1.2, derived at 52% for the release 1.1 netlist
 [[goal]]
 figure = "die_width_um"
-min = 165.0
-max = 165.1
+min = 158.1
+max = 158.2
 
 [[goal]]
 figure = "die_height_um"
-min = 237.5
-max = 237.7
+min = 226.7
+max = 226.9
 
 # The clock gate watch binds into the gate cells, which the bench itself may not reach, so it runs as a bench of its own
 [[extra_bench]]
