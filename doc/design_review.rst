@@ -202,7 +202,7 @@ The architecture was reviewed before design work by working concrete cases throu
      - The specification gave 10.6 mA for each VDD bump at 1.25 times peak, which is the mean. The bumps at the edges of the array feed more of the die than the inner ones, and the worst bump was estimated at about 18 mA.
      - Minor
      - The specification gives the mean for each rail of the new array (13.3 mA for VDD, 15.2 mA for VSS) and states that the worst bump carries more, about 18 mA by the estimate.
-     - Own IR check of the release run
+     - Not measured. The own IR check and sign-off give the drop of each rail, not the current of each bump, so the worst bump current stays an estimate.
    * - F3
      - The M7 straps reach the rails through via stacks every 0.54 um, whose landings block part of the M4 and M6 tracks under each strap, so at a strap column the 1,300 crossing signals take 44 to 59% of the tracks that run straight through, against the 34% of the whole band that the specification gave. The specification also listed M6 straps in the core grid, which has none.
      - Minor
