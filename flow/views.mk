@@ -47,9 +47,16 @@ $(VIEWS)/rma_engine.stil: $(VIEW_LAYOUT) scripts/scan_chains.py
 	@mkdir -p $(VIEWS)
 	python3 scripts/scan_chains.py build/flow/10_eco.def $(addprefix --lef ,$(SCAN_LEF)) -o $@
 
-# IR drop at 1.25 times peak on the typical parasitics of the views
+# IR drop at 1.25 times peak on the typical parasitics of the views and the workload's activity
+# The idle power check keeps the workload's activity with a copy of the layout it simulated. It runs again unless
+# that copy is this layout, and the report fails without the activity rather than estimate it.
+VIEW_ACTIVITY := build/checks/idle/peak.saif
+
 $(VIEWS)/rma_engine.ir.rpt: $(VIEWS)/rma_engine_TT.spef build/flow/bumps.csv scripts/ir_peak.py
-	$(MAKE) --no-print-directory check-ir CHECK_STAGE=final CHECK_SPEF=$(VIEWS)/rma_engine_TT.spef IR_REPORT=$@
+	cmp -s build/checks/idle/layout.def build/flow/final.def && test -s $(VIEW_ACTIVITY) || \
+	    $(MAKE) --no-print-directory check-idle CHECK_STAGE=final
+	$(MAKE) --no-print-directory check-ir CHECK_STAGE=final CHECK_SPEF=$(VIEWS)/rma_engine_TT.spef IR_REPORT=$@ \
+	    IR_ACTIVITY=$(VIEW_ACTIVITY)
 
 VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/rma_engine_$(corner).lib $(VIEWS)/rma_engine_$(corner).spef) \
     $(foreach mode,$(VIEW_MODES),$(VIEWS)/rma_engine_$(mode).sdc) \
