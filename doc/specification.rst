@@ -198,22 +198,22 @@ whose enable is the register's load condition and whose test enable is ``scan_en
 hold multiplexer, and the gate's enable replaces the multiplexer's select. The gates were chosen from the power
 breakdown of release 1.0 (run 09).
 
-=========================================  ==========  =====  =============================================================
-Registers                                  Unit        Flops  Gate opens in a cycle in which
-=========================================  ==========  =====  =============================================================
-Request queue entry, one gate each (8)     mem_master  659    a beat waits in the issue slots, the queue is not full and the
-                                                              entry is the next to be written
-Issue slot, one gate each (2)              mem_master  726    the slot takes a beat from ``payload_align``
-Skid register of each output register      mem_master  78-630 the output register's input takes a word while the output
-(AW, W, AR, reply)                         get_return         register holds one that its port does not take
-Output register (AW, W, AR, reply)         mem_master  78-630 the output register is empty or its port takes the word, and
-                                           get_return         a new word is there (in the skid or at the input)
-R port stage (data, ID, response, last)    get_return  520    the R handshake completes (``m_axi_rvalid`` and
-                                                              ``m_axi_rready``)
-Context read stage (data, error, index)    get_return  519    the R port stage holds a beat that moves on
-Reply build stage (data, error, index,     get_return  583    the context read stage holds a beat that moves on
+=========================================  ==========  ======  =============================================================
+Registers                                  Unit        Flops   Gate opens in a cycle in which
+=========================================  ==========  ======  =============================================================
+Request queue entry, one gate each (8)     mem_master  659     a beat waits in the issue slots, the queue is not full and the
+                                                               entry is the next to be written
+Issue slot, one gate each (2)              mem_master  726     the slot takes a beat from ``payload_align``
+Skid register of each output register      mem_master  78-630  the output register's input takes a word while the output
+(AW, W, AR, reply)                         get_return          register holds one that its port does not take
+Output register (AW, W, AR, reply)         mem_master  78-630  the output register is empty or its port takes the word, and
+                                           get_return          a new word is there (in the skid or at the input)
+R port stage (data, ID, response, last)    get_return  520     the R handshake completes (``m_axi_rvalid`` and
+                                                               ``m_axi_rready``)
+Context read stage (data, error, index)    get_return  519     the R port stage holds a beat that moves on
+Reply build stage (data, error, index,     get_return  583     the context read stage holds a beat that moves on
 context)
-=========================================  ==========  =====  =============================================================
+=========================================  ==========  ======  =============================================================
 
 The output registers and the R port stage keep their last word while their valid flag is low, where they
 loaded every free cycle before. Nothing reads them then, and the ports show a word only with its valid flag.

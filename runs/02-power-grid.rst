@@ -79,9 +79,9 @@ centres the 50 um array on the outline with every bump centre on the die, which 
 this outline, with the outer pads reaching past the die edge. Each bump still feeds only the M9 strap points
 under its pad.
 
-===========================  ==========  ==========
-Bump map                     VDD         VSS
-===========================  ==========  ==========
-12 bumps, pads on the die    0.62%       1.20%
-20 bumps, centres on the die 0.67%       0.82%
-===========================  ==========  ==========
+============================  ==========  ==========
+Bump map                      VDD         VSS
+============================  ==========  ==========
+12 bumps, pads on the die     0.62%       1.20%
+20 bumps, centres on the die  0.67%       0.82%
+============================  ==========  ==========

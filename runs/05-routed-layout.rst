@@ -122,22 +122,22 @@ DRC, LVS, the grid, clocks, port skew and the electrical limits.
     ERROR record       0 of 1 items passed, 0 s
             error run: runs/signoff.csv has no row for rma_engine: run once with --record, and commit it
 
-==============================  ==========  ==========  ==========
-Figure                          func        shift       Limit
-==============================  ==========  ==========  ==========
-Setup slack, SS                 +100.6 ps   +927.5 ps   0
-Setup slack, FF                 +286.2 ps   +964.7 ps   0
-Hold slack, SS                  +33.8 ps    +33.8 ps    0
-Hold slack, FF                  +10.4 ps    +10.4 ps    0
+==============================  ==============  ==========  ==========
+Figure                          func            shift       Limit
+==============================  ==============  ==========  ==========
+Setup slack, SS                 +100.6 ps       +927.5 ps   0
+Setup slack, FF                 +286.2 ps       +964.7 ps   0
+Hold slack, SS                  +33.8 ps        +33.8 ps    0
+Hold slack, FF                  +10.4 ps        +10.4 ps    0
 Clock skew                      22.2 ps
-Port skew                       8.8 ps                  5% or 30 ps
-Clock slew at registers, TT     30.8 ps                 60 ps
+Port skew                       8.8 ps                      5% or 30 ps
+Clock slew at registers, TT     30.8 ps                     60 ps
 Router violations               0
 DRC (rules stock blocks keep)   0
 Utilisation                     60.4%
 Power (workload)                128.7 mW
-IR drop, VDD / VSS              3.52% / 2.44%           2.4%
-==============================  ==========  ==========  ==========
+IR drop, VDD / VSS              3.52% / 2.44%               2.4%
+==============================  ==============  ==========  ==========
 
 The IR failure is mostly macro power that the specification does not count. Sign-off reads the kit's macro
 Liberty, whose placeholder internal power gives 5.4 mW to each register file and 2.7 mW to each RAM, and then

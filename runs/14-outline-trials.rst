@@ -75,19 +75,19 @@ Worst path of each class
 The flow now writes these classes at each stage (``build/flow/reports/STAGE.classes.rpt``). The release 1.1
 figures were taken from its saved stages with the same script.
 
-===============================  =========  =========  =========  =========  =========
-Class, setup slack (ps)          1.1 placed Trial      1.1 tree   Trial      Trial
-                                            placed                tree       routed
-===============================  =========  =========  =========  =========  =========
-Descriptor read                  431.8      429.6      462.3      467.0      462.1
-Key and bounds compare           82.4       79.6       70.3       76.0       65.9
-Payload into the request queue   268.2      234.2      159.4      193.0      58.2
-Rotator                          97.3       69.6       59.7       79.6       55.3
-Queue flags into the request     512.6      493.2      468.9      451.9      415.9
+===============================  ==========  =========  =========  =========  =========
+Class, setup slack (ps)          1.1 placed  Trial      1.1 tree   Trial      Trial
+                                             placed                tree       routed
+===============================  ==========  =========  =========  =========  =========
+Descriptor read                  431.8       429.6      462.3      467.0      462.1
+Key and bounds compare           82.4        79.6       70.3       76.0       65.9
+Payload into the request queue   268.2       234.2      159.4      193.0      58.2
+Rotator                          97.3        69.6       59.7       79.6       55.3
+Queue flags into the request     512.6       493.2      468.9      451.9      415.9
 path
-Root gate enables                765.8      798.7      469.4      465.2      489.2
-Register gate enables            251.2      196.0      22.1       28.9       59.1
-===============================  =========  =========  =========  =========  =========
+Root gate enables                765.8       798.7      469.4      465.2      489.2
+Register gate enables            251.2       196.0      22.1       28.9       59.1
+===============================  ==========  =========  =========  =========  =========
 
 The routed column is after the ECO stage, which repairs setup to 50 ps and downsizes the cells above 90 ps. In
 the same script on the release 1.1 layout, its routed figures are 468.0, 69.0, 77.8, 56.4, 486.4, 452.1 and
