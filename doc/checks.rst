@@ -331,25 +331,29 @@ then dropped 109.0 mV, 15.57%, and the check failed on that rail.
 Results on the release layout
 -----------------------------
 
-These figures come from ``make own-checks`` in the sign-off runs of release 1.1 (runs 11 and 12, the same
-layout), on the final netlist and the flow's final extraction (``build/flow/parasitics/10_eco.spef``): 69,455
-cells with the clock tree, 11 macros and 20 bumps.
+These figures come from ``make own-checks`` in the sign-off runs of release 1.2 (runs 15 and 16, the same
+layout), on the final netlist and the flow's final extraction (``build/flow/parasitics/10_eco.spef``): 69,037
+cells with the clock tree, 11 macros and 15 bumps.
 
 =============  ==========================================================  =========  =======
 Check          Result                                                      Limit      Verdict
 =============  ==========================================================  =========  =======
 Reset          0 of 33,463 samples unknown over 2,499 cycles (seed 1)      0          PASS
-SLVT           0 SLVT, 4,155 LVT (6.0%), 65,300 RVT (94.0%)                35%        PASS
-Idle power     0.639 mW against 38.432 mW, 1.7%                            15%        PASS
-IR, VDD        10.40 mV, 1.49% at 1.25 x (38.43 + 22.00) mW                3%         PASS
-IR, VSS        10.70 mV, 1.53% at 1.25 x (38.43 + 22.00) mW                3%         PASS
+SLVT           0 SLVT, 6,808 LVT (9.9%), 62,229 RVT (90.1%)                35%        PASS
+Idle power     0.654 mW against 37.994 mW, 1.7%                            15%        PASS
+IR, VDD        17.80 mV, 2.54% at 1.25 x (37.99 + 22.00) mW                3%         PASS
+IR, VSS        11.20 mV, 1.60% at 1.25 x (37.99 + 22.00) mW                3%         PASS
 =============  ==========================================================  =========  =======
 
-At full load the clock tree and gates draw 6.7 mW, the registers 21.1 mW and the logic 10.6 mW. At idle the
-clock draws 0.347 mW, the registers 0.287 mW and the logic 0.005 mW. Every bad input failed again, as it must.
+At full load the clock tree and gates draw 6.3 mW, the registers 21.0 mW and the logic 10.7 mW. At idle the
+clock draws 0.359 mW, the registers 0.287 mW and the logic 0.008 mW. Every bad input failed again, as it must.
 The flow's extraction reads about 20% more capacitance than sign-off's, so these power figures lie about 3%
-above sign-off's 37.5 mW. In release 1.0 (run 08) the same checks read an idle share of 1.2% (0.678 of
-56.770 mW) and 1.51% on each rail. The idle share rose because full load fell by a third.
+above sign-off's 37.0 mW.
+
+The worst VDD point lies at (52.3, 27.8) um, west of the register files and between the VDD bumps ``B0_0`` and
+``B1_1``, and the worst VSS point at (130.1, 34.0) um above the write tag macros. The 3 x 5 array of release 1.2
+feeds each rail from 8 or 7 bumps against 10 in releases 1.0 and 1.1, which read 1.49% on VDD and 1.53% on VSS
+(run 12) and 1.51% on each rail (run 08). In release 1.1 the idle share was the same 1.7% (0.639 of 38.432 mW).
 
 What is not checked
 -------------------

@@ -1,9 +1,9 @@
 Integration
 ===========
 
-``rma_engine`` is a flat hard macro with its own power grid, fed from bumps directly above it. It holds 69,455 placed cells and 11 SRAM macros (run 12). You connect two clocks, two resets, the scan ports and four bus interfaces, and you place the block so that each interface faces its neighbor. The die is 165.024 x 237.600 um (run 04). Ports, registers and the behavior of each reset at the ports are specified in the interface specification. This document gives what you need at the boundary.
+``rma_engine`` is a flat hard macro with its own power grid, fed from bumps directly above it. It holds 69,037 placed cells and 11 SRAM macros (run 16). You connect two clocks, two resets, the scan ports and four bus interfaces, and you place the block so that each interface faces its neighbor. The die is 158.112 x 226.800 um (run 16). Ports, registers and the behavior of each reset at the ports are specified in the interface specification. This document gives what you need at the boundary.
 
-Every figure names the run that made it. The runs are recorded under ``runs/``. Run 12 is the sign-off run of release 1.1 and run 08 that of release 1.0. Figures marked "views check" were measured by ``make views-check`` on the layout of run 12. Release 1.1 keeps the outline, pins, bump map, grid and port budgets of release 1.0, so the abstract and the SDC are unchanged in content. The clock arrivals, the timing models and the power figures changed with the new layout.
+Every figure names the run that made it. The runs are recorded under ``runs/``. Run 16 is the sign-off run of release 1.2, run 12 that of release 1.1 and run 08 that of release 1.0. Figures marked "views check" were measured by ``make views-check`` on the layout of run 16. `Changes since release 1.1`_ lists what an integrator of the earlier release must redo.
 
 Clocks
 ------
@@ -15,19 +15,19 @@ Port          func     shift    Source
 ``ctrl_clk``  500 MHz  100 MHz  Divided 2:1 from the source of ``clk`` in ``func``
 ============  =======  =======  ==================================================
 
-In ``func`` the rising edges of ``ctrl_clk`` must coincide with every other rising edge of ``clk`` at the block pins. It does not matter which of the two ``clk`` edges is chosen, because every transfer between the domains is a handshake that acts once whatever the phase. The block's constraints declare ``ctrl_clk`` as a generated clock of ``clk`` divided by two, and paths between the domains are timed as synchronous paths of one core period with the two trees balanced inside the block. Any skew between the two pins therefore comes off the slack of those paths, so you must deliver both clocks from one divider point with matched routes. In the routed block the control registers are clocked 0.3 ps before the core registers' mean at SS and 2.5 ps after it at FF (run 12). The worst hold slack of the block is +10.5 ps at FF (run 12), on an output path. On the crossing paths alone, the flow's timing on its own extraction gives +24.6 ps of hold at FF from ``clk`` to ``ctrl_clk`` and +23.9 ps from ``ctrl_clk`` to ``clk``, and at least +168 ps of setup at SS (layout of run 12). So ``ctrl_clk`` may arrive at most about 23 ps after ``clk`` at the pins, and at most about 22 ps before it, which leaves 1.5 ps for the flow's hold reading against sign-off's. In release 1.0 the control registers were clocked 15.7 ps late, which allowed 17 ps late and 35 ps early.
+In ``func`` the rising edges of ``ctrl_clk`` must coincide with every other rising edge of ``clk`` at the block pins. It does not matter which of the two ``clk`` edges is chosen, because every transfer between the domains is a handshake that acts once whatever the phase. The block's constraints declare ``ctrl_clk`` as a generated clock of ``clk`` divided by two, and paths between the domains are timed as synchronous paths of one core period with the two trees balanced inside the block. Any skew between the two pins therefore comes off the slack of those paths, so you must deliver both clocks from one divider point with matched routes. In the routed block the control registers are clocked 1.0 ps after the core registers' mean at SS and 5.9 ps after it at FF (run 16). The worst hold slack of the block is +5.6 ps at FF (run 16), on an input path. On the crossing paths alone, the flow's timing on its own extraction gives +17.6 ps of hold at FF from ``clk`` to ``ctrl_clk`` and +20.1 ps from ``ctrl_clk`` to ``clk``, and at least +189 ps of setup at SS (layout of run 16). The flow read up to 5.4 ps more hold than sign-off on this layout (run 15), so ``ctrl_clk`` may arrive at most about 12 ps after ``clk`` at the pins, and at most about 14 ps before it. Release 1.1 allowed 23 ps late and 22 ps early, with 1.5 ps kept for the difference between the two timers, and release 1.0 allowed 17 ps late and 35 ps early.
 
 The block's clock trees add the insertion delay below between each clock pin and its registers. The mean arrivals are those that the port budgets count from, and the Liberty views carry the earliest and the latest clock arrival at a register or SRAM as clock tree arcs, without derates (views check). The earliest arrivals are those of the descriptor macros, which are clocked ahead of their registers.
 
 ======  ==================  =======================  ==================================
 Corner  ``clk`` mean (ps)   ``ctrl_clk`` mean (ps)   ``clk`` earliest to latest (ps)
 ======  ==================  =======================  ==================================
-SS      284.3               285.2                    203.7 to 292.9
-TT      209.9               213.2                    157.6 to 215.8
-FF      168.2               171.4                    131.4 to 175.8
+SS      287.8               289.2                    202.7 to 301.6
+TT      211.4               216.4                    154.7 to 222.1
+FF      168.7               174.5                    128.0 to 179.3
 ======  ==================  =======================  ==================================
 
-At the block pins, the rising edges of ``ctrl_clk`` must fall on rising edges of ``clk`` with no offset. Inside, the control tree was padded with buffers behind its port, so that its registers are clocked 0.9 ps after the core registers' mean at SS and 3.2 ps after it at FF on the views' parasitics (views check). Your top-level tree must therefore deliver both pins with the same latency, and clock the neighbors of each interface at about the block's mean arrival, because the budgets below count from there.
+At the block pins, the rising edges of ``ctrl_clk`` must fall on rising edges of ``clk`` with no offset. Inside, the control tree was padded with buffers behind its port, so that its registers are clocked 1.4 ps after the core registers' mean at SS, 5.0 ps at TT and 5.8 ps at FF on the views' parasitics (views check). Your top-level tree must therefore deliver both pins with the same latency, and clock the neighbors of each interface at about the block's mean arrival, because the budgets below count from there.
 
 In ``shift`` the tester drives ``clk`` and ``ctrl_clk`` from one source at 10 ns, in phase, and the constraints declare ``ctrl_clk`` as an undivided generated clock of ``clk``.
 
@@ -81,16 +81,16 @@ The cells are SDFH flops, which invert from the scan input into their state. The
 Outline and pins
 ----------------
 
-The outline is the die, 165.024 x 237.600 um, with the origin at its lower left corner. Every signal pin is a 0.024 um wide shape on the outline, on the layers below (views check, from the LEF abstract).
+The outline is the die, 158.112 x 226.800 um, with the origin at its lower left corner. Every signal pin is a 0.024 um wide shape on the outline, on the layers below. The span is the stretch of the edge that the pins take, in um from the origin along the edge (routed layout of run 16).
 
-=====  ===========================================================  =====  ===========================
-Edge   Ports                                                        Pins   Layers
-=====  ===========================================================  =====  ===========================
-West   ``req_``, ``rsp_`` (transport layer)                         1,330  M4 (790), M6 (540)
-East   ``m_axi_`` (host memory)                                     1,276  M4 (763), M6 (513)
-North  ``s_axil_``, ``irq`` (configuration)                         99     M5 (57), M7 (42)
-South  ``clk``, ``ctrl_clk``, ``rst_n``, ``ctrl_rst_n``, ``scan_``  37     M5 (24), M7 (13)
-=====  ===========================================================  =====  ===========================
+=====  ===========================================================  =====  ===================  ==============
+Edge   Ports                                                        Pins   Layers               Span (um)
+=====  ===========================================================  =====  ===================  ==============
+West   ``req_``, ``rsp_`` (transport layer)                         1,330  M4 (766), M6 (564)   12.8 to 193.3
+East   ``m_axi_`` (host memory)                                     1,276  M4 (736), M6 (540)   0.8 to 225.9
+North  ``s_axil_``, ``irq`` (configuration)                         99     M5 (56), M7 (43)     131.9 to 138.1
+South  ``clk``, ``ctrl_clk``, ``rst_n``, ``ctrl_rst_n``, ``scan_``  37     M5 (24), M7 (13)     2.2 to 46.9
+=====  ===========================================================  =====  ===================  ==============
 
 The abstract blocks every layer from M1 to M9 over the whole outline, so no layer is left free above the block and the top level must not route over it. Signals reach the pins from outside the outline on the pin's own layer. The block keeps 2.16 um between its outline and its core on every side, so it can abut its neighbors' keep-outs without a halo of its own.
 
@@ -110,26 +110,51 @@ All (``shift``)       10 ns         4.0 ns       0 ps
 
 The budgets assume that every input is driven by ``BUFx4_ASAP7_75t_R`` and that every output drives 10 fF. Both resets are bound to one period of their own clock from the pin, with no hold check. The neighbor on each edge must meet the other side of these budgets. The transport neighbor sits next to the west edge, and the host interface is reached across the die.
 
-A minimum delay of 0 ps means that data launched by a neighbor must not change before the block's mean register arrival. Seen from the clock pin, the inputs ask for hold times of 173 to 232 ps at SS and 120 to 139 ps at FF (views check, worst port of each interface), so the neighbors must be clocked late by about the block's insertion delay, which a balanced top-level tree does. The block repairs hold on these paths to +4.5 ps at FF on its own extraction, so sign-off reads at least +3 ps on them (the block's worst hold, +10.5 ps at FF in run 12, is on an output path). Leave room for that margin in your top-level hold budget.
+A minimum delay of 0 ps means that data launched by a neighbor must not change before the block's mean register arrival. Seen from the clock pin, the inputs ask for hold times of 203 to 249 ps at SS and 132 to 145 ps at FF (views check, worst port of each interface), so the neighbors must be clocked late by about the block's insertion delay, which a balanced top-level tree does. The block repairs hold on these paths to +8.5 ps at FF on its own extraction, so sign-off reads at least +2.9 ps on them (the block's worst hold, +5.6 ps at FF in run 16, is on an input path). Leave room for that margin in your top-level hold budget.
 
 Power and bumps
 ---------------
 
-The supply nets are ``VDD`` and ``VSS``. The block routes signals on M2 to M7 and uses M8 and M9 for power only. Its supply pins are 31 straps of each net on M9, 1.6 um wide, alternating at 5.2 um and running the height of the core. VDD and VSS bumps alternate at a 50 um pitch in both directions, centered on the outline, each with a 20 um pad on the M9 straps of its net. The bump map (``rma_engine.bumps.csv``) gives the 20 bumps, 10 of each net, with their centers in um from the block's origin (run 02).
+The supply nets are ``VDD`` and ``VSS``. The block routes signals on M2 to M7 and uses M8 and M9 for power only. Its supply pins are 29 VDD and 30 VSS straps on M9, 1.6 um wide, alternating at 5.2 um and running the height of the core. VDD and VSS bumps alternate at a 50 um pitch in both directions, centered on the outline, each with a 20 um pad on the M9 straps of its net and every pad on the die. The bump map (``rma_engine.bumps.csv``) gives the 15 bumps, 8 VDD and 7 VSS in 3 columns and 5 rows, with their centers in um from the block's origin: columns at 29.056, 79.056 and 129.056 um, rows at 13.4, 63.4, 113.4, 163.4 and 213.4 um, and VDD at the lower left corner (run 16). The chip's bump array must therefore line up with these sites over the block.
 
 The block is designed for a static drop of at most 3% per rail at 1.25 times peak power, measured from the bump to every cell. This is the whole limit at block level, so any drop in the package or in the bumps themselves must be budgeted above it.
 
 ===============================  ===================================================  ===================
 Figure                           Value                                                Run
 ===============================  ===================================================  ===================
-Peak power, standard cells       37.5 mW, workload activity at TT                     run 12
-Peak power, SRAM macros          22.0 mW, the specification's fixed figures           run 12
-Idle power, standard cells       0.64 mW, 1.7% of 38.4 mW at full load (own check)    run 12
-Own IR check at 1.25 x peak      VDD 1.49% (10.4 mV), VSS 1.53% (10.7 mV) of 0.7 V    run 12
-Sign-off IR check at peak        1.24% (8.7 mV) on the worst rail, limit 2.4%         run 12
+Peak power, standard cells       37.0 mW, workload activity at TT                     run 16
+Peak power, SRAM macros          22.0 mW, the specification's fixed figures           run 16
+Idle power, standard cells       0.65 mW, 1.7% of 38.0 mW at full load (own check)    run 16
+Own IR check at 1.25 x peak      VDD 2.54% (17.8 mV), VSS 1.60% (11.2 mV) of 0.7 V    run 16
+Sign-off IR check at peak        1.76% (12.3 mV) on the worst rail, limit 2.4%        run 16
 ===============================  ===================================================  ===================
 
-The own checks read the flow's final extraction, whose capacitance is about 20% above sign-off's, so their standard-cell power is 38.4 mW against sign-off's 37.5 mW. The IR report of the views, on the views' typical parasitics and the workload's activity, gives the same 1.49% on VDD and 1.53% on VSS (views check).
+The own checks read the flow's final extraction, whose capacitance is about 20% above sign-off's, so their standard-cell power is 38.0 mW against sign-off's 37.0 mW. The IR report of the views, on the views' typical parasitics and the workload's activity, gives the same 2.54% on VDD and 1.60% on VSS (views check). Without the workload's activity it fails rather than estimate it: the vectorless estimate, 145 mW of cells, read 3.31% on VDD (release run, run 16).
+
+Changes since release 1.1
+-------------------------
+
+Release 1.2 has the netlist, ports, functions and constraints of release 1.1 in a smaller footprint. If you
+integrated release 1.1, you must take the new LEF, Liberty, SPEF, GDS, netlist and bump map, and redo the
+following.
+
+* The outline shrinks from 165.024 x 237.600 um to 158.112 x 226.800 um. Every pin keeps its edge, layer family
+  and order along the edge, but the positions change, so the top's routes to the block and its placement must
+  be redone.
+* The bump map has 15 bumps in 3 columns (8 VDD, 7 VSS) for 20 in 4 columns, and every pad lies on the die. The
+  chip's bump array must align to the new sites.
+* The M9 supply straps are 29 VDD and 30 VSS for 31 of each.
+* The timing models carry the new clock arrivals and pin times (Clocks, Port budgets). The block's worst hold is
+  +5.6 ps at FF, on an input path, for +10.5 ps on an output path.
+* The tolerance of ``ctrl_clk`` against ``clk`` at the pins narrows to about 12 ps late and 14 ps early, from
+  23 ps and 22 ps.
+* The static drop inside the block rises to 2.54% at 1.25 times peak on VDD (1.49% before), so the package and
+  the bumps have 0.46 points of the 3% limit left above the block.
+
+The SDC files are unchanged in content. Against release 1.1's, built again from its commit, they differ only in
+the register whose clock pin the budgets count from, which is the one nearest the mean arrival of each layout,
+and in the mean arrivals that the header gives (run 16). The core mean arrival rose by 3.5 ps at SS and 0.5 ps at
+FF, and the latest register arrival by 8.7 ps at SS.
 
 Estimates
 ---------
@@ -139,7 +164,7 @@ The SRAM macros have typical views only. Their timing is derated by 10% either w
 Hand-off views
 --------------
 
-``make views`` builds every view from a clean checkout, running the flow up to its final stage first, and collects them in ``build/views``. Each corner's Liberty and SPEF are written in a session of their own from the routed layout.
+``make views`` builds every view from a clean checkout, running the flow up to its final stage first, and collects them in ``build/views``. For the IR report it runs the idle power check on the final layout first, unless that check has already simulated it, and reads the workload's activity from it. Each corner's Liberty and SPEF are written in a session of their own from the routed layout.
 
 =========  ===================================  ==================================================================
 View       File                                 Content
@@ -193,27 +218,27 @@ Target                    Check                                                 
 
 Every check passed, and every bad input failed (views check). Two ports, bit 0 of ``m_axi_bresp`` and ``m_axi_rresp``, drive nothing and are left out of the endpoint count. OpenSTA passes no clock through a clock gate whose test enable is held at 1, so it leaves the gated registers unclocked in ``shift`` (42,046 unconstrained endpoints on the layout of release 1.0), and only the router's timer checks that mode.
 
-The comparison times every port from zero delay at the clock pins, with 10 fF on every output and no uncertainty. Setup and hold are what an input asks for at the pin, and the late and early figures are the clock-to-output times. Each row gives the worst port of the interface in flat timing, and the largest difference over all 2,740 data ports was 0.68 ps (views check).
+The comparison times every port from zero delay at the clock pins, with 10 fF on every output and no uncertainty. Setup and hold are what an input asks for at the pin, and the late and early figures are the clock-to-output times. Each row gives the worst port of the interface in flat timing, and the largest difference over all 2,740 data ports was 0.59 ps (views check).
 
 ============  ===========  ==============  ==============  ==============  ==============
 Ports         Figure       SS Liberty      SS flat         FF Liberty      FF flat
 ============  ===========  ==============  ==============  ==============  ==============
-``req_``      setup        87.7            87.7            19.1            19.1
-``req_``      hold         187.5           187.5           126.1           126.1
-``req_``      late         485.3           485.1           265.3           265.1
-``req_``      early        417.5           417.7           231.3           231.5
-``rsp_``      setup        137.2           137.2           42.2            42.2
-``rsp_``      hold         173.2           173.2           120.3           120.3
-``rsp_``      late         551.8           551.4           294.8           294.6
-``rsp_``      early        371.3           371.5           211.4           211.5
-``m_axi_``    setup        95.7            95.7            28.5            28.5
-``m_axi_``    hold         231.9           231.9           133.3           133.3
-``m_axi_``    late         599.0           598.8           314.1           314.0
-``m_axi_``    early        370.8           371.0           209.0           209.1
-``s_axil_``   setup        89.4            89.4            12.6            12.6
-``s_axil_``   hold         218.3           218.3           138.5           138.5
-``s_axil_``   late         653.8           653.5           345.3           344.9
-``s_axil_``   early        418.6           419.1           238.2           238.2
+``req_``      setup        95.9            95.9            26.8            26.8
+``req_``      hold         215.0           215.0           137.0           137.0
+``req_``      late         476.8           476.6           258.7           258.6
+``req_``      early        406.3           406.6           225.2           225.4
+``rsp_``      setup        129.7           129.7           45.1            45.1
+``rsp_``      hold         202.7           202.7           131.7           131.7
+``rsp_``      late         539.3           538.8           290.2           290.0
+``rsp_``      early        377.7           378.0           211.4           211.5
+``m_axi_``    setup        93.6            93.6            22.9            22.9
+``m_axi_``    hold         248.6           248.6           144.7           144.7
+``m_axi_``    late         589.3           588.7           307.7           307.5
+``m_axi_``    early        374.3           374.5           209.1           209.2
+``s_axil_``   setup        57.2            57.1            -8.3            -8.3
+``s_axil_``   hold         220.3           220.3           143.9           143.9
+``s_axil_``   late         677.0           677.0           356.9           356.5
+``s_axil_``   early        414.8           415.2           237.2           237.3
 ============  ===========  ==============  ==============  ==============  ==============
 
 All figures are in ps.

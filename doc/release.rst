@@ -1,6 +1,110 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 of ``rma_engine`` is the area recovery of release 1.1: the same netlist and function at the ports in
+a smaller outline, derived again at 52% utilization, with macros, pins, bumps, grid, clock tree and routing
+placed again by the flow. It is built from the RTL of commit f9d1a03 (unchanged since release 1.1) and the
+layout flow, constraints and sign-off configuration of commit 4b54517. Later commits change only the views' make
+rules (commit 324a48f: the IR report of the views reads the workload's activity), documents and run records.
+
+==============================  ===================================================================================
+Change                          What it gave (runs 13 to 16)
+==============================  ===================================================================================
+Outline                         Die 165.024 x 237.600 um to 158.112 x 226.800 um (39,210 to 35,860 um2, 8.5% less),
+                                synthesized cells and macros at 52.1% of the core for 47.5%. The middle band is
+                                104.9 um for 115.7 um.
+Bump map                        Every 20 um pad now lies on the die, so the array is 3 x 5 (8 VDD, 7 VSS) for 4 x 5.
+                                The drop rose and stays within its limits (design review F1).
+Hold repair of the ECO          Only the ends under the margin are repaired, and the margin is 8.5 ps at FF for
+                                4.5, from the correlation of the flow's hold with sign-off's on this layout. Hold
+                                cells 2,358 to 1,252.
+Path classes                    The placement, tree, global-route and final stages report the worst path of each
+                                class that the floorplan sets.
+==============================  ===================================================================================
+
+Content
+~~~~~~~
+
+=========================  ===================================================================================
+Item                       Source
+=========================  ===================================================================================
+RTL                        ``rtl/`` at commit f9d1a03, as in release 1.1
+Testbench                  ``tb/`` as in release 1.1, locked, with the load clock gate check
+Constraints                ``constraints/``, modes ``func`` and ``shift``, unchanged
+Layout                     ``make signoff`` at commit 4b54517 in a fresh clone, run 16
+Sign-off                   Run 16, ``SIGNOFF PASS`` with the record compared, then ``SIGNOFF PASS`` again with
+                           ``--record`` on the same build, figures in ``runs/signoff.csv``
+Own checks                 Run 16: reset, SLVT, idle power, IR at 1.25 x peak, scan shift simulation
+Hand-off views             ``make views`` in the same clone at commit 324a48f, read back by ``make views-check``
+=========================  ===================================================================================
+
+You rebuild release 1.2 from a clean checkout of commit 324a48f or later with ``make signoff`` and then
+``make views``. Every stage is repeatable at the flow's 8 threads: runs 15 and 16 wrote the same ``final.def``.
+At commit 4b54517, ``make views`` must follow ``make signoff``, or the IR report of the views estimates the
+activity and fails (run 16).
+
+The hand-off views change with the footprint: the LEF has the new size and pin positions, the bump map has 15
+bumps, and the Liberty models carry the new clock arrivals and pin timing. They agree with flat timing within
+0.59 ps over every data port, and ``make views-check`` passed its 7 checks with every bad case failing (run 16).
+The SDC is unchanged in content: against the SDC of release 1.1, built again from commit 0e37145, the two modes'
+files differ only in the register whose clock pin the budgets count from (the one nearest the mean arrival of
+each layout) and in the arrivals that the header gives. The integration notes give the footprint, pins by edge,
+bump map and what changed for an integrator.
+
+Figures
+~~~~~~~
+
+==========================================  ====================================  ========
+Figure                                      Value                                 Run
+==========================================  ====================================  ========
+Setup slack, SS, ``func`` and ``shift``     +58.5 ps, +936.0 ps                   16
+Hold slack, FF and SS                       +5.6 ps, +11.3 ps                     16
+Clock skew, port skew                       28.7 ps, 11.4 ps                      16
+``ctrl_clk`` mean against core, SS / FF     +1.0 ps / +5.9 ps                     16
+Power at the workload, SRAMs included       59.1 mW (22.0 mW of SRAMs)            16
+Standard-cell power at the workload         37.0 mW, 1.1% below release 1.1       16
+Idle standard-cell power                    1.7% of full load                     16
+IR drop, peak / 1.25 x peak                 1.76% / 2.54%                         16
+Cells, synthesized / placed                 59,666 / 69,037                       16
+Hold cells                                  1,252                                 16
+Die                                         158.112 x 226.800 um                  16
+Mutants caught, testbench alone             28 of 30 / 19 of 20                   16
+==========================================  ====================================  ========
+
+Open items
+~~~~~~~~~~
+
+- The wire did not get shorter with the die. Routed wire grew from 610,766 to 616,932 um, because the cells
+  stand denser and the north-west and south-west corners now hold ``get_return`` cells that talk across the
+  die. Standard-cell power fell by 1.1% only, most of it in the clock tree.
+- The drop rose with the 3 x 5 bump array: 2.54% on VDD at 1.25 times peak against the limit of 3%, and 1.76%
+  at peak against sign-off's 2.4%. The worst bump current is an estimate (about 18 mA), since neither check
+  reports the current of each bump.
+- The flow's extraction reads 2.6 to 4.2 ps more hold at FF than sign-off's on the worst input paths, which the
+  8.5 ps margin covers on this layout only. A different layout needs the correlation measured again.
+- Hold at FF is +5.6 ps and at SS +11.3 ps, against +10.5 ps and +33.4 ps in release 1.1, whose ECO padded ends
+  that met the margin. The pin tolerance of ``ctrl_clk`` narrowed with it (integration notes).
+- Port skew rose from 8.9 to 11.4 ps, and the control tree arrives 5.9 ps after the core mean at FF.
+- As in release 1.1: the load clock gate check runs on the RTL with one seed, the payload outputs are unknown
+  until their first transfer, the completion macros are clocked after their registers' mean, the fence release
+  takes exactly 7 cycles, and counter carry past 2^32 is not reached in simulation.
+
+Rebuilding earlier releases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 is rebuilt from a fresh clone of commit 0e37145 (or f42a26c, which adds only documents) with
+``make signoff`` and then ``make views``, and release 1.0 from commit 28ada09 in the same way. The locked limits
+have since moved the die area goal to 35,100 to 36,500 um2 for the outline of release 1.2, while those commits
+carry the old limits (38,000 to 40,200 um2). Their sign-off therefore fails the lock check: ``signoff lock`` in a
+fresh clone of 0e37145 beside the locked files reports ``signoff/rma_engine.limits.toml`` as changed. Against the
+locked limits their die of 39,210 um2 also fails the die area goal. Every other figure of those releases stands
+as runs 08 and 12 record it. For run 16, a fresh clone of 0e37145 built the layout and the hand-off SDC of release
+1.1 again (``make gds`` and the two SDC targets of the views, no sign-off): the mean clock arrivals in the SDC
+headers equal those that release 1.1's integration notes give.
+
 Release 1.1
 -----------
 
@@ -44,8 +148,9 @@ Own checks                 Run 12: reset, SLVT, idle power, IR at 1.25 x peak, s
 Hand-off views             ``make views`` in the same clone, read back by ``make views-check``
 =========================  ===================================================================================
 
-You rebuild release 1.1 from a clean checkout of commit 0e37145 or later with ``make signoff`` and then
-``make views``. Every stage is repeatable at the flow's 8 threads: runs 11 and 12 wrote the same ``final.def``.
+You rebuild release 1.1 from a clean checkout of commit 0e37145 with ``make signoff`` and then ``make views``
+(see `Rebuilding earlier releases`_). Every stage is repeatable at the flow's 8 threads: runs 11 and 12 wrote
+the same ``final.def``.
 
 The hand-off views are the same set as in release 1.0, built by ``make views`` in the clone of run 12 and read
 back by ``make views-check`` (7 checks passed and every bad case failed). The outline, pins, bump map and SDC
@@ -83,7 +188,8 @@ Open items
 - Setup at SS is +62.7 ps against +110.5 ps in release 1.0, above the floor of 50 ps. The ECO now repairs setup
   to the floor and gives slack above it back.
 - The tree's power did not fall with the larger leaves, and the registers of ``payload_align`` drew 0.47 mW
-  more than in release 1.0 on the same activity, for a reason not analysed.
+  more than in release 1.0 on the same activity. Run 13 later found the cause: load moved from repair buffers
+  onto the flops' outputs, with no loss for the unit.
 - The load clock gate check runs on the RTL only, with one seed, and the clock gate watch counts only in its own
   bench, which sign-off leaves out at a release.
 - The payload outputs are unknown until their first transfer after power-up (G1 of the design review).

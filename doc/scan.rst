@@ -276,4 +276,7 @@ and the hold cells on scan links from 1,808 to 84, for 0.7% more scan wire.
 On the gated registers of release 1.1, whose queue entries, slots and stages each sit on a gated branch, the
 chains stitched by location crossed leaves 14,172 times. The re-stitch left 852 links between the 855 leaves,
 for 44,520 um of scan wire against 32,184 um, and 421 hold cells on scan links with the ECO's 4.5 ps of hold
-margin (run 11, ``build/logs/7_cts.log``).
+margin (run 11, ``build/logs/7_cts.log``). On the smaller outline of release 1.2 the chains stitched by
+location crossed leaves 13,694 times, and the re-stitch left 814 links between the 815 leaves, for 42,963 um of
+scan wire against 30,908 um, and 120 hold cells on scan links with the ECO's 8.5 ps margin, which now repairs
+only the ends under it (run 16). The chains hold 1,356 or 1,357 flops each, with one lockup latch.

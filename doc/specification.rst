@@ -232,7 +232,7 @@ Request valid register, gate enables, reset synchronizers  about 10   ``clk``
 ``csr``                                                    about 480  ``ctrl_clk``
 =========================================================  =========  ============
 
-The wide registers of ``csr_core`` (error counters, error log and the 128-bit data register, about 690 flops) sit under a gate of their own, opened one cycle ahead of every update. At idle about 320 flops toggle at the core rate, counting the control domain at half rate. Under full load the 21,710 flops take about 15,100 clock edges a cycle, because the gated groups below the root gates are clocked only when they load (the registers' power fell from 29.6 to 20.6 mW with the gates, runs 08 and 11), so the flop clock pins at idle come to about 2.1% of their full-load power. The trunk above the gates and the leakage of the whole block add to this. The figure is measured from the activity of ``test=idle`` against that of ``test=workload``. The idle check of run 05 measured 1.2% (0.68 of 57.53 mW), that of run 08 1.2% (0.68 of 56.77 mW), and that of run 12 1.7% (0.64 of 38.43 mW), against the limit of 15%.
+The wide registers of ``csr_core`` (error counters, error log and the 128-bit data register, about 690 flops) sit under a gate of their own, opened one cycle ahead of every update. At idle about 320 flops toggle at the core rate, counting the control domain at half rate. Under full load the 21,710 flops take about 15,100 clock edges a cycle, because the gated groups below the root gates are clocked only when they load (the registers' power fell from 29.6 to 20.6 mW with the gates, runs 08 and 11), so the flop clock pins at idle come to about 2.1% of their full-load power. The trunk above the gates and the leakage of the whole block add to this. The figure is measured from the activity of ``test=idle`` against that of ``test=workload``. The idle check of run 05 measured 1.2% (0.68 of 57.53 mW), that of run 08 1.2% (0.68 of 56.77 mW), that of run 12 1.7% (0.64 of 38.43 mW), and that of run 16 1.7% (0.65 of 37.99 mW), against the limit of 15%.
 
 Floorplan
 ---------
@@ -245,14 +245,14 @@ The outline is a rectangle at 52% utilization and no longer than 1.5:1, planned 
 Release 1.2 derives the outline again from the release 1.1 netlist, whose synthesized cells and macros take 17,822 um\ :sup:`2` (10,282 um\ :sup:`2` of cells and 7,540 of macros). At 52% the core needs 34,273 um\ :sup:`2`, so the width is 153.792 um and the height 222.480 um.
 
 =====================  ==========================  ==========================  ==========================
-Outline                Release 1.0 (run 04)        Release 1.1 (run 12)        Release 1.2
+Outline                Release 1.0 (run 04)        Release 1.1 (run 12)        Release 1.2 (run 16)
 =====================  ==========================  ==========================  ==========================
 Cells and macros       19,405 um2                  17,822 um2                  17,822 um2
 Core                   160.704 x 233.280 um        160.704 x 233.280 um        153.792 x 222.480 um
 Die                    165.024 x 237.600 um        165.024 x 237.600 um        158.112 x 226.800 um
 Die area               39,210 um2                  39,210 um2                  35,860 um2
 Aspect                 0.695 (1:1.44)              0.695 (1:1.44)              0.697 (1:1.43)
-Utilization            51.8%                       47.4%                       52.1%
+Utilization            51.8%                       47.5%                       52.1%
 =====================  ==========================  ==========================  ==========================
 
 The planned aspect still leaves every edge and the middle band room to spare (below), so it is kept. A squarer outline would shorten the west and east edges, whose pins set the height, and a taller one would lengthen the west-to-east crossing of the payload. The outline is fixed in the floorplan script and does not follow later syntheses, because pins and bumps are placed on it. The floorplan check fails an outline whose synthesized cells and macros fill less than 51% or more than 53% of the core. `Area and outline`_ gives the estimate for each queue depth.
@@ -308,6 +308,8 @@ Release layout, own check, 1.25 x peak (run 08)               1.51%       1.51% 
 Release layout, sign-off check at peak (run 08)               1.25%       <= 1.25%    2.4%
 Release 1.1, own check, 1.25 x peak (run 12)                  1.49%       1.53%       3%
 Release 1.1, sign-off check at peak (run 12)                  1.24%       <= 1.24%    2.4%
+Release 1.2, 3 x 5 bumps, own check, 1.25 x peak (run 16)     2.54%       1.60%       3%
+Release 1.2, sign-off check at peak (run 16)                  1.76%       <= 1.76%    2.4%
 ============================================================  ==========  ==========  ==========
 
 The own check counts the macros at the specification's 22.0 mW. In run 05 the sign-off check failed because it read the kit's macro Liberty, whose placeholder internal power (5.4 mW a register file, 2.7 mW a RAM) came on top of the specification's figures, so the macros drew 71.9 mW for 22.0. With the flow's copies it passes at 1.17%, the worst rail (run 06).
@@ -393,7 +395,7 @@ Ports                 Clock         Outside delay  Left inside after 30 ps uncer
 All, shift mode       10 ns         4.0 ns         5.97 ns
 ====================  ============  =============  ===================================
 
-The port registers are placed within about 20 um of their pins, so the margin is several hundred picoseconds on every interface. Sign-off measured the port register skew against the mean arrival at 8.8 ps (run 05), 8.5 ps (run 08) and 8.9 ps (run 12), within its limit of 50 ps.
+The port registers are placed within about 20 um of their pins, so the margin is several hundred picoseconds on every interface. Sign-off measured the port register skew against the mean arrival at 8.8 ps (run 05), 8.5 ps (run 08), 8.9 ps (run 12) and 11.4 ps (run 16), within its limit of 50 ps.
 
 SRAM read path
 ~~~~~~~~~~~~~~
@@ -522,21 +524,21 @@ Targets
 ===========================================  ===============================================  ==================================================
 Target                                       Plan                                             Result
 ===========================================  ===============================================  ==================================================
-Setup at SS 0.63 V 100 C, hold at SS and FF  Every stage ends in a register, 5% OCV, 10% on   Met in both modes, +62.7 ps setup at SS, +10.5 ps
-                                             macros, 30/8 ps uncertainty                      hold at FF (run 12)
+Setup at SS 0.63 V 100 C, hold at SS and FF  Every stage ends in a register, 5% OCV, 10% on   Met in both modes, +58.5 ps setup at SS, +5.6 ps
+                                             macros, 30/8 ps uncertainty                      hold at FF (run 16)
 Throughput, host-aligned puts                One header and one beat per cycle, at least 998  1,000 headers and 1,000 beats (``test=workload``,
-                                             per 1,000 cycles                                 run 12)
-Fence release                                6 cycles, limit 7                                7 cycles as built (``test=fence``, run 12)
+                                             per 1,000 cycles                                 run 16)
+Fence release                                6 cycles, limit 7                                7 cycles as built (``test=fence``, run 16)
 Counter forwarding                           About 700 of 970 ps                              52.9 ps of slack at placement (run 04)
 Cells                                        About 57,000 at depth 16                         71,397 at depth 8 (run 04); with the register
-                                                                                              gates 59,666 synthesized, 69,455 routed (run 12)
+                                                                                              gates 59,666 synthesized, 69,037 routed (run 16)
 Utilization 52%, aspect at most 1.5          Outline from the first synthesis, derived again  51.8%, aspect 0.695 (run 04); 47.4% in the same
                                              from the release 1.1 netlist                     outline with the register gates (run 11); 52.1%,
-                                                                                              aspect 0.697 *planned* for release 1.2
-SLVT at most 35% of cells                    LVT and RVT only                                 0.0% of 69,455 cells (run 12)
-Static IR 3% at 1.25 x peak                  Bumps and M8/M9 mesh, held at 2.4% at peak       1.49% and 1.53% (own check, run 12), sign-off
-                                                                                              1.24% at peak (run 12)
-Standard-cell idle power at most 15%         Four root gates, about 2.1% on flop clock pins   1.7% (run 12)
+                                                                                              aspect 0.697 for release 1.2 (run 16)
+SLVT at most 35% of cells                    LVT and RVT only                                 0.0% of 69,037 cells (run 16)
+Static IR 3% at 1.25 x peak                  Bumps and M8/M9 mesh, held at 2.4% at peak       2.54% and 1.60% (own check, run 16), sign-off
+                                                                                              1.76% at peak (run 16)
+Standard-cell idle power at most 15%         Four root gates, about 2.1% on flop clock pins   1.7% (run 16)
 ===========================================  ===============================================  ==================================================
 
 Verification

@@ -12,3 +12,4 @@ run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 12-release-1.1,2026-12-21,whole sign-off of release 1.1 (SIGNOFF PASS; again with --record),62.7,0.0,10.5,0 (global route; 66 tracks over the adjusted capacity),0,20437,69455
 14-outline-trials,2026-12-21,routed layout and ECO (flow timing; sign-off in run 15),50.6,0.0,5.2,0 (global route; 6 tracks over the adjusted capacity),0,20375,69001
 15-outline-signoff,2026-12-21,whole sign-off with --record (SIGNOFF PASS; first run FAIL: goals and record),58.5,0.0,5.6,0 (global route; 6 tracks over the adjusted capacity),0,20376,69037
+16-release-1.2,2026-12-21,whole sign-off of release 1.2 from a fresh clone (SIGNOFF PASS; again with --record),58.5,0.0,5.6,0 (global route; 6 tracks over the adjusted capacity),0,20376,69037
