@@ -36,7 +36,8 @@ Testbench                  ``tb/`` as in release 1.1, locked, with the load cloc
 Constraints                ``constraints/``, modes ``func`` and ``shift``, unchanged
 Layout                     ``make signoff`` at commit 4b54517 in a fresh clone, run 16
 Sign-off                   Run 16, ``SIGNOFF PASS`` with the record compared, then ``SIGNOFF PASS`` again with
-                           ``--record`` on the same build, figures in ``runs/signoff.csv``
+                           ``--record`` and with the release bars (``--release``) on the same build, figures in
+                           ``runs/signoff.csv``
 Own checks                 Run 16: reset, SLVT, idle power, IR at 1.25 x peak, scan shift simulation
 Hand-off views             ``make views`` in the same clone at commit 324a48f, read back by ``make views-check``
 =========================  ===================================================================================

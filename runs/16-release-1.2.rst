@@ -14,7 +14,9 @@ brought to that commit, which changes only the views' make rules, and ``make vie
 again on the same layout. A second ``make signoff`` with ``--record`` then ran on the same build and ended
 ``SIGNOFF PASS`` (28 passed, the record check not applicable since the run writes it) in 45 minutes, with the
 own checks 8 of 8 and the scan shift simulation passing again. It wrote the same figures to ``runs/signoff.csv``
-as run 15 had, so the file is unchanged.
+as run 15 had, so the file is unchanged. Last, ``signoff run signoff/rma_engine.toml --release`` with a folder
+of its own, on the same build, applied the release bars and ended ``SIGNOFF PASS`` (29 passed, the record
+compared 33 of 33, mutants 2 of 2 items with the testbench alone) in 35 minutes.
 
 ::
 
@@ -130,8 +132,6 @@ The release 1.1 clone's arrivals equal those that the release 1.1 views gave.
 What was not checked
 --------------------
 
-* No run with the release bars (``--release``) was made. The testbench alone caught 28 of 30 and 19 of 20
-  mutants, which is what those bars count.
 * The worst bump current is not measured (design review F2), and the IR figures rest on the SRAMs' fixed power.
 * The DRC deck ran on 74 of the die's 368 windows, as sign-off draws them, and 96,417 markers in 12 rules
   that stock blocks break too are not judged. The GDS holds the SRAMs as empty abstracts.
