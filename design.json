@@ -18,6 +18,7 @@
     "rtl/completion.sv",
     "rtl/get_return.sv",
     "rtl/csr_core.sv",
+    "rtl/revision_id.sv",
     "rtl/csr.sv",
     "rtl/rma_engine.sv"
   ],

@@ -35,7 +35,9 @@ module csr
   input  logic                   log_not_empty
 );
 
-  localparam logic [31:0] ENGINE_ID = 32'h524D_4101;
+  // The engine and its major version; the low byte of ID is the metal revision
+  localparam logic [23:0] ENGINE_ID = 24'h524D_41;
+  localparam logic [7:0] REVISION = 8'h01;
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
 
@@ -113,6 +115,9 @@ module csr
   logic                   answered_write;
   logic                   answered_read;
 
+  // Metal revision
+  logic [7:0]               revision;
+
   // Local registers
   logic                     irq_enable_q;
   logic                     irq_q;
@@ -121,6 +126,10 @@ module csr
   logic [COUNTER_BITS-1:0]  counter_index_q;
   logic [7:0]               counter_high_q;
   logic [INFLIGHT_BITS-1:0] counter_inflight_q;
+
+  revision_id #(.REVISION(REVISION)) u_revision (
+    .revision (revision)
+  );
 
   // Handshakes
   assign aw_take = s_axil_awvalid && awready_q;
@@ -168,7 +177,7 @@ module csr
     read_op = OP_ERROR_READ;
     read_data = '0;
     case (read_word)
-      WORD_ID: read_data = ENGINE_ID;
+      WORD_ID: read_data = {ENGINE_ID, revision};
       WORD_STATUS: read_data = {31'd0, core_ready};
       WORD_IRQ_ENABLE: read_data = {31'd0, irq_enable_q};
       WORD_IRQ_STATUS: read_data = {31'd0, log_not_empty};

@@ -15,5 +15,6 @@ rtl/mem_master.sv
 rtl/completion.sv
 rtl/get_return.sv
 rtl/csr_core.sv
+rtl/revision_id.sv
 rtl/csr.sv
 rtl/rma_engine.sv
