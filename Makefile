@@ -46,7 +46,8 @@ INPUTS_synth := $(KEYS)/lib.key tools/synth.tcl flow/settings.tcl $(RTL) $(CONST
 INPUTS_1_floorplan := $(KEYS)/synth.key flow/floorplan.tcl flow/macros.tcl flow/pins.tcl $(FLOW_COMMON)
 INPUTS_2_scan := $(KEYS)/1_floorplan.key flow/scan_swap.tcl $(FLOW_COMMON)
 INPUTS_3_grid := $(KEYS)/2_scan.key flow/grid.tcl flow/bumps.py $(FLOW_COMMON)
-INPUTS_4_gplace := $(KEYS)/3_grid.key flow/place.tcl $(FLOW_COMMON)
+INPUTS_3_spares := $(KEYS)/3_grid.key flow/spares.tcl flow/spare_group.txt $(FLOW_COMMON)
+INPUTS_4_gplace := $(KEYS)/3_spares.key flow/place.tcl $(FLOW_COMMON)
 INPUTS_5_repair := $(KEYS)/4_stitch.key flow/repair.tcl $(FLOW_COMMON)
 INPUTS_6_dplace := $(KEYS)/5_repair.key flow/detail.tcl $(FLOW_COMMON)
 INPUTS_ir := $(KEYS)/6_dplace.key flow/ir.tcl $(FLOW_COMMON)
@@ -61,7 +62,8 @@ $(KEYS)/synth.key: $(KEYS)/lib.key
 $(KEYS)/1_floorplan.key: $(KEYS)/synth.key
 $(KEYS)/2_scan.key: $(KEYS)/1_floorplan.key
 $(KEYS)/3_grid.key: $(KEYS)/2_scan.key
-$(KEYS)/4_gplace.key: $(KEYS)/3_grid.key
+$(KEYS)/3_spares.key: $(KEYS)/3_grid.key
+$(KEYS)/4_gplace.key: $(KEYS)/3_spares.key
 $(KEYS)/5_repair.key: $(KEYS)/4_stitch.key
 $(KEYS)/6_dplace.key: $(KEYS)/5_repair.key
 $(KEYS)/ir.key: $(KEYS)/6_dplace.key
@@ -95,7 +97,11 @@ $(FLOW)/3_grid.odb: $(KEYS)/3_grid.key | $(FLOW)/2_scan.odb
 	python3 flow/bumps.py $(FLOW)/1_floorplan.def $(FLOW)/bumps.csv
 	$(LAYOUT) flow/grid.tcl 2>&1 | tee $(LOGS)/3_grid.log
 
-$(FLOW)/4_gplace.odb: $(KEYS)/4_gplace.key | $(FLOW)/3_grid.odb
+# Spare cells on a grid over the core, before global placement
+$(FLOW)/3_spares.odb: $(KEYS)/3_spares.key | $(FLOW)/3_grid.odb
+	$(LAYOUT) flow/spares.tcl 2>&1 | tee $(LOGS)/3_spares.log
+
+$(FLOW)/4_gplace.odb: $(KEYS)/4_gplace.key | $(FLOW)/3_spares.odb
 	$(LAYOUT) flow/place.tcl 2>&1 | tee $(LOGS)/4_gplace.log
 
 $(FLOW)/5_repair.odb: $(KEYS)/5_repair.key | $(FLOW)/4_stitch.odb

@@ -314,6 +314,62 @@ Release 1.2, sign-off check at peak (run 16)                  1.76%       <= 1.7
 
 The own check counts the macros at the specification's 22.0 mW. In run 05 the sign-off check failed because it read the kit's macro Liberty, whose placeholder internal power (5.4 mW a register file, 2.7 mW a RAM) came on top of the specification's figures, so the macros drew 71.9 mW for 22.0. With the flow's copies it passes at 1.17%, the worst rail (run 06).
 
+Spare cells and metal revision
+------------------------------
+
+A fix found after tapeout should cost a few metal masks, not a new base. Release 1.3 therefore places spare cells in the base layers, and the low byte of ``ID`` gives the metal revision, so that a later change can be built and told apart in metal alone. The plan below is sized from the first such change, the log overflow flag of release 1.4 (``doc/interface.rst``, log overflow), and the figures come from ``scripts/spare_plan.py``, which reads the kit's LEF and Liberty.
+
+What a metal change needs
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The overflow flag is one register in ``csr_core`` on the free-running core clock, with a synchronous reset and a next state that sets it on a dropped entry and clears it on the read of an empty log. The terms it needs (the three fit tests of the log, the log read state and ``log_not_empty``) are already computed in the release 1.3 logic, so the change should read existing nets. The read multiplexer of ``IRQ_STATUS`` bit 1 gains one term in front of ``rdata_q[1]``. Mapped onto two-input gates and AOI or OAI cells, the change takes one flop and about 6 to 10 gates, and the revision moves two nets from one tie cell to another.
+
+Group
+~~~~~
+
+The spares stand in groups of 15 cells, each one run of cells in one row, 6.048 um long. Every cell is RVT, whose leakage is lowest, and the flop is the ``SDFHx1`` of the control and error-log registers, so a spare flop can also join a scan chain.
+
+==========  =====  ===========  ================  ====================================================
+Cell        Count  Width (um)   Leakage, TT (pW)  Use
+==========  =====  ===========  ================  ====================================================
+SDFHx1      1      1.350        579               Register, with scan
+NAND2x1     2      0.324        54                Decode and next-state logic
+NOR2x1      2      0.324        107               Decode and next-state logic
+INVx1       2      0.162        53                Inversion, polarity of a scan output
+AOI21x1     1      0.432        126               Set and hold terms of a next state
+OAI21x1     1      0.432        69                Set and hold terms of a next state
+AO22x1      1      0.486        86                Two-way select, read multiplexer bit
+XOR2x1      1      0.648        206               Compare, count and parity
+BUFx2       1      0.270        134               Setup repair on a long connection
+HB2xp67     1      0.270        42                Hold repair, 26 ps at FF
+HB4xp67     1      0.378        39                Hold repair, 43 ps at FF
+TIELOx1     1      0.162        1                 Holds every input of the group low
+==========  =====  ===========  ================  ====================================================
+
+Leakage is the Liberty figure at TT with every input low. One group takes 1.633 um\ :sup:`2` and leaks 1.7 nW at TT. The two HB delay cells and the buffer give a hold repair of 26 to 69 ps at FF on one path, and an input can take both HB cells of a group in series.
+
+Spacing and count
+~~~~~~~~~~~~~~~~~
+
+The groups stand on a grid of 16.2 um (300 sites across and 60 rows up), centred on the core, so no logic is more than 16.2 um (Manhattan) from a group, 8.1 um on average. A spare NAND2x1 that drives an ECO connection of that length into one input at SS takes 40.0 ps instead of 21.7 ps, so the wire adds 19.6 ps at the greatest distance, 9.7 ps at the mean, and 40.4 ps at 32.4 um, the second group out. A change on the 2 ns control clock, or on a core path with the 50 ps of slack that setup must keep, has room for two or three such stages.
+
+Of the 9 by 13 grid points, those inside a macro, its 1.08 um halo or a pin channel get no group, since the channels hold the pin escapes and the hold buffers of the macro inputs. On the release 1.2 floorplan that leaves 71 groups: 1,065 cells, 71 flops and 710 gates, 115.9 um\ :sup:`2` or 0.34% of the core, and 0.12 uW of leakage at TT, about seven times that at SS, against 37 mW of standard-cell power. Every region has groups: the middle band, the strips beside the descriptor row, where ``csr`` and ``csr_core`` are placed, the strip west of the register files and the rows above them. The control and error-log logic takes about 40 by 40 um, which holds six to nine groups, enough for the release 1.4 change six times over.
+
+Placement rule
+~~~~~~~~~~~~~~
+
+A script finds the rows, macros, halos and placement blockages by query, and places each group in the nearest row with a free run within 4 rows and 4 um of its point, before global placement, so that placement flows around the groups. Each cell is FIRM and ``dont_touch``, as are the tie nets, so placement, repair, the clock tree and the fillers never move, resize or remove them. All inputs of a group, the flop's clock, scan enable, scan input and data input included, are tied to the group's own ``TIELOx1`` and the outputs are open, so a change in metal alone disconnects an input from the tie net and connects it to its new net. The floorplan check fails a group that is incomplete, not FIRM, off its tie net, driving a net, or standing in a halo or channel.
+
+Spare flops and scan
+~~~~~~~~~~~~~~~~~~~~
+
+A spare flop is on no chain, and the chain description leaves it out. A change that uses one connects its clock pin to the nearest leaf net of the tree that the register needs, which adds the pin and at most about 16 um of wire, about 3.4 fF, to a leaf of up to 32 sinks, so the arrivals of that leaf move by 1 to 2 ps. It also puts the flop on the nearest link of a core chain of the shorter length (1,570 cells): the spare's scan input takes the output of the cell before it, the next cell's scan input takes the spare's output, and its scan enable joins ``scan_en``. That chain grows by one cell and stays balanced, and the chain description and the shift simulation are written again from the changed layout.
+
+Metal revision
+~~~~~~~~~~~~~~
+
+The revision byte of ``ID`` comes from eight tie cells in the ``revision_id`` wrapper, one for each bit, which synthesis keeps as instantiated cells. The spare stage adds a tie cell of the other value, with its output open, that placement puts beside each, so one metal change moves a bit's net from one to the other. Release 1.3 reads 0x01 and release 1.4 0x02.
+
 Budgets
 -------
 

@@ -27,6 +27,8 @@ proc check_constrained {} {
             set group [list $line]
             continue
         }
+        # A spare flop is unclocked until a metal change uses it
+        if {[string match spare_* [string trim $line]]} continue
         set port [$block findBTerm [string trim $line]]
         if {$port ne "NULL" && [$port getIoType] eq "INPUT" && [llength [[$port getNet] getITerms]] == 0} continue
         lappend group $line

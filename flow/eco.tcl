@@ -52,7 +52,7 @@ set recover_before [eco_figures]
 set changes {}
 foreach cell [get_cells *] {
     set name [get_full_name $cell]
-    if {[dict exists $kept $name] || [regexp {^(hold|input|output|clkbuf|clkload|scan_)} $name]} continue
+    if {[dict exists $kept $name] || [regexp {^(hold|input|output|clkbuf|clkload|scan_|spare_)} $name]} continue
     set master [get_property $cell ref_name]
     if {![regexp {^(.+?)x(p?[0-9]+(?:p[0-9]+)?)f?_(ASAP7_75t_[LR])$} $master -> base size flavor]} continue
     if {![dict exists $families "$base $flavor"]} continue

@@ -81,8 +81,9 @@ proc synchronizer_pairs {tag flops reset_ports} {
 # The results go into the globals flops, clock_of, second_stage and in_pair, which the walks below read.
 proc find_scan_flops {tag} {
     upvar #0 flops flops clock_of clock_of second_stage second_stage in_pair in_pair
+    # Spare flops stay off the chains until a metal change uses one
     set flops [lsearch -all -inline -not [lmap inst [[ord::get_db_block] getInsts] {
-        expr {[string match SDFH* [[$inst getMaster] getName]] ? $inst : ""}
+        expr {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]] ? $inst : ""}
     }] {}]
     set clock_of [clock_ports $tag $flops]
     set second_stage [synchronizer_pairs $tag $flops {rst_n ctrl_rst_n}]

@@ -64,7 +64,7 @@ if {[info exists ::env(CHECK_FAULTS)]} {
     }
     odb::dbInst_create $block [[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_R] plain_flop_fault
     foreach inst [$block getInsts] {
-        if {[string match SDFH* [[$inst getMaster] getName]]} {
+        if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
             set data [[$inst findITerm D] getNet]
             [$inst findITerm SI] disconnect
             [$inst findITerm SI] connect $data
@@ -240,6 +240,93 @@ foreach blockage [$block getBlockages] {
 }
 if {$soft < [llength $macros]} { fault "$soft soft blockages keep [llength $macros] pin channels" }
 
+# Spare groups
+# Every group of flow/spare_group.txt is complete, FIRM, in no halo or pin channel, with every input on its own
+# tie net and every output open until a metal change uses it.
+puts "check: spares"
+set planned_groups 71
+set group_cells {}
+set spec [open flow/spare_group.txt]
+foreach line [split [read $spec] "\n"] {
+    set line [string trim [lindex [split $line "#"] 0]]
+    if {$line eq ""} continue
+    lassign $line cell count
+    if {[string match TIE* $cell]} {
+        dict set group_cells tie ${cell}_ASAP7_75t_R
+    } else {
+        for {set k 0} {$k < $count} {incr k} { dict set group_cells $cell$k ${cell}_ASAP7_75t_R }
+    }
+}
+close $spec
+if {[info exists ::env(CHECK_FAULTS)]} {
+    set victim [$block findInst spare_g01_01_NAND2x10]
+    if {$victim ne "NULL"} {
+        $victim setPlacementStatus PLACED
+        [$victim findITerm A] disconnect
+    }
+}
+set groups [dict create]
+foreach inst $standard {
+    if {[regexp {^(spare_g\d+_\d+)_(\w+)$} [$inst getName] -> group suffix]} { dict lappend groups $group [list $suffix $inst] }
+}
+if {[dict size $groups] < $planned_groups} { fault "[dict size $groups] spare groups, $planned_groups planned" }
+set channels [lmap blockage [$block getBlockages] { expr {[$blockage isSoft] ? [$blockage getBBox] : [continue]} }]
+set spare_faults 0
+dict for {group members} $groups {
+    set found [dict create]
+    foreach member $members {
+        lassign $member suffix inst
+        dict set found $suffix [[$inst getMaster] getName]
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED}} { fault "$name is [$inst getPlacementStatus], not FIRM"; incr spare_faults }
+        set box [$inst getBBox]
+        foreach channel $channels {
+            if {[$box xMin] < [$channel xMax] && [$channel xMin] < [$box xMax] && [$box yMin] < [$channel yMax] && [$channel yMin] < [$box yMax]} {
+                fault "$name stands in a pin channel"
+                incr spare_faults
+            }
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND}} continue
+            set net [$iterm getNet]
+            if {[$iterm isInputSignal] && ($net eq "NULL" || [$net getName] ne "${group}_low")} {
+                fault "$name/[[$iterm getMTerm] getName] is off its tie net ${group}_low"
+                incr spare_faults
+            }
+            if {[$iterm isOutputSignal] && $suffix ne "tie" && $net ne "NULL"} {
+                fault "$name/[[$iterm getMTerm] getName] drives [$net getName]"
+                incr spare_faults
+            }
+        }
+    }
+    set absent [lmap suffix [dict keys $group_cells] { expr {[dict exists $found $suffix] ? [continue] : $suffix} }]
+    if {[llength $absent] || [dict size $found] != [dict size $group_cells]} {
+        fault "$group holds [dict size $found] cells, not the [dict size $group_cells] of the group"
+        incr spare_faults
+    }
+    dict for {suffix master} $group_cells {
+        if {[dict exists $found $suffix] && [dict get $found $suffix] ne $master} { fault "$group $suffix is a [dict get $found $suffix], not a $master" }
+    }
+}
+
+# Revision ties beside their partners
+set revision 0
+foreach inst $standard {
+    if {![regexp {^u_csr\.u_revision\.g_bit\\?\[(\d+)\\?\]} [$inst getName] -> bit]} continue
+    incr revision
+    set partner [$block findInst spare_revision_$bit]
+    if {$partner eq "NULL"} { fault "revision bit $bit has no tie cell of the other value"; continue }
+    if {[string range [[$inst getMaster] getName] 0 4] eq [string range [[$partner getMaster] getName] 0 4]} {
+        fault "revision bit $bit has two tie cells of one value"
+    }
+    if {$legal} {
+        set distance [expr {abs([[$inst getBBox] xMin] - [[$partner getBBox] xMin]) + abs([[$inst getBBox] yMin] - [[$partner getBBox] yMin])}]
+        if {$distance > round(5.0 * $dbu)} { fault [format "revision bit %d lies %.1f um from its partner" $bit [um $distance]] }
+    }
+}
+if {$revision != 8} { fault "$revision revision tie cells, not 8" }
+puts "check: [dict size $groups] spare groups, $spare_faults spare faults, $revision revision bits"
+
 # Pins by edge and layer
 puts "check: pins"
 set misplaced 0
@@ -295,6 +382,8 @@ set unstitched 0
 foreach inst $standard {
     set master [$inst getMaster]
     if {![$master isSequential] || [string match ICG* [$master getName]]} continue
+    # A spare flop stays off the chains, with its inputs tied, until a metal change uses it
+    if {[string match spare_* [$inst getName]]} continue
     if {[string match scan_lockup_* [$inst getName]] && [string match DLL* [$master getName]]} {
         incr lockups
         continue
@@ -319,7 +408,7 @@ puts "check: $flops scan flops, [expr {$unstitched ? "none stitched yet" : "all 
 
 # Verdict
 if {[info exists ::env(CHECK_FAULTS)]} {
-    set wanted {{is turned MX} {die aspect} {outside 51% to 53%} {reaches past the die} {within the halo} {planned east} {not a scan flop} {left off the chains}}
+    set wanted {{is turned MX} {die aspect} {outside 51% to 53%} {reaches past the die} {within the halo} {planned east} {not a scan flop} {left off the chains} {not FIRM} {off its tie net}}
     set missed [lmap text $wanted { expr {[lsearch -glob $faults "*$text*"] < 0 ? $text : [continue]} }]
     if {[llength $missed]} {
         puts "check: FAIL, faults put in but not found: [join $missed {, }]"

@@ -221,7 +221,12 @@ def main():
               % (index, len(chain["cells"]), inverters, marks, len(chain["lockups"]), " ".join(chain["clocks"])), flush=True)
 
     # Stop on a scan cell that no chain reaches, or that two chains share
-    scan_cells = [inst for inst, master in netlist.master.items() if SCAN_CELL.match(master)]
+    # A spare scan cell stands off the chains, inputs tied, until a metal change puts it on one
+    scan_cells = [inst for inst, master in netlist.master.items()
+                  if SCAN_CELL.match(master) and (not unescape(inst).startswith("spare_") or inst in on_chain)]
+    spares = sum(1 for inst, master in netlist.master.items()
+                 if SCAN_CELL.match(master) and unescape(inst).startswith("spare_") and inst not in on_chain)
+    print("scan_chains: %d spare scan cells off the chains" % spares, flush=True)
     missing = [inst for inst in scan_cells if inst not in on_chain]
     shared = [inst for inst, count in on_chain.items() if count > 1]
     if missing or shared:
