@@ -21,7 +21,7 @@ OPENROAD := openroad -exit -no_splash
 FLOW_HOME ?= /opt/orfs/flow
 
 .PHONY: all synth floorplan grid place cts groute route eco gds signoff power-sources ir placed-def picture ci ci-flow ci-floorplan clean-flow \
-    correlate macro-paths power-breakdown FORCE
+    correlate macro-paths power-breakdown bump-currents bump-currents-case FORCE
 
 all: place
 
@@ -178,6 +178,13 @@ power-breakdown: $(FLOW)/10_eco.odb
 	python3 scripts/power_breakdown.py --run $(SIGNOFF_RUN) --connections $(POWER)/connections.tsv \
 	    --changes $(POWER)/registers.vcd -o $(POWER)/breakdown.txt
 	cat $(POWER)/breakdown.txt
+
+# Current of each bump from the last sign-off run's IR reports, and the same on a bump map that misses the sources
+bump-currents:
+	python3 scripts/bump_currents.py --run $(SIGNOFF_RUN) --bumps $(FLOW)/bumps.csv --out $(FLOW)/reports/bump_currents.txt
+
+bump-currents-case:
+	! python3 scripts/bump_currents.py --run $(SIGNOFF_RUN) --bumps tests/cases/bump_currents/shifted_bumps.csv
 
 # Slack and hold cells of each SRAM's paths on the final layout
 macro-paths: $(FLOW)/10_eco.odb

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture was reviewed before design work by working concrete cases through it and recomputing its budgets. Rows R1 to R12 are the first review, rows S1 to S6 a second review of the revised specification, rows P1 to P7 the findings of the protocol models (``doc/protocol_models.rst``), rows W1 to W3 weaknesses found later in simulation, rows G1 to G8 a review of the register clock gates and the downsizing of release 1.1 against the requirements and the revised specification, and rows F1 to F3 a review of the outline of release 1.2, derived again at 52% for the release 1.1 netlist, against the requirements and the revised specification before it was laid out. Every finding is fixed in the specification (``doc/specification.rst``) or the interface specification (``doc/interface.rst``). Runs named ``test=NAME`` are runs of the testbench, selected with ``+test=NAME``.
+The architecture was reviewed before design work by working concrete cases through it and recomputing its budgets. Rows R1 to R12 are the first review, rows S1 to S6 a second review of the revised specification, rows P1 to P7 the findings of the protocol models (``doc/protocol_models.rst``), rows W1 to W3 weaknesses found later in simulation, rows G1 to G8 a review of the register clock gates and the downsizing of release 1.1 against the requirements and the revised specification, and rows F1 to F3 a review of the outline of release 1.2, derived again at 52% for the release 1.1 netlist, against the requirements and the revised specification. The outline was derived at commit 3e38f36 and laid out in the trials of run 14 on that commit, with the 4 x 5 bump array, while the review ran. The review then found F1, whose fix came at commit 1553f0b, and the sign-off layouts of runs 15 and 16 were made after it. Every finding is fixed in the specification (``doc/specification.rst``) or the interface specification (``doc/interface.rst``). Runs named ``test=NAME`` are runs of the testbench, selected with ``+test=NAME``.
 
 .. list-table::
    :header-rows: 1
@@ -202,7 +202,7 @@ The architecture was reviewed before design work by working concrete cases throu
      - The specification gave 10.6 mA for each VDD bump at 1.25 times peak, which is the mean. The bumps at the edges of the array feed more of the die than the inner ones, and the worst bump was estimated at about 18 mA.
      - Minor
      - The specification gives the mean for each rail of the new array (13.3 mA for VDD, 15.2 mA for VSS) and states that the worst bump carries more, about 18 mA by the estimate.
-     - Not measured. The own IR check and sign-off give the drop of each rail, not the current of each bump, so the worst bump current stays an estimate.
+     - Measured since release 1.3 from the currents that sign-off's IR check writes (``scripts/bump_currents.py``). In run 16 at peak, the worst VDD bump (B2_0, west of the middle) carried 18.29 mA against a mean of 10.55 mA (1.73 times), and the worst VSS bump (B1_2) 14.01 mA against 12.06 mA (1.16 times). At 1.25 times peak that is 22.9 mA, above the estimate of 18 mA.
    * - F3
      - The M7 straps reach the rails through via stacks every 0.54 um, whose landings block part of the M4 and M6 tracks under each strap, so at a strap column the 1,300 crossing signals take 44 to 59% of the tracks that run straight through, against the 34% of the whole band that the specification gave. The specification also listed M6 straps in the core grid, which has none.
      - Minor

@@ -363,7 +363,7 @@ A script finds the rows, macros, halos and placement blockages by query, and pla
 Spare flops and scan
 ~~~~~~~~~~~~~~~~~~~~
 
-A spare flop is on no chain, and the chain description leaves it out. A change that uses one connects its clock pin to the nearest leaf net of the tree that the register needs, which adds the pin and at most about 16 um of wire, about 3.4 fF, to a leaf of up to 32 sinks, so the arrivals of that leaf move by 1 to 2 ps. It also puts the flop on the nearest link of a core chain of the shorter length (1,570 cells): the spare's scan input takes the output of the cell before it, the next cell's scan input takes the spare's output, and its scan enable joins ``scan_en``. That chain grows by one cell and stays balanced, and the chain description and the shift simulation are written again from the changed layout.
+A spare flop is on no chain, and the chain description leaves it out. A change that uses one connects its clock pin to the nearest leaf net of the tree that the register needs, which adds the pin and at most about 16 um of wire, about 3.4 fF, to a leaf of up to 32 sinks, so the arrivals of that leaf move by 1 to 2 ps. It also puts the flop on the nearest link of a core chain of the shorter length (1,356 cells on the trial layout of release 1.3): the spare's scan input takes the output of the cell before it, the next cell's scan input takes the spare's output, and its scan enable joins ``scan_en``. That chain grows by one cell and stays balanced, and the chain description and the shift simulation are written again from the changed layout.
 
 Metal revision
 ~~~~~~~~~~~~~~
