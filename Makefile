@@ -133,7 +133,14 @@ GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_D
     $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
 
-$(FLOW)/final.gds: $(FLOW)/10_eco.odb flow/stream_gds.py
+# Final layout
+# The last layout stage writes final.odb, final.def, final.v and parasitics/final.spef beside its own database,
+# and every later step reads those.
+FINAL_LAYOUT := $(FLOW)/10_eco.odb
+$(FLOW)/final.odb $(FLOW)/final.def $(FLOW)/final.v: $(FINAL_LAYOUT)
+	test -s $@
+
+$(FLOW)/final.gds: $(FLOW)/final.def flow/stream_gds.py
 	python3 flow/stream_gds.py $(FLOW)/final.def $@ --top rma_engine --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(CELL_GDS)) --allow-empty 'fake*' 2>&1 | tee $(LOGS)/gds.log
 
@@ -155,22 +162,22 @@ picture:
 # Flow timing against sign-off's on the final layout
 # Sign-off's worst endpoints are timed in the flow too, and a sample of nets compares the two extractions.
 SIGNOFF_RUN ?= $(BUILD)/signoff/rma_engine
-correlate: $(FLOW)/10_eco.odb
+correlate: $(FLOW)/final.odb
 	@mkdir -p $(FLOW)/reports
 	python3 scripts/correlate.py --signoff $(SIGNOFF_RUN) --pins $(FLOW)/reports/signoff_ends.tsv
 	for side in setup hold; do \
-	  CORRELATE_STAGE=10_eco CORRELATE_SIDE=$$side CORRELATE_OUT=$(FLOW)/reports/flow_$$side.tsv \
+	  CORRELATE_STAGE=final CORRELATE_SIDE=$$side CORRELATE_OUT=$(FLOW)/reports/flow_$$side.tsv \
 	      CORRELATE_PINS=$(FLOW)/reports/signoff_ends.tsv $(LAYOUT) flow/correlate.tcl 2>&1 | tee $(LOGS)/correlate_$$side.log; \
 	done
 	python3 scripts/correlate.py --signoff $(SIGNOFF_RUN) --flow $(FLOW)/reports/flow_setup.tsv \
-	    $(FLOW)/reports/flow_hold.tsv --flow-spef $(FLOW)/parasitics/10_eco.spef --report $(FLOW)/reports/correlation.rpt
+	    $(FLOW)/reports/flow_hold.tsv --flow-spef $(FLOW)/parasitics/final.spef --report $(FLOW)/reports/correlation.rpt
 
 # Power by class, unit and register group, from a sign-off run on the final layout and a register dump of the RTL
 # over the run's workload window
 POWER := $(BUILD)/power
-power-breakdown: $(FLOW)/10_eco.odb
+power-breakdown: $(FLOW)/final.odb
 	@mkdir -p $(POWER)
-	POWER_ODB=$(FLOW)/10_eco.odb POWER_NETLIST=$(POWER)/connections.tsv $(LAYOUT) scripts/power_netlist.tcl
+	POWER_ODB=$(FLOW)/final.odb POWER_NETLIST=$(POWER)/connections.tsv $(LAYOUT) scripts/power_netlist.tcl
 	printf '%s\n' $$(cat rtl/files.f sim/files.f tb/files.f) tests/power/register_dump.sv >$(POWER)/dump.f
 	read start end < <(python3 scripts/power_breakdown.py --run $(SIGNOFF_RUN) --window); \
 	$(SIMULATE_RTL) $(POWER)/dump.f rma_tb,register_dump 1 +test=workload +period_ns=1.0 \
@@ -187,7 +194,7 @@ bump-currents-case:
 	! python3 scripts/bump_currents.py --run $(SIGNOFF_RUN) --bumps tests/cases/bump_currents/shifted_bumps.csv
 
 # Slack and hold cells of each SRAM's paths on the final layout
-macro-paths: $(FLOW)/10_eco.odb
+macro-paths: $(FLOW)/final.odb
 	$(LAYOUT) scripts/macro_paths.tcl 2>&1 | tee $(LOGS)/macro_paths.log
 
 # Power sources of sign-off, from the bump map and the grid
@@ -205,7 +212,7 @@ signoff: $(FLOW)/final.gds
 	@failed=""; \
 	signoff run signoff/rma_engine.toml $(SIGNOFF_FLAGS) 2>&1 | tee $(LOGS)/signoff.log || failed="$$failed sign-off"; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
-	$(MAKE) --no-print-directory scan-sim SCAN_STAGE=10_eco || failed="$$failed scan-sim"; \
+	$(MAKE) --no-print-directory scan-sim SCAN_STAGE=final || failed="$$failed scan-sim"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every part passed"
 

@@ -15,7 +15,7 @@ CHECK_BUMPS ?= build/flow/bumps.csv
 # Final netlist and parasitics
 # Before the final layout, the netlist is written from the DEF and the wires are estimated from placement.
 CHECK_NETLIST ?= $(if $(filter final,$(CHECK_STAGE)),build/flow/final.v)
-CHECK_SPEF ?= $(if $(filter final,$(CHECK_STAGE)),build/flow/parasitics/10_eco.spef)
+CHECK_SPEF ?= $(if $(filter final,$(CHECK_STAGE)),build/flow/parasitics/final.spef)
 
 # Limits
 SLVT_LIMIT_PCT := 35

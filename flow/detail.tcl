@@ -7,6 +7,16 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# Fix the revision tie cells and their partners where they now stand, as the spares are fixed
+set fixed 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match {u_csr.u_revision.g_bit*u_tie} [$inst getName]] || [string match spare_revision_* [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+        incr fixed
+    }
+}
+if {$fixed != 16} { error "detail: $fixed revision tie cells fixed, not 16" }
+
 global_connect
 check_supplies
 check_power_grid -net VDD

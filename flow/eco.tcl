@@ -93,10 +93,12 @@ check_constrained
 # The database and DEF are written ahead of extraction, which drops the router's patches.
 save_stage 10_eco
 file copy -force build/flow/10_eco.def build/flow/final.def
+file copy -force build/flow/10_eco.odb build/flow/final.odb
 write_verilog build/flow/final.v
 
 # Time the final layout and compare
 time_routed 10_eco
+file copy -force build/flow/parasitics/10_eco.spef build/flow/parasitics/final.spef
 report_timing_summary eco_after
 write_timing_reports final
 write_path_classes final

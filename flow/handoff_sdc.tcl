@@ -9,7 +9,7 @@ set corners {SS TT FF}
 # Read the final layout at every corner with the views' parasitics
 # The reference pins are chosen with all corners loaded, so that one file holds at each of them.
 define_corners {*}$corners
-read_db build/flow/10_eco.odb
+read_db build/flow/final.odb
 foreach corner $corners {
     foreach lib [corner_libs $corner] { read_liberty -corner $corner $lib }
     read_spef -corner $corner build/views/rma_engine_$corner.spef

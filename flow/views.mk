@@ -7,7 +7,7 @@ VIEWS := build/views
 VIEWS_WORK := build/views_work
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
-VIEW_LAYOUT := build/flow/10_eco.odb
+VIEW_LAYOUT := build/flow/final.odb
 TIMER := sta -no_splash -exit
 
 .PHONY: views views-check views-check-abstract views-check-abstract-case views-check-sdc views-check-sdc-case \
@@ -45,7 +45,7 @@ $(VIEWS)/rma_engine.bumps.csv: $(VIEW_LAYOUT)
 # Chain description of the final layout
 $(VIEWS)/rma_engine.stil: $(VIEW_LAYOUT) scripts/scan_chains.py
 	@mkdir -p $(VIEWS)
-	python3 scripts/scan_chains.py build/flow/10_eco.def $(addprefix --lef ,$(SCAN_LEF)) -o $@
+	python3 scripts/scan_chains.py build/flow/final.def $(addprefix --lef ,$(SCAN_LEF)) -o $@
 
 # IR drop at 1.25 times peak on the typical parasitics of the views and the workload's activity
 # The idle power check keeps the workload's activity with a copy of the layout it simulated. It runs again unless

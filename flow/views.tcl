@@ -10,7 +10,7 @@ file mkdir $out $work
 # Read the final layout at this corner
 # Each corner runs in a session of its own, because with several corners loaded the fast view takes the slow
 # corner's clock-to-output and hides hold misses at the level above.
-read_db build/flow/10_eco.odb
+read_db build/flow/final.odb
 foreach lib [corner_libs $corner] { read_liberty $lib }
 puts "views: read the final layout with the $corner libraries"
 

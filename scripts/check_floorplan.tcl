@@ -319,6 +319,9 @@ foreach inst $standard {
     if {[string range [[$inst getMaster] getName] 0 4] eq [string range [[$partner getMaster] getName] 0 4]} {
         fault "revision bit $bit has two tie cells of one value"
     }
+    if {$legal && ([$inst getPlacementStatus] ni {FIRM LOCKED} || [$partner getPlacementStatus] ni {FIRM LOCKED})} {
+        fault "revision bit $bit tie cells are not FIRM"
+    }
     if {$legal} {
         set distance [expr {abs([[$inst getBBox] xMin] - [[$partner getBBox] xMin]) + abs([[$inst getBBox] yMin] - [[$partner getBBox] yMin])}]
         if {$distance > round(5.0 * $dbu)} { fault [format "revision bit %d lies %.1f um from its partner" $bit [um $distance]] }

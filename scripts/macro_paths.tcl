@@ -1,11 +1,11 @@
 # SRAM path slacks
 
 source flow/open.tcl
-open_stage_corners 10_eco
+open_stage_corners final
 set ::clock_tree_built 1
 read_sdc constraints/rma_engine.sdc
-read_spef -corner slow build/flow/parasitics/10_eco.spef
-read_spef -corner fast build/flow/parasitics/10_eco.spef
+read_spef -corner slow build/flow/parasitics/final.spef
+read_spef -corner fast build/flow/parasitics/final.spef
 
 # Return the worst slack of some paths in ps
 proc worst {args} {

@@ -1,6 +1,6 @@
 # Connections for the power breakdown
 
-set odb [expr {[info exists ::env(POWER_ODB)] ? $::env(POWER_ODB) : "build/flow/10_eco.odb"}]
+set odb [expr {[info exists ::env(POWER_ODB)] ? $::env(POWER_ODB) : "build/flow/final.odb"}]
 set out [expr {[info exists ::env(POWER_NETLIST)] ? $::env(POWER_NETLIST) : "build/power/connections.tsv"}]
 read_db $odb
 

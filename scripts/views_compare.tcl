@@ -10,7 +10,7 @@ file mkdir $work
 
 # Read the routed block flat with the views' parasitics
 if {$side eq "flat"} {
-    read_db build/flow/10_eco.odb
+    read_db build/flow/final.odb
     foreach lib [corner_libs $corner] { read_liberty $lib }
     read_spef $views/rma_engine_$corner.spef
 }
