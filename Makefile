@@ -191,7 +191,11 @@ bump-currents:
 	python3 scripts/bump_currents.py --run $(SIGNOFF_RUN) --bumps $(FLOW)/bumps.csv --out $(FLOW)/reports/bump_currents.txt
 
 bump-currents-case:
-	! python3 scripts/bump_currents.py --run $(SIGNOFF_RUN) --bumps tests/cases/bump_currents/shifted_bumps.csv
+	@mkdir -p $(BUILD)/cases
+	python3 scripts/bump_currents.py --run tests/cases/bump_currents/run --bumps tests/cases/bump_currents/bumps.csv \
+	    --out $(BUILD)/cases/bump_currents.txt
+	diff tests/cases/bump_currents/expected.txt $(BUILD)/cases/bump_currents.txt
+	! python3 scripts/bump_currents.py --run tests/cases/bump_currents/run --bumps tests/cases/bump_currents/shifted_bumps.csv
 
 # Slack and hold cells of each SRAM's paths on the final layout
 macro-paths: $(FLOW)/final.odb

@@ -39,6 +39,7 @@ step flow make ci-flow
 step equivalence make ci-equivalence
 step early signoff_step early signoff/rma_engine.toml --early build/flow/placed.def
 step floorplan make ci-floorplan
+step bump-currents make bump-currents-case
 
 if [ ${#missed[@]} -gt 0 ]; then
   echo "missed: ${missed[*]}"
