@@ -21,7 +21,7 @@ OPENROAD := openroad -exit -no_splash
 FLOW_HOME ?= /opt/orfs/flow
 
 .PHONY: all synth floorplan grid place cts groute route eco gds signoff power-sources ir placed-def picture ci ci-flow ci-floorplan clean-flow \
-    correlate macro-paths power-breakdown bump-currents bump-currents-case FORCE
+    correlate macro-paths power-breakdown bump-currents bump-currents-case spare-spread FORCE
 
 all: place
 
@@ -196,6 +196,10 @@ bump-currents-case:
 	    --out $(BUILD)/cases/bump_currents.txt
 	diff tests/cases/bump_currents/expected.txt $(BUILD)/cases/bump_currents.txt
 	! python3 scripts/bump_currents.py --run tests/cases/bump_currents/run --bumps tests/cases/bump_currents/shifted_bumps.csv
+
+# Spare groups of the final layout: count by type, area and reach
+spare-spread: $(FLOW)/final.def
+	python3 scripts/spare_spread.py $(FLOW)/final.def $(addprefix --lef ,$(GDS_LEFS)) --out $(FLOW)/reports/spare_spread.txt
 
 # Slack and hold cells of each SRAM's paths on the final layout
 macro-paths: $(FLOW)/final.odb

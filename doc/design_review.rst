@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture was reviewed before design work by working concrete cases through it and recomputing its budgets. Rows R1 to R12 are the first review, rows S1 to S6 a second review of the revised specification, rows P1 to P7 the findings of the protocol models (``doc/protocol_models.rst``), rows W1 to W3 weaknesses found later in simulation, rows G1 to G8 a review of the register clock gates and the downsizing of release 1.1 against the requirements and the revised specification, and rows F1 to F3 a review of the outline of release 1.2, derived again at 52% for the release 1.1 netlist, against the requirements and the revised specification. The outline was derived at commit 3e38f36 and laid out in the trials of run 14 on that commit, with the 4 x 5 bump array, while the review ran. The review then found F1, whose fix came at commit 1553f0b, and the sign-off layouts of runs 15 and 16 were made after it. Every finding is fixed in the specification (``doc/specification.rst``) or the interface specification (``doc/interface.rst``). Runs named ``test=NAME`` are runs of the testbench, selected with ``+test=NAME``.
+The architecture was reviewed before design work by working concrete cases through it and recomputing its budgets. Rows R1 to R12 are the first review, rows S1 to S6 a second review of the revised specification, rows P1 to P7 the findings of the protocol models (``doc/protocol_models.rst``), rows W1 to W3 weaknesses found later in simulation, rows G1 to G8 a review of the register clock gates and the downsizing of release 1.1 against the requirements and the revised specification, rows F1 to F3 a review of the outline of release 1.2, derived again at 52% for the release 1.1 netlist, against the requirements and the revised specification. The outline was derived at commit 3e38f36 and laid out in the trials of run 14 on that commit, with the 4 x 5 bump array, while the review ran. The review then found F1, whose fix came at commit 1553f0b, and the sign-off layouts of runs 15 and 16 were made after it. Rows M1 to M12 are a review of the spare cell plan of release 1.3 against the requirements and the change request of releases 1.3 and 1.4. Two trial layouts with the first form of the plan were built before and while the review ran, and the review measured on the first of them. The plan was then revised, a third trial checked the revision, and the release layout of release 1.3 (run 18) was made after the review. Every finding is fixed in the specification (``doc/specification.rst``) or the interface specification (``doc/interface.rst``). Runs named ``test=NAME`` are runs of the testbench, selected with ``+test=NAME``.
 
 .. list-table::
    :header-rows: 1
@@ -208,6 +208,66 @@ The architecture was reviewed before design work by working concrete cases throu
      - Minor
      - The specification gives both shares and names the straps that are built. No change to the grid, because the share stays well below overflow. The congestion map of the first global route is read at the strap columns.
      - Trial global route of run 13 (overflow and congestion map)
+   * - M1
+     - The plan counted one flop and 6 to 10 gates for the release 1.4 change, reading the log's fit tests as existing nets. The trial netlist has no such nets: synthesis merged the fit tests into the log counter's adders, and rebuilt from the registers the change takes 25 to 30 gates.
+     - Serious
+     - The plan is sized from the change as the patch script maps it on the trial layout (one flop and 13 gates from 15 existing nets), and the grid is made denser (M4), so the control logic has about four times the groups within reach.
+     - Patch script on the trial layout (``make patch``), and the release 1.4 run
+   * - M2
+     - The change taps the log state and operation registers, whose worst paths at SS had 51.9 to 66.8 ps after downsizing. A tap of about 1.5 fF costs an SDFHx1 output about 12 ps, which takes them under the 50 ps floor.
+     - Serious
+     - The routed ECO stage keeps the cells around the ``csr`` and ``csr_core`` registers at their repaired sizes. On the next trial the same paths kept 64 to 92 ps.
+     - Timing through the tapped nets in the metal stage, setup check of the release 1.4 sign-off
+   * - M3
+     - The flag's connection to the read multiplexer of bit 1 is about 82 um, past the end of the plan's delay table, and the plan put the read term on the 2 ns control clock, while it is a core-to-control path timed at 1.0 ns.
+     - Moderate
+     - The table runs to 80 um (109.6 ps at SS), the path is stated as a core-clock path, and the metal stage times the changed layout at both corners.
+     - Metal stage timing, release 1.4 sign-off slack
+   * - M4
+     - The plan said no logic stands more than 16.2 um from a group. On the trial 6.1% of the cells did, the core corners stood about 26 um away and some ``csr_core`` cells 44.6 um.
+     - Moderate
+     - The pitch is 10.8 um and a point searches 6 rows and 6 um, which gives 189 groups. The measured reach (mean 6.0 um, 99% within 16.2 um) is stated, and ``make spare-spread`` reports it for a layout.
+     - ``make spare-spread`` on each release layout
+   * - M5
+     - The plan gave the chains as 1,570 cells, from the first synthesis. The trial has 14 chains of 1,357 and two of 1,356, so a spare flop on the nearest chain would unbalance it, and on a 1,356-cell chain it lengthens the scan wire by up to about 80 um and changes that chain's inversions.
+     - Moderate
+     - The plan names the lengths and puts the flop on a 1,356-cell chain. The chain description and the shift simulation are written again from the changed layout.
+     - Scan shift simulation of the release 1.4 layout
+   * - M6
+     - The leaves nearest the spare flop's clock pin are those of the gated wide registers, which arrive about 42 ps earlier at SS than the free-running leaf that the flag needs. The plan's skew of 1 to 2 ps was low by the leaf driver's table.
+     - Moderate
+     - The metal stage picks the leaf by its root and clock gates first and by distance second, and the plan gives about 1 ps for the 17-sink leaf.
+     - Equivalence and clock checks of the release 1.4 sign-off
+   * - M7
+     - The plan did not say which sign-off checks count the spares (71 flops with their clock on a tie, 994 open outputs, tie nets of 29 pins).
+     - Moderate
+     - The checks were run on the trial layout with the spares. Structure, equivalence and crossings passed with no entry, and the other results stand in the run record of release 1.3.
+     - Trial sign-off runs of release 1.3 (run 17)
+   * - M8
+     - A group had only a tie-low cell, so a change that needs a constant one spends an inverter, the scarcest cell.
+     - Minor
+     - Each group has a ``TIEHIx1`` with its output open.
+     - Floorplan check of the group's cells
+   * - M9
+     - The leakage figure added both stored states of the flop, and the SS leakage is about 11 times TT, not seven.
+     - Minor
+     - The plan takes the larger state and gives TT and SS.
+     - ``scripts/spare_plan.py``
+   * - M10
+     - The floorplan check skipped every spare flop in its scan test, so a used spare left off its chain would pass.
+     - Minor
+     - The scan test skips only a spare flop whose scan input is still on its tie net.
+     - ``make ci-floorplan`` with its fault mode
+   * - M11
+     - Names such as ``spare_g04_04_INVx11`` read as drive strengths.
+     - Minor
+     - Spares are named by group, cell and index (``spare_g04_04_INVx1_1``) and picked by cell type.
+     - Spare report of the metal stage
+   * - M12
+     - The revision partner tie cells were PLACED after global placement, so a later legalization could move them.
+     - Minor
+     - Detailed placement fixes them, and the floorplan check fails one that is not FIRM.
+     - Floorplan check of the release layout
 
 The review of release 1.2 also worked through cases that needed no change: the outline (35,860 um\ :sup:`2`, aspect 1.434, 52.09%, with 312 um\ :sup:`2` of growth and 372 um\ :sup:`2` of shrinkage left before the floorplan check fails), the pins per edge (at most 16% of the tracks of an edge), the descriptor read (about 77 um of wire to the farthest bit, about 380 of 970 ps) and the clock tree (4 to 5 levels below each root gate, about 330 ps of insertion at SS, the farthest sink 354 um from the clock pin against 368 um before).
 

@@ -317,58 +317,67 @@ The own check counts the macros at the specification's 22.0 mW. In run 05 the si
 Spare cells and metal revision
 ------------------------------
 
-A fix found after tapeout should cost a few metal masks, not a new base. Release 1.3 therefore places spare cells in the base layers, and the low byte of ``ID`` gives the metal revision, so that a later change can be built and told apart in metal alone. The plan below is sized from the first such change, the log overflow flag of release 1.4 (``doc/interface.rst``, log overflow), and the figures come from ``scripts/spare_plan.py``, which reads the kit's LEF and Liberty.
+A fix found after tapeout should cost a few metal masks, not a new base. Release 1.3 therefore places spare cells in the base layers, and the low byte of ``ID`` gives the metal revision, so that a later change can be built and told apart in metal alone. The plan is sized from the first such change, the log overflow flag of release 1.4 (``doc/interface.rst``, log overflow). Its figures come from ``scripts/spare_plan.py``, which reads the kit's LEF and Liberty, and the measured ones from the trial layouts of release 1.3 named below. Design review rows M1 to M12 reviewed the first form of this plan.
 
 What a metal change needs
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The overflow flag is one register in ``csr_core`` on the free-running core clock, with a synchronous reset and a next state that sets it on a dropped entry and clears it on the read of an empty log. The terms it needs (the three fit tests of the log, the log read state and ``log_not_empty``) are already computed in the release 1.3 logic, so the change should read existing nets. The read multiplexer of ``IRQ_STATUS`` bit 1 gains one term in front of ``rdata_q[1]``. Mapped onto two-input gates and AOI or OAI cells, the change takes one flop and about 6 to 10 gates, and the revision moves two nets from one tie cell to another.
+The overflow flag is one register in ``csr_core`` on the free-running core clock, with a synchronous reset and a next state that sets it on a dropped entry and clears it on the read of an empty log. The read multiplexer of ``IRQ_STATUS`` bit 1 gains one term in front of ``rdata_q[1]``, and the revision moves two nets from one tie cell to another. Synthesis merges the log's fit tests into the adders of the log counter, so few of the terms exist as nets of their own. On the trial layout the patch script (``scripts/eco_patch.py``) builds the change from 15 existing nets with one flop and 13 gates (5 NOR2, 3 AOI21, 3 inverters and 2 OAI21), 3 of them for the read term. Built from the new netlist's logic alone it would take about 30.
+
+The change reads nets whose drivers must keep their setup margin under the added load. A tap of about 1.5 fF (an input pin and 5 um of wire) costs an SDFHx1 output about 12 ps at SS. The routed ECO stage therefore leaves the cells around the ``csr`` and ``csr_core`` registers at the sizes that repair gave them, rather than downsizing them. On the trial layout the paths through the log state and operation registers then keep 64 to 92 ps at SS, where downsizing had left 51 to 76 ps.
+
+``IRQ_STATUS`` reads the core domain's levels directly, as bit 0 always has, so the flag's path to ``rdata_q[1]`` is timed from the core clock at 1.0 ns. On the trial layout the log control stands in the middle band and the read multiplexer of bit 1 about 80 um away. That connection costs about 110 ps at SS against several hundred picoseconds of slack on the path, so it needs no repeater. Where a longer connection lacks the slack, a spare buffer at its middle serves as one.
 
 Group
 ~~~~~
 
-The spares stand in groups of 15 cells, each one run of cells in one row, 6.048 um long. Every cell is RVT, whose leakage is lowest, and the flop is the ``SDFHx1`` of the control and error-log registers, so a spare flop can also join a scan chain.
+The spares stand in groups of 18 cells, each one run of cells in one row, 6.696 um long. Every cell is RVT, whose leakage is lowest, and the flop is the ``SDFHx1`` of the control and error-log registers, so a spare flop can also join a scan chain. The change of release 1.4 takes inverters and NOR2 cells first, so a group has three of each.
 
-==========  =====  ===========  ================  ====================================================
-Cell        Count  Width (um)   Leakage, TT (pW)  Use
-==========  =====  ===========  ================  ====================================================
-SDFHx1      1      1.350        579               Register, with scan
-NAND2x1     2      0.324        54                Decode and next-state logic
-NOR2x1      2      0.324        107               Decode and next-state logic
-INVx1       2      0.162        53                Inversion, polarity of a scan output
-AOI21x1     1      0.432        126               Set and hold terms of a next state
-OAI21x1     1      0.432        69                Set and hold terms of a next state
-AO22x1      1      0.486        86                Two-way select, read multiplexer bit
-XOR2x1      1      0.648        206               Compare, count and parity
-BUFx2       1      0.270        134               Setup repair on a long connection
-HB2xp67     1      0.270        42                Hold repair, 26 ps at FF
-HB4xp67     1      0.378        39                Hold repair, 43 ps at FF
-TIELOx1     1      0.162        1                 Holds every input of the group low
-==========  =====  ===========  ================  ====================================================
+==========  =====  ===========  ========================  ====================================================
+Cell        Count  Width (um)   Leakage TT / SS (pW)      Use
+==========  =====  ===========  ========================  ====================================================
+SDFHx1      1      1.350        304 / 3,995               Register, with scan
+NAND2x1     2      0.324        54 / 361                  Decode and next-state logic
+NOR2x1      3      0.324        107 / 908                 Decode and next-state logic
+INVx1       3      0.162        53 / 453                  Inversion and polarity
+AOI21x1     1      0.432        126 / 967                 Set and hold terms of a next state
+OAI21x1     1      0.432        69 / 516                  Set and hold terms of a next state
+AO22x1      1      0.486        86 / 1,203                Two-way select, read multiplexer bit
+XOR2x1      1      0.648        206 / 2,832               Compare, count and parity
+BUFx2       1      0.270        134 / 2,225               Isolation of a tapped net, repeater
+HB2xp67     1      0.270        42 / 701                  Hold repair, 26 ps at FF
+HB4xp67     1      0.378        39 / 670                  Hold repair, 43 ps at FF
+TIELOx1     1      0.162        1 / 1                     Holds every input of the group low
+TIEHIx1     1      0.162        0 / 1                     A constant one for a change
+==========  =====  ===========  ========================  ====================================================
 
-Leakage is the Liberty figure at TT with every input low. One group takes 1.633 um\ :sup:`2` and leaks 1.7 nW at TT. The two HB delay cells and the buffer give a hold repair of 26 to 69 ps at FF on one path, and an input can take both HB cells of a group in series.
+Leakage is the Liberty figure with every input low, and for the flop the larger of its two stored states. One group takes 1.808 um\ :sup:`2` and leaks 1.6 nW at TT and 17.9 nW at SS. The two HB cells and the buffer give a hold repair of 26 to 85 ps at FF on one path, and an input can take both HB cells of a group in series.
 
 Spacing and count
 ~~~~~~~~~~~~~~~~~
 
-The groups stand on a grid of 16.2 um (300 sites across and 60 rows up), centred on the core, so no logic is more than 16.2 um (Manhattan) from a group, 8.1 um on average. A spare NAND2x1 that drives an ECO connection of that length into one input at SS takes 40.0 ps instead of 21.7 ps, so the wire adds 19.6 ps at the greatest distance, 9.7 ps at the mean, and 40.4 ps at 32.4 um, the second group out. A change on the 2 ns control clock, or on a core path with the 50 ps of slack that setup must keep, has room for two or three such stages.
+The groups stand on a grid of 10.8 um (200 sites across and 40 rows up), centred on the core, so logic is at most about 10.8 um (Manhattan) from a group where the grid point finds room. A spare NAND2x1 that drives an ECO connection into one input at SS takes 34.0 ps over 10.8 um instead of 21.7 ps unloaded, so the wire adds 12.9 ps at the pitch, 26.3 ps at twice the pitch, 50.6 ps at 40 um and 109.6 ps at 80 um. The metal stage times the changed layout at both corners, so a connection that costs too much shows there.
 
-Of the 9 by 13 grid points, those inside a macro, its 1.08 um halo or a pin channel get no group, since the channels hold the pin escapes and the hold buffers of the macro inputs. On the release 1.2 floorplan that leaves 71 groups: 1,065 cells, 71 flops and 710 gates, 115.9 um\ :sup:`2` or 0.34% of the core, and 0.12 uW of leakage at TT, about seven times that at SS, against 37 mW of standard-cell power. Every region has groups: the middle band, the strips beside the descriptor row, where ``csr`` and ``csr_core`` are placed, the strip west of the register files and the rows above them. The control and error-log logic takes about 40 by 40 um, which holds six to nine groups, enough for the release 1.4 change six times over.
+Of the 14 by 20 grid points, those inside a macro, its 1.08 um halo or a pin channel get no group, since the channels hold the pin escapes and the hold buffers of the macro inputs. A point finds the nearest row with a free run within 6 rows and 6 um. On the release 1.2 floorplan that leaves 189 groups: 3,402 cells with 189 flops and 2,268 gates, 341.7 um\ :sup:`2` or 1.0% of the core, and 0.30 uW of leakage at TT (3.4 uW at SS), against 37 mW of standard-cell power and an idle limit of 15% of full load. The synthesized utilization, which the floorplan check holds to 51 to 53%, counts no spare, and the placed utilization rises by 1.0 point.
+
+On the trial layout the 68,303 logic cells stand a mean of 6.0 um from the nearest group (95% within 9.8 um and 99% within 16.2 um). The farthest are buffers in the pin channels of the descriptor macros, up to 64 um away. The ``csr_core`` registers are a mean of 5.7 um from a group and the ``csr`` registers 5.9 um. Every region has groups: the middle band, the strips beside the descriptor row, the strip west of the register files and the rows above them. ``make spare-spread`` gives these figures for a layout.
 
 Placement rule
 ~~~~~~~~~~~~~~
 
-A script finds the rows, macros, halos and placement blockages by query, and places each group in the nearest row with a free run within 4 rows and 4 um of its point, before global placement, so that placement flows around the groups. Each cell is FIRM and ``dont_touch``, as are the tie nets, so placement, repair, the clock tree and the fillers never move, resize or remove them. All inputs of a group, the flop's clock, scan enable, scan input and data input included, are tied to the group's own ``TIELOx1`` and the outputs are open, so a change in metal alone disconnects an input from the tie net and connects it to its new net. The floorplan check fails a group that is incomplete, not FIRM, off its tie net, driving a net, or standing in a halo or channel.
+A script finds the rows, macros, halos and placement blockages by query and places the groups before global placement, so that placement flows around them. Each cell is FIRM and ``dont_touch``, as are the tie nets, so placement, repair, the clock tree and the fillers never move, resize or remove them. All inputs of a group, the flop's clock, scan enable, scan input and data input included, are tied to the group's own ``TIELOx1``, and the outputs are open, so a change in metal alone disconnects an input from the tie net and connects it to its new net. Spares are named by group, cell and index (``spare_g04_04_NOR2x1_2``), and a change picks them by cell type and distance. The floorplan check fails a group that is incomplete, not FIRM, off its tie net or driving a net, and the keep-out check fails any cell in a halo. After a change the check skips the tie and output tests of the spares that the change lists as used.
 
 Spare flops and scan
 ~~~~~~~~~~~~~~~~~~~~
 
-A spare flop is on no chain, and the chain description leaves it out. A change that uses one connects its clock pin to the nearest leaf net of the tree that the register needs, which adds the pin and at most about 16 um of wire, about 3.4 fF, to a leaf of up to 32 sinks, so the arrivals of that leaf move by 1 to 2 ps. It also puts the flop on the nearest link of a core chain of the shorter length (1,356 cells on the trial layout of release 1.3): the spare's scan input takes the output of the cell before it, the next cell's scan input takes the spare's output, and its scan enable joins ``scan_en``. That chain grows by one cell and stays balanced, and the chain description and the shift simulation are written again from the changed layout.
+A spare flop is on no chain, and the chain description leaves it out. A change that uses one connects its clock pin to a leaf net of the tree that the register needs, picked first by its root and clock gates and then by distance, since the leaves nearest the log control are those of the gated wide registers, whose arrivals lie about 42 ps earlier at SS. The pin and about 3 um of wire add about 0.9 fF to a leaf of 17 sinks, whose arrivals then move by about 1 ps at SS.
+
+The flop also joins a chain, so that the chains stay balanced and the new register can be tested. On the trial layout 14 chains hold 1,357 cells and two 1,356. The change puts the flop on the nearest link of a 1,356-cell chain whose next flop takes the same clock root and clock gates: the spare's scan input takes the link's scan net, the next flop's scan input takes the spare's output, and its scan enable joins the next flop's. That chain grows to 1,357 cells. Its scan wire can grow by up to about 80 um, which only helps hold on a shift path. The number of inversions of the chain changes, so the chain description and the shift simulation are written again from the changed layout.
 
 Metal revision
 ~~~~~~~~~~~~~~
 
-The revision byte of ``ID`` comes from eight tie cells in the ``revision_id`` wrapper, one for each bit, which synthesis keeps as instantiated cells. The spare stage adds a tie cell of the other value, with its output open, that placement puts beside each, so one metal change moves a bit's net from one to the other. Release 1.3 reads 0x01 and release 1.4 0x02.
+The revision byte of ``ID`` comes from eight tie cells in the ``revision_id`` wrapper, one for each bit, which synthesis keeps as instantiated cells. The spare stage adds a tie cell of the other value, with its output open, that placement puts beside each, and detailed placement fixes both. One metal change then moves a bit's net from one to the other. Release 1.3 reads 0x01 and release 1.4 0x02.
 
 Budgets
 -------

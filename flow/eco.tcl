@@ -36,6 +36,20 @@ foreach cell [concat \
     [get_fanout -from [get_pins -quiet $macro_pins -filter "direction == output"] -only_cells -flat]] {
     dict set kept [get_full_name $cell] 1
 }
+
+# Keep the control and error-log logic at its repaired sizes
+# A metal change there loads the nets that it taps, and its paths lost 30 to 40 ps to the downsizing on a
+# trial layout, to 51 ps, so the cells around the csr and csr_core registers keep the margin.
+set control [get_cells -quiet {u_csr.*$_DFF* u_csr_core.*$_DFF*}]
+set control_count 0
+foreach cell [concat \
+    [get_fanin -to [get_pins -quiet -of_objects $control -filter "direction == input"] -only_cells -flat -levels 12] \
+    [get_fanout -from [get_pins -quiet -of_objects $control -filter "direction == output"] -only_cells -flat -levels 12]] {
+    if {![dict exists $kept [get_full_name $cell]]} { incr control_count }
+    dict set kept [get_full_name $cell] 1
+}
+puts "eco: [llength $control] control and error-log registers, $control_count cells around them kept"
+if {![llength $control]} { error "eco: no csr or csr_core register found" }
 set families [dict create]
 foreach library [[ord::get_db] getLibs] {
     foreach master [$library getMasters] {

@@ -13,10 +13,11 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
 # Plan of the grid
-# The pitch is the specification's: 16.2 um, 300 sites across and 60 rows up.
-set pitch_sites 300
-set pitch_rows 60
-set search_um 4.0
+# The pitch is the specification's: 10.8 um, 200 sites across and 40 rows up.
+set pitch_sites 200
+set pitch_rows 40
+set search_um 6.0
+set search_rows 6
 # Halo of the macros, as the floorplan's
 set macro_halo_um 1.08
 
@@ -31,14 +32,16 @@ foreach line [split [read $handle] "\n"] {
     if {![string is integer -strict $count]} { error "spares: unparsed line '$line' in flow/spare_group.txt" }
     set master [$db findMaster ${cell}_ASAP7_75t_R]
     if {$master eq "NULL"} { error "spares: no cell ${cell}_ASAP7_75t_R" }
-    if {[string match TIE* $cell]} {
+    if {[string match TIELO* $cell]} {
         set tie_master $master
+    } elseif {[string match TIEHI* $cell]} {
+        lappend group [list tie_high $master]
     } else {
-        for {set k 0} {$k < $count} {incr k} { lappend group [list $cell$k $master] }
+        for {set k 0} {$k < $count} {incr k} { lappend group [list ${cell}_$k $master] }
     }
 }
 close $handle
-if {$tie_master eq "" || ![llength $group]} { error "spares: the group needs a tie cell and spares" }
+if {$tie_master eq "" || ![llength $group]} { error "spares: the group needs a tie-low cell and spares" }
 set group [concat [list [list tie $tie_master]] $group]
 set group_width 0
 foreach entry $group { incr group_width [[lindex $entry 1] getWidth] }
@@ -124,9 +127,11 @@ for {set line 0} {$line < $lines} {incr line} {
     for {set column 0} {$column < $columns} {incr column} {
         set x [expr {[$core xMin] + $margin_x + $column * $pitch_x}]
         set y [expr {[$core yMin] + $margin_y + $line * $pitch_y}]
-        # Rows nearest the point first, up to four rows away
+        # Rows nearest the point first, up to six rows away
         set found {}
-        foreach offset {0 1 -1 2 -2 3 -3 4 -4} {
+        set offsets 0
+        for {set k 1} {$k <= $search_rows} {incr k} { lappend offsets $k -$k }
+        foreach offset $offsets {
             set near [expr {round(double($y - [lindex $line_ys 0]) / $row_height) + $offset}]
             if {$near < 0 || $near >= [llength $line_ys]} continue
             foreach row [dict get $row_lines [lindex $line_ys $near]] {

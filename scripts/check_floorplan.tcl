@@ -244,26 +244,38 @@ if {$soft < [llength $macros]} { fault "$soft soft blockages keep [llength $macr
 # Every group of flow/spare_group.txt is complete, FIRM, in no halo or pin channel, with every input on its own
 # tie net and every output open until a metal change uses it.
 puts "check: spares"
-set planned_groups 71
+set planned_groups 189
 set group_cells {}
 set spec [open flow/spare_group.txt]
 foreach line [split [read $spec] "\n"] {
     set line [string trim [lindex [split $line "#"] 0]]
     if {$line eq ""} continue
     lassign $line cell count
-    if {[string match TIE* $cell]} {
+    if {[string match TIELO* $cell]} {
         dict set group_cells tie ${cell}_ASAP7_75t_R
+    } elseif {[string match TIEHI* $cell]} {
+        dict set group_cells tie_high ${cell}_ASAP7_75t_R
     } else {
-        for {set k 0} {$k < $count} {incr k} { dict set group_cells $cell$k ${cell}_ASAP7_75t_R }
+        for {set k 0} {$k < $count} {incr k} { dict set group_cells ${cell}_$k ${cell}_ASAP7_75t_R }
     }
 }
 close $spec
 if {[info exists ::env(CHECK_FAULTS)]} {
-    set victim [$block findInst spare_g01_01_NAND2x10]
+    set victim [$block findInst spare_g01_01_NAND2x1_0]
     if {$victim ne "NULL"} {
         $victim setPlacementStatus PLACED
         [$victim findITerm A] disconnect
     }
+}
+# Spares that a metal change has used are listed by the change, and only their place is checked
+set used_spares [dict create]
+if {[info exists ::env(CHECK_SPARES_USED)]} {
+    set list [open $::env(CHECK_SPARES_USED)]
+    foreach line [lrange [split [read $list] "\n"] 1 end] {
+        if {[llength $line] >= 3} { dict set used_spares [lindex $line 2] 1 }
+    }
+    close $list
+    if {![dict size $used_spares]} { fault "$::env(CHECK_SPARES_USED) lists no spare" }
 }
 set groups [dict create]
 foreach inst $standard {
@@ -287,7 +299,7 @@ dict for {group members} $groups {
             }
         }
         foreach iterm [$inst getITerms] {
-            if {[$iterm getSigType] in {POWER GROUND}} continue
+            if {[$iterm getSigType] in {POWER GROUND} || [dict exists $used_spares $name]} continue
             set net [$iterm getNet]
             if {[$iterm isInputSignal] && ($net eq "NULL" || [$net getName] ne "${group}_low")} {
                 fault "$name/[[$iterm getMTerm] getName] is off its tie net ${group}_low"
@@ -328,7 +340,7 @@ foreach inst $standard {
     }
 }
 if {$revision != 8} { fault "$revision revision tie cells, not 8" }
-puts "check: [dict size $groups] spare groups, $spare_faults spare faults, $revision revision bits"
+puts "check: [dict size $groups] spare groups, [dict size $used_spares] spares used, $spare_faults spare faults, $revision revision bits"
 
 # Pins by edge and layer
 puts "check: pins"
@@ -385,8 +397,9 @@ set unstitched 0
 foreach inst $standard {
     set master [$inst getMaster]
     if {![$master isSequential] || [string match ICG* [$master getName]]} continue
-    # A spare flop stays off the chains, with its inputs tied, until a metal change uses it
-    if {[string match spare_* [$inst getName]]} continue
+    # A spare flop stays off the chains, with its scan input tied, until a metal change uses it
+    if {[string match spare_* [$inst getName]] && [[$inst findITerm SI] getNet] ne "NULL" &&
+        [string match spare_*_low [[[$inst findITerm SI] getNet] getName]]} continue
     if {[string match scan_lockup_* [$inst getName]] && [string match DLL* [$master getName]]} {
         incr lockups
         continue

@@ -1,4 +1,4 @@
-"""The spare group of flow/spare_group.txt: the spares as (cell, count), and the tie cell that holds their inputs."""
+"""The spare group of flow/spare_group.txt: the spares as (cell, count), and the tie cells (TIELO holds the inputs)."""
 
 import os
 
@@ -16,9 +16,9 @@ def _read():
                 raise SystemExit(f"spare_group.txt: unparsed line {' '.join(line)}")
             cells.append((line[0], int(line[1])))
     ties = [cell for cell, _ in cells if cell.startswith("TIE")]
-    if len(ties) != 1:
-        raise SystemExit("spare_group.txt: one tie cell is needed")
-    return [(cell, count) for cell, count in cells if not cell.startswith("TIE")], ties[0]
+    if not any(cell.startswith("TIELO") for cell in ties):
+        raise SystemExit("spare_group.txt: a TIELO cell is needed to hold the inputs")
+    return [(cell, count) for cell, count in cells if not cell.startswith("TIE")], ties
 
 
-GROUP, TIE = _read()
+GROUP, TIES = _read()

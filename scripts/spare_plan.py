@@ -18,7 +18,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from spare_groups import GROUP, TIE  # noqa: E402
+from spare_groups import GROUP, TIES  # noqa: E402
 
 FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 PLATFORM = os.path.join(FLOW_HOME, "platforms", "asap7")
@@ -80,7 +80,9 @@ def input_pins(block):
 
 
 def tied_leakage(block):
-    """Leakage in pW with every input low, or the mean over the states when no state matches."""
+    """Leakage in pW with every input low, or the mean over the states when no state matches.
+
+    Each state is listed once for each supply pin, and the ground pin's entry is zero."""
     pins = input_pins(block)
     states = re.findall(r"leakage_power \(\) \{(.*?)\}", block, re.S)
     values = []
@@ -94,8 +96,8 @@ def tied_leakage(block):
             if pins and all(("!" + pin) in terms for pin in pins):
                 matched.append(value)
     if matched:
-        # one entry for each supply pin of the state
-        return sum(matched), True
+        # The stored state of a tied flop is unknown, so the larger of the matching states is taken
+        return max(matched), True
     cell = re.search(r"cell_leakage_power\s*:\s*([-\d.eE+]+)", block)
     if cell:
         return float(cell.group(1)), False
@@ -142,7 +144,7 @@ def pin_cap(block, pin):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--groups", type=int, required=True, help="planned number of groups")
-    parser.add_argument("--pitch", type=float, default=21.6, help="pitch of the group grid in um")
+    parser.add_argument("--pitch", type=float, default=10.8, help="pitch of the group grid in um")
     parser.add_argument("--core-area", type=float, default=153.792 * 222.480)
     parser.add_argument("--out")
     args = parser.parse_args()
@@ -154,23 +156,26 @@ def main():
     total_width = 0.0
     total_area = 0.0
     total_leak = 0.0
-    lines.append(f"{'cell':<22}{'count':>6}{'width um':>10}{'area um2':>10}{'leak pW':>10}  state")
-    for cell, count in GROUP + [(TIE, 1)]:
+    total_slow = 0.0
+    lines.append(f"{'cell':<22}{'count':>6}{'width um':>10}{'area um2':>10}{'leak pW TT':>12}{'leak pW SS':>12}  state")
+    for cell, count in GROUP + [(tie, 1) for tie in TIES]:
         name = cell + "_ASAP7_75t_R"
         if name not in widths or name not in typical:
             sys.exit(f"spare_plan: {name} is not in the kit")
         width, height = widths[name]
         leak, tied = tied_leakage(typical[name])
+        leak_slow, _ = tied_leakage(slow[name])
         total_width += width * count
         total_area += width * height * count
         total_leak += leak * count
-        lines.append(f"{cell:<22}{count:>6}{width:>10.3f}{width * height:>10.4f}{leak:>10.1f}  "
+        total_slow += leak_slow * count
+        lines.append(f"{cell:<22}{count:>6}{width:>10.3f}{width * height:>10.4f}{leak:>12.1f}{leak_slow:>12.1f}  "
                      + ("inputs low" if tied else "mean of states"))
-    lines.append(f"group: {sum(c for _, c in GROUP) + 1} cells, {total_width:.3f} um of row, {total_area:.3f} um2, "
-                 f"{total_leak:.1f} pW at TT")
+    lines.append(f"group: {sum(c for _, c in GROUP) + len(TIES)} cells, {total_width:.3f} um of row, {total_area:.3f} um2, "
+                 f"{total_leak:.1f} pW at TT, {total_slow:.1f} pW at SS")
     lines.append(f"{args.groups} groups: {args.groups * total_area:.1f} um2 "
                  f"({100 * args.groups * total_area / args.core_area:.2f}% of the core), "
-                 f"leakage {args.groups * total_leak / 1e6:.4f} uW at TT")
+                 f"leakage {args.groups * total_leak / 1e6:.4f} uW at TT, {args.groups * total_slow / 1e6:.4f} uW at SS")
 
     # Delay of an ECO connection at the slow corner
     nand = slow["NAND2x1_ASAP7_75t_R"]
@@ -178,7 +183,7 @@ def main():
     fall = table(nand, "Y", "cell_fall")
     load_pin = pin_cap(slow["NAND2x1_ASAP7_75t_R"], "A")
     lines.append(f"ECO connection at SS, spare NAND2x1 into one NAND2x1 input ({load_pin:.3f} fF), 20 ps input slew:")
-    for length in (args.pitch / 2, args.pitch, 2 * args.pitch):
+    for length in (args.pitch / 2, args.pitch, 2 * args.pitch, 40.0, 80.0):
         wire_c = WIRE_C * length
         wire_r = WIRE_R * length
         gate = max(lookup(rise, 20.0, wire_c + load_pin), lookup(fall, 20.0, wire_c + load_pin))
