@@ -21,7 +21,7 @@ OPENROAD := openroad -exit -no_splash
 FLOW_HOME ?= /opt/orfs/flow
 
 .PHONY: all synth floorplan grid place cts groute route eco gds signoff power-sources ir placed-def picture ci ci-flow ci-floorplan clean-flow \
-    correlate macro-paths power-breakdown bump-currents bump-currents-case spare-spread FORCE
+    correlate macro-paths power-breakdown bump-currents bump-currents-case spare-spread layout-picture FORCE
 
 all: place
 
@@ -196,6 +196,11 @@ bump-currents-case:
 	    --out $(BUILD)/cases/bump_currents.txt
 	diff tests/cases/bump_currents/expected.txt $(BUILD)/cases/bump_currents.txt
 	! python3 scripts/bump_currents.py --run tests/cases/bump_currents/run --bumps tests/cases/bump_currents/shifted_bumps.csv
+
+# Picture of the final layout by unit, with the spares marked, and those that a metal change used in red
+layout-picture: $(FLOW)/final.def
+	python3 scripts/layout_picture.py $(FLOW)/final.def $(FLOW)/reports/layout.png --lef $(GDS_LEFS) --spares \
+	    $(if $(wildcard $(FLOW)/reports/metal_spares.tsv),--used $(FLOW)/reports/metal_spares.tsv)
 
 # Spare groups of the final layout: count by type, area and reach
 spare-spread: $(FLOW)/final.def

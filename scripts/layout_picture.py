@@ -20,6 +20,8 @@ UNITS = [
     ("u_clock_reset", (255, 255, 255)),
 ]
 OTHER = (110, 110, 110)
+SPARE = (255, 255, 255)
+USED_SPARE = (255, 40, 40)
 MACRO = (200, 200, 200)
 BACKGROUND = (20, 20, 30)
 
@@ -65,6 +67,8 @@ def main():
     parser.add_argument("--um-per-pixel", type=float, default=0.5)
     parser.add_argument("--lef", nargs="*", default=[])
     parser.add_argument("--congestion", help="global-route congestion report, whose overflowing cells are marked")
+    parser.add_argument("--spares", action="store_true", help="mark the spare cells in white, three pixels tall")
+    parser.add_argument("--used", help="the metal stage's list of used spares, marked in red")
     args = parser.parse_args()
 
     # Read macro sizes
@@ -93,6 +97,30 @@ def main():
             line = pixels[height - 1 - row]
             for column in range(int(x0), min(width, int(x0 + w / scale) + 1)):
                 line[column] = value
+
+    # Mark the spares over the cells, taller than a row so that the grid shows
+    if args.spares:
+        used = set()
+        if args.used:
+            used = {line.split("\t")[2] for line in open(args.used).read().splitlines()[1:] if line.strip()}
+            if not used:
+                sys.exit(f"picture: {args.used} lists no spare")
+        count = 0
+        for name, master, x, y in placed:
+            clean = name.replace("\\", "")
+            if not clean.startswith("spare_"):
+                continue
+            count += 1
+            value = USED_SPARE if clean in used else SPARE
+            x0 = (int(x) / units - die[0]) / scale
+            y0 = (int(y) / units - die[1]) / scale
+            w, _ = sizes.get(master, (scale, scale))
+            for row in range(max(0, int(y0) - 1), min(height, int(y0) + 2)):
+                for column in range(int(x0), min(width, int(x0 + w / scale) + 1)):
+                    pixels[height - 1 - row][column] = value
+        if not count:
+            sys.exit("picture: --spares, but the layout holds no spare")
+        print(f"picture: {count} spare cells marked, {len(used)} of them used")
 
     # Mark pins
     for name, x, y in pins:
