@@ -14,7 +14,7 @@ REGISTER = re.compile(r"^(SDFH|DFF|DHL|DLL|ASYNC)")
 HOLD_MASTER = re.compile(r"^HB\d")
 PHYSICAL = re.compile(r"^(FILLER|TAPCELL|DECAP|FILLERxp)")
 MACRO = re.compile(r"^fake(ram|regfile)")
-CLASSES = ["registers", "clock gates", "clock tree", "hold cells", "logic and repair buffers"]
+CLASSES = ["registers", "clock gates", "clock tree", "hold cells", "logic and repair buffers", "spares"]
 
 
 def fail(message):
@@ -248,7 +248,9 @@ def main():
         if PHYSICAL.match(master) or MACRO.match(master) or master.startswith("TIE"):
             continue
         outputs = [net for pin, direction, net in pins[inst] if direction == "out"]
-        if REGISTER.match(master):
+        if inst.startswith("spare_"):
+            cell_class[inst] = "spares"
+        elif REGISTER.match(master):
             cell_class[inst] = "registers"
         elif master.startswith("ICG"):
             cell_class[inst] = "clock gates"
