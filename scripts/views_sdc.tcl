@@ -32,6 +32,7 @@ check_setup -verbose
 set text [sta::redirect_string_end]
 puts [join [lrange [split [string trimright $text] \n] 0 39] \n]
 set group ""
+set spares [dict create]
 foreach line [split $text \n] {
     if {[string trim $line] eq ""} continue
     if {[regexp {generated clock ctrl_clk\M.*\mcore_clk} $line]} continue
@@ -40,6 +41,11 @@ foreach line [split $text \n] {
         continue
     }
     set name [string trim $line]
+    # A spare flop is unclocked, with its inputs tied, until a metal change uses it
+    if {[string match spare_* $name]} {
+        dict incr spares $group
+        continue
+    }
     set port [get_ports -quiet $name]
     set net [get_nets -quiet $name]
     if {[llength $port] && [llength $net] && [get_property $port direction] eq "input" &&
@@ -51,6 +57,10 @@ foreach line [split $text \n] {
 }
 foreach line [split $text \n] {
     if {[regexp {^\S} $line] && ![regexp {generated clock ctrl_clk\M.*\mcore_clk|unconstrained endpoint} $line]} {
+        if {[dict exists $spares $line] && [regexp {There are (\d+) } $line -> count] && $count == [dict get $spares $line]} {
+            puts "sdc check: $count spare flops unclocked, as they stand until a metal change"
+            continue
+        }
         lappend faults "check_setup: $line"
     }
 }
