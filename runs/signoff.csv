@@ -16,17 +16,17 @@ rma_engine,bench_six_counters_one_bank_per_kcycle,805
 rma_engine,bench_stride4_per_kcycle,1000
 rma_engine,bench_workload_end_ns,4080
 rma_engine,bench_workload_start_ns,1080
-rma_engine,cell_area_um2,13024.2
+rma_engine,cell_area_um2,13002.9
 rma_engine,core_area_um2,34215.6
 rma_engine,die_area_um2,35859.8
 rma_engine,die_aspect,0.697143
 rma_engine,excepted_endpoints,8
 rma_engine,exceptions,6
-rma_engine,hold_slack_ns,0.006406
+rma_engine,hold_slack_ns,0.006801
 rma_engine,max_delays_ns,3
 rma_engine,period_ns,1
-rma_engine,power_mw,59.6013
-rma_engine,setup_slack_ns,0.059753
+rma_engine,power_mw,59.1906
+rma_engine,setup_slack_ns,0.05441
 rma_engine,synth_cells,59720
 rma_engine,timed_endpoints,91690
-rma_engine,wire_length_um,631070
+rma_engine,wire_length_um,623458
