@@ -218,10 +218,10 @@ Addresses are byte offsets. Every access is 32 bits. An access with ``awaddr`` o
 =======  ===============  ======  =====  =========================================================
 Offset   Name             Access  Reset  Description
 =======  ===============  ======  =====  =========================================================
-0x00     ``ID``           RO      const  0x524D_4101
+0x00     ``ID``           RO      const  0x524D_4102; bits 7:0 are the metal revision (below)
 0x04     ``STATUS``       RO      0      Bit 0 ``ready``: core out of reset and clearing done
 0x08     ``IRQ_ENABLE``   RW      0      Bit 0 enables ``irq``
-0x0C     ``IRQ_STATUS``   RO      0      Bit 0: the error log is not empty
+0x0C     ``IRQ_STATUS``   RO      0      Bit 0: the error log is not empty. Bit 1: log overflow (below)
 0x10     ``ERR_CHECK``    RO      0      *core*. Failed window checks, wraps at 2^32
 0x14     ``ERR_HOST``     RO      0      *core*. Host error responses (B and R beats), wraps at 2^32
 0x18     ``ERR_FRAME``    RO      0      *core*. Framing errors, wraps at 2^32
@@ -253,6 +253,46 @@ Bits       Field       Description
 =========  ==========  =================================================================
 
 Where a request fails several tests, the cause is the first in the order of the table.
+
+Log overflow
+~~~~~~~~~~~~
+
+``IRQ_STATUS`` bit 1, the overflow flag, tells software that error entries were lost. It is set in the cycle
+after an error entry is dropped because the log is full, and it stays set until an ``ERR_LOG`` read returns an
+empty entry (bit 31 clear), which clears it. A read that returns an entry leaves it set, so software that reads
+the log until it is empty sees the flag while entries were lost since its last empty read. The error counters
+count dropped entries as before, and ``irq`` does not depend on the flag.
+
+The flag belongs to the core domain, like the log. Its reset value is 0.
+
+======================================================  ============================================================
+Case                                                    Outcome
+======================================================  ============================================================
+Core reset alone (``rst_n``)                            The flag is cleared with the log and the counters, and reads
+                                                        0 from the first access after the reset ends
+Control reset alone (``ctrl_rst_n``)                    The flag keeps its value; it reads the same before and after
+                                                        the reset
+An entry arrives while the log holds 16 entries         The entry is dropped and the flag is set
+An entry arrives while the log has room                 The entry is logged; the flag does not change
+Several entries in one cycle with room for some         Those that fit are logged in the order of the table above,
+                                                        the rest are dropped and the flag is set
+A read of a full log and a new entry in one cycle       The read pops the oldest entry first, so the new entry takes
+                                                        the freed place and is not dropped; the flag does not change.
+                                                        Of two or three new entries, all but the first are dropped
+                                                        and the flag is set
+The clearing read and a new entry in one cycle          The read returns the empty entry and clears the flag; the new
+                                                        entry is logged, since the log was empty, and the flag stays
+                                                        clear
+A clearing read whose answer a control reset discards   The read was carried out in the core, so the flag is cleared
+An ``ERR_LOG`` read that answers SLVERR                 It reaches no entry and does not change the flag
+======================================================  ============================================================
+
+Metal revision
+~~~~~~~~~~~~~~
+
+Bits 7:0 of ``ID`` give the metal revision: 0x01 in releases 1.0 to 1.3, 0x02 from release 1.4. Bits 31:8
+stay 0x524D_41. Each bit of the revision comes from a tie cell of its own beside one of the other value, so a
+change in metal alone sets it.
 
 Descriptor writes
 ~~~~~~~~~~~~~~~~~

@@ -32,12 +32,13 @@ module csr
   input  logic                   answer_toggle,
   input  logic                   answer_ok,
   input  logic [127:0]           answer_data,
-  input  logic                   log_not_empty
+  input  logic                   log_not_empty,
+  input  logic                   log_overflow
 );
 
   // The engine and its major version; the low byte of ID is the metal revision
   localparam logic [23:0] ENGINE_ID = 24'h524D_41;
-  localparam logic [7:0] REVISION = 8'h01;
+  localparam logic [7:0] REVISION = 8'h02;
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
 
@@ -180,7 +181,7 @@ module csr
       WORD_ID: read_data = {ENGINE_ID, revision};
       WORD_STATUS: read_data = {31'd0, core_ready};
       WORD_IRQ_ENABLE: read_data = {31'd0, irq_enable_q};
-      WORD_IRQ_STATUS: read_data = {31'd0, log_not_empty};
+      WORD_IRQ_STATUS: read_data = {30'd0, log_overflow, log_not_empty};
       WORD_ERR_CHECK,
       WORD_ERR_HOST,
       WORD_ERR_FRAME: begin

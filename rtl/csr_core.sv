@@ -15,6 +15,7 @@ module csr_core
   output logic                      answer_ok,
   output logic [127:0]              answer_data,
   output logic                      log_not_empty,
+  output logic                      log_overflow,
   output logic                      request_hold,
   input  logic                      checked_empty,
   input  logic                      memory_idle,
@@ -117,6 +118,9 @@ module csr_core
   logic [LOG_BITS-1:0] write_slot;
   logic [LOG_BITS-1:0] read_slot;
   logic [1:0]          inserted;
+  logic                dropped;
+  logic                clearing_read;
+  logic                overflow_q;
 
   // Take a new command when idle
   assign take = (state_q == IDLE) && (command_toggle != taken_q) && !ctrl_rst;
@@ -290,6 +294,23 @@ module csr_core
                      < LOG_LIMIT);
   assign inserted = {1'b0, check_fits} + {1'b0, write_fits} + {1'b0, read_fits};
 
+  // Overflow flag
+  // Set when an entry is dropped because the log is full, cleared by a log read that returns the empty entry.
+  // A read that pops a full log makes room in the same cycle, so an entry arriving then is kept, not dropped;
+  // a clearing read finds the log empty, so nothing can be dropped in its cycle.
+  assign dropped = (check_q && !check_fits) || (write_error_q && !write_fits) || (read_error_q && !read_fits);
+  assign clearing_read = (state_q == LOAD) && (op_q == OP_LOG_POP) && !log_not_empty;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      overflow_q <= 1'b0;
+    end else if (dropped) begin
+      overflow_q <= 1'b1;
+    end else if (clearing_read) begin
+      overflow_q <= 1'b0;
+    end
+  end
+
   // Count errors and keep the log pointers
   always_ff @(posedge clk_wide) begin
     if (clear_q) begin
@@ -355,6 +376,7 @@ module csr_core
   assign answer_ok = answer_ok_q;
   assign answer_data = data_q;
   assign log_not_empty = (log_count_q != '0);
+  assign log_overflow = overflow_q;
   assign request_hold = request_hold_q;
   assign desc_request_valid = desc_request_valid_q;
   assign desc_request_write = (op_q == OP_DESC_WRITE);

@@ -153,6 +153,7 @@ module rma_engine
   logic                      answer_ok;
   logic [127:0]              answer_data;
   logic                      log_not_empty;
+  logic                      log_overflow;
 
   // Activity and idle
   logic request_incoming;
@@ -353,6 +354,7 @@ module rma_engine
     .answer_ok                  (answer_ok),
     .answer_data                (answer_data),
     .log_not_empty              (log_not_empty),
+    .log_overflow               (log_overflow),
     .request_hold               (request_hold),
     .checked_empty              (checked_empty),
     .memory_idle                (memory_idle),
@@ -416,7 +418,8 @@ module rma_engine
     .answer_toggle   (answer_toggle),
     .answer_ok       (answer_ok),
     .answer_data     (answer_data),
-    .log_not_empty   (log_not_empty)
+    .log_not_empty   (log_not_empty),
+    .log_overflow    (log_overflow)
   );
 
 endmodule
