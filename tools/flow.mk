@@ -17,3 +17,6 @@ SIMULATE_ACTIVITY = tools/activity_sim.sh
 
 # Equivalence of a netlist with the RTL: the netlist and a work folder, with --expect-difference for a bad netlist
 CHECK_EQUIVALENCE = tools/equivalence.sh
+
+# Patch logic onto spare cell types: a source, the top, the netlist, a file of Liberty paths, a seed and the cells
+PATCH_SYNTH = tools/patch_synth.sh
