@@ -94,3 +94,10 @@ max = 226.9
 top = "rma_tb"
 files = ["tb/rma_ref_model.sv", "tb/rma_tb.sv", "tb/rma_gate_watch.sv"]
 plusargs = ["+test=idle +gate_watch"]
+
+# The carry run loads the counter memory through tb/rma_counter_load.sv, a bind into the register file model,
+# which the design check counts as reaching inside the design, so it runs as a bench of its own
+[[extra_bench]]
+top = "rma_tb"
+files = ["tb/rma_ref_model.sv", "tb/rma_tb.sv", "tb/rma_counter_load.sv"]
+plusargs = ["+test=counter_carry"]
