@@ -10,6 +10,8 @@ include flow/checks.mk
 include flow/equivalence.mk
 include flow/views.mk
 include flow/load_gates.mk
+include flow/eco_patch.mk
+include flow/metal.mk
 
 BUILD := build
 FLOW := $(BUILD)/flow
@@ -55,6 +57,7 @@ INPUTS_7_cts := $(KEYS)/6_dplace.key flow/cts.tcl flow/scan_restitch.tcl flow/sc
 INPUTS_8_groute := $(KEYS)/7_cts.key flow/groute.tcl $(FLOW_COMMON)
 INPUTS_9_droute := $(KEYS)/8_groute.key flow/route.tcl $(FLOW_COMMON)
 INPUTS_10_eco := $(KEYS)/9_droute.key flow/eco.tcl flow/eco_hold.tcl flow/eco_report.tcl tools/eco_repair.tcl $(FLOW_COMMON)
+INPUTS_11_metal := $(FLOW)/patch.tcl $(BASE_FLOW)/final.def flow/metal_eco.tcl $(FLOW_COMMON)
 
 # Content keys
 # Each key holds the hashes of its stage's inputs, the previous key among them, and changes only with them.
@@ -133,10 +136,19 @@ GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_D
     $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
 
+# Metal-only change of release 1.4 on the release 1.3 base (flow/metal.mk)
+# Only the change's spares, its rewired pins and their nets change; the stage writes the final layout.
+$(FLOW)/11_metal.odb: $(KEYS)/11_metal.key | $(FLOW)/patch.tcl $(BASE_FLOW)/final.odb
+	@mkdir -p $(LOGS)
+	cp $(BASE_FLOW)/bumps.csv $(BASE_FLOW)/3_grid.def $(FLOW)/
+	METAL_BASE=$(BASE_FLOW)/final.odb METAL_BASE_SPEF=$(BASE_FLOW)/parasitics/final.spef METAL_PATCH=$(FLOW)/patch.tcl $(LAYOUT) flow/metal_eco.tcl 2>&1 | tee $(LOGS)/11_metal.log
+
+metal: $(FLOW)/11_metal.odb
+
 # Final layout
 # The last layout stage writes final.odb, final.def, final.v and parasitics/final.spef beside its own database,
-# and every later step reads those.
-FINAL_LAYOUT := $(FLOW)/10_eco.odb
+# and every later step reads those. Release 1.4's final layout is the metal stage's.
+FINAL_LAYOUT := $(FLOW)/11_metal.odb
 $(FLOW)/final.odb $(FLOW)/final.def $(FLOW)/final.v: $(FINAL_LAYOUT)
 	test -s $@
 

@@ -4,7 +4,7 @@
 .DEFAULT_GOAL := all
 
 .PHONY: own-checks check-reset check-reset-case check-slvt check-slvt-case check-idle check-idle-case \
-    check-ir check-ir-case
+    check-ir check-ir-case check-layout check-layout-case
 
 # Layout under check
 # Until the layout is routed, CHECK_STAGE names a saved stage, such as 6_dplace.
@@ -25,7 +25,7 @@ IR_SCALE := 1.25
 
 # Every check and bad input
 OWN_CHECKS := check-reset-case check-reset check-slvt-case check-slvt check-idle-case check-idle \
-    check-ir-case check-ir
+    check-ir-case check-ir check-layout-case check-layout
 
 own-checks:
 	@failed=""; \
@@ -78,3 +78,13 @@ check-ir:
 check-ir-case:
 	python3 -B scripts/ir_peak.py $(IR_OPTIONS) --bumps tests/cases/ir_peak/no_vss_bumps.csv --work build/checks/ir_case \
 	    --report build/checks/ir_case/rma_engine.ir.rpt --expect-fail
+
+# Floorplan, spare and scan check on the final layout
+# After a metal change the spares that it used are listed, and only their place is checked.
+SPARES_USED := $(wildcard build/flow/reports/metal_spares.tsv)
+check-layout:
+	CHECK_DEF=$(CHECK_DEF) $(if $(SPARES_USED),CHECK_SPARES_USED=$(SPARES_USED)) \
+	    openroad -exit -no_splash scripts/check_floorplan.tcl
+
+check-layout-case:
+	CHECK_DEF=$(CHECK_DEF) CHECK_FAULTS=1 openroad -exit -no_splash scripts/check_floorplan.tcl
