@@ -74,6 +74,7 @@ $(KEYS)/7_cts.key: $(KEYS)/6_dplace.key
 $(KEYS)/8_groute.key: $(KEYS)/7_cts.key
 $(KEYS)/9_droute.key: $(KEYS)/8_groute.key
 $(KEYS)/10_eco.key: $(KEYS)/9_droute.key
+$(KEYS)/11_metal.key: $(FLOW)/patch.tcl $(BASE_FLOW)/final.def
 $(KEYS)/%.key: FORCE
 	@flow/stage_key.sh $@ $(INPUTS_$*)
 

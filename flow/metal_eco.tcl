@@ -161,6 +161,7 @@ foreach item $items {
     lassign [take_spare [dict get $item cell] [list $x $y]] spare distance
     dict set where [dict get $item id] [centre $spare]
     dict set item spare $spare
+    dict set item spare_name [$spare getName]
     dict set item distance [um $distance]
     lappend used $item
     puts [format "metal: %s %s on %s, %.1f um from its point" [dict get $item cell] [dict get $item id] [$spare getName] [um $distance]]
@@ -283,6 +284,11 @@ foreach item $used {
     move_pin [$spare findITerm QN] $output
     move_pin [$link findITerm SI] $output
     dict set chain_length [dict get $chain_of $link] [expr {$shortest + 1}]
+
+    # Give the flop the new register's name, which equivalence pairs it by; no mask holds a name
+    set spare_name [$spare getName]
+    if {![$spare rename [dict get $item name]]} { error "metal: [$spare getName] cannot take the name [dict get $item name]" }
+    puts "metal: $spare_name renamed [$spare getName]"
     lappend stitched [list [$spare getName] [dict get $chain_of $link] [$link getName] [$leaf getName]]
     puts "metal: [$spare getName] clocked from [$leaf getName], on [dict get $chain_of $link] ahead of [$link getName]"
 }
@@ -317,7 +323,8 @@ foreach id [dict keys $patch_nets] {
     move_pin [$buffer findITerm A] $net
     move_pin [$buffer findITerm Y] $branch
     foreach term $far { move_pin $term $branch }
-    lappend used [dict create id [$net getName]_far cell BUFx2_ASAP7_75t_R kind repeater spare $buffer distance [um $distance]]
+    lappend used [dict create id [$net getName]_far cell BUFx2_ASAP7_75t_R kind repeater spare $buffer \
+        spare_name [$buffer getName] distance [um $distance]]
     incr repeated
     puts [format "metal: %d loads of %s moved onto repeater %s, %.1f um from the driver" [llength $far] [$net getName] \
         [$buffer getName] [um $distance]]
@@ -341,11 +348,11 @@ file copy -force $out/11_metal.odb $out/final.odb
 file copy -force $out/11_metal.def $out/final.def
 write_verilog $out/final.v
 set handle [open $out/reports/metal_spares.tsv w]
-puts $handle "patch\tcell\tspare\tx_um\ty_um\tfrom_point_um"
+puts $handle "patch\tcell\tspare\tx_um\ty_um\tfrom_point_um\tname"
 foreach item $used {
     lassign [centre [dict get $item spare]] x y
-    puts $handle [format "%s\t%s\t%s\t%.3f\t%.3f\t%.1f" [dict get $item id] [dict get $item cell] [[dict get $item spare] getName] \
-        [um $x] [um $y] [dict get $item distance]]
+    puts $handle [format "%s\t%s\t%s\t%.3f\t%.3f\t%.1f\t%s" [dict get $item id] [dict get $item cell] \
+        [dict get $item spare_name] [um $x] [um $y] [dict get $item distance] [[dict get $item spare] getName]]
 }
 close $handle
 set handle [open $out/reports/metal_nets.txt w]

@@ -272,14 +272,24 @@ set used_spares [dict create]
 if {[info exists ::env(CHECK_SPARES_USED)]} {
     set list [open $::env(CHECK_SPARES_USED)]
     foreach line [lrange [split [read $list] "\n"] 1 end] {
-        if {[llength $line] >= 3} { dict set used_spares [lindex $line 2] 1 }
+        if {[llength $line] >= 7} { dict set used_spares [lindex $line 2] [lindex $line 6] }
     }
     close $list
     if {![dict size $used_spares]} { fault "$::env(CHECK_SPARES_USED) lists no spare" }
 }
+# A used spare flop carries the name of the register that it became, so it is found by that name
 set groups [dict create]
 foreach inst $standard {
     if {[regexp {^(spare_g\d+_\d+)_(\w+)$} [$inst getName] -> group suffix]} { dict lappend groups $group [list $suffix $inst] }
+}
+dict for {spare now} $used_spares {
+    if {$now eq $spare} continue
+    set inst [$block findInst $now]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $now]] }
+    if {$inst eq "NULL"} { fault "used spare $spare is not found as $now"; continue }
+    regexp {^(spare_g\d+_\d+)_(\w+)$} $spare -> group suffix
+    dict lappend groups $group [list $suffix $inst]
+    dict set used_spares [$inst getName] $now
 }
 if {[dict size $groups] < $planned_groups} { fault "[dict size $groups] spare groups, $planned_groups planned" }
 set channels [lmap blockage [$block getBlockages] { expr {[$blockage isSoft] ? [$blockage getBBox] : [continue]} }]

@@ -629,6 +629,40 @@ class Design:
     def instance_cell(self, name):
         return self.cells[self.netlist.instances[name].master]
 
+    def support(self, net):
+        """The cut points that a net depends on, as source keys (a net with no driver counts as itself)."""
+        if not hasattr(self, "_support"):
+            self._support = {}
+            self._gate_of = {gate[2]: gate for gate in self.gates}
+        memo = self._support
+        if net in memo:
+            return memo[net]
+        stack = [(net, False)]
+        while stack:
+            current, expanded = stack.pop()
+            if current in memo:
+                continue
+            if current in self.sources:
+                memo[current] = frozenset([self.sources[current]])
+                continue
+            if current.startswith("$const"):
+                memo[current] = frozenset()
+                continue
+            gate = self._gate_of.get(current)
+            if gate is None:
+                memo[current] = frozenset(["undriven:" + current])
+                continue
+            inputs = list(gate[4].values())
+            if expanded:
+                found = frozenset()
+                for source in inputs:
+                    found |= memo[source]
+                memo[current] = found
+            else:
+                stack.append((current, True))
+                stack.extend((source, False) for source in inputs if source not in memo)
+        return memo[net]
+
 
 # Bit-parallel simulation
 
@@ -905,26 +939,32 @@ def design_outputs(design, instance_name):
 # Patch logic from the new netlist
 
 class Candidates:
-    """Layout nets by signature, best first."""
+    """Layout nets by signature, best first.
+
+    Equal signatures only show that two nets agree on the random patterns. A layout net is taken only if it
+    depends on no cut point that the new net lacks, so that a net which differs from it on a corner that no
+    pattern reached, such as a wide AND of other registers, is never taken for it."""
 
     def __init__(self, old, values, mask, barred, depth):
+        self.old = old
         self.mask = mask
-        self.best = {}
+        self.nets = defaultdict(list)
         for net, value in values.items():
             if net.startswith("$") or net in barred or net not in old.driver:
                 continue
             driver = old.driver[net]
             score = (depth.get(net, 0) > 2, depth.get(net, 0), driver[0] == "assign", len(old.loads.get(net, [])), net)
-            current = self.best.get(value)
-            if current is None or score < current[0]:
-                self.best[value] = (score, net)
+            self.nets[value].append((score, net))
+        for entries in self.nets.values():
+            entries.sort()
+        self.refused = 0
 
-    def find(self, value):
-        if value in self.best:
-            return self.best[value][1], False
-        inverse = self.mask ^ value
-        if inverse in self.best:
-            return self.best[inverse][1], True
+    def find(self, value, support=None):
+        for signature, inverted in ((value, False), (self.mask ^ value, True)):
+            for _, net in self.nets.get(signature, []):
+                if support is None or self.old.support(net) <= support:
+                    return net, inverted
+                self.refused += 1
         return None
 
 
@@ -941,7 +981,7 @@ def patch_cones(new, new_values, targets, candidates, new_registers, mask):
         value = new_values.get(net)
         if value is None:
             raise PatchError(f"new netlist net {net} has no value")
-        if value == 0 or value == mask:
+        if (value == 0 or value == mask) and not new.support(net):
             leaves[net] = ("const", 1 if value else 0)
             continue
         source = new.sources.get(net)
@@ -950,7 +990,7 @@ def patch_cones(new, new_values, targets, candidates, new_registers, mask):
             if register in new_registers:
                 leaves[net] = ("flop", register, source.rsplit("/", 1)[1])
                 continue
-        found = candidates.find(value)
+        found = candidates.find(value, new.support(net))
         if found is not None:
             leaves[net] = ("old", found[0], found[1])
             continue
@@ -1493,6 +1533,8 @@ def run(args):
     for key, net in targets:
         cones[key] = patch_cones(new, new_values, [net], candidates, new_registers, simulator.mask)
         inverted = sum(1 for leaf in cones[key][1].values() if leaf[0] == "old" and leaf[2])
+        if candidates.refused:
+            say(f"{key}: {candidates.refused} layout nets of equal signature refused for a wider support")
         say(f"{key}: cone of {len(cones[key][0])} new-netlist gates above {len(cones[key][1])} leaves "
             f"({inverted} inverted)")
 
@@ -1514,7 +1556,7 @@ def run(args):
             base.append((("flop", register, "QN"), new_values[output], new_check[output]))
         if key in old_endpoints:
             own = pin_net(old.netlist, old_endpoints[key])
-            found = candidates.find(old_values[own]) if own in old_values else None
+            found = candidates.find(old_values[own], new.support(net)) if own in old_values else None
             if found:
                 base.insert(0, (("old", found[0], False), old_values[found[0]], old_check[found[0]]))
         pool = []
@@ -1619,6 +1661,18 @@ def run(args):
     patched_points = check.endpoint_values(patched, check.run(patched, fixed_values(patched)))
     new_check = check.endpoint_values(new, check.run(new, fixed_values(new)))
     still, missing, _ = compare(patched_points, new_check)
+
+    # Each patched next state may depend only on cut points that the new one depends on
+    wider = []
+    for key, _ in targets:
+        mine, theirs = patched.endpoints.get(key), new.endpoints.get(key)
+        if mine is None or theirs is None or mine[0] != "state":
+            continue
+        extra = patched.support(mine[2]["D"]) - new.support(theirs[2]["D"])
+        if extra:
+            wider.append(key)
+            say(f"  {key} depends on {len(extra)} cut points that the new netlist's does not, such as {sorted(extra)[0]}")
+    still = still + [key for key in wider if key not in still]
     result = "pass" if not still and not missing else "fail"
     say(f"check: {len(new_check)} compare points, {len(still)} differ, {len(missing)} missing: {result}")
     for key in still + missing:
