@@ -6,10 +6,10 @@
 .PHONY: base metal patch
 
 # Release 1.3 base
-# The release 1.3 layout is built again from its own commit in a tree of its own, so that the change starts
-# from the same database whatever RTL this checkout holds. The flow is deterministic, so the base's final
-# DEF equals the one that release 1.3 signed off.
-BASE_COMMIT := RELEASE_13_COMMIT
+# The release 1.3 layout is built again from the commit that its sign-off ran on, in a tree of its own, so
+# that the change starts from the same database whatever RTL this checkout holds. The flow is deterministic
+# at a fixed thread count, so the base's final DEF equals the one that release 1.3 signed off (run 18).
+BASE_COMMIT := 08b645f689762a6c1471ae3aedcd39efbff13eac
 BASE_TREE := build/base/tree
 BASE_FLOW := $(BASE_TREE)/build/flow
 
