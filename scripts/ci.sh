@@ -40,6 +40,7 @@ step equivalence make ci-equivalence
 step early signoff_step early signoff/rma_engine.toml --early build/flow/placed.def
 step floorplan make ci-floorplan
 step bump-currents make bump-currents-case
+step eco-patch make eco-patch-check
 
 if [ ${#missed[@]} -gt 0 ]; then
   echo "missed: ${missed[*]}"
