@@ -131,6 +131,24 @@ Sign-off IR check at peak        1.76% (12.3 mV) on the worst rail, limit 2.4%  
 
 The own checks read the flow's final extraction, whose capacitance is about 20% above sign-off's, so their standard-cell power is 38.0 mW against sign-off's 37.0 mW. The IR report of the views, on the views' typical parasitics and the workload's activity, gives the same 2.54% on VDD and 1.60% on VSS (views check). Without the workload's activity it fails rather than estimate it: the vectorless estimate, 145 mW of cells, read 3.31% on VDD (release run, run 16).
 
+Changes since release 1.2
+-------------------------
+
+Release 1.3 has the function, ports and constraints of release 1.2 in the same footprint, with spare cells in
+the base layers for later changes in metal alone and the revision of ``ID`` (0x01) from tie cells. The abstract,
+the pins and the bump map are those of release 1.2: the LEF of the views equals release 1.2's byte for byte (run 18). Take the new GDS, netlist, SPEF and
+Liberty, and note the following.
+
+* The block holds 189 groups of 18 spare cells (3,402 cells, 341.7 um2) and eight tie cells beside the revision
+  bits. They are tied and draw leakage alone.
+* The timing models carry new clock arrivals. The core mean is 287.6, 212.2 and 169.8 ps at SS, TT and FF, and
+  the control tree arrives 8.5 ps (SS), 9.8 ps (TT) and 9.5 ps (FF) after it on the views' parasitics, against
+  1.4 to 5.8 ps before. Sign-off reads the control registers 7.3 ps after the core mean at SS and 8.8 ps at FF.
+* The block's worst hold is +6.8 ps at FF, on an SRAM input, and its worst setup +54.4 ps at SS (run 18).
+* The static drop inside the block is 2.59% at 1.25 times peak on VDD (2.54% before).
+* ``ID`` reads 0x524D_4101 as before. Its low byte is the metal revision, which a later change in metal alone
+  raises.
+
 Changes since release 1.1
 -------------------------
 

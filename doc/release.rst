@@ -1,6 +1,87 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 of ``rma_engine`` adds spare cells to the base layers and gives the low byte of ``ID`` a metal
+revision, so that a fix found later can be built in metal alone. Function at the ports and registers is that of
+release 1.2: ``ID`` still reads 0x524D_4101, and the testbench (``tb/``) and the protocol models (``model/``) are
+those of release 1.2, unchanged. The outline, pins and bump map are those of release 1.2, and the abstract is
+the same. It is built from the RTL, layout flow, constraints and sign-off configuration of commit 08b645f.
+
+==============================  ===================================================================================
+Change                          What it gave (runs 17 and 18)
+==============================  ===================================================================================
+Spare cells                     189 groups of 18 RVT cells on a 10.8 um grid (3,402 cells, 341.7 um2, 1.0% of the
+                                core), FIRM and ``dont_touch``, every input tied low. The logic stands a mean of
+                                5.9 um from the nearest group.
+Metal revision                  Each bit of the revision byte comes from a kept tie cell, with a tie cell of the
+                                other value beside it.
+Control logic margin            The downsizing leaves the cells around the ``csr`` and ``csr_core`` registers at
+                                their repaired sizes, so a metal change there keeps its setup.
+Port buffers                    The buffers of the functional ports are ``dont_touch``, so no repair can leave a
+                                port meeting logic directly.
+Pins                            The floorplan places every pin from release 1.2's pin map, so the abstract does not
+                                follow the netlist's order.
+==============================  ===================================================================================
+
+Content
+~~~~~~~
+
+=========================  ===================================================================================
+Item                       Source
+=========================  ===================================================================================
+RTL                        ``rtl/`` at commit 08b645f: release 1.2's with the ``revision_id`` wrapper
+Testbench                  ``tb/`` as in release 1.2, unchanged
+Protocol models            ``model/`` as in release 1.2, unchanged
+Constraints                ``constraints/``, modes ``func`` and ``shift``, unchanged
+Layout                     ``make signoff`` at commit 08b645f in a fresh clone, run 18
+Sign-off                   Run 18, ``SIGNOFF PASS`` with ``--record`` from an empty build, figures in
+                           ``runs/signoff.csv``
+Own checks                 Run 18: reset, SLVT, idle power, IR at 1.25 x peak, scan shift simulation
+Hand-off views             ``make views`` in the same clone, read back by ``make views-check``
+=========================  ===================================================================================
+
+You rebuild release 1.3 from a clean checkout of commit 08b645f, or of a later commit of release 1.3, with
+``make signoff`` and then ``make views``. Release 1.4's make rules build this layout again from commit 08b645f
+as the base of their metal-only change.
+
+Figures
+~~~~~~~
+
+==========================================  ====================================  ========
+Figure                                      Value                                 Run
+==========================================  ====================================  ========
+Setup slack, SS, ``func`` and ``shift``     +54.4 ps, +943.0 ps                   18
+Hold slack, FF and SS                       +6.8 ps, +16.9 ps                     18
+Clock skew, port skew                       29.7 ps, 12.0 ps                      18
+``ctrl_clk`` mean against core, SS / FF     +7.3 ps / +8.8 ps                     18
+Power at the workload, SRAMs included       59.2 mW (22.0 mW of SRAMs)            18
+Standard-cell power at the workload         37.16 mW, spares 0.00 mW              18
+Idle standard-cell power                    1.7% of full load                     18
+IR drop, peak / 1.25 x peak                 1.63% / 2.59%                         18
+Worst bump at peak, VDD / VSS               18.35 mA / 14.06 mA                   18
+Cells, synthesized / placed                 59,720 / 72,944                       18
+Spare cells                                 3,402 in 189 groups, 341.7 um2        18
+Hold cells                                  1,348                                 18
+Die                                         158.112 x 226.800 um                  18
+Mutants caught                              30 of 30 / 20 of 20                   18
+==========================================  ====================================  ========
+
+Open items
+~~~~~~~~~~
+
+- Standard-cell power is 37.16 mW, 0.12 mW over release 1.2's 37.04 mW, and 1,348 hold cells exceed the 1,298
+  of the floor (run 18 gives the causes: the spares' 1.0% of the core, 1.1% more wire, the kept port buffers and
+  control logic).
+- Setup at SS fell from +58.5 to +54.4 ps, on an SRAM read, and the control tree arrives 7.3 ps (SS) and 8.8 ps
+  (FF) after the core mean, so the tolerance between the clock pins narrows (integration notes).
+- The release bars were not applied, and no plain ``make signoff`` with the record compared ran on this release.
+- The testbench and protocol models are unchanged, so the open items of release 1.2 on verification stand: the
+  load clock gate check on the RTL with one seed, payload outputs unknown until their first transfer, the fence
+  release in exactly 7 cycles, and no simulation of the counter carry past 2^32 (release 1.4 adds it).
+
 Release 1.2
 -----------
 

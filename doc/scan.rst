@@ -42,6 +42,17 @@ loads becomes the port's net. Repair then buffers the port as it does every othe
 Both stitches stop if a scan flop is left off a chain, if a chain is more than one flop off the mean length,
 or if a scan enable does not reach ``scan_en``. They report each chain's length and its wire between flops.
 
+Spare flops
+~~~~~~~~~~~
+
+From release 1.3 the base layers hold 189 spare ``SDFHx1`` flops (specification, spare cells and metal
+revision). Their inputs, the scan input and scan enable included, are tied low and their outputs are open, so
+both stitches leave them out, and the chain description lists none of them (``scan_chains.py`` reports their
+count). A metal change that uses one puts it on a chain by reconnecting three pins: its scan input takes the
+scan net of a link, the next flop's scan input takes its output, and its scan enable takes the next flop's.
+The chain grows by one cell, and the description and the shift simulation are written again from the changed
+layout. The floorplan check skips a spare flop only while its scan input is on its tie net.
+
 Re-stitch by clock leaf
 ~~~~~~~~~~~~~~~~~~~~~~~
 

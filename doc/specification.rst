@@ -293,7 +293,7 @@ Power grid and bumps
 
 Signals route on M1 to M7. M8 and M9 carry power only. The grid has M1 and M2 rails, sparse M7 straps that leave M3 to M6 to the buses in the middle band, coarse M5, M6 and M7 straps over the macros, and dense wide straps on M8 and M9.
 
-VDD and VSS bumps alternate at a 50 um pitch in both directions and land on M9, so the nearest bump of the same rail is 70.7 um away on the diagonal. The bump map is written by the project and read by both the grid script and the IR analysis, and each bump is modeled as the M9 strap points under its pad. The array is centered on the outline with every 20 um pad on the die, because a pad past the edge would land on a neighbour's area in the chip's bump array. The 165.024 x 237.600 um die of releases 1.0 and 1.1 held 4 columns and 5 rows, ten bumps per rail (run 02), and its outer pads reached 2.5 um past the west and east edges. Four columns need 170 um of width, so the 158.112 x 226.800 um die of release 1.2 holds 3 columns and 5 rows, 29.1 um from the west and east edges and 13.4 um from the south and north edges: 8 VDD bumps and 7 VSS bumps. At 1.25 times the release 1.1 peak of 59.5 mW (37.5 mW of standard cells and 22.0 of SRAM, run 12), 74.4 mW, the rails carry 106 mA at 0.7 V, a mean of 13.3 mA per VDD bump and 15.2 mA per VSS bump. The bumps at the edges of the array feed a larger share of the die than the inner ones, so the worst bump carries more than the mean (estimated at about 18 mA). The power density rises with the smaller die from 1.5 to 1.7 W/mm\ :sup:`2`.
+VDD and VSS bumps alternate at a 50 um pitch in both directions and land on M9, so the nearest bump of the same rail is 70.7 um away on the diagonal. The bump map is written by the project and read by both the grid script and the IR analysis, and each bump is modeled as the M9 strap points under its pad. The array is centered on the outline with every 20 um pad on the die, because a pad past the edge would land on a neighbour's area in the chip's bump array. The 165.024 x 237.600 um die of releases 1.0 and 1.1 held 4 columns and 5 rows, ten bumps per rail (run 02), and its outer pads reached 2.5 um past the west and east edges. Four columns need 170 um of width, so the 158.112 x 226.800 um die of release 1.2 holds 3 columns and 5 rows, 29.1 um from the west and east edges and 13.4 um from the south and north edges: 8 VDD bumps and 7 VSS bumps. At 1.25 times the release 1.1 peak of 59.5 mW (37.5 mW of standard cells and 22.0 of SRAM, run 12), 74.4 mW, the rails carry 106 mA at 0.7 V, a mean of 13.3 mA per VDD bump and 15.2 mA per VSS bump. The bumps do not share the load evenly. From the segment currents of sign-off's IR check (``make bump-currents``), at the peak of run 16 the worst VDD bump (B2_0, on the west column beside the middle) carried 18.3 mA against a mean of 10.6 mA, 1.73 times, or 22.9 mA at 1.25 times peak, and the worst VSS bump (B1_2) 14.0 mA against 12.1 mA. The power density rises with the smaller die from 1.5 to 1.7 W/mm\ :sup:`2`.
 
 The limit is 3% static drop per rail at 1.25 times peak power. Static drop scales with current, so it is held as 2.4% at the power of the peak workload, which is the figure the sign-off IR check measures. Peak load is the sustained run of back-to-back 64-byte puts across all counter banks with every macro busy. The first estimate was 40 to 60 mW of standard cells and 22 mW of macros. With the activity of ``test=workload`` the routed block draws 55.3 mW in standard cells at sign-off (run 08, 57.5 mW in run 05), so peak power is about 77 mW, or 2.0 W/mm\ :sup:`2` on the die. At 0.7 V each VDD bump then carries about 11 mA.
 
@@ -310,6 +310,8 @@ Release 1.1, own check, 1.25 x peak (run 12)                  1.49%       1.53% 
 Release 1.1, sign-off check at peak (run 12)                  1.24%       <= 1.24%    2.4%
 Release 1.2, 3 x 5 bumps, own check, 1.25 x peak (run 16)     2.54%       1.60%       3%
 Release 1.2, sign-off check at peak (run 16)                  1.76%       <= 1.76%    2.4%
+Release 1.3, own check, 1.25 x peak (run 18)                  2.59%       1.60%       3%
+Release 1.3, sign-off check at peak (run 18)                  1.63%       <= 1.63%    2.4%
 ============================================================  ==========  ==========  ==========
 
 The own check counts the macros at the specification's 22.0 mW. In run 05 the sign-off check failed because it read the kit's macro Liberty, whose placeholder internal power (5.4 mW a register file, 2.7 mW a RAM) came on top of the specification's figures, so the macros drew 71.9 mW for 22.0. With the flow's copies it passes at 1.17%, the worst rail (run 06).
@@ -324,7 +326,7 @@ What a metal change needs
 
 The overflow flag is one register in ``csr_core`` on the free-running core clock, with a synchronous reset and a next state that sets it on a dropped entry and clears it on the read of an empty log. The read multiplexer of ``IRQ_STATUS`` bit 1 gains one term in front of ``rdata_q[1]``, and the revision moves two nets from one tie cell to another. Synthesis merges the log's fit tests into the adders of the log counter, so few of the terms exist as nets of their own. On the trial layout the patch script (``scripts/eco_patch.py``) builds the change from 15 existing nets with one flop and 13 gates (5 NOR2, 3 AOI21, 3 inverters and 2 OAI21), 3 of them for the read term. Built from the new netlist's logic alone it would take about 30.
 
-The change reads nets whose drivers must keep their setup margin under the added load. A tap of about 1.5 fF (an input pin and 5 um of wire) costs an SDFHx1 output about 12 ps at SS. The routed ECO stage therefore leaves the cells around the ``csr`` and ``csr_core`` registers at the sizes that repair gave them, rather than downsizing them. On the trial layout the paths through the log state and operation registers then keep 64 to 92 ps at SS, where downsizing had left 51 to 76 ps.
+The change reads nets whose drivers must keep their setup margin under the added load. A tap of about 1.5 fF (an input pin and 5 um of wire) costs an SDFHx1 output about 12 ps at SS. The routed ECO stage therefore leaves the cells around the ``csr`` and ``csr_core`` registers at the sizes that repair gave them, rather than downsizing them. On the third trial layout the paths through the log state and operation registers then kept 64 to 92 ps at SS, where downsizing had left 51 to 76 ps (run 17).
 
 ``IRQ_STATUS`` reads the core domain's levels directly, as bit 0 always has, so the flag's path to ``rdata_q[1]`` is timed from the core clock at 1.0 ns. On the trial layout the log control stands in the middle band and the read multiplexer of bit 1 about 80 um away. That connection costs about 110 ps at SS against several hundred picoseconds of slack on the path, so it needs no repeater. Where a longer connection lacks the slack, a spare buffer at its middle serves as one.
 
@@ -360,7 +362,7 @@ The groups stand on a grid of 10.8 um (200 sites across and 40 rows up), centred
 
 Of the 14 by 20 grid points, those inside a macro, its 1.08 um halo or a pin channel get no group, since the channels hold the pin escapes and the hold buffers of the macro inputs. A point finds the nearest row with a free run within 6 rows and 6 um. On the release 1.2 floorplan that leaves 189 groups: 3,402 cells with 189 flops and 2,268 gates, 341.7 um\ :sup:`2` or 1.0% of the core, and 0.30 uW of leakage at TT (3.4 uW at SS), against 37 mW of standard-cell power and an idle limit of 15% of full load. The synthesized utilization, which the floorplan check holds to 51 to 53%, counts no spare, and the placed utilization rises by 1.0 point.
 
-On the trial layout the 68,303 logic cells stand a mean of 6.0 um from the nearest group (95% within 9.8 um and 99% within 16.2 um). The farthest are buffers in the pin channels of the descriptor macros, up to 64 um away. The ``csr_core`` registers are a mean of 5.7 um from a group and the ``csr`` registers 5.9 um. Every region has groups: the middle band, the strips beside the descriptor row, the strip west of the register files and the rows above them. ``make spare-spread`` gives these figures for a layout.
+The release layout of release 1.3 (run 18) holds the 189 groups, every cell in its place from the spare stage. Its 68,930 logic cells stand a mean of 6.0 um from the nearest group (95% within 9.9 um and 99% within 21.4 um). The farthest are buffers in the pin channels of the descriptor macros, up to 63 um away. The ``csr_core`` registers are a mean of 5.4 um from a group and the ``csr`` registers 6.3 um. Every region has groups: the middle band, the strips beside the descriptor row, the strip west of the register files and the rows above them. ``make spare-spread`` gives these figures for a layout.
 
 Placement rule
 ~~~~~~~~~~~~~~

@@ -6,11 +6,12 @@ behind tie cells and spare cell groups in the base layers, on the release 1.2 ou
 trial ran the flow from synthesis to GDS in a scratch tree at 8 threads (about 6 minutes) and parts of the
 sign-off run on its layout. Design review M1 to M12 read the first of them.
 
-.. image:: 17-spare-trials.png
+.. image:: 18-release-1.3.png
    :width: 240
 
 The picture shows the fourth trial by unit, with each spare cell drawn in white three pixels tall, so the grid
-of 189 groups shows as short white lines. No group stands in a macro, a halo or a pin channel.
+of 189 groups shows as short white lines. No group stands in a macro, a halo or a pin channel. The release run
+(run 18) built the same layout again, to the byte of ``final.def``.
 
 First plan
 ----------

@@ -13,3 +13,5 @@ run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 14-outline-trials,2026-12-21,routed layout and ECO (flow timing; sign-off in run 15),50.6,0.0,5.2,0 (global route; 6 tracks over the adjusted capacity),0,20375,69001
 15-outline-signoff,2026-12-21,whole sign-off with --record (SIGNOFF PASS; first run FAIL: goals and record),58.5,0.0,5.6,0 (global route; 6 tracks over the adjusted capacity),0,20376,69037
 16-release-1.2,2026-12-21,whole sign-off of release 1.2 from a fresh clone (SIGNOFF PASS; again with --record),58.5,0.0,5.6,0 (global route; 6 tracks over the adjusted capacity),0,20376,69037
+17-spare-trials,2026-12-21,routed layout and ECO of the spare trials (flow timing; parts of sign-off),50.6,0.0,8.6,0 (global route),0,20769,73011
+18-release-1.3,2026-12-21,whole sign-off of release 1.3 from a fresh clone with --record (SIGNOFF PASS),54.4,0.0,6.8,0 (global route; 19 tracks over the adjusted capacity),0,20748,72944
