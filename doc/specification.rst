@@ -381,6 +381,19 @@ Metal revision
 
 The revision byte of ``ID`` comes from eight tie cells in the ``revision_id`` wrapper, one for each bit, which synthesis keeps as instantiated cells. The spare stage adds a tie cell of the other value, with its output open, that placement puts beside each, and detailed placement fixes both. One metal change then moves a bit's net from one to the other. Release 1.3 reads 0x01 and release 1.4 0x02.
 
+The change of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 adds the log overflow flag and sets the revision to 0x02 in metal alone, on the release 1.3 layout
+(runs 19 and 20). The patch script built the change from 15 nets of the layout with 13 gates and one flop, the
+metal stage placed them on the nearest spares of 8 groups and added 4 spare buffers where a patch net reached
+farther than 30 um, so 18 spares were used, and routed 46 nets again. The flag's flop stands in the middle band
+beside the log control, takes a leaf of the free-running core clock and joins the chain of ``scan_out[3]``,
+which grows from 1,356 to 1,357 cells. The read term of ``IRQ_STATUS`` bit 1 stands near the read multiplexer
+of ``csr``, about 100 um from the flop, which reaches it through a spare buffer. No cell is added, removed, moved or resized, and every base
+layer, M8, M9 and the vias V7 and V8 are unchanged, so the change needs the masks of M1 to M7 and of the vias
+V1 to V6.
+
 Budgets
 -------
 

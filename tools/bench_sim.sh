@@ -11,6 +11,6 @@ run=$1
 shift
 
 # BENCH_DESIGN may name other design file lists, as for tb/run.sh
-lists="${BENCH_DESIGN:-rtl/files.f sim/files.f} tb/files.f"
+lists="${BENCH_DESIGN:-rtl/files.f sim/files.f} tb/files.f tb/probes.f"
 exec poppy sim $(printf -- '-f %s ' $lists) --top rma_tb --timescale 1ns/1ps --threads 4 \
   +test="$run" "$@" +period_ns=1.0
