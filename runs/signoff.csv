@@ -25,8 +25,8 @@ rma_engine,exceptions,6
 rma_engine,hold_slack_ns,0.006801
 rma_engine,max_delays_ns,3
 rma_engine,period_ns,1
-rma_engine,power_mw,59.1906
-rma_engine,setup_slack_ns,0.05441
-rma_engine,synth_cells,59720
-rma_engine,timed_endpoints,91690
-rma_engine,wire_length_um,623458
+rma_engine,power_mw,59.1944
+rma_engine,setup_slack_ns,0.053756
+rma_engine,synth_cells,59839
+rma_engine,timed_endpoints,91694
+rma_engine,wire_length_um,624128
