@@ -368,9 +368,10 @@ report_timing_summary metal
 write_timing_reports metal
 
 # Stop on a floor that the change breaks
-# Setup at SS keeps the release floor of 50 ps as sign-off reads it, which on the release 1.3 layout read
-# 6.1 ps or more above the flow on its 20 worst ends (run 18), so the flow must read 44 ps. Hold at FF keeps
-# the sign-off floor of 2.9 ps, and no pin may exceed its slew or capacitance limit.
+# Setup at SS must keep the release floor of 50 ps as sign-off reads it. On the worst logic ends of the release
+# 1.3 layout the flow read 4.2 to 6.8 ps below sign-off (run 18), so the stage stops under 44 ps in the flow and
+# leaves the floor to sign-off. Hold at FF keeps the sign-off floor of 2.9 ps, and no pin may exceed its slew
+# or capacitance limit.
 set figures [eco_figures]
 puts "metal: $figures"
 if {[dict get $figures setup_ps] < 44 || [dict get $figures hold_ps] < 2.9 || [dict get $figures slew] ||
