@@ -102,25 +102,35 @@ def main():
     if args.spares:
         used = set()
         if args.used:
-            used = {line.split("\t")[2] for line in open(args.used).read().splitlines()[1:] if line.strip()}
+            for line in open(args.used).read().splitlines()[1:]:
+                fields = line.split("\t")
+                if len(fields) < 3:
+                    continue
+                # A used flop may carry the name of the register that it became
+                used.update(fields[2:3] + fields[6:7])
             if not used:
                 sys.exit(f"picture: {args.used} lists no spare")
         count = 0
         for name, master, x, y in placed:
             clean = name.replace("\\", "")
-            if not clean.startswith("spare_"):
+            if not clean.startswith("spare_") and clean not in used:
                 continue
             count += 1
-            value = USED_SPARE if clean in used else SPARE
             x0 = (int(x) / units - die[0]) / scale
             y0 = (int(y) / units - die[1]) / scale
             w, _ = sizes.get(master, (scale, scale))
+            if clean in used:
+                # A used spare is drawn as a square of 7 pixels, so that it shows at this scale
+                for row in range(max(0, int(y0) - 3), min(height, int(y0) + 4)):
+                    for column in range(max(0, int(x0) - 3), min(width, int(x0) + 4)):
+                        pixels[height - 1 - row][column] = USED_SPARE
+                continue
             for row in range(max(0, int(y0) - 1), min(height, int(y0) + 2)):
                 for column in range(int(x0), min(width, int(x0 + w / scale) + 1)):
-                    pixels[height - 1 - row][column] = value
+                    pixels[height - 1 - row][column] = SPARE
         if not count:
             sys.exit("picture: --spares, but the layout holds no spare")
-        print(f"picture: {count} spare cells marked, {len(used)} of them used")
+        print(f"picture: {count} spare cells marked, {sum(1 for n, _, _, _ in placed if n.replace(chr(92), '') in used)} of them used")
 
     # Mark pins
     for name, x, y in pins:
