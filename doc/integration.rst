@@ -3,7 +3,7 @@ Integration
 
 ``rma_engine`` is a flat hard macro with its own power grid, fed from bumps directly above it. It holds 69,037 placed cells and 11 SRAM macros (run 16). You connect two clocks, two resets, the scan ports and four bus interfaces, and you place the block so that each interface faces its neighbor. The die is 158.112 x 226.800 um (run 16). Ports, registers and the behavior of each reset at the ports are specified in the interface specification. This document gives what you need at the boundary.
 
-Every figure names the run that made it. The runs are recorded under ``runs/``. Run 16 is the sign-off run of release 1.2, run 12 that of release 1.1 and run 08 that of release 1.0. Figures marked "views check" were measured by ``make views-check`` on the layout of run 16. `Changes since release 1.1`_ lists what an integrator of the earlier release must redo.
+Every figure names the run that made it. The runs are recorded under ``runs/``. Run 20 is the sign-off run of release 1.4, run 18 that of release 1.3, run 16 that of release 1.2, run 12 that of release 1.1 and run 08 that of release 1.0. Where a section below names run 16, its figures were not measured again for releases 1.3 and 1.4, whose own figures stand in `Changes since release 1.3`_ and `Changes since release 1.2`_. Figures marked "views check" were measured by ``make views-check`` on the layout of run 16. `Changes since release 1.1`_ lists what an integrator of the earlier release must redo.
 
 Clocks
 ------
@@ -74,7 +74,7 @@ Port          Dir  Width  Use
 ``scan_out``  out  16     Chain outputs
 ============  ===  =====  ==================================
 
-The block has two modes. In ``func`` you must hold ``scan_en`` low. In ``shift`` ``scan_en`` is high, every clock gate inside is held open, and the 16 chains shift at 100 MHz with both clocks running. Every register is in a chain. The chain description of the final layout holds 21,710 cells, 14 chains of 1,357 cells and two of 1,356, and one lockup latch (views check). The latch is ``scan_lockup_10``, a ``DLLx1_ASAP7_75t_R`` in chain 10 where the chain passes from ``ctrl_clk`` to ``clk``, and it is transparent while its launching clock is low. One load takes 1,357 shift cycles, 13.6 us at 100 MHz. Scan ports have 4.0 ns input and output budgets against the 10 ns shift clock.
+The block has two modes. In ``func`` you must hold ``scan_en`` low. In ``shift`` ``scan_en`` is high, every clock gate inside is held open, and the 16 chains shift at 100 MHz with both clocks running. Every register is in a chain. The chain description of the final layout of release 1.4 holds 21,711 cells, 15 chains of 1,357 cells and one of 1,356, and one lockup latch (run 20). The latch is ``scan_lockup_10``, a ``DLLx1_ASAP7_75t_R`` in chain 10 where the chain passes from ``ctrl_clk`` to ``clk``, and it is transparent while its launching clock is low. One load takes 1,357 shift cycles, 13.6 us at 100 MHz. Scan ports have 4.0 ns input and output budgets against the 10 ns shift clock.
 
 The cells are SDFH flops, which invert from the scan input into their state. The chain description lists, for every chain, the ordered cells with the inversions before each, as the tester flow needs them to translate cell data into shift data. The scan guide describes its format. The shift simulation loaded and unloaded every chain of the final netlist through the hand-off copy of the description without a mismatch, and failed on every cell with a corrupted copy (views check).
 
@@ -130,6 +130,30 @@ Sign-off IR check at peak        1.76% (12.3 mV) on the worst rail, limit 2.4%  
 ===============================  ===================================================  ===================
 
 The own checks read the flow's final extraction, whose capacitance is about 20% above sign-off's, so their standard-cell power is 38.0 mW against sign-off's 37.0 mW. The IR report of the views, on the views' typical parasitics and the workload's activity, gives the same 2.54% on VDD and 1.60% on VSS (views check). Without the workload's activity it fails rather than estimate it: the vectorless estimate, 145 mW of cells, read 3.31% on VDD (release run, run 16).
+
+Changes since release 1.3
+-------------------------
+
+Release 1.4 changes the block in metal alone, on the release 1.3 layout. Every base layer (the wells, the
+threshold implants, the gates, the active area and the contacts V0), the placement of every cell, the pins, the
+outline and the power grid on M8 and M9 with its vias V7 and V8 are unchanged, so a chip that carries release 1.3
+takes release 1.4 by a change of the masks M1 to M7 and V1 to V6 alone. The abstract (LEF), the footprint, the
+pins and the bump map are unchanged: the LEF of the views and the bump map equal release 1.3's, and release
+1.2's, byte for byte (run 20). Take the new GDS, netlist, SPEF and Liberty.
+
+For software, ``ID`` reads 0x524D_4102 (revision 0x02), and ``IRQ_STATUS`` bit 1 is the log overflow flag:
+it is set when an error entry is dropped because the log is full and cleared by an ``ERR_LOG`` read that returns
+the empty entry. ``irq`` is unchanged. The interface specification gives its behaviour across resets and where a
+read and a new entry meet in one cycle.
+
+The chain of ``scan_out[3]`` grows from 1,356 to 1,357 cells with the flag's flop, so take the new chain
+description (``rma_engine.stil``) for the tester.
+
+The timing models change only where the touched nets do. The mean clock arrivals that the budgets count from are
+those of release 1.3 to 0.1 ps (287.6, 212.2 and 169.8 ps for ``clk`` and 296.1, 222.0 and 179.3 ps for
+``ctrl_clk`` at SS, TT and FF), and the earliest to latest ``clk`` arrivals are 198.2 to 302.9 ps at SS, 152.4 to
+223.9 ps at TT and 126.6 to 179.8 ps at FF. The block's worst setup is +53.8 ps at SS, on the path into the error
+counters, and its worst hold +6.8 ps at FF, as in release 1.3 (run 20).
 
 Changes since release 1.2
 -------------------------

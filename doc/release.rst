@@ -1,6 +1,101 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 of ``rma_engine`` is the first change in metal alone: the log overflow flag in ``IRQ_STATUS`` bit 1
+and the metal revision 0x02 in ``ID``, built on the spare cells of the release 1.3 layout. Every base layer,
+the placement of every cell, the pins, the outline and the power grid of release 1.3 are unchanged, so only the
+masks of M1 to M7 and of the vias V1 to V6 change. The RTL, the reference model and the testbench change with
+the register behaviour (interface specification, log overflow). It is built from commit da53d67, whose make
+rules rebuild the release 1.3 layout from commit 08b645f and change it in metal.
+
+==============================  ===================================================================================
+Change                          What it gave (runs 19 and 20)
+==============================  ===================================================================================
+Log overflow flag               ``IRQ_STATUS`` bit 1, set when an error entry is dropped because the log is full,
+                                cleared by an ``ERR_LOG`` read that returns the empty entry. One flop and 13 gates on
+                                spares of 8 groups, with 4 spare buffers as repeaters.
+Revision                        ``ID`` reads 0x524D_4102: the nets of bits 0 and 1 moved to their partner tie cells.
+Metal stage                     ``flow/metal.mk`` rebuilds the base from its commit, ``scripts/eco_patch.py`` works
+                                out the patch, and ``flow/metal_eco.tcl`` reconnects spares and routes the touched
+                                nets alone (46). Sign-off's ``[frozen]`` section holds the base layers, pins, pin
+                                order, outline, ports and the layers M8, M9, V7 and V8 against the base.
+Testbench                       The errors run checks the flag with room, with a full log, with several entries in
+                                one cycle and with entries in the cycle of a read of a full log and of the clearing
+                                read; the reset runs check it across each reset alone. A counter carry run checks
+                                the count and ``CNT_LO``/``CNT_HI`` across 2^32 and 2^40.
+==============================  ===================================================================================
+
+Content
+~~~~~~~
+
+=========================  ===================================================================================
+Item                       Source
+=========================  ===================================================================================
+RTL                        ``rtl/`` at commit da53d67 (``csr_core``: the flag; ``csr``: its read, revision 0x02)
+Base                       The release 1.3 layout, rebuilt from commit 08b645f by ``make base`` in
+                           ``build/base/tree``, equal to run 18's ``final.def``
+Testbench                  ``tb/`` at commit da53d67, 12 runs and the counter carry run
+Constraints                ``constraints/``, unchanged
+Layout                     ``make signoff`` at commit da53d67 in a fresh clone, run 20
+Sign-off                   Run 20, ``SIGNOFF PASS`` with ``--record`` from an empty build, ``[frozen]`` passed
+Own checks                 Run 20: reset, SLVT, idle power, IR at 1.25 x peak, the floorplan check with the
+                           used spares, scan shift simulation
+Hand-off views             ``make views`` in the same clone, read back by ``make views-check``
+=========================  ===================================================================================
+
+You rebuild release 1.4 from a clean checkout of commit da53d67 or later with ``make signoff``, which builds the
+release 1.3 base first, and then ``make views``. The base netlist is not committed: it is the synthesis of the
+RTL of commit 08b645f, which the base tree builds again.
+
+Figures
+~~~~~~~
+
+==========================================  ====================================  ========
+Figure                                      Value                                 Run
+==========================================  ====================================  ========
+Setup slack, SS, ``func`` and ``shift``     +53.8 ps, +943.0 ps                   20
+Hold slack, FF and SS                       +6.8 ps, +17.0 ps                     20
+Clock skew, port skew                       29.7 ps, 12.0 ps                      20
+``ctrl_clk`` mean against core, SS / FF     +7.3 ps / +8.8 ps                     20
+Power at the workload, SRAMs included       59.2 mW (22.0 mW of SRAMs)            20
+Standard-cell power at the workload         37.17 mW                              20
+Idle standard-cell power                    1.7% of full load                     20
+IR drop, peak / 1.25 x peak                 1.63% / 2.59%                         20
+Cells, synthesized / placed                 59,839 / 72,944                       20
+Spares used / left                          18 / 3,384 (and 2 revision ties)      20
+Nets routed again                           46                                    20
+Masks changed                               M1 to M7, V1 to V6                    20
+Mutants caught, testbench alone             28 of 30 / 19 of 20                   20
+==========================================  ====================================  ========
+
+Open items
+~~~~~~~~~~
+
+- Setup at SS is +53.8 ps, 0.6 ps below release 1.3: the change loads the error event registers, and the
+  path into the 32-bit error counters is now the worst of the block.
+- The own checks of the release run could not simulate the netlist until the core probe left the bench's file
+  list (commit 614737c); they then passed on the same layout.
+- The floors that release 1.3 missed stand: standard-cell power 0.13 mW over release 1.2's and 1,348 hold cells
+  for at most 1,298.
+- The counter carry run stands outside the testbench that the release bars count, and no drawn mutant falls in
+  the new logic (run 19 planted 15 by hand, all caught).
+- The release bars were not applied, and no plain ``make signoff`` with the record compared followed the
+  recorded run.
+
+Rebuilding releases 1.3 to 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 is rebuilt from a fresh clone of commit 08b645f with ``make signoff`` and then ``make views``; the
+base tree of release 1.4 does the same. Release 1.2 is rebuilt from a fresh clone of commit 324a48f (or 4b54517
+for its layout alone) in the same way; its layout is also the one that the pin map of release 1.3 was written
+from. Release 1.1 is rebuilt from commit 0e37145 and release 1.0 from commit 28ada09. The locked limits have since
+moved the die area goal to the outline of release 1.2, so the sign-off of releases 1.1 and 1.0 fails the lock
+check and the die area goal in a clone of their commits, while every other figure stands as runs 08 and 12 record
+it.
+
 Release 1.3
 -----------
 
