@@ -82,8 +82,8 @@ Open items
   for at most 1,298.
 - The counter carry run stands outside the testbench that the release bars count, and no drawn mutant falls in
   the new logic (run 19 planted 15 by hand, all caught).
-- The release bars were not applied, and no plain ``make signoff`` with the record compared followed the
-  recorded run.
+- The release bars were not applied. A plain ``make signoff`` of the final commit 96e49a3 passed with the
+  record compared (run 20).
 
 Rebuilding releases 1.3 to 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

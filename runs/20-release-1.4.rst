@@ -134,6 +134,15 @@ failing as it must. The LEF and the bump map equal release 1.3's and release 1.2
 The mean clock arrivals of the SDC equal release 1.3's (``clk`` 287.6, 212.2 and 169.8 ps, ``ctrl_clk`` 296.1,
 222.0 and 179.3 ps at SS, TT and FF), and the Liberty models' clock arrivals differ from them by at most 0.02 ps.
 
+Plain run with the record compared
+----------------------------------
+
+A fresh clone of the final commit of this release (96e49a3), whose later commits change documents, the
+metal stage's comments and the bench file list, then ran a plain ``make signoff`` with ``build/`` empty. It built
+the base and the metal change to the byte of this run's ``final.def`` and ended ``SIGNOFF PASS`` with the
+record compared against the figures above (30 passed, record 33 of 33), the own checks 10 of 10 and the scan shift simulation
+passing, in 47 minutes.
+
 What went unchecked
 -------------------
 
@@ -141,7 +150,6 @@ What went unchecked
   and 28 of 30 (93.3%) by the testbench alone, above the release bar of 85%. No mutant of the standard draw,
   nor of the draws of seeds 2 and 3, fell in the new logic; 15 mutants planted by hand in it were all caught by
   the new checks (run 19).
-* No plain ``make signoff`` with the record compared ran on this release.
 * The counter carry run is an extra bench, which the release bars leave out, because sign-off refuses the bind
   into the register file model that loads the counters in the testbench.
 * As before: the DRC deck on a part of the windows, empty SRAM abstracts in the GDS, typical-only SRAM views,
