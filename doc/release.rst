@@ -40,7 +40,8 @@ Base                       The release 1.3 layout, rebuilt from commit 08b645f b
 Testbench                  ``tb/`` at commit da53d67, 12 runs and the counter carry run
 Constraints                ``constraints/``, unchanged
 Layout                     ``make signoff`` at commit da53d67 in a fresh clone, run 20
-Sign-off                   Run 20, ``SIGNOFF PASS`` with ``--record`` from an empty build, ``[frozen]`` passed
+Sign-off                   Run 20, ``SIGNOFF PASS`` with ``--record`` from an empty build, ``[frozen]`` passed,
+                           and run 21, ``SIGNOFF PASS`` at the release bars with the record compared
 Own checks                 Run 20: reset, SLVT, idle power, IR at 1.25 x peak, the floorplan check with the
                            used spares, scan shift simulation
 Hand-off views             ``make views`` in the same clone, read back by ``make views-check``
@@ -82,8 +83,9 @@ Open items
   for at most 1,298.
 - The counter carry run stands outside the testbench that the release bars count, and no drawn mutant falls in
   the new logic (run 19 planted 15 by hand, all caught).
-- The release bars were not applied. A plain ``make signoff`` of the final commit 96e49a3 passed with the
-  record compared (run 20).
+- A plain ``make signoff`` of the final commit 96e49a3 passed with the record compared (run 20), and one of
+  commit 6c1de50 at the release bars (run 21). The testbench alone catches 28 of 30 and 19 of 20 mutants. The
+  three survivors hold a clock gate enable at 1, and only the extra benches catch them.
 
 Rebuilding releases 1.3 to 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -133,7 +135,8 @@ Protocol models            ``model/`` as in release 1.2, unchanged
 Constraints                ``constraints/``, modes ``func`` and ``shift``, unchanged
 Layout                     ``make signoff`` at commit 08b645f in a fresh clone, run 18
 Sign-off                   Run 18, ``SIGNOFF PASS`` with ``--record`` from an empty build, figures in
-                           ``runs/signoff.csv``
+                           ``runs/signoff.csv``, and run 21, ``SIGNOFF PASS`` at the release bars with the
+                           record compared
 Own checks                 Run 18: reset, SLVT, idle power, IR at 1.25 x peak, scan shift simulation
 Hand-off views             ``make views`` in the same clone, read back by ``make views-check``
 =========================  ===================================================================================
@@ -172,7 +175,8 @@ Open items
   control logic).
 - Setup at SS fell from +58.5 to +54.4 ps, on an SRAM read, and the control tree arrives 7.3 ps (SS) and 8.8 ps
   (FF) after the core mean, so the tolerance between the clock pins narrows (integration notes).
-- The release bars were not applied, and no plain ``make signoff`` with the record compared ran on this release.
+- The release run used ``--record``. A later ``make signoff`` of commit 8a9fedb at the release bars passed with
+  the record compared (run 21), with the same three mutant survivors as release 1.4.
 - The testbench and protocol models are unchanged, so the open items of release 1.2 on verification stand: the
   load clock gate check on the RTL with one seed, payload outputs unknown until their first transfer, the fence
   release in exactly 7 cycles, and no simulation of the counter carry past 2^32 (release 1.4 adds it).

@@ -390,9 +390,9 @@ metal stage placed them on the nearest spares of 8 groups and added 4 spare buff
 farther than 30 um, so 18 spares were used, and routed 46 nets again. The flag's flop stands in the middle band
 beside the log control, takes a leaf of the free-running core clock and joins the chain of ``scan_out[3]``,
 which grows from 1,356 to 1,357 cells. The read term of ``IRQ_STATUS`` bit 1 stands near the read multiplexer
-of ``csr``, about 100 um from the flop, which reaches it through a spare buffer. No cell is added, removed, moved or resized, and every base
-layer, M8, M9 and the vias V7 and V8 are unchanged, so the change needs the masks of M1 to M7 and of the vias
-V1 to V6.
+of ``csr``, about 100 um from the flop, which reaches it through a spare buffer. No cell is moved or resized. The spare flop takes the new register's
+name, and sign-off's frozen check counts 3 cells added and 3 removed by name (run 20). Every base layer, M8, M9
+and the vias V7 and V8 are unchanged, so the change needs the masks of M1 to M7 and of the vias V1 to V6.
 
 Budgets
 -------
