@@ -3,7 +3,7 @@ Specification
 
 Torbernite-RMA is the remote memory access engine of one 400G port of the NIC. It serves one-sided puts and gets from the transport layer into memory windows that software has registered. A request enters on the west edge, is checked against its window descriptor, and leaves as AXI4 traffic to host memory on the east edge. Write responses return out of order and update completion counters. Read data returns from the east and leaves as reply beats on the west edge. Software configures the engine over AXI4-Lite on the north edge.
 
-The engine is one flat hardened block, ``rma_engine``, in ASAP7 at 1.0 GHz. It holds about 71,400 synthesized cells and 11 SRAM macros and has its own power grid fed from bumps. Ports, registers, header and descriptor formats, and the ordering rules seen at the ports are specified in the interface specification (``doc/interface.rst``). This document gives the design behind them and derives its sizes and margins.
+The engine is one flat hardened block, ``rma_engine``, in ASAP7 at 1.0 GHz. It holds 59,839 synthesized cells in release 1.4 (run 20) and 11 SRAM macros and has its own power grid fed from bumps. Ports, registers, header and descriptor formats, and the ordering rules seen at the ports are specified in the interface specification (``doc/interface.rst``). This document gives the design behind them and derives its sizes and margins.
 
 The sizes below are derived by hand. Where a run has measured one, the result follows with the run that made it. Runs are recorded under ``runs/``. Bench figures come from the bench check of the first whole sign-off run (run 05), which runs ``test=workload``, ``test=fence``, ``test=counters``, ``test=latency`` and ``test=backpressure``. Figures that no run has measured yet are marked *planned*, with the run that will measure them. Every figure on an SRAM path rests on the typical-only macro models and is an estimate.
 
@@ -620,6 +620,135 @@ Static IR 3% at 1.25 x peak                  Bumps and M8/M9 mesh, held at 2.4% 
                                                                                               1.76% at peak (run 16)
 Standard-cell idle power at most 15%         Four root gates, about 2.1% on flop clock pins   1.7% (run 16)
 ===========================================  ===============================================  ==================================================
+
+Speed grade of 1.1 GHz
+----------------------
+
+Release 2.0 is a faster grade of the same engine. It has the same function, register map, pins and outline as
+release 1.4 and closes the core clock at 909 ps (1.1 GHz), with the control clock at 1,818 ps, divided 2:1 and
+synchronous as before. You can put it in the place of release 1.4 and run the core clock 10% faster. The
+specification's limits stay those of 1.0 GHz, which the grade meets with room. Everything in this section is
+the plan of the grade, derived from the release 1.4 layout.
+
+The corners, the OCV derates and the uncertainties (30 ps setup, 8 ps hold) are unchanged. The port budgets keep
+their absolute values, because the wire outside the block sets them, so they take a larger share of the
+shorter cycle:
+
+====================  ============  =============  ==============================  ==============================
+Ports                 Clock         Outside delay  Left inside at 1.0 GHz          Left inside at 1.1 GHz
+====================  ============  =============  ==============================  ==============================
+``req_``, ``rsp_``    ``core_clk``  400 ps         570 ps                          479 ps
+``m_axi_``            ``core_clk``  500 ps         470 ps                          379 ps
+``s_axil_``, ``irq``  ``ctrl_clk``  1.0 ns         970 ps                          788 ps
+All, shift mode       10 ns         4.0 ns         5.97 ns                         5.97 ns
+====================  ============  =============  ==============================  ==============================
+
+Paths by class
+~~~~~~~~~~~~~~
+
+The release 1.4 layout was built again from its commit and timed by class on the flow's extraction at SS, once
+with its own constraints and once with the core clock at 909 ps (``scripts/path_classes.tcl``, run 22). The
+floor is +18 ps at sign-off, 2% of the period. Sign-off read 0.7 to 14.7 ps more slack than the flow on the same
+paths of that layout, so the flow aims at +25 ps, and the gain column is what each class needs to reach it.
+
+======================  ====================================================  =========  ========  =======  ==================================
+Class                   Worst path of release 1.4                             1,000 ps   909 ps    Gain     Planned fix
+======================  ====================================================  =========  ========  =======  ==================================
+Counter macro read      ``g_bank[3].u_counters`` to ``result_word_q[18]``     +53.7      -37.3     62       Threshold voltage and sizing
+Forwarding loop         ``result_word_q[0]`` to ``result_word_q[30]``         +138.5     +47.5     none     None, one cycle as before
+Error counters          ``write_error_q`` to ``host_count_q[31]``             +46.1      -44.9     70       Threshold voltage and sizing
+Descriptor read         ``g_bank[0].u_table`` to ``entry_q[105]``             +434.3     +343.3    none     None
+Key and bounds compare  ``entry_q[41]`` to ``handle_q[1]``                    +54.8      -36.2     61       Threshold voltage and sizing
+Fence sample            ``read_slot_q`` to ``fence_ready_q``                  +52.6      -38.4     63       Threshold voltage and sizing
+Payload into the queue  ``u_beat_queue.read_q`` to ``g_slot[0].data_q[53]``   +61.9      -29.1     54       Threshold voltage, buffering
+Rotator                 ``e_high_shift_q[18]`` to a beat queue entry          +50.5      -40.5     66       Threshold voltage and sizing
+Queue flags to request  ``beat_ready_q`` to ``advance_q``                     +347.2     +256.2    none     None
+Root gate enables       ``enable_memory_q`` to ``u_gate_memory``              +411.6     +320.6    none     None
+Register gate enables   ``queue_read_q[3]`` to ``u_write.u_out_gate``         +59.1      -31.9     57       Threshold voltage and sizing
+Transport inputs        ``rsp_tready`` to ``u_reply.u_skid_gate``             +136.0     +45.0     none     None
+Transport outputs       ``out_data_q[4]`` to ``rsp_tuser[4]``                 +334.1     +243.1    none     None
+Host inputs             ``m_axi_awready`` to ``u_address.u_skid_gate``        +73.3      -17.7     43       Threshold voltage and sizing
+Host outputs            ``rready_q`` to ``m_axi_rready``                      +170.2     +79.2     none     None
+Configuration inputs    ``s_axil_awvalid`` to ``write_address_q[3]``          +609.3     +427.3    none     None
+Configuration outputs   ``rdata_q[23]`` to ``s_axil_rdata[23]``               +594.6     +412.6    none     None
+Control to core         ``command_toggle_q`` to ``u_csr_core.enable_q``       +261.7     +170.7    none     None
+Core to control         ``u_core_reset.sync_q`` to ``u_csr.rdata_q[1]``       +76.6      -14.4     40       Threshold voltage and sizing
+======================  ====================================================  =========  ========  =======  ==================================
+
+Slacks are in ps. Sign-off's five worst core-clock paths at SS on the same layout (run 20) are the error counter
+path at +53.8 ps, two counter macro reads into ``result_word_q[23]`` and ``[18]`` at +54.4 and +57.9 ps, the
+header into the window probe (``u_rx_parser.u_port.read_q`` to ``b_probe_q[40]``) at +56.9 ps and the reply build
+(``build_index_q[0]`` to ``u_reply.out_data_q[50]``) at +57.7 ps. Its worst path from the core clock to the
+control clock is the reset status bit into ``rdata_q[1]``, at +91.3 ps, timed over one core period.
+
+Every path that misses at 909 ps misses by under 45 ps, and none needs more than 70 ps, about 8% of its delay.
+At SS with a mid-table load, an SLVT cell is 31 to 38% faster than its RVT twin and 15 to 19% faster than its
+LVT twin (NAND2x1, AO22x1 and XOR2x1). Release 1.4 has no SLVT cell and 10% LVT, so swapping the cells of the
+late paths to SLVT, and sizing them, can give each class more than it needs without a change to the logic. The
+timing repairs of placement, the clock tree and global routing are given the SLVT libraries for that.
+Synthesis keeps mapping to LVT and RVT, so that it does not spend SLVT cells on paths that the layout closes
+anyway. The clock tree keeps its LVT buffers.
+
+The counter forwarding stays one cycle (mux, 40-bit add, mux) and keeps 47.5 ps at 909 ps with no change, and
+the uncontended fence release stays 7 cycles, since no register is added. No RTL change is planned. One would be
+made only for a class that still misses after the repairs of a trial, with that trial's report as its reason.
+
+The root gate enables start at registers and keep more than 300 ps. The register gate enables and the host input
+into the skid gates are the tight gate paths, because a gate is clocked from higher in the tree than the
+registers behind it, about 70 to 90 ps after the clock pin against a mean of about 290 ps at SS. The skew
+between gated branches comes from that difference and from the tree's balance below the gates, which the
+clock check of sign-off holds at the registers on port paths.
+
+Synthesis reads the 1,000 ps clock as missed by 6 ps, with the port path from ``u_get_return.rready_q`` to
+``m_axi_rready`` as its latest, while the layout closes with +53.8 ps at sign-off and that port path keeps
++170.2 ps in the flow. The estimate is about 60 ps short of the layout on the worst path and about 176 ps on
+that port path, because it puts a buffer at each port and a clock tree of its own estimate ahead of the
+registers. At 909 ps it reads the clock as missed by 5 ps, with ``u_get_return.u_reply.out_valid_q`` to
+``rsp_tvalid`` as its latest, for 60,163 cells and 17,675.5 um\ :sup:`2` (60,163 and 17,652.1 um\
+:sup:`2` at 1,000 ps, run 22). The plan rests on the layout's paths, not on that estimate.
+
+Power and drop at 1.1 GHz
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Dynamic power scales with the clock. Release 1.4 draws 37.17 mW of standard cells at the workload (run 20), so the
+grade is planned at 40.89 mW and held to 42.9 mW, 5% more. By class (release 1.3's breakdown, run 18, which the
+metal change of release 1.4 leaves within 0.01 mW):
+
+==========================  =================  ======================  ==================
+Class                       Release 1.4        Scaled to 1.1 GHz       Held to
+==========================  =================  ======================  ==================
+Registers                   20.42 mW           22.46 mW
+Clock tree and gates        6.05 mW            6.66 mW
+Hold cells                  0.22 mW            0.24 mW
+Logic and repair buffers    10.46 mW           11.51 mW
+**Total**                   **37.17 mW**       **40.89 mW**            **42.9 mW**
+==========================  =================  ======================  ==================
+
+SLVT cells leak about 100 times as much as RVT cells at TT (10.1 nW for an INVx2 against 0.1 nW), so 5,000
+SLVT cells add about 0.1 mW. Idle power scales with the clock as full-load power does, so its share stays near
+release 1.4's 1.7% against the limit of 15%.
+
+The macros are counted at the clock-scaled figures, 3.3 mW per 256x128, 1.65 mW per 128x64 and 1.1 mW per 64x64,
+24.2 mW for the 11 macros. Peak power is then about 65.1 mW, and 81.4 mW at 1.25 times peak. Release 1.4's own
+check measured 2.59% on VDD and 1.60% on VSS at 1.25 times its peak of 59.2 mW (run 20). Static drop scales with
+current, so the grade comes to about 2.85% on VDD and 1.76% on VSS, under the 3% limit with 0.15% to spare on
+VDD. Sign-off counts the macros at the specification's 1.0 GHz figures, so at peak it reads about 1.63% x
+62.9 / 59.2 = 1.73%, against 2.4%. No grid change is planned. If a trial reads more than 2.9% on VDD, the M7
+straps of the middle band get half their pitch, which shortens the rails' run to a strap and changes nothing
+on M8, M9, the bumps or the LEF. The own check scales the macro figures by the period of ``design.json``.
+
+Area, spares and hold
+~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis at 909 ps gives 17,675.5 um\ :sup:`2` of cells and macros, 51.6% of the core, inside the 51 to 53% of
+the outline (run 22). Upsizing and SLVT swaps in the layout do not count toward that figure. The spares of
+release 1.3 (189 groups of 18 RVT cells on a 10.8 um grid) and the eight revision tie pairs are placed in the
+new base by the same stage, so a later metal change works on release 2.0 as release 1.4 did on 1.3.
+
+Release 1.3 held 1,348 hold cells against at most 1,298, because the buffers of the functional ports were
+``dont_touch``, so hold repair on an input path put its delay cells ahead of the buffer instead of resizing it.
+The buffers are kept from setup repair, which could remove one, and freed for hold repair, which only adds and
+resizes cells. Hold repair can then make the port buffer the delay itself.
 
 Verification
 ------------
