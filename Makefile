@@ -23,7 +23,7 @@ OPENROAD := openroad -exit -no_splash
 FLOW_HOME ?= /opt/orfs/flow
 
 .PHONY: all synth floorplan grid place cts groute route eco gds signoff power-sources ir placed-def picture ci ci-flow ci-floorplan clean-flow \
-    correlate macro-paths power-breakdown bump-currents bump-currents-case spare-spread layout-picture FORCE
+    correlate macro-paths path-classes power-breakdown bump-currents bump-currents-case spare-spread layout-picture FORCE
 
 all: place
 
@@ -133,9 +133,9 @@ $(FLOW)/10_eco.odb: $(KEYS)/10_eco.key | $(FLOW)/9_droute.odb
 # GDS of the final layout
 # The register file and RAM macros of the kit have no layout, so they stay empty cells.
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
-GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_[LR]_1x_*.lef) \
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach flavor,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
     $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
-CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+CELL_GDS := $(foreach flavor,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
 
 # Metal-only change of release 1.4 on the release 1.3 base (flow/metal.mk)
 # Only the change's spares, its rewired pins and their nets change; the stage writes the final layout.
@@ -148,8 +148,10 @@ metal: $(FLOW)/11_metal.odb
 
 # Final layout
 # The last layout stage writes final.odb, final.def, final.v and parasitics/final.spef beside its own database,
-# and every later step reads those. Release 1.4's final layout is the metal stage's.
-FINAL_LAYOUT := $(FLOW)/11_metal.odb
+# and every later step reads those. A new base, such as release 2.0, ends with the ECO stage. A metal-only
+# change on a released base ends with the metal stage (FINAL_STAGE=11_metal).
+FINAL_STAGE ?= 10_eco
+FINAL_LAYOUT := $(FLOW)/$(FINAL_STAGE).odb
 $(FLOW)/final.odb $(FLOW)/final.def $(FLOW)/final.v: $(FINAL_LAYOUT)
 	test -s $@
 
@@ -188,12 +190,13 @@ correlate: $(FLOW)/final.odb
 # Power by class, unit and register group, from a sign-off run on the final layout and a register dump of the RTL
 # over the run's workload window
 POWER := $(BUILD)/power
+CORE_PERIOD_NS = $(shell python3 -B -c 'import sys; sys.path[0] = "scripts"; from own_check import core_period_ns; print(f"{core_period_ns():g}")')
 power-breakdown: $(FLOW)/final.odb
 	@mkdir -p $(POWER)
 	POWER_ODB=$(FLOW)/final.odb POWER_NETLIST=$(POWER)/connections.tsv $(LAYOUT) scripts/power_netlist.tcl
 	printf '%s\n' $$(cat rtl/files.f sim/files.f tb/files.f) tests/power/register_dump.sv >$(POWER)/dump.f
 	read start end < <(python3 scripts/power_breakdown.py --run $(SIGNOFF_RUN) --window); \
-	$(SIMULATE_RTL) $(POWER)/dump.f rma_tb,register_dump 1 +test=workload +period_ns=1.0 \
+	$(SIMULATE_RTL) $(POWER)/dump.f rma_tb,register_dump 1 +test=workload +period_ns=$(CORE_PERIOD_NS) \
 	    +dump_from_ns=$$start +dump_to_ns=$$end +dump_file=$(POWER)/registers.vcd +vcd_arrays
 	python3 scripts/power_breakdown.py --run $(SIGNOFF_RUN) --connections $(POWER)/connections.tsv \
 	    --changes $(POWER)/registers.vcd -o $(POWER)/breakdown.txt
@@ -218,6 +221,10 @@ layout-picture: $(FLOW)/final.def
 # Spare groups of the final layout: count by type, area and reach
 spare-spread: $(FLOW)/final.def
 	python3 scripts/spare_spread.py $(FLOW)/final.def $(addprefix --lef ,$(GDS_LEFS)) --out $(FLOW)/reports/spare_spread.txt
+
+# Worst path of each class on the final layout at SS
+path-classes: $(FLOW)/final.odb
+	$(LAYOUT) scripts/path_classes.tcl 2>&1 | tee $(LOGS)/path_classes.log
 
 # Slack and hold cells of each SRAM's paths on the final layout
 macro-paths: $(FLOW)/final.odb

@@ -1,7 +1,8 @@
 # Torbernite-RMA engine constraints
 
 # Core clock
-create_clock -name core_clk -period 1000 [get_ports clk]
+# The 1.1 GHz grade runs the core at 909 ps, within the specification's 1.0 ns.
+create_clock -name core_clk -period 909 [get_ports clk]
 
 # Control clock
 # ctrl_clk is divided 2:1 outside the block from the source of clk, with rising edges aligned at the pins. It is

@@ -144,19 +144,39 @@ proc write_eco_report {before after file} {
     puts "eco: [string trim [exec cat $file]]"
 }
 
-# Report the worst path of each floorplan-sensitive class
-# These are the paths that the outline and the macro rows set: the descriptor read into the key and bounds
-# compare, the payload beat from the rotator into the request queue, the queue's flags back into the request path,
-# the rotator itself, and the enables of the clock gates.
+# Report the worst path of each class
+# These are the paths that the outline, the macro rows and the clock set: the counter macro read and the
+# forwarding loop of completion, the error counters, the descriptor read into the key and bounds compare, the
+# header into the window probe, the fence sample, the payload beat from the rotator into the request queue, the
+# queue's flags back into the request path, the reply build, the rotator itself, the enables of the clock gates,
+# the ports under their budgets, and the paths between the two clocks.
 proc write_path_classes {name} {
+    set in {-filter "direction == input"}
+    set out {-filter "direction == output"}
     set classes [list \
+        counter_read [list -from [get_cells u_completion.g_bank*.u_counters.u_macro] \
+            -to [get_cells u_completion.g_bank*.result_word_q*]] \
+        forwarding [list -from [get_cells u_completion.g_bank*.result_word_q*] \
+            -to [get_cells u_completion.g_bank*.result_word_q*]] \
+        error_counters [list -to [get_cells {u_csr_core.host_count_q* u_csr_core.check_count_q* u_csr_core.frame_count_q*}]] \
         descriptor_read [list -from [get_cells u_request_path.u_window_check.g_bank*.u_table.u_macro]] \
         descriptor_compare [list -from [get_cells u_request_path.u_window_check.entry_q*]] \
+        window_probe [list -from [get_cells u_request_path.u_rx_parser.*] -to [get_cells u_request_path.u_window_check.*]] \
+        fence [list -to [get_cells u_mem_master.fence_ready_q*]] \
         payload_crossing [list -from [get_cells u_request_path.u_payload_align.*] -to [get_cells u_mem_master.*]] \
         rotator [list -from [get_cells u_request_path.u_payload_align.*] -to [get_cells u_request_path.u_payload_align.*]] \
         queue_to_request [list -from [get_cells u_mem_master.*] -to [get_cells u_request_path.*]] \
+        reply_build [list -to [get_cells u_get_return.u_reply.out_data_q*]] \
         root_gate_enables [list -to [get_pins u_clock_reset.u_gate_*.u_icg/ENA]] \
-        register_gate_enables [list -to [get_pins -hierarchical *gate.u_icg/ENA]]]
+        register_gate_enables [list -to [get_pins -hierarchical *gate.u_icg/ENA]] \
+        transport_in [list -from [get_ports {*}$in {req_* rsp_*}]] \
+        transport_out [list -to [get_ports {*}$out {req_* rsp_*}]] \
+        host_in [list -from [get_ports {*}$in m_axi_*]] \
+        host_out [list -to [get_ports {*}$out m_axi_*]] \
+        config_in [list -from [get_ports {*}$in s_axil_*]] \
+        config_out [list -to [get_ports {*}$out {s_axil_* irq}]] \
+        control_to_core [list -from [all_registers -clock ctrl_clk] -to [all_registers -clock core_clk]] \
+        core_to_control [list -from [all_registers -clock core_clk] -to [all_registers -clock ctrl_clk]]]
     set report [open build/flow/reports/$name.classes.rpt w]
     foreach {class selection} $classes {
         sta::redirect_string_begin

@@ -238,7 +238,9 @@ time_inputs_at_fast_mean
 repair_design
 repair_timing -setup -setup_margin 10
 free_delay_cells
+keep_port_buffers 0
 repair_timing -hold -hold_margin 3
+keep_port_buffers 1
 detailed_placement
 check_placement -verbose
 

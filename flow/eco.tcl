@@ -14,18 +14,18 @@ set before [eco_figures]
 
 # Repair setup, hold, slew and capacitance on the extracted wires
 # Each round extracts, repairs, legalizes the changed cells and routes them again. Setup is repaired to the
-# floor of 50 ps that the specification derives (Setup floor for downsizing), and hold to the margin of the
+# floor of 25 ps that the specification derives (Setup floor for downsizing), and hold to the margin of the
 # fast-corner pass before.
 remove_fillers
 free_delay_cells
 source tools/eco_repair.tcl
-set setup_floor 50
+set setup_floor 25
 set hold_margin 8.5
 repair_routed $setup_floor $hold_margin
 check_placement -verbose
 
 # Downsize cells on paths with setup slack well above the floor
-# Each cell whose worst path at the slow corner keeps 40 ps over the floor of 50 ps takes the next smaller drive
+# Each cell whose worst path at the slow corner keeps 40 ps over the floor of 25 ps takes the next smaller drive
 # of its family, in the same threshold flavor. The SRAM paths, whose slow-corner delays rest on typical views,
 # the hold cells, the port buffers and the clock network keep their cells, as the specification derives (Setup
 # floor for downsizing). The repair that follows restores the floor on any path that the change took below it.
@@ -54,7 +54,7 @@ set families [dict create]
 foreach library [[ord::get_db] getLibs] {
     foreach master [$library getMasters] {
         set name [$master getName]
-        if {![regexp {^(.+?)x(p?[0-9]+(?:p[0-9]+)?)f?_(ASAP7_75t_[LR])$} $name -> base size flavor]} continue
+        if {![regexp {^(.+?)x(p?[0-9]+(?:p[0-9]+)?)f?_(ASAP7_75t_(?:SL|L|R))$} $name -> base size flavor]} continue
         if {[llength [lsearch -all -inline [lmap pattern $dont_use { string match $pattern $name }] 1]]} continue
         set size [string map {p .} $size]
         if {[string index $size 0] eq "."} { set size 0$size }
@@ -68,7 +68,7 @@ foreach cell [get_cells *] {
     set name [get_full_name $cell]
     if {[dict exists $kept $name] || [regexp {^(hold|input|output|clkbuf|clkload|scan_|spare_)} $name]} continue
     set master [get_property $cell ref_name]
-    if {![regexp {^(.+?)x(p?[0-9]+(?:p[0-9]+)?)f?_(ASAP7_75t_[LR])$} $master -> base size flavor]} continue
+    if {![regexp {^(.+?)x(p?[0-9]+(?:p[0-9]+)?)f?_(ASAP7_75t_(?:SL|L|R))$} $master -> base size flavor]} continue
     if {![dict exists $families "$base $flavor"]} continue
     set outputs [get_pins -of_objects $cell -filter "direction == output"]
     if {[llength $outputs] != 1 || [sta::is_clock [lindex $outputs 0]]} continue
@@ -97,7 +97,7 @@ repair_routed $setup_floor $hold_margin
 check_placement -verbose
 
 # Fill the rows again
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+filler_placement $fillers
 check_placement -verbose
 global_connect
 check_supplies

@@ -25,7 +25,7 @@ repair_routed 0 $hold_margin
 check_placement -verbose
 
 # Fill the rows again
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+filler_placement $fillers
 check_placement -verbose
 global_connect
 check_supplies

@@ -36,7 +36,9 @@ repair_timing -setup -setup_margin 5
 # repairs what extraction still finds.
 time_inputs_at_fast_mean
 free_delay_cells
+keep_port_buffers 0
 repair_timing -hold -hold_margin -0.5
+keep_port_buffers 1
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file build/flow/reports/congestion_repair.rpt

@@ -44,6 +44,23 @@ proc open_stage_fast {stage} {
     set_routing_layers -signal M2-M7 -clock M4-M7
 }
 
+# Mark or free the buffers of the functional ports
+# Setup repair may remove a port buffer, so they are kept from it. Hold repair only adds and resizes cells, and
+# a free input buffer can become the delay itself, where a kept one gets delay cells ahead of it.
+proc keep_port_buffers {keep} {
+    set count 0
+    foreach port [[ord::get_db_block] getBTerms] {
+        if {[string match scan_* [$port getName]] || [$port getSigType] in {POWER GROUND} || [$port getNet] eq "NULL"} continue
+        foreach term [[$port getNet] getITerms] {
+            if {[regexp {^(input|output)[0-9]+$} [[$term getInst] getName]]} {
+                [$term getInst] setDoNotTouch $keep
+                incr count
+            }
+        }
+    }
+    return $count
+}
+
 # Save a stage as database and DEF
 proc save_stage {stage} {
     write_db build/flow/$stage.odb

@@ -11,17 +11,7 @@ buffer_ports
 # A repair can remove a port buffer to save a stage and leave the port meeting logic directly (m_axi_rvalid on a
 # trial layout), which sign-off fails. The scan ports' buffers stay free, since the clock tree stage stitches
 # the chains again through them.
-set kept 0
-foreach port [[ord::get_db_block] getBTerms] {
-    if {[string match scan_* [$port getName]] || [$port getSigType] in {POWER GROUND} || [$port getNet] eq "NULL"} continue
-    foreach term [[$port getNet] getITerms] {
-        if {[regexp {^(input|output)[0-9]+$} [[$term getInst] getName]]} {
-            [$term getInst] setDoNotTouch 1
-            incr kept
-        }
-    }
-}
-puts "repair: $kept port buffers kept"
+puts "repair: [keep_port_buffers 1] port buffers kept"
 
 repair_design
 repair_timing -setup

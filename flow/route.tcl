@@ -13,7 +13,7 @@ global_route
 detailed_route -output_drc build/flow/reports/route_drc.rpt -verbose 1
 
 # Fill every row in both threshold flavors, keeping the taps
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+filler_placement $fillers
 check_placement -verbose
 global_connect
 check_supplies

@@ -11,7 +11,7 @@ set lef_dir $platform/lef
 set macro_masters {fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64}
 
 set tech_lef $lef_dir/asap7_tech_1x_201209.lef
-set cell_lefs [list $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef]
+set cell_lefs [lmap flavor {L R SL} { string cat $lef_dir/asap7sc7p5t_28_${flavor}_1x_220121a.lef }]
 set macro_lefs [lmap master $macro_masters { string cat $lef_dir/$master.lef }]
 
 # Liberty by corner
@@ -19,9 +19,9 @@ set macro_lefs [lmap master $macro_masters { string cat $lef_dir/$master.lef }]
 # RVT simple gates at FF only, whose delays would otherwise replace those that sign-off reads.
 # Macro views come last and from build/lib, where their placeholder power is removed.
 set lib_releases {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
-proc corner_libs {corner} {
+proc corner_libs {corner {vts {LVT RVT SLVT}}} {
     set files {}
-    foreach vt {LVT RVT} {
+    foreach vt $vts {
         dict for {group release} $::lib_releases {
             lappend files [lindex [glob $::lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${release}.lib*] 0]
         }
@@ -31,6 +31,14 @@ proc corner_libs {corner} {
 }
 set slow_libs [corner_libs SS]
 set fast_libs [corner_libs FF]
+
+# Filler cells of each threshold flavor
+# A row gap takes a filler of its neighbours' flavor, so that the implant layers stay whole.
+set fillers [concat {*}[lmap flavor {R L SL} { list FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor }]]
+
+# Synthesis maps to LVT and RVT
+# SLVT cells are left to the timing repairs of the layout, which swap only the cells of paths that miss.
+set synth_libs [corner_libs SS {LVT RVT}]
 
 # Cells left out
 # Flops without a scan twin and latches are barred, so every register maps to DFFHQN and can take SDFH later.
@@ -48,4 +56,16 @@ set scan_swap {
     DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
     DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R
     DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R
+}
+
+# Core clock period of the design description, in ps
+proc core_period_ps {} {
+    package require json
+    set handle [open design.json]
+    set design [json::json2dict [read $handle]]
+    close $handle
+    foreach clock [dict get $design clocks] {
+        if {[dict get $clock port] eq "clk"} { return [expr {round([dict get $clock period_ns] * 1000)}] }
+    }
+    error "settings: design.json has no clock on port clk"
 }

@@ -8,7 +8,7 @@ import re
 import shlex
 import shutil
 
-from own_check import Check
+from own_check import Check, core_period_ns
 from scan_shift import prepare_models
 
 RUNS = ("idle", "workload")
@@ -222,7 +222,7 @@ def main():
     # Run each test twice
     faults, saifs = [], []
     for run in RUNS:
-        plusargs = [f"+test={run}", "+period_ns=1.0"]
+        plusargs = [f"+test={run}", f"+period_ns={core_period_ns():g}"]
         log_path = os.path.join(args.work, f"{run}.log")
         status = check.run(shlex.split(args.simulator) + [file_list, "rma_tb"] + plusargs, log_path, args.timeout,
                            show=lambda line: line.startswith(("FIGURE", "BENCH")))

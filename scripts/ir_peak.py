@@ -11,7 +11,7 @@ import shlex
 import shutil
 import tomllib
 
-from own_check import Check
+from own_check import Check, core_period_ns
 
 RAILS = ("VDD", "VSS")
 
@@ -93,7 +93,18 @@ def main():
     bumps = read_bumps(check, args.bumps)
     supply = supply_voltage(check, args.platform)
     with open(args.limits, "rb") as limits:
-        macro_mw = tomllib.load(limits)["power"]["macro_mw"]
+        specification = tomllib.load(limits)
+
+    # Scale the macro figures from the specification's clock to the design's
+    # A macro's power follows its read and write rate, so a faster grade draws more in proportion.
+    stated = [clock["period_ns"] for clock in specification["timing"]["clock"]
+              if "core_clk" in clock["name"] and "func" in clock.get("modes", [])]
+    if len(stated) != 1:
+        check.cannot_run(f"{args.limits} gives no single core_clk period for the macro power")
+    period = core_period_ns()
+    macro_mw = {name: mw * stated[0] / period for name, mw in specification["power"]["macro_mw"].items()}
+    check.say(f"macro power at {1 / period:.3g} GHz: "
+              + ", ".join(f"{name} {mw:.3g} mW" for name, mw in macro_mw.items()))
     check.say(f"{args.bumps}: " + ", ".join(f"{len(bumps[rail])} {rail} bumps" for rail in RAILS)
               + f"; supply {supply:g} V")
     unfed = [rail for rail in RAILS if not bumps[rail]]

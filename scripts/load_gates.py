@@ -6,12 +6,12 @@ import os
 import re
 import shlex
 
-from own_check import Check, read_list, rtl_file_list, rtl_options
+from own_check import Check, core_period_ns, read_list, rtl_file_list, rtl_options
 
 CHECKER = "tb/rma_load_gates.sv"
 BENCH_TOP = "rma_tb"
 SHIFT_TOP = "rma_shift_gates_tb"
-PERIOD = "+period_ns=1.0"
+PERIOD = f"+period_ns={core_period_ns():g}"
 SHOWN_FAULTS = 3
 
 

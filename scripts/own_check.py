@@ -1,6 +1,7 @@
 # Verdicts and tool runs of the project's own checks
 
 import argparse
+import json
 import os
 import shlex
 import shutil
@@ -119,3 +120,11 @@ def rtl_file_list(check, args, benches, name):
     with open(file_list, "w") as out:
         out.write("\n".join(design + models + benches) + "\n")
     return file_list
+
+
+def core_period_ns(design="design.json"):
+    """Period of the core clock that the design description gives, the one source of the checks' period."""
+    clocks = [clock for clock in json.load(open(design))["clocks"] if clock["port"] == "clk"]
+    if len(clocks) != 1:
+        raise SystemExit(f"{design} names the core clock port clk {len(clocks)} times")
+    return float(clocks[0]["period_ns"])

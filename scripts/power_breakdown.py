@@ -7,11 +7,13 @@ import json
 import re
 import sys
 
-CORE_HZ = 1.0e9
-CONTROL_HZ = 0.5e9
-CLOCK_PORTS = {"clk": CORE_HZ, "ctrl_clk": CONTROL_HZ}
+from own_check import core_period_ns
+
+CORE_HZ = 1e9 / core_period_ns()
+CLOCK_PORTS = {"clk": CORE_HZ, "ctrl_clk": CORE_HZ / 2}
 REGISTER = re.compile(r"^(SDFH|DFF|DHL|DLL|ASYNC)")
 HOLD_MASTER = re.compile(r"^HB\d")
+PORT_BUFFER = re.compile(r"^(input|output)\d+$")
 PHYSICAL = re.compile(r"^(FILLER|TAPCELL|DECAP|FILLERxp)")
 MACRO = re.compile(r"^fake(ram|regfile)")
 CLASSES = ["registers", "clock gates", "clock tree", "hold cells", "logic and repair buffers", "spares"]
@@ -256,7 +258,7 @@ def main():
             cell_class[inst] = "clock gates"
         elif any(net in clock_root for net in outputs):
             cell_class[inst] = "clock tree"
-        elif inst.startswith("hold") or HOLD_MASTER.match(master):
+        elif (inst.startswith("hold") or HOLD_MASTER.match(master)) and not PORT_BUFFER.match(inst):
             cell_class[inst] = "hold cells"
         else:
             cell_class[inst] = "logic and repair buffers"
@@ -354,7 +356,7 @@ def main():
 
     changes = {}
     if args.changes:
-        changes = read_changes(args.changes, window_cycles, 1000)
+        changes = read_changes(args.changes, window_cycles, round(core_period_ns() * 1000))
         print(f"power breakdown: {len(changes)} dumped variables")
 
     # Write the tables

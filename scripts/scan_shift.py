@@ -83,7 +83,7 @@ def escaped(name):
 
 
 def prepare_models(work, netlist_path, platform, project):
-    """Kit models of the cells in the netlist, LVT cells taken from their RVT twins, and the macro models."""
+    """Kit models of the cells in the netlist, LVT and SLVT cells taken from their RVT twins, and the macro models."""
     used = set(re.findall(r"^\s*(\w+)\s+\\?\S+\s*\(", open(netlist_path).read(), re.M))
     stdcell = os.path.join(platform, "verilog", "stdcell")
     primitives, modules = {}, {}
@@ -100,7 +100,7 @@ def prepare_models(work, netlist_path, platform, project):
 
     texts, missing, macros = list(primitives.values()), [], []
     for master in sorted(used):
-        twin = re.sub(r"_ASAP7_75t_L$", "_ASAP7_75t_R", master)
+        twin = re.sub(r"_ASAP7_75t_S?L$", "_ASAP7_75t_R", master)
         if master in modules:
             texts.append(modules[master])
         elif twin in modules:

@@ -35,8 +35,10 @@ set common [read $handle]
 close $handle
 set sdc $work/boundary_$side.sdc
 set handle [open $sdc w]
-puts $handle {create_clock -name core_clk -period 1000 [get_ports clk]
-create_generated_clock -name ctrl_clk -source [get_ports clk] -divide_by 2 [get_ports ctrl_clk]
+set core_period [core_period_ps]
+set control_period [expr {2 * $core_period}]
+puts $handle "create_clock -name core_clk -period $core_period \[get_ports clk\]"
+puts $handle {create_generated_clock -name ctrl_clk -source [get_ports clk] -divide_by 2 [get_ports ctrl_clk]
 set_propagated_clock [all_clocks]
 set_load 10 [all_outputs]
 set core_in [get_ports -filter "direction == input" {req_* rsp_* m_axi_* scan_in* scan_en}]
@@ -70,7 +72,8 @@ read_sdc $sdc
 # Write the slacks of every data port
 set out [open $work/ports_${side}_$corner.csv w]
 puts $out "port,direction,clock,period,setup_slack,hold_slack"
-foreach {clock period group} {core_clk 1000 core_in core_clk 1000 core_out ctrl_clk 2000 control_in ctrl_clk 2000 control_out} {
+foreach {clock period group} [list core_clk $core_period core_in core_clk $core_period core_out \
+    ctrl_clk $control_period control_in ctrl_clk $control_period control_out] {
     foreach port [get_ports [set $group]] {
         puts $out [join [list [get_full_name $port] [get_property $port direction] $clock $period \
             [get_property $port slack_max] [get_property $port slack_min]] ,]
