@@ -7,7 +7,7 @@ file mkdir $out
 set_thread_count $threads
 
 # Read the slow corner, macros last
-read_liberty -dont_use $dont_use $slow_libs
+read_liberty -dont_use $dont_use $synth_libs
 read_lef $tech_lef
 read_lef {*}$cell_lefs {*}$macro_lefs
 
