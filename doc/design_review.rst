@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture was reviewed before design work by working concrete cases through it and recomputing its budgets. Rows R1 to R12 are the first review, rows S1 to S6 a second review of the revised specification, rows P1 to P7 the findings of the protocol models (``doc/protocol_models.rst``), rows W1 to W3 weaknesses found later in simulation, rows G1 to G8 a review of the register clock gates and the downsizing of release 1.1 against the requirements and the revised specification, rows F1 to F3 a review of the outline of release 1.2, derived again at 52% for the release 1.1 netlist, against the requirements and the revised specification. The outline was derived at commit 3e38f36 and laid out in the trials of run 14 on that commit, with the 4 x 5 bump array, while the review ran. The review then found F1, whose fix came at commit 1553f0b, and the sign-off layouts of runs 15 and 16 were made after it. Rows M1 to M12 are a review of the spare cell plan of release 1.3 against the requirements and the change request of releases 1.3 and 1.4. Two trial layouts with the first form of the plan were built before and while the review ran, and the review measured on the first of them. The plan was then revised, a third trial checked the revision, and the release layout of release 1.3 (run 18) was made after the review. Every finding is fixed in the specification (``doc/specification.rst``) or the interface specification (``doc/interface.rst``). Runs named ``test=NAME`` are runs of the testbench, selected with ``+test=NAME``.
+The architecture was reviewed before design work by working concrete cases through it and recomputing its budgets. Rows R1 to R12 are the first review, rows S1 to S6 a second review of the revised specification, rows P1 to P7 the findings of the protocol models (``doc/protocol_models.rst``), rows W1 to W3 weaknesses found later in simulation, rows G1 to G8 a review of the register clock gates and the downsizing of release 1.1 against the requirements and the revised specification, rows F1 to F3 a review of the outline of release 1.2, derived again at 52% for the release 1.1 netlist, against the requirements and the revised specification. The outline was derived at commit 3e38f36 and laid out in the trials of run 14 on that commit, with the 4 x 5 bump array, while the review ran. The review then found F1, whose fix came at commit 1553f0b, and the sign-off layouts of runs 15 and 16 were made after it. Rows M1 to M12 are a review of the spare cell plan of release 1.3 against the requirements and the change request of releases 1.3 and 1.4. Two trial layouts with the first form of the plan were built before and while the review ran, and the review measured on the first of them. The plan was then revised, a third trial checked the revision, and the release layout of release 1.3 (run 18) was made after the review. Rows V1 to V9 are a review of the plan of release 2.0, the 1.1 GHz grade in the specification's section Speed grade of 1.1 GHz, against the requirements, the specification and the change request of release 2.0. The plan was written from the release 1.4 layout, rebuilt from its commit, and committed first (aa0a91d). A first trial at 909 ps ran to global routing while the plan was being written, and a second trial ran to GDS while the review ran. The review measured on release 1.4 and on the first trial. The plan was then revised, a third trial without SLVT checked the revision, and the release layout of release 2.0 was made after the review. Every finding is fixed in the specification (``doc/specification.rst``) or the interface specification (``doc/interface.rst``). Runs named ``test=NAME`` are runs of the testbench, selected with ``+test=NAME``.
 
 .. list-table::
    :header-rows: 1
@@ -268,6 +268,51 @@ The architecture was reviewed before design work by working concrete cases throu
      - Minor
      - Detailed placement fixes them, and the floorplan check fails one that is not FIRM.
      - Floorplan check of the release layout
+   * - V1
+     - The table of path classes leaves out paths that miss at 909 ps. Sign-off's timing of release 1.4's layout, less 91 ps, puts 852 endpoints under the floor of +18 ps in about 50 groups of start and end registers, and the flow's extraction puts 1,377 under the aim of +25 ps. Rows cover the window probe and the reply build, but none covers the get context offer (-28.3 ps at sign-off), the host address add (-26.9 ps), the tag offer (-25.7 ps), the issue stage into ``get_return`` (-25.5 ps), the error log (-24.7 ps, 73 endpoints), the burst plan (-23.4 ps) or the counter macro read into the in-flight bits (-15.7 ps, 303 endpoints). In the first trial layout at 909 ps two of these were the worst paths of the block, the tag offer (``free_q[113]`` to ``offer_q[0][2]``, +23.1 ps after global routing) and the issue stage into ``get_return`` (``read_slot_q`` to ``outstanding_q[6]``, +26.0 ps after the ECO).
+     - Moderate
+     - The plan gains a row for each of these groups with its slack at 1.0 GHz and at 909 ps, its gain and its fix, and states that the repairs act on every endpoint under the aim, not on the classes alone. The flow's class report gains the same classes (``write_path_classes``). A count of endpoints by class, and a failure for an endpoint under +25 ps outside every class, were not added.
+     - Path classes of each trial and of the release layout (``make path-classes``), with the endpoint count of each class
+   * - V2
+     - Threshold voltage and sizing do not give every class its gain. With every logic cell of a worst path swapped to its SLVT twin on release 1.4's layout and extraction at 909 ps, nine of the eleven failing classes of the table gain 78 to 315 ps (the error counters 142 ps over 22 LVT cells and 31 um of wire). The fence sample gains only 19 of the 63 ps it needs and the host inputs 39 of 43 ps, and the tag offer, which the table lacks, gains 24 ps. The fence path is ruled by its loads, not its thresholds. An INVx13 drives 45 loads, an INVx1 drives 13 at 133 ps of slew and an OR2x2 drives 24 at 169 ps, over 263 um of routed wire. Flops and clock gates are outside the fix, because every repair bars the ``SDF*`` and ``ICG*`` cells, so their RVT clock-to-output of about 120 to 131 ps and RVT gate setup of about 73 ps stay. Each repaired path also uncovers the next within a few picoseconds (the counter read then misses by 32.6 ps and the error counters by 39.2 ps), so the repairs act on 1,377 endpoints and about 3,760 cells rather than on the paths of the table. The first trial met +26.0 ps with only 917 SLVT cells away from the ports, so its gain came mainly from placement and buffering at the new period.
+     - Moderate
+     - The plan gives buffering and placement as the fix of the tag offer, the issue stage into ``get_return``, the fence sample and the host inputs, and states that flops and clock gates keep their cells. With SLVT left out (V6) the threshold fix is LVT. The third trial closed every class with 0 SLVT cells and 12.1% LVT (run 22).
+     - Path classes of each trial with their SLVT and LVT counts (``scripts/slvt_share.py``), and sign-off's setup at SS on the release layout
+   * - V3
+     - No RTL change is planned and none has been made, so the fence release stays at 7 cycles and the forwarding at one cycle (+47.5 ps at 909 ps on release 1.4, +140.6 ps in the first trial). The plan still keeps an RTL change as the fallback for any class that misses after a trial's repairs, and on the fence release that fallback does not exist, since the release has no cycle of margin. On release 1.4 at 909 ps sign-off's timing misses on four steps of the release: the tag macro read into the bank (``from_written_q``, -13.7 ps), the counter macro read into the result register (-36.6 ps) and into the in-flight bits (-15.7 ps) in cycle 3, and the fence sample (-4.2 ps) in cycle 5. A register on any of them makes the release 8 cycles against the limit of 7, and a register behind the counter macro also makes the forwarding two cycles. The lever that the flow already has goes unused. The clock tree stage moves each macro clock buffer up its branch until the macro leads the registers by 40 ps, yet the counter macros lead by -4.5 to -1.4 ps and the tag macros by -7.4 and -6.5 ps on release 1.4 (-2.7 to +2.1 ps in the first trial). The move stops at the ``completion`` root gate, whose output reaches the macro buffers over a long wire (58.9 ps through the last buffer). The tag macro to counter macro address path keeps +86.6 ps at 909 ps, so both kinds of macro can lead by 40 ps.
+     - Moderate
+     - The plan names the classes on the fence release and the forwarding as having no RTL fallback, and gives the macro lead, by a copy of the ``completion`` root gate beside the register-file row, as their fallback. It was not needed, since the trials closed these classes without it, and it was not built.
+     - ``test=fence`` (7 cycles) and ``test=counters`` on the release netlist, the lead of each macro in the clock tree log, and the in-flight bits in the path classes
+   * - V4
+     - The scaling holds. Release 1.4's own check read 2.59% on VDD and 1.60% on VSS, and with cells and macros both drawing 1/0.909 times as much it gives 2.85% and 1.76%. The plan quotes that check's peak as 59.2 mW, which is sign-off's power at the workload. The check itself counted 38.12 mW of cells and 22.0 mW of macros (75.2 mW at 1.25 times), but the ratio is the same. Sign-off's check at peak is read correctly (1.63% x 62.9 / 59.2 = 1.73%, or 1.79% with the macros at the scaled figures, against 2.4%). Two parts of the plan fail. At the power ceiling of 42.9 mW of cells that the plan allows, the own check reaches 2.94%, past the trigger of 2.9%. And the planned grid change acts where the drop is not. The worst VDD drop of release 1.4's own check, 18.1 mV, lies at (52.3, 27.8) um beside the clock buffer of the get context macro in its pin channel near the west end of the register-file row, and every point within 70% of it lies in that row, below a height of 36 um. The worst drop in the middle band is 9.6 mV (1.37%), and the worst on VSS, 11.2 mV, also lies in the row, at the clock buffer of a tag macro. Halving the pitch of the M7 straps in the band would leave the worst drop where it is and double the strap columns whose via stacks block M4 and M6 under the 512-bit buses.
+     - Serious
+     - The plan quotes the own check's peak, judges the trigger at the power ceiling, and puts any grid change in the register-file row (strap pairs in the pin channels and a finer pitch of the macro straps), with M8, M9, the bumps and the LEF unchanged. No grid change was needed (run 22 and the release run give the own check at 909 ps). A report of the drop by region was not added to the own check.
+     - Own IR check of each trial and of the release at 909 ps with the drop by region, and ``make bump-currents``
+   * - V5
+     - Freeing the port buffers for hold repair lowers the count of hold cells without removing their delay. In the first trial hold repair turned 593 port buffers into HB delay cells (394 HB4xp67 and 172 HB3xp67 among them), which the count leaves out. Counted by name the trial holds 752 hold cells against 1,250 on the rebuilt release 1.4 layout, while its HB cells number 1,676 against 1,679. With the converted port buffers it holds 1,345, above the floor of 1,298. The routed hold repair then turned buffers at the head of ``m_axi_rdata`` nets, port buffers among them, into HB1xp67 cells and left 28 max-slew violations at SS, up to 462 ps against 320 ps (``u_get_return.port_data_q[484]``). The ECO's slew repair made them BUFx2 cells again, and the final hold at FF, read at the fast corner alone, is +4.3 ps on ``m_axi_rdata[175]``, under the ECO's margin of 8.5 ps. Run 18 found the flow reading up to 4.6 ps more hold than sign-off on such ends, against a floor of +2.9 ps. The SLVT input buffers that port buffering had placed on 1,060 ports were among the cells that hold repair had to slow again.
+     - Moderate
+     - The plan counts a port buffer that hold repair resized into a delay cell as a hold cell, and states that every functional input needs about 20 ps of delay at FF. By that count the floor of 1,298 is missed in every trial (1,367 with SLVT, 1,569 without), and the cause stands: each input's budget counts from the mean clock arrival and its register is clocked at about that mean. Freeing the port buffers in the ECO's hold pass as well changed the count by none (run 22). Hold at FF is judged by sign-off against its floor of 2.9 ps.
+     - Hold cell count of the release run by that rule, the final hold report at FF, ``make correlate`` and sign-off's hold at FF
+   * - V6
+     - Any SLVT cell changes the LEF. The views step writes the abstract with a whole-die obstruction on every layer that the layout uses, implant layers included. Written from release 1.4's final layout, the abstract obstructs LVTN, LVTP, RVTN and RVTP. Written in the same way from the first trial's global-route layout, it adds SLVTN and SLVTP, four lines, and nothing else differs. The change request holds the LEF to release 1.4's byte for byte, and the plan does not mention the difference.
+     - Serious
+     - SLVT is left out of the grade: the settings' threshold list holds LVT and RVT, so the abstract's implant obstructions stay those of release 1.4. Leaving the SLVT obstructions out of the abstract would hide implant layers that the level above must respect. The release run compares the LEF with release 1.4's byte for byte.
+     - ``make views-check`` on the release layout, with the LEF and the bump map compared byte for byte
+   * - V7
+     - The plan places the gates at about 70 to 90 ps after the clock pin against a register mean of about 290 ps at SS. That holds for the root gates (81 ps), but the register gates sit lower and their launching registers later still. On the worst register gate path at 909 ps the gate ``u_mem_master.u_write.u_out_gate`` is clocked at 167 ps and its launching register ``queue_read_q[3]`` at 306 ps, so 139 ps of skew and the gate's setup of 73 ps (ICGx4, RVT) stand against the path before any logic. The flow bars the clock gate cells from repair, while the SLVT twin's setup is about 41 to 45 ps in the same table. With the gate swapped as well as the logic, the host input into the address skid gate gains 80 ps instead of 39.
+     - Minor
+     - The plan gives the clock arrival and setup of the register gates. With SLVT left out (V6), the gates keep their RVT cells, and the third trial met the register gate enables and the host inputs without them.
+     - Path classes of the register gate enables and the host inputs in each trial, and the clock check of sign-off
+   * - V8
+     - The plan aims the flow at +25 ps because sign-off read 0.7 to 14.7 ps more slack than the flow on the same paths. Endpoint by endpoint on release 1.4, sign-off reads 5.2 ps less on the transport input into the reply skid gate (130.8 against 136.0 ps) and 0.1 ps less on the host input, and 19.5 to 36.1 ps more on the payload crossing, the rotator, the fence sample and the host outputs. The specification's section Setup floor for downsizing still gives a floor of 50 ps, while the ECO stage now repairs to 25 ps and downsizes every cell that keeps 65 ps. In the first trial that downsizing took the flow's setup from +26.0 ps to -11.9 ps (TNS -23.8 ps) before the repair after it restored the floor.
+     - Minor
+     - The plan gives the measured spread, and the section Setup floor for downsizing gives the grade's floor of 25 ps. The repair after the downsizing restores the floor, as it is meant to (the ECO reports of each trial).
+     - ``make correlate`` on the release layout, and the ECO reports ``eco.rpt`` and ``eco_recover.rpt``
+   * - V9
+     - SLVT cells go mostly where no speed is needed. The first trial holds 2,769 SLVT cells (3.8% of 73,779), and 1,852 of them are BUFx3 port buffers (1,414 on outputs and 438 on inputs) that port buffering took from the SLVT library, while the outputs keep +102 to +238 ps. Their leakage is small (20.4 nW each at TT against 0.2 nW for the RVT twin, about 0.04 mW in all), so the plan's leakage estimate stands, but they count toward the share. The plan gives the synthesized utilization as 51.6% from synthesis's own area (17,675.5 um\ :sup:`2`), while the floorplan check reads 17,829 um\ :sup:`2` and 52.1% on the same netlist, which leaves 305 um\ :sup:`2` to the bound of 53%. The spares match release 1.3 (189 groups, 341.7 um\ :sup:`2`).
+     - Minor
+     - With SLVT left out (V6) no port buffer is SLVT. The plan quotes the floorplan check's 52.1%.
+     - ``scripts/slvt_share.py`` and the floorplan check on the release layout, and ``make spare-spread``
 
 The review of release 1.2 also worked through cases that needed no change: the outline (35,860 um\ :sup:`2`, aspect 1.434, 52.09%, with 312 um\ :sup:`2` of growth and 372 um\ :sup:`2` of shrinkage left before the floorplan check fails), the pins per edge (at most 16% of the tracks of an edge), the descriptor read (about 77 um of wire to the farthest bit, about 380 of 970 ps) and the clock tree (4 to 5 levels below each root gate, about 330 ps of insertion at SS, the farthest sink 354 um from the clock pin against 368 um before).
 

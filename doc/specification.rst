@@ -498,12 +498,15 @@ Setup floor for downsizing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 After its repair rounds the ECO stage gives setup slack back as smaller cells. Every cell whose worst path at SS
-keeps 40 ps over a floor of 50 ps, the release floor of the worst setup slack in ``func``, takes the next smaller
-drive of its family in the same threshold flavor, and the repair that follows restores the floor on any path
-that several such changes took below it. These allowances keep the floor safe:
+keeps 40 ps over the floor takes the next smaller drive of its family in the same threshold flavor, and the
+repair that follows restores the floor on any path that several such changes took below it. The floor was
+50 ps, the release floor of the worst setup slack in ``func``, up to release 1.4. The 1.1 GHz grade holds
++18 ps at sign-off, and the flow's floor is 25 ps. These allowances keep the floor safe:
 
-- The flow's extraction reads 5 to 12 ps less setup slack than sign-off's (run 07). That difference is kept as
-  margin rather than spent, so a path that ends at the floor in the flow reads 55 ps or more at sign-off.
+- The flow's extraction reads 5 to 12 ps less setup slack than sign-off's (run 07), and on the release 1.4
+  layout at 909 ps from 5.2 ps more (a port input into a clock gate) to 36.1 ps less (run 22). That difference
+  is kept as margin rather than spent, so a path that ends at the floor in the flow reads the release floor or
+  more at sign-off.
 - The SRAM paths rest on typical views, which sign-off times at SS with a 10% derate. How far a real slow-corner
   macro would fall outside that is unknown, so the cells on paths into and out of the macros keep their size
   and their slack (468 ps or more on the descriptor read, run 11).
@@ -627,8 +630,8 @@ Speed grade of 1.1 GHz
 Release 2.0 is a faster grade of the same engine. It has the same function, register map, pins and outline as
 release 1.4 and closes the core clock at 909 ps (1.1 GHz), with the control clock at 1,818 ps, divided 2:1 and
 synchronous as before. You can put it in the place of release 1.4 and run the core clock 10% faster. The
-specification's limits stay those of 1.0 GHz, which the grade meets with room. Everything in this section is
-the plan of the grade, derived from the release 1.4 layout.
+specification's limits stay those of 1.0 GHz, which the grade meets with room. This section is the plan of the
+grade, derived from the release 1.4 layout and revised after the design review of rows V1 to V9.
 
 The corners, the OCV derates and the uncertainties (30 ps setup, 8 ps hold) are unchanged. The port budgets keep
 their absolute values, because the wire outside the block sets them, so they take a larger share of the
@@ -647,65 +650,91 @@ Paths by class
 ~~~~~~~~~~~~~~
 
 The release 1.4 layout was built again from its commit and timed by class on the flow's extraction at SS, once
-with its own constraints and once with the core clock at 909 ps (``scripts/path_classes.tcl``, run 22). The
-floor is +18 ps at sign-off, 2% of the period. Sign-off read 0.7 to 14.7 ps more slack than the flow on the same
-paths of that layout, so the flow aims at +25 ps, and the gain column is what each class needs to reach it.
+with its own constraints and once with the core clock at 909 ps (``make path-classes``, run 22). The floor is
++18 ps at sign-off, 2% of the period, and the flow aims at +25 ps. On the same layout sign-off read from 5.2 ps
+less than the flow (a transport input into a skid gate) to 36.1 ps more (the payload crossing, the rotator,
+the fence sample and the host outputs), so the flow's aim holds the floor on every class but the port inputs
+into clock gates, which sign-off's check reads on the release layout. The gain column is what each class
+needs to reach +25 ps in the flow.
 
 ======================  ====================================================  =========  ========  =======  ==================================
 Class                   Worst path of release 1.4                             1,000 ps   909 ps    Gain     Planned fix
 ======================  ====================================================  =========  ========  =======  ==================================
-Counter macro read      ``g_bank[3].u_counters`` to ``result_word_q[18]``     +53.7      -37.3     62       Threshold voltage and sizing
+Counter macro read      ``g_bank[3].u_counters`` to ``result_word_q[18]``     +53.7      -37.3     62       LVT, sizing
 Forwarding loop         ``result_word_q[0]`` to ``result_word_q[30]``         +138.5     +47.5     none     None, one cycle as before
-Error counters          ``write_error_q`` to ``host_count_q[31]``             +46.1      -44.9     70       Threshold voltage and sizing
+In-flight bits          ``g_bank[1].u_counters`` to ``nonzero_q[269]``        +72.2      -18.8     44       LVT, sizing
+Tag offer               ``free_q[97]`` to ``offer_q[0][2]``                   +53.8      -37.2     62       Buffering, placement
+Issue into get return   ``read_slot_q`` to ``store_entry_q[11]``              +61.9      -29.1     54       Buffering, placement
+Get context offer       ``u_get_return.free_q[1]`` to ``offer_id_q[5]``       +57.6      -33.4     58       LVT, sizing
+Error counters          ``write_error_q`` to ``host_count_q[31]``             +46.1      -44.9     70       LVT, sizing
+Error log               ``op_q[2]`` to ``log_q[11][27]``                      +55.3      -35.7     61       LVT, sizing
 Descriptor read         ``g_bank[0].u_table`` to ``entry_q[105]``             +434.3     +343.3    none     None
-Key and bounds compare  ``entry_q[41]`` to ``handle_q[1]``                    +54.8      -36.2     61       Threshold voltage and sizing
-Fence sample            ``read_slot_q`` to ``fence_ready_q``                  +52.6      -38.4     63       Threshold voltage and sizing
-Payload into the queue  ``u_beat_queue.read_q`` to ``g_slot[0].data_q[53]``   +61.9      -29.1     54       Threshold voltage, buffering
-Rotator                 ``e_high_shift_q[18]`` to a beat queue entry          +50.5      -40.5     66       Threshold voltage and sizing
+Key and bounds compare  ``entry_q[41]`` to ``handle_q[1]``                    +54.8      -36.2     61       LVT, sizing
+Host address add        ``c_probe_q[65]`` to ``verdict_address_q[48]``        +55.8      -35.2     60       LVT, sizing
+Header into the probe   ``u_port.read_q`` to ``b_probe_q[40]``                +51.3      -39.7     65       LVT, sizing
+Fence sample            ``read_slot_q`` to ``fence_ready_q``                  +52.6      -38.4     63       Buffering, placement
+Payload into the queue  ``u_beat_queue.read_q`` to ``g_slot[0].data_q[53]``   +61.9      -29.1     54       LVT, buffering
+Burst plan              ``b_first_bytes_q[3]`` to ``c_plan_q[68]``            +63.0      -28.0     53       LVT, sizing
+Rotator                 ``e_high_shift_q[18]`` to a beat queue entry          +50.5      -40.5     66       LVT, sizing
 Queue flags to request  ``beat_ready_q`` to ``advance_q``                     +347.2     +256.2    none     None
+Reply build             ``build_index_q[0]`` to ``out_data_q[50]``            +52.9      -38.1     63       LVT, sizing
 Root gate enables       ``enable_memory_q`` to ``u_gate_memory``              +411.6     +320.6    none     None
-Register gate enables   ``queue_read_q[3]`` to ``u_write.u_out_gate``         +59.1      -31.9     57       Threshold voltage and sizing
+Register gate enables   ``queue_read_q[3]`` to ``u_write.u_out_gate``         +59.1      -31.9     57       LVT, sizing, placement
 Transport inputs        ``rsp_tready`` to ``u_reply.u_skid_gate``             +136.0     +45.0     none     None
 Transport outputs       ``out_data_q[4]`` to ``rsp_tuser[4]``                 +334.1     +243.1    none     None
-Host inputs             ``m_axi_awready`` to ``u_address.u_skid_gate``        +73.3      -17.7     43       Threshold voltage and sizing
+Host inputs             ``m_axi_awready`` to ``u_address.u_skid_gate``        +73.3      -17.7     43       Buffering, placement
 Host outputs            ``rready_q`` to ``m_axi_rready``                      +170.2     +79.2     none     None
 Configuration inputs    ``s_axil_awvalid`` to ``write_address_q[3]``          +609.3     +427.3    none     None
 Configuration outputs   ``rdata_q[23]`` to ``s_axil_rdata[23]``               +594.6     +412.6    none     None
 Control to core         ``command_toggle_q`` to ``u_csr_core.enable_q``       +261.7     +170.7    none     None
-Core to control         ``u_core_reset.sync_q`` to ``u_csr.rdata_q[1]``       +76.6      -14.4     40       Threshold voltage and sizing
+Core to control         ``u_core_reset.sync_q`` to ``u_csr.rdata_q[1]``       +76.6      -14.4     40       LVT, sizing
 ======================  ====================================================  =========  ========  =======  ==================================
 
 Slacks are in ps. Sign-off's five worst core-clock paths at SS on the same layout (run 20) are the error counter
 path at +53.8 ps, two counter macro reads into ``result_word_q[23]`` and ``[18]`` at +54.4 and +57.9 ps, the
-header into the window probe (``u_rx_parser.u_port.read_q`` to ``b_probe_q[40]``) at +56.9 ps and the reply build
-(``build_index_q[0]`` to ``u_reply.out_data_q[50]``) at +57.7 ps. Its worst path from the core clock to the
-control clock is the reset status bit into ``rdata_q[1]``, at +91.3 ps, timed over one core period.
+header into the window probe at +56.9 ps and the reply build at +57.7 ps. Its worst path from the core clock to
+the control clock is the reset status bit into ``rdata_q[1]``, at +91.3 ps, timed over one core period. The
+classes are the groups of the worst endpoints. At 909 ps the flow's extraction puts 1,377 endpoints of release
+1.4 under +25 ps, and the repairs act on every endpoint, not on the classes alone.
 
 Every path that misses at 909 ps misses by under 45 ps, and none needs more than 70 ps, about 8% of its delay.
-At SS with a mid-table load, an SLVT cell is 31 to 38% faster than its RVT twin and 15 to 19% faster than its
-LVT twin (NAND2x1, AO22x1 and XOR2x1). Release 1.4 has no SLVT cell and 10% LVT, so swapping the cells of the
-late paths to SLVT, and sizing them, can give each class more than it needs without a change to the logic. The
-timing repairs of placement, the clock tree and global routing are given the SLVT libraries for that.
-Synthesis keeps mapping to LVT and RVT, so that it does not spend SLVT cells on paths that the layout closes
-anyway. The clock tree keeps its LVT buffers.
+At SS with a mid-table load an LVT cell is 19 to 24% faster than its RVT twin (NAND2x1, AO22x1 and XOR2x1), and
+release 1.4 has 10% LVT cells, so the repairs of placement, the clock tree, global routing and the ECO stage can
+give the logic classes their gain by sizing and LVT swaps. The tag offer, the issue stage into ``get_return``,
+the fence sample and the host inputs are ruled by their loads and wire rather than by their thresholds (the
+fence sample drives 45, 24 and 13 loads over 263 um), so their fix is buffering and placement at the new period.
+Flops and clock gates keep the cells that synthesis and the scan swap give them.
+
+SLVT cells are left out of the grade, although the limit allows 35% of cells. The abstract of the block carries a
+whole-die obstruction on every layer that the layout uses, implant layers included. Release 1.4's LEF obstructs
+LVTN, LVTP, RVTN and RVTP, and a single SLVT cell adds SLVTN and SLVTP, so the LEF would no longer equal release
+1.4's. An SLVT cell at SS is another 15 to 19% faster than its LVT twin, which is the reserve if the layout misses.
+Synthesis keeps mapping to LVT and RVT.
 
 The counter forwarding stays one cycle (mux, 40-bit add, mux) and keeps 47.5 ps at 909 ps with no change, and
-the uncontended fence release stays 7 cycles, since no register is added. No RTL change is planned. One would be
-made only for a class that still misses after the repairs of a trial, with that trial's report as its reason.
+the uncontended fence release stays 7 cycles, since no register is added. No RTL change is planned. The classes
+on the fence release (the tag macro read, the counter macro read into the result register and the in-flight
+bits, the fence sample) and on the forwarding have no RTL fallback, because a register on any of them makes the
+release 8 cycles against the limit of 7, or the forwarding two cycles. Their fallback is the lead of the counter
+and tag macros over their registers, which the clock tree stage aims at 40 ps and which reaches only -7.4 to
++2.1 ps, since the move up the branch stops at the ``completion`` root gate. A copy of that gate beside the
+register-file row would give the lead, with the hold of the macro inputs checked at FF.
 
-The root gate enables start at registers and keep more than 300 ps. The register gate enables and the host input
-into the skid gates are the tight gate paths, because a gate is clocked from higher in the tree than the
-registers behind it, about 70 to 90 ps after the clock pin against a mean of about 290 ps at SS. The skew
-between gated branches comes from that difference and from the tree's balance below the gates, which the
-clock check of sign-off holds at the registers on port paths.
+The root gate enables start at registers and keep more than 300 ps. The register gate enables and the host
+inputs into the skid gates are the tight gate paths. A root gate is clocked about 80 ps after the clock pin at
+SS, while a register gate sits lower: on the worst register gate path ``u_mem_master.u_write.u_out_gate`` is
+clocked at 167 ps and its launching register ``queue_read_q[3]`` at 306 ps, so 139 ps of skew and the gate's
+setup of 73 ps (ICGx4, RVT) stand against the path before any logic. The skew between gated branches comes from
+these differences and from the tree's balance below the gates, which the clock check of sign-off holds at the
+registers on port paths.
 
 Synthesis reads the 1,000 ps clock as missed by 6 ps, with the port path from ``u_get_return.rready_q`` to
 ``m_axi_rready`` as its latest, while the layout closes with +53.8 ps at sign-off and that port path keeps
 +170.2 ps in the flow. The estimate is about 60 ps short of the layout on the worst path and about 176 ps on
 that port path, because it puts a buffer at each port and a clock tree of its own estimate ahead of the
 registers. At 909 ps it reads the clock as missed by 5 ps, with ``u_get_return.u_reply.out_valid_q`` to
-``rsp_tvalid`` as its latest, for 60,163 cells and 17,675.5 um\ :sup:`2` (60,163 and 17,652.1 um\
-:sup:`2` at 1,000 ps, run 22). The plan rests on the layout's paths, not on that estimate.
+``rsp_tvalid`` as its latest, for 60,163 cells (59,850 at 1,000 ps, run 22). The plan rests on the layout's
+paths, not on that estimate.
 
 Power and drop at 1.1 GHz
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -724,31 +753,40 @@ Logic and repair buffers    10.46 mW           11.51 mW
 **Total**                   **37.17 mW**       **40.89 mW**            **42.9 mW**
 ==========================  =================  ======================  ==================
 
-SLVT cells leak about 100 times as much as RVT cells at TT (10.1 nW for an INVx2 against 0.1 nW), so 5,000
-SLVT cells add about 0.1 mW. Idle power scales with the clock as full-load power does, so its share stays near
-release 1.4's 1.7% against the limit of 15%.
+Idle power scales with the clock as full-load power does, so its share stays near release 1.4's 1.7% against
+the limit of 15%.
 
 The macros are counted at the clock-scaled figures, 3.3 mW per 256x128, 1.65 mW per 128x64 and 1.1 mW per 64x64,
-24.2 mW for the 11 macros. Peak power is then about 65.1 mW, and 81.4 mW at 1.25 times peak. Release 1.4's own
-check measured 2.59% on VDD and 1.60% on VSS at 1.25 times its peak of 59.2 mW (run 20). Static drop scales with
-current, so the grade comes to about 2.85% on VDD and 1.76% on VSS, under the 3% limit with 0.15% to spare on
-VDD. Sign-off counts the macros at the specification's 1.0 GHz figures, so at peak it reads about 1.63% x
-62.9 / 59.2 = 1.73%, against 2.4%. No grid change is planned. If a trial reads more than 2.9% on VDD, the M7
-straps of the middle band get half their pitch, which shortens the rails' run to a strap and changes nothing
-on M8, M9, the bumps or the LEF. The own check scales the macro figures by the period of ``design.json``.
+24.2 mW for the 11 macros. Release 1.4's own check read 2.59% on VDD and 1.60% on VSS at 1.25 times its peak of
+38.12 mW of cells and 22.0 mW of macros (run 20). Static drop scales with current, so with both drawing 1/0.909
+times as much the grade comes to about 2.85% on VDD and 1.76% on VSS, and at the power ceiling of 42.9 mW of
+cells to about 2.94% on VDD. Sign-off counts the macros at the specification's 1.0 GHz figures, so at peak it
+reads about 1.63% x 62.9 / 59.2 = 1.73%, against 2.4%. The own check scales the macro figures by the period of
+``design.json``.
+
+The worst drop lies in the register-file row on the south edge, not in the middle band: on release 1.4 the
+worst VDD point is beside the clock buffer of the get context macro at (52.3, 27.8) um, every point within 70%
+of it lies below 36 um, and the middle band's worst is 1.37%. No grid change is planned. If a trial's own check,
+scaled to the power ceiling, reads more than 2.9% on a rail, each pin channel of the register-file row gets a
+VDD and VSS strap pair on M7 and the macro grid's M5 to M7 straps a finer pitch. M8, M9, the bumps and the LEF
+stay unchanged, since the abstract's supply pins lie on M9 alone.
 
 Area, spares and hold
 ~~~~~~~~~~~~~~~~~~~~~
 
-Synthesis at 909 ps gives 17,675.5 um\ :sup:`2` of cells and macros, 51.6% of the core, inside the 51 to 53% of
-the outline (run 22). Upsizing and SLVT swaps in the layout do not count toward that figure. The spares of
-release 1.3 (189 groups of 18 RVT cells on a 10.8 um grid) and the eight revision tie pairs are placed in the
-new base by the same stage, so a later metal change works on release 2.0 as release 1.4 did on 1.3.
+Synthesis at 909 ps gives 17,675.5 um\ :sup:`2` of cells and macros by its own count, and the floorplan check
+reads the same netlist as 17,829 um\ :sup:`2`, 52.1% of the core, inside the 51 to 53% of the outline (run 22).
+Upsizing and threshold swaps in the layout do not count toward that figure. The spares of release 1.3 (189 groups
+of 18 RVT cells on a 10.8 um grid) and the eight revision tie pairs are placed in the new base by the same stage,
+so a later metal change works on release 2.0 as release 1.4 did on 1.3.
 
-Release 1.3 held 1,348 hold cells against at most 1,298, because the buffers of the functional ports were
-``dont_touch``, so hold repair on an input path put its delay cells ahead of the buffer instead of resizing it.
-The buffers are kept from setup repair, which could remove one, and freed for hold repair, which only adds and
-resizes cells. Hold repair can then make the port buffer the delay itself.
+A hold cell is a cell that hold repair adds, named ``hold*``, or any delay cell that is not a spare, port buffers
+that hold repair resized into delay cells among them. Release 1.3 held 1,348, against at most 1,298, because the
+buffers of the functional ports were ``dont_touch``, so hold repair on an input path put its delay cells ahead of
+the buffer. The buffers are kept from setup repair, which could remove one, and freed for hold repair, which
+only adds and resizes cells, so an input buffer can become the delay of its own path. Every input needs about 20
+ps of delay at FF, because its budget counts from the mean clock arrival and its register is clocked at about
+that mean, so the 866 functional inputs hold most of the count either way.
 
 Verification
 ------------
