@@ -133,9 +133,9 @@ $(FLOW)/10_eco.odb: $(KEYS)/10_eco.key | $(FLOW)/9_droute.odb
 # GDS of the final layout
 # The register file and RAM macros of the kit have no layout, so they stay empty cells.
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
-GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach flavor,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_[LR]_1x_*.lef) \
     $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
-CELL_GDS := $(foreach flavor,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
 
 # Metal-only change of release 1.4 on the release 1.3 base (flow/metal.mk)
 # Only the change's spares, its rewired pins and their nets change; the stage writes the final layout.

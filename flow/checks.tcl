@@ -145,11 +145,12 @@ proc write_eco_report {before after file} {
 }
 
 # Report the worst path of each class
-# These are the paths that the outline, the macro rows and the clock set: the counter macro read and the
-# forwarding loop of completion, the error counters, the descriptor read into the key and bounds compare, the
+# These are the paths that the outline, the macro rows and the clock set: the counter macro read, the forwarding
+# loop, the in-flight bits and the tag offer of completion, the issue stage into get_return and its context
+# offer, the error counters and log, the descriptor read into the key and bounds compare and the address add, the
 # header into the window probe, the fence sample, the payload beat from the rotator into the request queue, the
-# queue's flags back into the request path, the reply build, the rotator itself, the enables of the clock gates,
-# the ports under their budgets, and the paths between the two clocks.
+# queue's flags back into the request path, the reply build, the burst plan and the rotator, the enables of the
+# clock gates, the ports under their budgets, and the paths between the two clocks.
 proc write_path_classes {name} {
     set in {-filter "direction == input"}
     set out {-filter "direction == output"}
@@ -158,12 +159,20 @@ proc write_path_classes {name} {
             -to [get_cells u_completion.g_bank*.result_word_q*]] \
         forwarding [list -from [get_cells u_completion.g_bank*.result_word_q*] \
             -to [get_cells u_completion.g_bank*.result_word_q*]] \
+        in_flight_bits [list -from [get_cells u_completion.g_bank*.u_counters.u_macro] \
+            -to [get_cells u_completion.nonzero_q*]] \
+        tag_offer [list -to [get_cells u_completion.offer_q*]] \
+        issue_to_return [list -from [get_cells u_mem_master.read_slot_q*] -to [get_cells u_get_return.*]] \
+        context_offer [list -to [get_cells u_get_return.offer_id_q*]] \
+        error_log [list -to [get_cells u_csr_core.log_q*]] \
         error_counters [list -to [get_cells {u_csr_core.host_count_q* u_csr_core.check_count_q* u_csr_core.frame_count_q*}]] \
         descriptor_read [list -from [get_cells u_request_path.u_window_check.g_bank*.u_table.u_macro]] \
         descriptor_compare [list -from [get_cells u_request_path.u_window_check.entry_q*]] \
+        address_add [list -to [get_cells u_request_path.u_window_check.verdict_address_q*]] \
         window_probe [list -from [get_cells u_request_path.u_rx_parser.*] -to [get_cells u_request_path.u_window_check.*]] \
         fence [list -to [get_cells u_mem_master.fence_ready_q*]] \
         payload_crossing [list -from [get_cells u_request_path.u_payload_align.*] -to [get_cells u_mem_master.*]] \
+        burst_plan [list -to [get_cells u_request_path.u_payload_align.c_plan_q*]] \
         rotator [list -from [get_cells u_request_path.u_payload_align.*] -to [get_cells u_request_path.u_payload_align.*]] \
         queue_to_request [list -from [get_cells u_mem_master.*] -to [get_cells u_request_path.*]] \
         reply_build [list -to [get_cells u_get_return.u_reply.out_data_q*]] \

@@ -18,7 +18,7 @@ stitch: build/flow/4_stitch.odb
 
 # Chain description and netlist of the stitched stage, or of a later one named by SCAN_STAGE
 SCAN_STAGE ?= 4_stitch
-SCAN_LEF = $(foreach flavor,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+SCAN_LEF = $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_[LR]_1x_*.lef) \
     $(foreach macro,$(MACROS),$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
 
 build/scan/rma_engine.stil: build/flow/$(SCAN_STAGE).odb scripts/scan_chains.py

@@ -10,8 +10,13 @@ set lib_dir $platform/lib/NLDM
 set lef_dir $platform/lef
 set macro_masters {fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64}
 
+# Threshold voltages
+# SLVT cells are left out. Any of them would add the SLVT implant layers to the abstract's obstructions, and the
+# grade's LEF must equal release 1.4's.
+set vts {LVT RVT}
+
 set tech_lef $lef_dir/asap7_tech_1x_201209.lef
-set cell_lefs [lmap flavor {L R SL} { string cat $lef_dir/asap7sc7p5t_28_${flavor}_1x_220121a.lef }]
+set cell_lefs [lmap vt $vts { string cat $lef_dir/asap7sc7p5t_28_[string map {SLVT SL LVT L RVT R} $vt]_1x_220121a.lef }]
 set macro_lefs [lmap master $macro_masters { string cat $lef_dir/$master.lef }]
 
 # Liberty by corner
@@ -19,9 +24,9 @@ set macro_lefs [lmap master $macro_masters { string cat $lef_dir/$master.lef }]
 # RVT simple gates at FF only, whose delays would otherwise replace those that sign-off reads.
 # Macro views come last and from build/lib, where their placeholder power is removed.
 set lib_releases {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
-proc corner_libs {corner {vts {LVT RVT SLVT}}} {
+proc corner_libs {corner} {
     set files {}
-    foreach vt $vts {
+    foreach vt $::vts {
         dict for {group release} $::lib_releases {
             lappend files [lindex [glob $::lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${release}.lib*] 0]
         }
@@ -31,14 +36,12 @@ proc corner_libs {corner {vts {LVT RVT SLVT}}} {
 }
 set slow_libs [corner_libs SS]
 set fast_libs [corner_libs FF]
+set synth_libs $slow_libs
 
 # Filler cells of each threshold flavor
 # A row gap takes a filler of its neighbours' flavor, so that the implant layers stay whole.
-set fillers [concat {*}[lmap flavor {R L SL} { list FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor }]]
-
-# Synthesis maps to LVT and RVT
-# SLVT cells are left to the timing repairs of the layout, which swap only the cells of paths that miss.
-set synth_libs [corner_libs SS {LVT RVT}]
+set fillers [concat {*}[lmap vt $vts { set flavor [string map {SLVT SL LVT L RVT R} $vt]
+    list FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor }]]
 
 # Cells left out
 # Flops without a scan twin and latches are barred, so every register maps to DFFHQN and can take SDFH later.
