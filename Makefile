@@ -23,7 +23,7 @@ OPENROAD := openroad -exit -no_splash
 FLOW_HOME ?= /opt/orfs/flow
 
 .PHONY: all synth floorplan grid place cts groute route eco gds signoff power-sources ir placed-def picture ci ci-flow ci-floorplan clean-flow \
-    correlate macro-paths path-classes power-breakdown bump-currents bump-currents-case spare-spread layout-picture FORCE
+    correlate hold-cells macro-paths path-classes power-breakdown bump-currents bump-currents-case spare-spread layout-picture FORCE
 
 all: place
 
@@ -217,6 +217,11 @@ bump-currents-case:
 layout-picture: $(FLOW)/final.def
 	python3 scripts/layout_picture.py $(FLOW)/final.def $(FLOW)/reports/layout.png --lef $(GDS_LEFS) --spares \
 	    $(if $(wildcard $(FLOW)/reports/metal_spares.tsv),--used $(FLOW)/reports/metal_spares.tsv)
+
+# Hold cells of the final layout, with the start and end of their chains
+hold-cells: $(FLOW)/final.def
+	@mkdir -p $(FLOW)/reports
+	python3 scripts/hold_cells.py $(FLOW)/final.def --out $(FLOW)/reports/hold_cells.txt
 
 # Spare groups of the final layout: count by type, area and reach
 spare-spread: $(FLOW)/final.def

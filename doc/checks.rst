@@ -120,7 +120,8 @@ power separately.
 
 1. The netlist is ``final.v``, or is written from the DEF by ``scripts/idle_power.tcl``.
 2. Each test runs on the netlist in the simulator (``SIMULATE_NETLIST``) with the kit's cell models, without
-   delays, and the macro models of ``sim/``. The bench prints the window that it measures, for example
+   delays, and the macro models of ``sim/``, at the core period of ``design.json``, which is the one place that
+   the own checks and the power breakdown take the period from. The bench prints the window that it measures, for example
    ``FIGURE idle_start_ns`` and ``FIGURE idle_end_ns``. Both windows are 3,000 core cycles, and the workload's is
    the bench's sustained-rate window.
 3. The test runs again with the activity of ``rma_tb.dut`` recorded from the window's start
@@ -158,7 +159,9 @@ asks for. Sign-off's own IR check judges the drop at peak power against 2.4%, th
 2. Each cell's power comes from the typical corner. A clock gate's switching power is shared out among the cells
    that it clocks, because before the clock tree the gate drives them directly.
 3. Each macro draws the specification's figure from ``signoff/rma_engine.limits.toml`` (3.0 mW for a
-   ``fakeram_256x128``, 1.5 mW for a ``fakeregfile_128x64`` and 1.0 mW for the ``fakeregfile_64x64``).
+   ``fakeram_256x128``, 1.5 mW for a ``fakeregfile_128x64`` and 1.0 mW for the ``fakeregfile_64x64`` at the
+   specification's 1.0 ns), scaled by the ratio of that period to the core period of ``design.json``. At the
+   909 ps of release 2.0 that gives 3.3, 1.65 and 1.1 mW.
 4. Every instance's power is multiplied by 1.25.
 5. M8 and M9, which the kit leaves without resistance, get 0.01 ohm per um of minimum-width wire, the value
    that sign-off uses.

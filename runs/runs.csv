@@ -18,3 +18,4 @@ run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 19-metal-trials,2026-12-21,metal-only change on the release 1.3 base (flow timing; parts of sign-off),46.1,0.0,7.5,not rerouted globally (46 nets),0,20748,72944
 20-release-1.4,2026-12-21,whole sign-off of release 1.4 from a fresh clone with --record (SIGNOFF PASS; again plain at 96e49a3 with the record compared),53.8,0.0,6.8,not rerouted globally (46 nets),0,20748,72944
 21-release-bars,2026-12-21,whole sign-off at the release bars of release 1.4 (6c1de50) and release 1.3 (8a9fedb) from fresh clones with the record compared (SIGNOFF PASS both),53.8,0.0,6.8,not rerouted globally (46 nets),0,20748,72944
+22-grade-trials,2026-12-22,third trial of release 2.0 at 909 ps to GDS (flow timing; own checks; parts of sign-off),26.2,0.0,8.8,20 tracks over the adjusted capacity on 20 edges (none short of tracks),0,20783,73511
