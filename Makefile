@@ -137,12 +137,13 @@ GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_D
     $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
 
-# Metal-only change of release 1.4 on the release 1.3 base (flow/metal.mk)
+# Metal-only change on a released base (flow/metal.mk), release 1.4 on release 1.3
 # Only the change's spares, its rewired pins and their nets change; the stage writes the final layout.
 $(FLOW)/11_metal.odb: $(KEYS)/11_metal.key | $(FLOW)/patch.tcl $(BASE_FLOW)/final.odb
 	@mkdir -p $(LOGS)
 	cp $(BASE_FLOW)/bumps.csv $(BASE_FLOW)/3_grid.def $(FLOW)/
-	METAL_BASE=$(BASE_FLOW)/final.odb METAL_BASE_SPEF=$(BASE_FLOW)/parasitics/final.spef METAL_PATCH=$(FLOW)/patch.tcl $(LAYOUT) flow/metal_eco.tcl 2>&1 | tee $(LOGS)/11_metal.log
+	METAL_BASE=$(BASE_FLOW)/final.odb METAL_BASE_SPEF=$(BASE_FLOW)/parasitics/final.spef METAL_PATCH=$(FLOW)/patch.tcl \
+	    METAL_SETUP_FLOOR=$(METAL_SETUP_FLOOR) $(LAYOUT) flow/metal_eco.tcl 2>&1 | tee $(LOGS)/11_metal.log
 
 metal: $(FLOW)/11_metal.odb
 

@@ -1,4 +1,4 @@
-# Metal-only change on the release 1.3 base
+# Metal-only change on a released base
 
 # The Makefile reads this file ahead of its own paths and first target, so the paths here are written out.
 .DEFAULT_GOAL := all
@@ -10,8 +10,14 @@
 # that the change starts from the same database whatever RTL this checkout holds. The flow is deterministic
 # at a fixed thread count, so the base's final DEF equals the one that release 1.3 signed off (run 18).
 BASE_COMMIT := 08b645f689762a6c1471ae3aedcd39efbff13eac
+
 BASE_TREE := build/base/tree
 BASE_FLOW := $(BASE_TREE)/build/flow
+
+# Setup floor of the metal stage in the flow, in ps
+# Release 1.3's floor is 50 ps at sign-off, and on its worst logic ends the flow read 4.2 to 6.8 ps below
+# sign-off (run 18).
+METAL_SETUP_FLOOR := 44
 
 build/base/commit: FORCE
 	@mkdir -p build/base

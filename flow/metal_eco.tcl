@@ -1,5 +1,5 @@
 # Metal-only change
-# The release 1.3 routed layout takes the change of the new RTL on its spare cells. No cell is added, removed,
+# The base release's routed layout takes the change of the new RTL on its spare cells. No cell is added, removed,
 # moved or resized: spare inputs leave their tie nets for the patch's nets, the pins that the patch drives change
 # their net, and only the nets whose pins changed are routed again.
 
@@ -368,13 +368,13 @@ report_timing_summary metal
 write_timing_reports metal
 
 # Stop on a floor that the change breaks
-# Setup at SS must keep the release floor of 50 ps as sign-off reads it. On the worst logic ends of the release
-# 1.3 layout the flow read 4.2 to 6.8 ps below sign-off (run 18), so the stage stops under 44 ps in the flow and
-# leaves the floor to sign-off. Hold at FF keeps the sign-off floor of 2.9 ps, and no pin may exceed its slew
-# or capacitance limit.
+# Setup at SS must keep the base release's floor as sign-off reads it, and the flow reads a few picoseconds below
+# sign-off, so the stage stops under the flow's figure that flow/metal.mk gives for the base and leaves the
+# floor to sign-off. Hold at FF keeps the sign-off floor of 2.9 ps, and no pin may exceed its slew or
+# capacitance limit.
 set figures [eco_figures]
 puts "metal: $figures"
-if {[dict get $figures setup_ps] < 44 || [dict get $figures hold_ps] < 2.9 || [dict get $figures slew] ||
+if {[dict get $figures setup_ps] < $::env(METAL_SETUP_FLOOR) || [dict get $figures hold_ps] < 2.9 || [dict get $figures slew] ||
     [dict get $figures capacitance]} {
     error "metal: the change breaks a floor"
 }
