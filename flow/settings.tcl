@@ -62,13 +62,13 @@ set scan_swap {
 }
 
 # Core clock period of the design description, in ps
+# The place-and-route tool's Tcl has no JSON package, so the clock entry is matched as design.json writes it.
 proc core_period_ps {} {
-    package require json
     set handle [open design.json]
-    set design [json::json2dict [read $handle]]
+    set text [read $handle]
     close $handle
-    foreach clock [dict get $design clocks] {
-        if {[dict get $clock port] eq "clk"} { return [expr {round([dict get $clock period_ns] * 1000)}] }
+    if {![regexp {"port":\s*"clk",\s*"period_ns":\s*([0-9.]+)} $text -> period]} {
+        error "settings: design.json has no period for the clock on port clk"
     }
-    error "settings: design.json has no clock on port clk"
+    return [expr {round($period * 1000)}]
 }
