@@ -5,19 +5,20 @@
 
 .PHONY: base metal patch
 
-# Release 1.3 base
-# The release 1.3 layout is built again from the commit that its sign-off ran on, in a tree of its own, so
+# Release 2.0 base
+# The release 2.0 layout is built again from the commit that its sign-off ran on, in a tree of its own, so
 # that the change starts from the same database whatever RTL this checkout holds. The flow is deterministic
-# at a fixed thread count, so the base's final DEF equals the one that release 1.3 signed off (run 18).
-BASE_COMMIT := 08b645f689762a6c1471ae3aedcd39efbff13eac
+# at a fixed thread count, so the base's final DEF equals the one that release 2.0 signed off (run 23).
+# Release 1.4 was built on the release 1.3 base, commit 08b645f689762a6c1471ae3aedcd39efbff13eac.
+BASE_COMMIT := a2b1f0bbc4fbc7408a096dd23662246f344b2087
 
 BASE_TREE := build/base/tree
 BASE_FLOW := $(BASE_TREE)/build/flow
 
 # Setup floor of the metal stage in the flow, in ps
-# Release 1.3's floor is 50 ps at sign-off, and on its worst logic ends the flow read 4.2 to 6.8 ps below
-# sign-off (run 18).
-METAL_SETUP_FLOOR := 44
+# Release 2.0's floor is 18 ps at sign-off, and on the release 1.4 layout at 909 ps the flow read up to 5.2 ps
+# more than sign-off on a port input into a clock gate (run 22). Release 1.3's was 44 ps.
+METAL_SETUP_FLOOR := 24
 
 build/base/commit: FORCE
 	@mkdir -p build/base
