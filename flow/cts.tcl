@@ -104,6 +104,80 @@ dict for {macro terms} $macro_pins {
         [expr {$best_distance / double($dbu)}]]
 }
 
+# Pad each functional input once, behind its port buffer
+# An input's hold budget counts from the registers' mean clock arrival with a minimum delay of 0, so at FF
+# every input that goes straight to registers misses hold by about 30 ps (the clock's derates, the hold
+# uncertainty and the flop's hold time, against a port buffer and a short wire). Hold repair pads each
+# endpoint on its own, which gives an input that feeds two registers two delay cells. Here one delay cell
+# per input, beside the registers, drives all loads of the port buffer, and grows one size at a time until
+# the worst of them meets the margin at FF. An input whose setup slack at SS is under setup_room is left to
+# hold repair, and a size that brings setup under half of setup_room is taken back. The delay cells are named
+# hold_port*, so the hold cell count takes them in.
+proc pin_slack {name kind} {
+    get_property [get_pins $name] $kind
+}
+
+proc pad_input_ports {margin setup_room} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set sizes {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+    set padded {}
+    set no_room 0
+    foreach port [$block getBTerms] {
+        if {[$port getIoType] ne "INPUT" || ![regexp {^(req|rsp|m_axi|s_axil)_} [$port getName]]} continue
+        if {[$port getNet] eq "NULL"} continue
+        set buffer ""
+        foreach term [[$port getNet] getITerms] {
+            if {[regexp {^input[0-9]+$} [[$term getInst] getName]]} { set buffer [$term getInst] }
+        }
+        if {$buffer eq ""} continue
+        set out "[$buffer getName]/Y"
+        if {[pin_slack $out slack_min] >= $margin} continue
+        if {[pin_slack $out slack_max] < $setup_room} {
+            incr no_room
+            continue
+        }
+        set net [[$buffer findITerm Y] getNet]
+        set x 0
+        set y 0
+        set loads {}
+        foreach term [$net getITerms] {
+            if {![$term isInputSignal]} continue
+            lassign [[$term getInst] getLocation] load_x load_y
+            incr x $load_x
+            incr y $load_y
+            lappend loads [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
+        }
+        set count [llength $loads]
+        set location [list [expr {$x / $count / double($dbu)}] [expr {$y / $count / double($dbu)}]]
+        set cell [insert_buffer -buffer_cell [lindex $sizes 0] -load_pins $loads -location $location \
+            -buffer_name hold_port -net_name hold_port_net]
+        lappend padded [list $out [get_full_name $cell]]
+    }
+    estimate_parasitics -placement
+    set open $padded
+    for {set size 1} {$size < [llength $sizes] && [llength $open]} {incr size} {
+        set next {}
+        foreach entry $open {
+            lassign $entry out cell
+            if {[pin_slack $out slack_min] >= $margin} continue
+            replace_cell $cell [lindex $sizes $size]
+            if {[pin_slack $out slack_max] < $setup_room / 2.0} {
+                replace_cell $cell [lindex $sizes [expr {$size - 1}]]
+                continue
+            }
+            lappend next $entry
+        }
+        set open $next
+    }
+    set short 0
+    foreach entry $padded {
+        if {[pin_slack [lindex $entry 0] slack_min] < $margin} { incr short }
+    }
+    puts [format "hold: %d inputs padded once, %d of them still under %.1f ps at FF, %d left to repair for setup" \
+        [llength $padded] $short $margin $no_room]
+}
+
 # Time against the built tree
 # The port budgets count from the registers' mean clock arrival, which exists only once the tree is built.
 set ::clock_tree_built 1
@@ -238,6 +312,9 @@ time_inputs_at_fast_mean
 repair_design
 repair_timing -setup -setup_margin 10
 free_delay_cells
+# The inputs are padded to 13 ps on placement estimates: routing took up to 6 ps from them, and the routed
+# stage repairs each end under 8.5 ps with a second cell (run 24: 1,381 hold cells with 8 ps, 1,286 with 13).
+pad_input_ports 13.0 90.0
 keep_port_buffers 0
 repair_timing -hold -hold_margin 3
 keep_port_buffers 1
