@@ -19,3 +19,5 @@ run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 20-release-1.4,2026-12-21,whole sign-off of release 1.4 from a fresh clone with --record (SIGNOFF PASS; again plain at 96e49a3 with the record compared),53.8,0.0,6.8,not rerouted globally (46 nets),0,20748,72944
 21-release-bars,2026-12-21,whole sign-off at the release bars of release 1.4 (6c1de50) and release 1.3 (8a9fedb) from fresh clones with the record compared (SIGNOFF PASS both),53.8,0.0,6.8,not rerouted globally (46 nets),0,20748,72944
 22-grade-trials,2026-12-22,third trial of release 2.0 at 909 ps to GDS (flow timing; own checks; parts of sign-off),26.2,0.0,8.8,20 tracks over the adjusted capacity on 20 edges (none short of tracks),0,20783,73511
+23-grade-candidate,2026-12-22,whole sign-off of the grade candidate a2b1f0b from a fresh clone with --record (SIGNOFF PASS; again with --release at a1c04cd with the record compared: SIGNOFF PASS),30.5,0.0,6.7,20 tracks over the adjusted capacity on 20 edges (none short of tracks),0,20783,73511
+24-hold-trials,2026-12-22,second hold cell trial (inputs padded once at the tree stage) to GDS (flow timing; own checks),25.5,0.0,8.6,23 tracks over the adjusted capacity on 23 edges (none short of tracks),0,20776,73315
