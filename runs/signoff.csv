@@ -16,17 +16,17 @@ rma_engine,bench_six_counters_one_bank_per_kcycle,805
 rma_engine,bench_stride4_per_kcycle,1000
 rma_engine,bench_workload_end_ns,3713
 rma_engine,bench_workload_start_ns,982
-rma_engine,cell_area_um2,13038
+rma_engine,cell_area_um2,13030.9
 rma_engine,core_area_um2,34215.6
 rma_engine,die_area_um2,35859.8
 rma_engine,die_aspect,0.697143
 rma_engine,excepted_endpoints,8
 rma_engine,exceptions,6
-rma_engine,hold_slack_ns,0.006716
+rma_engine,hold_slack_ns,0.005184
 rma_engine,max_delays_ns,2.727
 rma_engine,period_ns,0.909
-rma_engine,power_mw,63.2815
-rma_engine,setup_slack_ns,0.030499
+rma_engine,power_mw,63.2543
+rma_engine,setup_slack_ns,0.028191
 rma_engine,synth_cells,60152
 rma_engine,timed_endpoints,91694
-rma_engine,wire_length_um,632882
+rma_engine,wire_length_um,631493
