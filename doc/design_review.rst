@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture was reviewed before design work by working concrete cases through it and recomputing its budgets. Rows R1 to R12 are the first review, rows S1 to S6 a second review of the revised specification, rows P1 to P7 the findings of the protocol models (``doc/protocol_models.rst``), rows W1 to W3 weaknesses found later in simulation, rows G1 to G8 a review of the register clock gates and the downsizing of release 1.1 against the requirements and the revised specification, rows F1 to F3 a review of the outline of release 1.2, derived again at 52% for the release 1.1 netlist, against the requirements and the revised specification. The outline was derived at commit 3e38f36 and laid out in the trials of run 14 on that commit, with the 4 x 5 bump array, while the review ran. The review then found F1, whose fix came at commit 1553f0b, and the sign-off layouts of runs 15 and 16 were made after it. Rows M1 to M12 are a review of the spare cell plan of release 1.3 against the requirements and the change request of releases 1.3 and 1.4. Two trial layouts with the first form of the plan were built before and while the review ran, and the review measured on the first of them. The plan was then revised, a third trial checked the revision, and the release layout of release 1.3 (run 18) was made after the review. Rows V1 to V9 are a review of the plan of release 2.0, the 1.1 GHz grade in the specification's section Speed grade of 1.1 GHz, against the requirements, the specification and the change request of release 2.0. The plan was written from the release 1.4 layout, rebuilt from its commit, and committed first (aa0a91d). A first trial at 909 ps ran to global routing while the plan was being written, and a second trial ran to GDS while the review ran. The review measured on release 1.4 and on the first trial. The plan was then revised, a third trial without SLVT checked the revision, and the release layout of release 2.0 was made after the review. Every finding is fixed in the specification (``doc/specification.rst``) or the interface specification (``doc/interface.rst``). Runs named ``test=NAME`` are runs of the testbench, selected with ``+test=NAME``.
+The architecture was reviewed before design work by working concrete cases through it and recomputing its budgets. Rows R1 to R12 are the first review, rows S1 to S6 a second review of the revised specification, rows P1 to P7 the findings of the protocol models (``doc/protocol_models.rst``), rows W1 to W3 weaknesses found later in simulation, rows G1 to G8 a review of the register clock gates and the downsizing of release 1.1 against the requirements and the revised specification, rows F1 to F3 a review of the outline of release 1.2, derived again at 52% for the release 1.1 netlist, against the requirements and the revised specification. The outline was derived at commit 3e38f36 and laid out in the trials of run 14 on that commit, with the 4 x 5 bump array, while the review ran. The review then found F1, whose fix came at commit 1553f0b, and the sign-off layouts of runs 15 and 16 were made after it. Rows M1 to M12 are a review of the spare cell plan of release 1.3 against the requirements and the change request of releases 1.3 and 1.4. Two trial layouts with the first form of the plan were built before and while the review ran, and the review measured on the first of them. The plan was then revised, a third trial checked the revision, and the release layout of release 1.3 (run 18) was made after the review. Rows V1 to V9 are a review of the plan of release 2.0, the 1.1 GHz grade in the specification's section Speed grade of 1.1 GHz, against the requirements, the specification and the change request of release 2.0. The plan was written from the release 1.4 layout, rebuilt from its commit, and committed first (aa0a91d). A first trial at 909 ps ran to global routing while the plan was being written, and a second trial ran to GDS while the review ran. The review measured on release 1.4 and on the first trial. The plan was then revised, and a third trial without SLVT checked the revision. That layout was signed off as a release candidate after the review (run 23) and missed only the hold cell floor, so the hold cell trials of run 24 changed the tree stage, and the release layout of release 2.0 (run 25) was made after them. Every finding is fixed in the specification (``doc/specification.rst``) or the interface specification (``doc/interface.rst``). Runs named ``test=NAME`` are runs of the testbench, selected with ``+test=NAME``.
 
 .. list-table::
    :header-rows: 1
@@ -291,7 +291,7 @@ The architecture was reviewed before design work by working concrete cases throu
    * - V5
      - Freeing the port buffers for hold repair lowers the count of hold cells without removing their delay. In the first trial hold repair turned 593 port buffers into HB delay cells (394 HB4xp67 and 172 HB3xp67 among them), which the count leaves out. Counted by name the trial holds 752 hold cells against 1,250 on the rebuilt release 1.4 layout, while its HB cells number 1,676 against 1,679. With the converted port buffers it holds 1,345, above the floor of 1,298. The routed hold repair then turned buffers at the head of ``m_axi_rdata`` nets, port buffers among them, into HB1xp67 cells and left 28 max-slew violations at SS, up to 462 ps against 320 ps (``u_get_return.port_data_q[484]``). The ECO's slew repair made them BUFx2 cells again, and the final hold at FF, read at the fast corner alone, is +4.3 ps on ``m_axi_rdata[175]``, under the ECO's margin of 8.5 ps. Run 18 found the flow reading up to 4.6 ps more hold than sign-off on such ends, against a floor of +2.9 ps. The SLVT input buffers that port buffering had placed on 1,060 ports were among the cells that hold repair had to slow again.
      - Moderate
-     - The plan counts a port buffer that hold repair resized into a delay cell as a hold cell, and states that every functional input needs about 20 ps of delay at FF. By that count the floor of 1,298 is missed in every trial (1,367 with SLVT, 1,569 without), and the cause stands: each input's budget counts from the mean clock arrival and its register is clocked at about that mean. Freeing the port buffers in the ECO's hold pass as well changed the count by none (run 22). Hold at FF is judged by sign-off against its floor of 2.9 ps.
+     - The plan counts a port buffer that hold repair resized into a delay cell as a hold cell. By that count the floor of 1,298 was missed in every trial of run 22 (1,367 with SLVT, 1,569 without) and in the release candidate (run 23). Run 24 found the cause: the first registers of each input miss hold at FF by 28 to 43 ps before repair, and hold repair padded each register on its own, so an input that feeds two registers took two cells. The tree stage now pads each functional input once, with one delay cell beside its registers, and the count fell to 1,286 (run 24; the release figure is run 25's). Hold at FF is judged by sign-off against its floor of 2.9 ps.
      - Hold cell count of the release run by that rule, the final hold report at FF, ``make correlate`` and sign-off's hold at FF
    * - V6
      - Any SLVT cell changes the LEF. The views step writes the abstract with a whole-die obstruction on every layer that the layout uses, implant layers included. Written from release 1.4's final layout, the abstract obstructs LVTN, LVTP, RVTN and RVTP. Written in the same way from the first trial's global-route layout, it adds SLVTN and SLVTP, four lines, and nothing else differs. The change request holds the LEF to release 1.4's byte for byte, and the plan does not mention the difference.

@@ -3,7 +3,47 @@ Integration
 
 ``rma_engine`` is a flat hard macro with its own power grid, fed from bumps directly above it. It holds 69,037 placed cells and 11 SRAM macros (run 16). You connect two clocks, two resets, the scan ports and four bus interfaces, and you place the block so that each interface faces its neighbor. The die is 158.112 x 226.800 um (run 16). Ports, registers and the behavior of each reset at the ports are specified in the interface specification. This document gives what you need at the boundary.
 
-Every figure names the run that made it. The runs are recorded under ``runs/``. Run 20 is the sign-off run of release 1.4, run 18 that of release 1.3, run 16 that of release 1.2, run 12 that of release 1.1 and run 08 that of release 1.0. Where a section below names run 16, its figures were not measured again for releases 1.3 and 1.4, whose own figures stand in `Changes since release 1.3`_ and `Changes since release 1.2`_. Figures marked "views check" were measured by ``make views-check`` on the layout of run 16. `Changes since release 1.1`_ lists what an integrator of the earlier release must redo.
+Every figure names the run that made it. The runs are recorded under ``runs/``. Run 25 is the sign-off run of release 2.0, the 1.1 GHz grade, whose changes for an integrator stand in `Release 2.0, the 1.1 GHz grade`_, and the sections after it give release 1.4's figures at 1.0 GHz. Run 20 is the sign-off run of release 1.4, run 18 that of release 1.3, run 16 that of release 1.2, run 12 that of release 1.1 and run 08 that of release 1.0. Where a section below names run 16, its figures were not measured again for releases 1.3 and 1.4, whose own figures stand in `Changes since release 1.3`_ and `Changes since release 1.2`_. Figures marked "views check" were measured by ``make views-check`` on the layout of run 16. `Changes since release 1.1`_ lists what an integrator of the earlier release must redo.
+
+Release 2.0, the 1.1 GHz grade
+------------------------------
+
+Release 2.0 is a drop-in replacement for release 1.4 that runs the core clock at 1.1 GHz (909 ps) and the
+control clock at 550 MHz (1,818 ps), still divided 2:1 from the core source and synchronous. The function, the
+register map and ``ID`` (0x524D_4102) are those of release 1.4, so software needs no change. The abstract and the
+bump map are unchanged: the LEF written by ``make views`` from the release 2.0 layout and the bump map equal
+release 1.4's byte for byte (MD5 45c5cde1463c89a5802b4dd26d2391de and 08bfcdc110c3a651e8a1dbf61aa7bad5, run 25),
+so the pins, their layers and shapes, the outline, the obstructions and the supply bumps stand where they were.
+The block has no SLVT cell, and its implant layers are those of release 1.4. Take the new GDS, netlist, SPEF,
+Liberty, SDC and chain description.
+
+The port budgets keep their absolute values, so the neighbours' side of each budget is unchanged, while the block
+has less time inside:
+
+====================  ============  ==============  ==============================
+Ports                 Clock         Delay (max)     Left inside at 909 ps
+====================  ============  ==============  ==============================
+``req_``, ``rsp_``    ``core_clk``  400 ps          479 ps
+``m_axi_``            ``core_clk``  500 ps          379 ps
+``s_axil_``, ``irq``  ``ctrl_clk``  1.0 ns          788 ps
+====================  ============  ==============  ==============================
+
+The timing views (``rma_engine_SS.lib``, ``_TT`` and ``_FF``) and the constraints of both modes are written for
+909 ps, and the resets are bound to one period of their own clock (909 and 1,818 ps). The mean clock arrivals
+that the budgets count from are 294.5, 217.0 and 173.6 ps for ``clk`` and 295.6, 221.8 and 178.9 ps for
+``ctrl_clk`` at SS, TT and FF (run 25), about 7 ps later at SS than in release 1.4, so the control registers are
+clocked 1.1 ps after the core registers' mean at SS and 5.3 ps after it at FF. The block's worst setup is +28.2
+ps at SS and its worst hold +5.2 ps at FF, on an ``m_axi_rdata`` input (run 25). Each functional input now has
+one delay cell beside its registers, so that inputs' hold is met inside the block with the same minimum input
+delay of 0 ps against the mean clock arrival as before; leave the same room in your top-level hold budget.
+
+At the 1.1 GHz workload the standard cells draw 41.22 mW, and 63.25 mW with the SRAMs counted at the
+specification's 1.0 GHz figures (run 25). Counted at the clock-scaled figures (3.3, 1.65 and 1.1 mW, 24.2 mW in
+all), the peak is about 65.4 mW. The static drop at 1.25 times that peak is 2.73% on VDD and 1.76% on VSS, and
+sign-off's drop at peak is 1.72% and 1.38% (run 25). Plan the bumps' current for the higher power: about 10%
+more than release 1.4 on each bump; at the workload the worst VDD bump carries 20.10 mA (1.78 times the mean)
+and the worst VSS bump 15.39 mA (1.19 times the mean) by ``make bump-currents`` (run 25). Idle power is 1.6% of
+full load (run 25).
 
 Clocks
 ------

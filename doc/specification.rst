@@ -3,7 +3,7 @@ Specification
 
 Torbernite-RMA is the remote memory access engine of one 400G port of the NIC. It serves one-sided puts and gets from the transport layer into memory windows that software has registered. A request enters on the west edge, is checked against its window descriptor, and leaves as AXI4 traffic to host memory on the east edge. Write responses return out of order and update completion counters. Read data returns from the east and leaves as reply beats on the west edge. Software configures the engine over AXI4-Lite on the north edge.
 
-The engine is one flat hardened block, ``rma_engine``, in ASAP7 at 1.0 GHz. It holds 59,839 synthesized cells in release 1.4 (run 20) and 11 SRAM macros and has its own power grid fed from bumps. Ports, registers, header and descriptor formats, and the ordering rules seen at the ports are specified in the interface specification (``doc/interface.rst``). This document gives the design behind them and derives its sizes and margins.
+The engine is one flat hardened block, ``rma_engine``, in ASAP7 at 1.0 GHz, and release 2.0 is a grade of it signed off at 1.1 GHz (see `Speed grade of 1.1 GHz`_). It holds 60,152 synthesized cells in release 2.0 (run 25) and 11 SRAM macros and has its own power grid fed from bumps. Ports, registers, header and descriptor formats, and the ordering rules seen at the ports are specified in the interface specification (``doc/interface.rst``). This document gives the design behind them and derives its sizes and margins.
 
 The sizes below are derived by hand. Where a run has measured one, the result follows with the run that made it. Runs are recorded under ``runs/``. Bench figures come from the bench check of the first whole sign-off run (run 05), which runs ``test=workload``, ``test=fence``, ``test=counters``, ``test=latency`` and ``test=backpressure``. Figures that no run has measured yet are marked *planned*, with the run that will measure them. Every figure on an SRAM path rests on the typical-only macro models and is an estimate.
 
@@ -784,9 +784,41 @@ A hold cell is a cell that hold repair adds, named ``hold*``, or any delay cell 
 that hold repair resized into delay cells among them. Release 1.3 held 1,348, against at most 1,298, because the
 buffers of the functional ports were ``dont_touch``, so hold repair on an input path put its delay cells ahead of
 the buffer. The buffers are kept from setup repair, which could remove one, and freed for hold repair, which
-only adds and resizes cells, so an input buffer can become the delay of its own path. Every input needs about 20
-ps of delay at FF, because its budget counts from the mean clock arrival and its register is clocked at about
-that mean, so the 866 functional inputs hold most of the count either way.
+only adds and resizes cells, so an input buffer can become the delay of its own path.
+
+Before hold repair, the first registers of the inputs miss hold at FF by 28 to 43 ps (run 24): the budget counts
+from a register near the mean clock arrival, early-derated, while the capturing register is late-derated, and
+the hold uncertainty and the flop's hold time come on top of that, against about 11 ps of port buffer and wire.
+Hold repair pads each register on its own, so an input that feeds two registers took two delay cells, and with
+the port buffers freed most chains ended at a register (1,569 hold cells in run 23). The tree stage therefore
+pads each functional input once: one delay cell beside its registers drives all loads of the port buffer and is
+sized until the worst of them has 13 ps at FF on placement estimates, where setup at SS has 90 ps to spare.
+Hold repair does the rest. Clocking the input registers ahead of the mean instead would need a lead of about 64
+ps at SS, beyond sign-off's port skew limit of 45.45 ps.
+
+Grade results
+~~~~~~~~~~~~~
+
+The release layout of the grade (run 25) is the third trial of run 22 with each functional input padded once at
+the tree stage (run 24), built again from an empty build. The release candidate without the pads (run 23) met
+every target but the hold cells.
+
+===========================================  ==========================================  ========================================
+Target                                       Plan                                        Result (run 25)
+===========================================  ==========================================  ========================================
+Setup at SS in ``func``, at least +18 ps     Every class to +25 ps in the flow by LVT,   +28.2 ps, the issue stage into
+                                             sizing, buffering and placement             ``get_return``
+Hold at FF, at least +2.9 ps                 8.5 ps in hand in the flow                  +5.2 ps, +15.9 ps at SS
+Standard-cell power, at most 42.9 mW         40.89 mW                                    41.22 mW
+IR at 1.25 x peak, at most 3%                About 2.85% on VDD                          2.73% VDD, 1.76% VSS
+IR at peak by sign-off, at most 2.4%         About 1.73%                                 1.72% VDD, 1.38% VSS
+Idle share, at most 15%                      About 1.7%                                  1.6%
+SLVT, at most 35%                            None                                        0 (12.6% LVT)
+Hold cells, at most 1,298                    Port buffers freed for hold repair; then    1,286 (1,569 in run 23)
+                                             one pad per input (run 24)
+Utilization, 51 to 53%                       52.1%                                       52.1%
+Fence release and forwarding                 7 cycles and one cycle, no RTL change       7 cycles (``test=fence``), one cycle
+===========================================  ==========================================  ========================================
 
 Verification
 ------------

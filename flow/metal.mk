@@ -8,9 +8,9 @@
 # Release 2.0 base
 # The release 2.0 layout is built again from the commit that its sign-off ran on, in a tree of its own, so
 # that the change starts from the same database whatever RTL this checkout holds. The flow is deterministic
-# at a fixed thread count, so the base's final DEF equals the one that release 2.0 signed off (run 23).
+# at a fixed thread count, so the base's final DEF equals the one that release 2.0 signed off (run 25).
 # Release 1.4 was built on the release 1.3 base, commit 08b645f689762a6c1471ae3aedcd39efbff13eac.
-BASE_COMMIT := a2b1f0bbc4fbc7408a096dd23662246f344b2087
+BASE_COMMIT := 791d11d01ce71ba52fbf221d72939bb0b7badd54
 
 BASE_TREE := build/base/tree
 BASE_FLOW := $(BASE_TREE)/build/flow
