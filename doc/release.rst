@@ -1,6 +1,105 @@
 Releases
 ========
 
+Release 2.0
+-----------
+
+Release 2.0 of ``rma_engine`` is a 1.1 GHz grade of release 1.4. It has the same RTL, register map, ``ID``
+(0x524D_4102), pins, outline and bump map, and is laid out again as a new base with the core clock at 909 ps and
+the control clock at 1,818 ps. The spare groups and revision ties of release 1.3 stand in it, so a later metal
+change works on it as release 1.4 did on release 1.3. It is built from commit 791d11d.
+
+==============================  ===================================================================================
+Change                          What it gave (runs 22 to 25)
+==============================  ===================================================================================
+Clocks                          The SDC, ``design.json`` and the reset bounds at 909 and 1,818 ps. The port
+                                budgets keep their absolute values.
+Timing repair                   Sizing and LVT swaps at 909 ps in every repair (12.6% LVT cells), with no RTL
+                                change. SLVT is left out, so the abstract's implant layers stay those of release
+                                1.4.
+Port buffers                    Kept from setup repair and freed for hold repair, which may resize one into a
+                                delay cell.
+Input pads                      One delay cell per functional input at the tree stage, in place of one per
+                                register, which took the hold cells from 1,569 (run 23) to 1,286 (run 24).
+Own checks                      Idle power, IR, the load clock gate check and the power breakdown take the period
+                                from ``design.json``, and the IR check scales the macro power to it.
+Path classes                    28 classes of the plan in the flow's reports and in ``make path-classes``.
+Metal stage                     Unchanged in function. ``flow/metal.mk`` gives the base commit and its setup floor,
+                                and an unchanged RTL gives an empty patch and the base's DEF.
+==============================  ===================================================================================
+
+Content
+~~~~~~~
+
+=========================  ===================================================================================
+Item                       Source
+=========================  ===================================================================================
+RTL                        ``rtl/`` at commit 791d11d, as release 1.4's (commit da53d67)
+Testbench                  ``tb/`` at commit 791d11d, as release 1.4's, run at 909 ps by sign-off
+Constraints                ``constraints/`` at 909 ps
+Layout                     ``make signoff`` at commit 791d11d in a fresh clone, run 25
+Sign-off                   Run 25, ``SIGNOFF PASS`` with ``--record`` from an empty build, and with
+                           ``--release`` and the record compared at commit 707ef7a
+Own checks                 Run 25: reset, SLVT, idle power, IR at 1.25 x peak with the clock-scaled macro power,
+                           the floorplan check, scan shift simulation
+Hand-off views             ``make views`` in the clone of the record run, read back by ``make views-check``,
+                           with the Liberty and SDC views at 909 ps (run 25)
+=========================  ===================================================================================
+
+You rebuild release 2.0 from a clean checkout of commit 791d11d or later with ``make signoff`` and then
+``make views``.
+
+Figures
+~~~~~~~
+
+==========================================  ====================================  ========
+Figure                                      Value                                 Run
+==========================================  ====================================  ========
+Core clock, control clock                   909 ps, 1,818 ps                      25
+Setup slack, SS, ``func`` and ``shift``     +28.2 ps, +852.7 ps                   25
+Hold slack, FF and SS                       +5.2 ps, +15.9 ps                     25
+Clock skew, port skew                       34.0 ps, 13.1 ps                      25
+``ctrl_clk`` mean against core, SS / FF     +1.1 ps / +5.3 ps                     25
+Power at the workload, SRAMs included       63.25 mW (22.03 mW of SRAMs)          25
+Standard-cell power at the workload         41.22 mW                              25
+Idle standard-cell power                    1.6% of full load                     25
+IR drop, peak / 1.25 x peak                 1.72% / 2.73%                         25
+Cells, synthesized / placed                 60,152 / 73,315                       25
+Threshold flavors                           0 SLVT, 12.6% LVT, 87.4% RVT          25
+Hold cells                                  1,286                                 25
+Mutants caught, testbench alone             28 of 30 / 19 of 20                   25
+==========================================  ====================================  ========
+
+Open items
+~~~~~~~~~~
+
+- Hold cells are 1,286, 12 under the floor of 1,298, and hold at FF is +5.2 ps, 2.3 ps above its floor, on an
+  input behind one of the input pads (run 25).
+- SLVT is left out to keep the LEF of release 1.4, so the grade has no threshold reserve left in the layout.
+- Setup at SS is +28.2 ps, 10.2 ps above the floor of 18 ps.
+- Two of the three cells that the frozen check of release 1.4 counted as added and removed were not traced.
+- The three mutant survivors, the counter carry run outside the testbench and the fence release without margin
+  stand as in release 1.4.
+
+Rebuilding releases 1.4 to 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This checkout builds release 2.0 only. Each earlier release is rebuilt from a fresh clone of its own commit with
+``make signoff`` and then ``make views``:
+
+=========  ==========================  ===========================================================================
+Release    Commit                      Note
+=========  ==========================  ===========================================================================
+1.4        6c1de50 (da53d67 or later)  Its make rules build the release 1.3 base from commit 08b645f first and
+                                       change it in metal (run 21 passed the release bars on 6c1de50).
+1.3        08b645f (8a9fedb)           Run 21 passed the release bars on 8a9fedb.
+1.2        324a48f (4b54517)           4b54517 holds the layout alone.
+1.1        0e37145                     Fails the lock check and the die area goal, which the locked limits have
+                                       since moved to the release 1.2 outline; every other figure stands as run
+                                       12 records it.
+1.0        28ada09                     As release 1.1, with run 08's figures.
+=========  ==========================  ===========================================================================
+
 Release 1.4
 -----------
 
