@@ -75,6 +75,10 @@ Open items
 
 - Hold cells are 1,286, 12 under the floor of 1,298, and hold at FF is +5.2 ps, 2.3 ps above its floor, on an
   input behind one of the input pads (run 25).
+- The input hold margin holds for the port budgets and clock arrival of the hand-off SDC. A level above that
+  times the block flat, with its own clock tree and drivers, can read the padded inputs a few picoseconds lower
+  than the block alone; with +5.2 ps at FF the block leaves little for that. This follows from reasoning and was
+  not measured at a level above.
 - SLVT is left out to keep the LEF of release 1.4, so the grade has no threshold reserve left in the layout.
 - Setup at SS is +28.2 ps, 10.2 ps above the floor of 18 ps.
 - Two of the three cells that the frozen check of release 1.4 counted as added and removed were not traced.

@@ -22,3 +22,4 @@ run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 23-grade-candidate,2026-12-22,whole sign-off of the grade candidate a2b1f0b from a fresh clone with --record (SIGNOFF PASS; again with --release at a1c04cd with the record compared: SIGNOFF PASS),30.5,0.0,6.7,20 tracks over the adjusted capacity on 20 edges (none short of tracks),0,20783,73511
 24-hold-trials,2026-12-22,second hold cell trial (inputs padded once at the tree stage) to GDS (flow timing; own checks),25.5,0.0,8.6,23 tracks over the adjusted capacity on 23 edges (none short of tracks),0,20776,73315
 25-release-2.0,2026-12-22,whole sign-off of release 2.0 (791d11d) from a fresh clone with --record (SIGNOFF PASS; again with --release at 707ef7a with the record compared: SIGNOFF PASS),28.2,0.0,5.2,23 tracks over the adjusted capacity on 23 edges (none short of tracks),0,20776,73315
+26-release-2.0-repeat,2026-12-22,whole sign-off of release 2.0 (3832045) from a fresh clone with --release on a second machine (SIGNOFF PASS; record 33 of 33; lock not applicable there and passed in the working checkout),28.2,0.0,5.2,23 tracks over the adjusted capacity on 23 edges (none short of tracks),0,20776,73315
