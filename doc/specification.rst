@@ -3,7 +3,7 @@ Specification
 
 Torbernite-RMA is the remote memory access engine of one 400G port of the NIC. It serves one-sided puts and gets from the transport layer into memory windows that software has registered. A request enters on the west edge, is checked against its window descriptor, and leaves as AXI4 traffic to host memory on the east edge. Write responses return out of order and update completion counters. Read data returns from the east and leaves as reply beats on the west edge. Software configures the engine over AXI4-Lite on the north edge.
 
-The engine is one flat hardened block, ``rma_engine``, in ASAP7 at 1.0 GHz, and release 2.0 is a grade of it signed off at 1.1 GHz (see `Speed grade of 1.1 GHz`_). It holds 60,152 synthesized cells in release 2.0 (run 25) and 11 SRAM macros and has its own power grid fed from bumps. Ports, registers, header and descriptor formats, and the ordering rules seen at the ports are specified in the interface specification (``doc/interface.rst``). This document gives the design behind them and derives its sizes and margins.
+The engine is one flat hardened block, ``rma_engine``, in ASAP7 at 1.0 GHz, and release 2.0 is a grade of it signed off at 1.1 GHz (see `Speed grade of 1.1 GHz`_). It holds 60,152 synthesized cells in release 2.0 (run 25) and 11 SRAM macros and has its own power grid fed from bumps. A derivative for hosts with a longer memory path, ``rma_engine_far``, has 512 write tags and 128 get contexts and is built from the same RTL (see `Far-memory derivative`_). Ports, registers, header and descriptor formats, and the ordering rules seen at the ports are specified in the interface specification (``doc/interface.rst``). This document gives the design behind them and derives its sizes and margins.
 
 The sizes below are derived by hand. Where a run has measured one, the result follows with the run that made it. Runs are recorded under ``runs/``. Bench figures come from the bench check of the first whole sign-off run (run 05), which runs ``test=workload``, ``test=fence``, ``test=counters``, ``test=latency`` and ``test=backpressure``. Figures that no run has measured yet are marked *planned*, with the run that will measure them. Every figure on an SRAM path rests on the typical-only macro models and is an estimate.
 
@@ -819,6 +819,210 @@ Hold cells, at most 1,298                    Port buffers freed for hold repair;
 Utilization, 51 to 53%                       52.1%                                       52.1%
 Fence release and forwarding                 7 cycles and one cycle, no RTL change       7 cycles (``test=fence``), one cycle
 ===========================================  ==========================================  ========================================
+
+Far-memory derivative
+---------------------
+
+The derivative ``rma_engine_far`` serves hosts whose memory sits 400 to 500 cycles away. It is the engine with
+512 write tags and 128 get contexts, so that puts keep the full rate up to a round trip of about 500 cycles and
+gets double their rate. Both blocks come from the same RTL. ``rma_engine`` takes the sizes as parameters
+(``WRITE_TAGS``, 256, and ``GET_CONTEXTS``, 64, beside ``REQ_QUEUE_DEPTH``), and ``rma_engine_far`` is a top of
+its own that instantiates the engine as ``u_engine`` with 512 and 128, so that both blocks can stand on one
+die. The derivative runs at the specification's 1.0 GHz with the same clocks, modes, corners, derates,
+uncertainties and port budgets. ``REQ_QUEUE_DEPTH`` stays 8, because the queue does not raise the rate under
+latency (see `Sustained put rate under host latency`_). The flow, the constraints and the scripts are the
+engine's, driven by the design description of each block (``design.json`` and ``designs/rma_engine_far.json``).
+
+What the sizes change
+~~~~~~~~~~~~~~~~~~~~~
+
+==============================================  ======================  ======================
+Item                                            ``rma_engine``          ``rma_engine_far``
+==============================================  ======================  ======================
+Write tags (``m_axi_awid``, ``m_axi_bid``)      256, 8 bits             512, 9 bits
+Get contexts (``m_axi_arid``, ``m_axi_rid``)    64, 6 bits              128, 7 bits
+In-flight count of a counter                    9 bits (0 to 256)       10 bits (0 to 512)
+``ID``                                          0x524D_4102             0x524D_4601
+``CNT_HI`` in-flight field                      bits 24:16              bits 25:16
+``ERR_LOG`` fields                              cause 30:27, handle     cause 30:28, handle
+                                                26:17, counter 16:8,    27:18, counter 17:9,
+                                                id 7:0                  id 8:0
+Tag free list, context free list                256 and 64 bits         512 and 128 bits
+Beat counters                                   64 x 6 bits             128 x 6 bits
+==============================================  ======================  ======================
+
+Every burst may take a tag on the same counter, so the in-flight count must reach the number of tags. The
+counter word keeps its 40-bit completed count and holds the in-flight count in the bits above it, 49 of 64 bits
+in the engine and 50 in the derivative. The error log's id field needs a ninth bit for a tag. Its 32 bits are
+all used, so the cause field, whose codes run from 1 to 7, gives up its top bit in the derivative. The ``ID``
+tells the two apart: bits 15:8 read 0x41 on the engine and 0x46 on the derivative, and bits 7:0 keep the metal
+revision, which starts at 0x01 in the derivative's first release. Software that reads ``ID`` can therefore
+choose the register layout. All other ports, registers and formats are the engine's.
+
+Memories
+~~~~~~~~
+
+The derivative keeps 11 macros of the three types whose power the specification fixes.
+
+================  =====  ========================  =============================================  ==========
+Use               Count  Macro                     Entries                                        Power (mW)
+================  =====  ========================  =============================================  ==========
+Descriptor table  4      ``fakeram_256x128``       1,024 descriptors, as the engine               3.0 each
+Write tags        2      ``fakeregfile_128x64``    512 entries, two 22-bit entries in each word    1.5 each
+Counter banks     4      ``fakeregfile_128x64``    512 counters, as the engine                    1.5 each
+Get contexts      1      ``fakeregfile_128x64``    128 entries of 64 bits                         1.5
+================  =====  ========================  =============================================  ==========
+
+A tag entry holds 22 bits (counter and byte count), so two entries share a 64-bit word. The low tag bit picks
+the half, the high tag bit the macro and the other seven bits the word. The issue stage writes its half alone
+through the register file's write mask, and the B response reads the whole word and selects its half. A write
+of one half never meets a read of the same half, because a tag is read only after its B response and written
+only while it is free. Two more tag macros would cost 2 x 282 um\ :sup:`2`, 3 mW and two more pin channels in
+the register-file row for nothing that the mask does not give.
+
+The context entry already fills a 64-bit word, so the 128 contexts take the 128x64 register file in place of
+the 64x64. It is 5.6 um taller and draws 0.5 mW more. The macros draw 22.5 mW, against 22.0 mW in the engine,
+and take 7,587 um\ :sup:`2`.
+
+Free lists and offers
+~~~~~~~~~~~~~~~~~~~~~
+
+The tag offer keeps two free tags ready for the issue stage. It picks the lowest free tag in two levels: a group
+level that finds the first group with a free tag, and a pick within that group. At 512 tags the groups double
+and the group level gains one gate level, about 15 ps at SS, and the free list's fan-in grows from 256 to 512
+flops, which sit in ``completion`` beside the B port register. The tag offer kept +53.8 ps at SS at 1.0 GHz in
+release 1.4 (`Speed grade of 1.1 GHz`_), so the derivative is planned at about +30 ps, over the floor of
++20 ps. If a trial reads less, the group choice is registered, which moves the offer one cycle earlier without
+changing the rate, since the offer queue holds two tags.
+
+The context offer picks the lowest free context in one cycle. At 128 contexts the pick uses the same grouped
+search as the tags in place of a 128-bit carry, so its depth grows by one level, not by a doubled carry chain.
+
+Fence release and forwarding
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fence release keeps its 7 cycles and the forwarding its one cycle, because no register is added. In cycle
+2 of the release the tag entry selects its half before it drives the counter macro address, one 2:1 mux level
+more on the path from the tag macro to the counter macro (about 15 ps). The forwarding adds a 10-bit in-flight
+change in place of a 9-bit one, beside the 40-bit add that sets its delay. The in-flight bit of a counter clears
+as before, when its count reaches zero with nothing pending, so a fence on a counter that holds all 512 tags
+releases 7 cycles after the B handshake of the last one.
+
+The protocol models check tags and counters as symmetric sets at their smallest sizes and count bursts and not
+bits, so the sizes do not change what they check. The shared tag word is not in the models. It is covered by
+the testbench, which issues and completes neighbouring tags of one word in the same cycles.
+
+Rates under latency
+~~~~~~~~~~~~~~~~~~~
+
+A burst holds its tag for the round trip *R* plus about 10 cycles inside the block (run 25 measured 825 puts per
+1,000 cycles at *R* = 300 against 853 from *R* alone). The bound on host-aligned 64-byte puts is min(1, tags /
+*R*), and on one-beat gets contexts / *R*:
+
+===================  ==================  ==================  ==================  ==================
+Round trip (cycles)  Puts, engine        Puts, derivative    Gets, engine        Gets, derivative
+===================  ==================  ==================  ==================  ==================
+256                  1,000               1,000               250                 500
+300                  853                 1,000               213                 427
+400                  640                 1,000               160                 320
+500                  512                 1,000               128                 256
+600                  427                 853                 107                 213
+===================  ==================  ==================  ==================  ==================
+
+Figures are per 1,000 cycles. At 500 cycles the derivative's 512 tags cover the loop of about 510 cycles with
+nothing to spare, so its put rate there is planned at about 1,000 and may read a few puts lower. The testbench
+measures the table (``test=latency``) and holds the derivative to at least 990 puts and 300 gets per 1,000
+cycles at 400 cycles.
+
+Cells and area
+~~~~~~~~~~~~~~
+
+The engine synthesizes to 60,152 cells and 17,829 um\ :sup:`2` of cells and macros (run 25). The derivative adds
+about 800 flops: 256 in the tag free list, 384 in the beat counters, 64 in the context free list and one bit in
+each in-flight register of the counter pipelines and the pending registers. At about 0.44 um\ :sup:`2` per flop
+with its logic, and the wider offers and beat counter muxes, this adds about 500 um\ :sup:`2` of cells and 47
+um\ :sup:`2` of macro. The plan is about 62,500 cells and 18,380 um\ :sup:`2`. The limits name about 52,500 cells
+for the derivative, scaled from the engine's planned 50,000, which the engine itself exceeds by 20% (see
+`Area and outline`_). The ceiling of 105,000 cells leaves room for the layout's buffers, hold cells and spares.
+
+Outline and floorplan
+~~~~~~~~~~~~~~~~~~~~~
+
+The outline follows the rule of `Outline`_ from the derivative's first synthesis. At the planned 18,380 um\
+:sup:`2` the core needs 35,350 um\ :sup:`2` at 52%, so the width is 156.384 um and the height 226.800 um (1:1.45),
+with a die of 160.704 x 231.120 um and about 51.8% utilization. The floorplan script reads the outline from the
+derivative's settings, and the floorplan check holds it to 51 to 53% of its synthesis.
+
+The macro rows are the engine's. The descriptor row stands in the middle of the north edge. The register-file
+row runs from the east edge westward with the counter and tag files under ``completion`` and the context file
+westmost under ``get_return``. All seven register files are now 33.6 um tall, so the middle band is 109.2 um,
+and a vertical cut through it has about 3,930 tracks on M4 and M6 for about 1,300 signals.
+
+In release 2.0 the cells of ``get_return`` are split between the north-west and south-west corners, because the
+reply pins are spread over the whole west edge among the request pins. The derivative's pins follow the data
+flow instead:
+
+=====  ======================================================  =====  =========  =================================
+Edge   Ports                                                   Pins   Layers     Placement
+=====  ======================================================  =====  =========  =================================
+West   ``req_``                                                698    M4, M6     North half, beside the descriptor
+                                                                                 row and the window check
+West   ``rsp_``                                                632    M4, M6     South half, beside the context file
+East   ``m_axi_`` write and read address, W                    743    M4, M6     North and middle, beside the
+                                                                                 request queue
+East   ``m_axi_`` B and R                                      537    M4, M6     South, beside ``completion`` and
+                                                                                 the R port register
+North  ``s_axil_``, ``irq``                                    99     M5, M7     East of the descriptor row
+South  ``clk``, ``ctrl_clk``, ``rst_n``, ``ctrl_rst_n``,        37     M5, M7     West of the register files
+       ``scan_en``, ``scan_in``, ``scan_out``
+=====  ======================================================  =====  =========  =================================
+
+``get_return`` then stands in the south half: R enters on the east, the context file reads at the west end of
+the register-file row, and the reply leaves on the west below the middle of the edge. ``request_path`` holds the
+north-west and ``mem_master`` the east. The west edge needs 6.0 pins per um in its north half and 5.5 in its
+south half against 36 tracks per um on M4 and M6.
+
+Bumps, grid and drop
+~~~~~~~~~~~~~~~~~~~~
+
+The die of 160.704 x 231.120 um holds 3 columns and 5 rows of bumps at a 50 um pitch with every pad on the die
+(four columns would need 170 um), 8 VDD and 7 VSS alternating, as the engine. The grid is the engine's: M1 and M2
+rails, M7 straps in the band, coarse M5 to M7 straps over the macros and wide M8 and M9 straps.
+
+The derivative is planned at 38.5 mW of standard cells at the workload (below) and 22.5 mW of macros at the
+specification's figures, so its peak is about 61.0 mW against release 1.4's 60.1 mW. Release 1.4's own check
+read 2.59% on VDD and 1.60% on VSS at 1.25 times its peak, and its sign-off check 1.63% at peak (run 20). The
+derivative is planned at about 2.63% on VDD at 1.25 times peak by the own check and about 1.66% at peak by
+sign-off, against 3% and 2.4%. The worst point is expected in the register-file row as in the engine. If a
+trial reads more than 2.9%, the grid change of `Power and drop at 1.1 GHz`_ applies.
+
+Power
+~~~~~
+
+Release 1.4 drew 37.17 mW of standard cells at the workload (run 20). The derivative's 800 extra flops sit under
+the ``completion`` and ``get_return`` root gates, which stay open through the workload, and most of them hold
+their value, so they add mainly their clock pins and leaf buffers, about 1.2 uW a flop, or about 1.0 mW, and
+about 0.3 mW of logic. The plan is about 38.5 mW against the limit of 39.0 mW (release 1.4 plus 5%). The margin
+is small. If the first layout reads more than 38.7 mW, the beat counters get clock gates in groups of 16
+contexts in the derivative alone, opened by an R beat or a context issue of the group. Idle power stays near the
+engine's 1.7% of full load, since no idle register is added.
+
+Scan and spares
+~~~~~~~~~~~~~~~
+
+The derivative has 16 scan chains of about 1,410 flops, stitched by location and described cell by cell as
+the engine's. Its spares follow the rule of release 1.3: groups of 18 RVT cells on a 10.8 um grid over its core,
+about 195 groups, and eight revision tie pairs for ``ID`` bits 7:0, so that a metal change works on it as on the
+engine. The metal stage takes the derivative's release layout as its base, and an empty patch gives its DEF.
+
+SLVT and hold
+~~~~~~~~~~~~~
+
+The derivative's LEF is new, so the limit of 35% SLVT cells applies without the constraint of an unchanged
+abstract. At 1.0 GHz the engine closed with +53.8 ps at SS without SLVT (run 20), so none is planned. The
+layout may use SLVT only where a trial shows a path that LVT, sizing and buffering do not close. Hold is
+repaired as in release 2.0, with each functional input padded once at the tree stage, and is held to 1,298
+hold cells.
 
 Verification
 ------------
