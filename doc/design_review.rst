@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture was reviewed before design work by working concrete cases through it and recomputing its budgets. Rows R1 to R12 are the first review, rows S1 to S6 a second review of the revised specification, rows P1 to P7 the findings of the protocol models (``doc/protocol_models.rst``), rows W1 to W3 weaknesses found later in simulation, rows G1 to G8 a review of the register clock gates and the downsizing of release 1.1 against the requirements and the revised specification, rows F1 to F3 a review of the outline of release 1.2, derived again at 52% for the release 1.1 netlist, against the requirements and the revised specification. The outline was derived at commit 3e38f36 and laid out in the trials of run 14 on that commit, with the 4 x 5 bump array, while the review ran. The review then found F1, whose fix came at commit 1553f0b, and the sign-off layouts of runs 15 and 16 were made after it. Rows M1 to M12 are a review of the spare cell plan of release 1.3 against the requirements and the change request of releases 1.3 and 1.4. Two trial layouts with the first form of the plan were built before and while the review ran, and the review measured on the first of them. The plan was then revised, a third trial checked the revision, and the release layout of release 1.3 (run 18) was made after the review. Rows V1 to V9 are a review of the plan of release 2.0, the 1.1 GHz grade in the specification's section Speed grade of 1.1 GHz, against the requirements, the specification and the change request of release 2.0. The plan was written from the release 1.4 layout, rebuilt from its commit, and committed first (aa0a91d). A first trial at 909 ps ran to global routing while the plan was being written, and a second trial ran to GDS while the review ran. The review measured on release 1.4 and on the first trial. The plan was then revised, and a third trial without SLVT checked the revision. That layout was signed off as a release candidate after the review (run 23) and missed only the hold cell floor, so the hold cell trials of run 24 changed the tree stage, and the release layout of release 2.0 (run 25) was made after them. Every finding is fixed in the specification (``doc/specification.rst``) or the interface specification (``doc/interface.rst``). Runs named ``test=NAME`` are runs of the testbench, selected with ``+test=NAME``.
+The architecture was reviewed before design work by working concrete cases through it and recomputing its budgets. Rows R1 to R12 are the first review, rows S1 to S6 a second review of the revised specification, rows P1 to P7 the findings of the protocol models (``doc/protocol_models.rst``), rows W1 to W3 weaknesses found later in simulation, rows G1 to G8 a review of the register clock gates and the downsizing of release 1.1 against the requirements and the revised specification, rows F1 to F3 a review of the outline of release 1.2, derived again at 52% for the release 1.1 netlist, against the requirements and the revised specification. The outline was derived at commit 3e38f36 and laid out in the trials of run 14 on that commit, with the 4 x 5 bump array, while the review ran. The review then found F1, whose fix came at commit 1553f0b, and the sign-off layouts of runs 15 and 16 were made after it. Rows M1 to M12 are a review of the spare cell plan of release 1.3 against the requirements and the change request of releases 1.3 and 1.4. Two trial layouts with the first form of the plan were built before and while the review ran, and the review measured on the first of them. The plan was then revised, a third trial checked the revision, and the release layout of release 1.3 (run 18) was made after the review. Rows V1 to V9 are a review of the plan of release 2.0, the 1.1 GHz grade in the specification's section Speed grade of 1.1 GHz, against the requirements, the specification and the change request of release 2.0. The plan was written from the release 1.4 layout, rebuilt from its commit, and committed first (aa0a91d). A first trial at 909 ps ran to global routing while the plan was being written, and a second trial ran to GDS while the review ran. The review measured on release 1.4 and on the first trial. The plan was then revised, and a third trial without SLVT checked the revision. That layout was signed off as a release candidate after the review (run 23) and missed only the hold cell floor, so the hold cell trials of run 24 changed the tree stage, and the release layout of release 2.0 (run 25) was made after them. Rows X1 to X8 are a review of the plan of the far-memory derivative, in the specification's section Far-memory derivative, against the requirements, the specification and the change request of release 3.0. The plan was committed first (c8d1f6b). The derivative's RTL was written while the review ran and committed after it, and the changes that X1, X2 and X7 ask of the RTL and the macro model followed. The trials and the layout of the derivative were made after the review. Every finding is fixed in the specification (``doc/specification.rst``) or the interface specification (``doc/interface.rst``). Runs named ``test=NAME`` are runs of the testbench, selected with ``+test=NAME``.
 
 .. list-table::
    :header-rows: 1
@@ -313,7 +313,51 @@ The architecture was reviewed before design work by working concrete cases throu
      - Minor
      - With SLVT left out (V6) no port buffer is SLVT. The plan quotes the floorplan check's 52.1%.
      - ``scripts/slvt_share.py`` and the floorplan check on the release layout, and ``make spare-spread``
+   * - X1
+     - The tag offer over 512 free bits. The plan counts about 15 ps for the added level, but at SS the kit's Liberty gives 29 to 50 ps for one level of NAND2, NOR2 or OR2 (LVT and RVT, 2.9 fF, 40 ps of slew). With 32 groups of 16 the group pick and the group number each gain a level, and the OR of the member numbers over the groups gains one beside them, so the longest path gains two levels, about 60 to 100 ps. In the detailed placement of release 2.0 rebuilt from 2d0aa70 the 256 free flops fill 15.8 x 28.0 um, the farthest 17.6 um from their median, so 512 at the same density reach about 25 um, and the gather and the broadcast back to the groups add about 15 um of wire (10 to 20 ps). From release 1.4's +53.8 ps at 1.0 GHz the path comes to about -15 to -65 ps before repair, against the plan's +30 ps. The fallback is unsafe. A group choice registered one cycle earlier can name the group whose last free tag the previous push took. The pick then finds no tag in it, the member number encodes as 0, and the push offers a tag that is in flight, so two bursts carry one AWID.
+     - Serious
+     - The group choice is not registered. The derivative keeps the engine's two-level search with 32 groups of 16, and in the derivative alone each group's free flag is a register loaded from the free list's next state, so the flag equals the OR of its 16 free bits in every cycle (an assertion in ``completion`` holds this) and the 16-input OR leaves the loop through the pick. The engine's logic does not change. The split into two halves of 256 proposed here stays the fallback if a trial misses the class.
+     - Tag offer class of each derivative trial at placement and global route, ``test=fence`` on the derivative with all 512 tags on one counter, ``test=latency`` at 400 cycles
+   * - X2
+     - A B response for tag 2k+1 in the cycle that the issue writes tag 2k. Both name one word of one tag macro, which is read while its other half is written under the mask, and once responses return out of order this is the normal case. The plan shows that a half is never read while it is written, but it also relies on the macro returning the stored bits of the other half during that write. The Memories section states that every wrapper ties the write mask high, the counter banks' RTL treats a word read at the edge it is written as undefined, and the project's register-file model returns the old word for every bit, so the testbench cannot tell a design that uses the half being written from one that does not.
+     - Moderate
+     - The plan states that the derivative's tag files are written through a wrapper that drives the mask, with the entry placed in both halves and the mask set by tag bit 0, while the engine's wrappers keep the mask tied high. It gives the read of a word during a write to it as the behaviour that the design requires of the macro: the bits being written read as unknown and the others as stored. The project's model of the register file takes that behaviour, so that any use of a half being written shows as unknown data in four-state runs.
+     - ``test=counters`` and ``test=latency`` on the derivative in four states (neighbouring tags of one word issued and completed in one cycle), ``test=counters`` on the engine for the forwarding under the same model
+   * - X3
+     - The IR at 1.25 times peak. The plan scales release 1.4's 2.59% on VDD by the block's power (61.0 against 60.1 mW) to 2.63%. The worst point of release 1.4 lies beside the clock buffer of the context file at (52.3, 27.8) um, and the derivative adds its power there. The context file draws 0.5 mW more, and the 384 new beat counter flops and 64 new context free flops stand beside it (in release 2.0 the beat counters lie within 44.5 to 58.7 um by 32.1 to 68.3 um). Within 25 um of that point in x and y, the placement named in X1 holds 1,750 flops and 5,187 cells beside the context file and the first counter file, about 5.3 mW at the workload, so the additions of about 1.1 mW raise the local load by about a fifth. If the drop at that point follows the local load, it reaches about 3.1%, over the limit of 3% and the trigger of 2.9%. The plan also brings the reply register and its skid (1,260 flops) into the south half of the west edge, nearer the same point.
+     - Moderate
+     - The plan gives the own check's drop at the west end of the register-file row as 2.6 to 3.1% on VDD. The first placement trial's own check decides the grid, and above 2.9% on a rail the derivative takes the row's grid change of the section Power and drop at 1.1 GHz (a VDD and VSS strap pair on M7 in each pin channel and a finer pitch of the macro straps) before any later stage. M8, M9 and the bumps stay as planned, and the derivative's LEF is new in any case.
+     - Own IR check at 1.25 times peak of the first placement trial and of the release run, sign-off IR at peak, ``make bump-currents``
+   * - X4
+     - Every instance of the derivative is named below ``u_engine.``, but the flow and the checks name instances from the top. The path classes (``u_completion.offer_q*`` and 20 more patterns), the routed ECO stage's list of ``csr`` and ``csr_core`` registers that keep their sizes, the revision tie patterns of the spare, placement and detailed placement stages and of the floorplan check, ``make spare-spread``, the power breakdown, the bench's probes and the sign-off configuration's entries for the reset synchronizers (``u_clock_reset.u_core_reset.meta_q``) match nothing on the derivative. Several of these queries are quiet, so the ECO stage would downsize the ``csr`` cells that row M2 protects, and the path classes would come out empty, with no failure.
+     - Moderate
+     - The plan states that every instance pattern of the flow, the checks, the bench and the sign-off configuration takes the top's prefix from the design description (none for the engine, ``u_engine.`` for the derivative), and that a pattern that finds no instance stops its stage or check.
+     - First placement trial of the derivative (path classes with the endpoint count of each class, floorplan check of the revision ties), its routed ECO report, crossings check of its sign-off run
+   * - X5
+     - The change request asks the interface specification to state the ports and registers of both configurations. At the plan's commit (c8d1f6b) it gives only the engine's: ``m_axi_awid`` and ``m_axi_bid`` of 8 bits with tags 0 to 255, ``m_axi_arid`` and ``m_axi_rid`` of 6 bits with contexts 0 to 63, a 9-bit in-flight count, ``ID`` 0x524D_4102 with bits 31:8 fixed at 0x524D_41, ``CNT_HI`` bits 24:16 and the engine's ``ERR_LOG`` fields. A testbench written from it would check the derivative against the engine's layout, and software is not told that ``ID`` chooses the layout.
+     - Moderate
+     - The interface specification states that its text gives the engine's values and gains a section for the derivative with the items that differ side by side (ID widths and ranges, in-flight count, ``ID``, ``CNT_HI`` and ``ERR_LOG`` fields). It states that ``ID`` bits 15:8 (0x41 or 0x46) tell software which field layout applies and that each block counts its own metal revision.
+     - ``test=errors`` and ``test=counter_access`` on both configurations
+   * - X6
+     - The plan counts about 15 ps for the half select in cycle 2 of the fence release and for the added level of the context offer. At SS a 2:1 selection is an AO22 at 41 to 59 ps (2.9 fF, LVT x2 to RVT x1), and one level of the grouped search 29 to 50 ps. The tag macro read into ``from_written_q`` keeps about +77 ps at 1,000 ps on release 1.4 (-13.7 ps at 909 ps, V3), so with the select it comes to about +20 to +35 ps before repair, at the floor of +20 ps, and it has no RTL fallback because the release has no spare cycle. The context offer kept +57.6 ps and comes to about +10 to +30 ps.
+     - Minor
+     - The plan gives these estimates, names both as path classes of the derivative, and lists the tag macro path among the classes without an RTL fallback, whose fallback stays the macro lead by a copy of the ``completion`` root gate (V3).
+     - Path classes of each derivative trial, ``test=fence`` (7 cycles) on the derivative's release netlist
+   * - X7
+     - The power plan starts from release 1.4's 37.17 mW, while the derivative is built by release 2.0's flow, whose layout drew 41.22 mW at 1.1 GHz, or 37.47 mW scaled to 1.0 GHz, because its repairs and input pads added about 0.3 mW. With the 1.3 mW that the plan adds, the derivative comes to about 38.8 mW against 39.0 mW. The breakdown by class that the change request asks for is missing. The fallback, gates on the beat counters after the first layout, would change the RTL after the outline, pins and grid are fixed on the first synthesis, and its enable includes a context issue, which never writes a beat counter.
+     - Moderate
+     - The plan gives the estimate by class against release 1.4 (registers about +0.7 mW, clock tree about +0.3 mW, logic about +0.3 mW) on a base of 37.2 to 37.5 mW. The beat counters are gated from the first synthesis, in the derivative alone, in groups of 16 contexts opened by an R beat of the group. That saves about 0.4 mW of clock pin power (about 0.6 fJ a cycle at TT for each of 768 flops) and leaves the engine's netlist as it is.
+     - Power breakdown of the first placement trial and of the release run against release 1.4, ``make load-gates`` and the idle check on the derivative
+   * - X8
+     - The engine's pins come from a map written from release 1.2's final layout, and the derivative has no layout to take one from. The plan gives each group an edge half but no range. At the south end of the east edge the register-file row reaches the core edge, and its macros obstruct M1 to M4 up to about 37 um, where release 1.2 has 202 east pins, 121 of them on M4. Placed from the corner, the 537 B and R pins would start beside the tag files.
+     - Minor
+     - The plan gives the pin ranges on the die edges. On the west, ``req_`` takes 115.6 to 229.0 um and ``rsp_`` 2.2 to 115.6 um. On the east, B and R take 38 to 95 um (9.4 pins per um) and AW, W and AR 95 to 229 um (5.5 per um), clear of the register-file row. A script writes the derivative's map from these ranges in the order of the port registers.
+     - Floorplan check of the derivative, congestion map of its first global route trial
 
 The review of release 1.2 also worked through cases that needed no change: the outline (35,860 um\ :sup:`2`, aspect 1.434, 52.09%, with 312 um\ :sup:`2` of growth and 372 um\ :sup:`2` of shrinkage left before the floorplan check fails), the pins per edge (at most 16% of the tracks of an edge), the descriptor read (about 77 um of wire to the farthest bit, about 380 of 970 ps) and the clock tree (4 to 5 levels below each root gate, about 330 ps of insertion at SS, the farthest sink 354 um from the clock pin against 368 um before).
 
 The review also recomputed three budgets that needed no change: the uncontended fence release (6 stages against 7 cycles), the one-cycle counter forwarding (about 700 of 970 ps) and the descriptor read into its register (about 420 to 450 of 970 ps). As built, the release takes exactly 7 cycles (4 in ``completion`` and 3 in ``mem_master``), so it has no margin. It is measured by ``test=fence``.
+
+The review of the far-memory derivative also worked through cases that needed no change. With all 512 tags in flight on one counter and a fence on it, the in-flight count reaches 512 in its 10 bits, the pending registers' count is as wide as the in-flight count, the completion unit's count of open writes has 10 bits, and the in-flight bit clears with the update of the last B response, so the fence releases 7 cycles after that handshake. The offer queue holds tags freed by earlier responses by then. A B response for tag 511 and an R beat for context 127 in the first cycle after a core reset cannot be legal, since nothing issues before ``req_tready`` rises after 256 cycles. ``m_axi_bready`` stays low through the 128 cycles of counter clearing and ``m_axi_rready`` rises in the second cycle, the free lists hold every tag and context from the first cycle, and no tag or context entry is valid until its issue writes it, as for tag 255 and context 63 of the engine. The host model must drop its transactions on ``rst_n`` and may return no ID that is not outstanding. A get split at 4 KiB with contexts 0 to 63 held at the host takes contexts 64 and 65 in consecutive cycles, because the offer register reloads in the cycle of the first take. Each R beat then indexes its own beat counter and the 128-word context file by its 7-bit ID, every reply beat carries its own offset, and a host read error logs the context in ``ERR_LOG`` bits 8:0. A test reaches these contexts only by holding 64 gets at the host, since the offer takes the lowest free context.
+
+The review also recomputed the derivative's arithmetic, which needed no change: the rate table (min(1, tags / *R*) and contexts / *R*, rounded), the outline (35,350 um\ :sup:`2` at 52%, a width of 156.13 um rounded up to 156.384 um, a height of 226.757 um rounded to 226.800 um, aspect 1.450, 51.8%), the macro rows (26.4 um of core on each side of the descriptor row and 47.3 um west of the 109.1 um register-file row), the bumps (3 columns and 5 rows with every pad on the 160.704 x 231.120 um die, the outer bump centres 30.35 um from the west and east edges and 15.56 um from the south and north edges), the ``ERR_LOG`` fields (1 + 3 + 10 + 9 + 9 = 32 bits, with causes 1 to 7 in 3 bits), the cells and area (about 800 flops and 18,380 um\ :sup:`2`) and sign-off's drop at peak (about 1.66%).

@@ -832,6 +832,8 @@ die. The derivative runs at the specification's 1.0 GHz with the same clocks, mo
 uncertainties and port budgets. ``REQ_QUEUE_DEPTH`` stays 8, because the queue does not raise the rate under
 latency (see `Sustained put rate under host latency`_). The flow, the constraints and the scripts are the
 engine's, driven by the design description of each block (``design.json`` and ``designs/rma_engine_far.json``).
+Every instance pattern in them takes the top's prefix from the description (none for the engine, ``u_engine.``
+for the derivative), and a pattern that finds no instance stops its stage or check.
 
 What the sizes change
 ~~~~~~~~~~~~~~~~~~~~~
@@ -873,12 +875,16 @@ Counter banks     4      ``fakeregfile_128x64``    512 counters, as the engine  
 Get contexts      1      ``fakeregfile_128x64``    128 entries of 64 bits                         1.5
 ================  =====  ========================  =============================================  ==========
 
-A tag entry holds 22 bits (counter and byte count), so two entries share a 64-bit word. The low tag bit picks
-the half, the high tag bit the macro and the other seven bits the word. The issue stage writes its half alone
-through the register file's write mask, and the B response reads the whole word and selects its half. A write
-of one half never meets a read of the same half, because a tag is read only after its B response and written
-only while it is free. Two more tag macros would cost 2 x 282 um\ :sup:`2`, 3 mW and two more pin channels in
-the register-file row for nothing that the mask does not give.
+A tag entry holds 22 bits (counter and byte count), so two entries share a 64-bit word. The low tag bit picks the
+half, the high tag bit the macro and the other seven bits the word. The issue stage writes its half alone through
+the register file's write mask, which the derivative's tag file wrapper drives (the engine's wrappers keep it tied
+high), with the entry placed in both halves. The B response reads the whole word and selects its half. A write of
+one half never meets a read of the same half, because a tag is read only after its B response and written only
+while it is free. A read of the other half in the cycle of the write is the normal case once responses return out
+of order, so the design requires the macro to return the stored bits that are not being written. The project's
+model returns unknown data for the bits being written and the stored value for the others, so that a use of a half
+being written shows in four-state runs. Two more tag macros would cost 2 x 282 um\ :sup:`2`, 3 mW and two more pin
+channels in the register-file row for nothing that the mask does not give.
 
 The context entry already fills a 64-bit word, so the 128 contexts take the 128x64 register file in place of
 the 64x64. It is 5.6 um taller and draws 0.5 mW more. The macros draw 22.5 mW, against 22.0 mW in the engine,
@@ -888,25 +894,33 @@ Free lists and offers
 ~~~~~~~~~~~~~~~~~~~~~
 
 The tag offer keeps two free tags ready for the issue stage. It picks the lowest free tag in two levels: a group
-level that finds the first group with a free tag, and a pick within that group. At 512 tags the groups double
-and the group level gains one gate level, about 15 ps at SS, and the free list's fan-in grows from 256 to 512
-flops, which sit in ``completion`` beside the B port register. The tag offer kept +53.8 ps at SS at 1.0 GHz in
-release 1.4 (`Speed grade of 1.1 GHz`_), so the derivative is planned at about +30 ps, over the floor of
-+20 ps. If a trial reads less, the group choice is registered, which moves the offer one cycle earlier without
-changing the rate, since the offer queue holds two tags.
+level that finds the first group with a free tag, and a pick within that group. It kept +53.8 ps at SS at
+1.0 GHz in release 1.4 (`Speed grade of 1.1 GHz`_). Over 512 tags in one offer the longest path would gain two
+gate levels, about 60 to 100 ps at SS, and about 15 um of wire, which leaves about -15 to -65 ps before repair.
+The derivative keeps the two levels with 32 groups of 16 and takes the group level's OR out of the loop: each
+group's free flag is a register loaded from the free list's next state, so it equals the OR of its 16 free bits
+in every cycle, and the pick starts from 32 flags and the free bits. An assertion in ``completion`` holds the
+flags to the free bits. The engine's logic does not change. Note that the group choice itself must not be
+registered, because a choice made one cycle earlier can name a group whose last free tag the previous push took,
+and the offer would then carry a tag that is in flight. If a trial misses this class, the free list is split by
+tag bit 8 into two halves of 256, each with the engine's offer, and the issue takes the lower half's offer while
+it is valid.
 
 The context offer picks the lowest free context in one cycle. At 128 contexts the pick uses the same grouped
-search as the tags in place of a 128-bit carry, so its depth grows by one level, not by a doubled carry chain.
+search as the tags in place of a 128-bit carry, so its depth grows by one level, about 30 to 50 ps at SS, not by
+a doubled carry chain. From release 1.4's +57.6 ps it comes to about +10 to +30 ps before repair.
 
 Fence release and forwarding
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The fence release keeps its 7 cycles and the forwarding its one cycle, because no register is added. In cycle
-2 of the release the tag entry selects its half before it drives the counter macro address, one 2:1 mux level
-more on the path from the tag macro to the counter macro (about 15 ps). The forwarding adds a 10-bit in-flight
-change in place of a 9-bit one, beside the 40-bit add that sets its delay. The in-flight bit of a counter clears
-as before, when its count reaches zero with nothing pending, so a fence on a counter that holds all 512 tags
-releases 7 cycles after the B handshake of the last one.
+The fence release keeps its 7 cycles and the forwarding its one cycle, because no register is added. In cycle 2 of
+the release the tag entry selects its half before it drives the counter macro address, one 2:1 mux level more on
+the path from the tag macro to the counter macro (about 40 to 60 ps at SS). The tag macro read into
+``from_written_q`` keeps about +77 ps at 1.0 GHz on release 1.4, so it comes to about +20 to +35 ps before repair.
+It has no RTL fallback, since the release has no spare cycle, and its fallback is the macro lead of `Speed grade
+of 1.1 GHz`_. The forwarding adds a 10-bit in-flight change in place of a 9-bit one, beside the 40-bit add that
+sets its delay. The in-flight bit of a counter clears as before, when its count reaches zero with nothing pending,
+so a fence on a counter that holds all 512 tags releases 7 cycles after the B handshake of the last one.
 
 The protocol models check tags and counters as symmetric sets at their smallest sizes and count bursts and not
 bits, so the sizes do not change what they check. The shared tag word is not in the models. It is covered by
@@ -979,8 +993,11 @@ South  ``clk``, ``ctrl_clk``, ``rst_n``, ``ctrl_rst_n``,        37     M5, M7   
 
 ``get_return`` then stands in the south half: R enters on the east, the context file reads at the west end of
 the register-file row, and the reply leaves on the west below the middle of the edge. ``request_path`` holds the
-north-west and ``mem_master`` the east. The west edge needs 6.0 pins per um in its north half and 5.5 in its
-south half against 36 tracks per um on M4 and M6.
+north-west and ``mem_master`` the east. On the die edges ``req_`` takes 115.6 to 229.0 um and ``rsp_`` 2.2 to
+115.6 um of the west, 6.2 and 5.6 pins per um. On the east, B and R take 38 to 95 um (9.4 pins per um) and
+AW, W and AR 95 to 229 um (5.5 per um), because the register-file macros obstruct M1 to M4 below about 37 um.
+Every edge stays under 36 tracks per um on M4 and M6. A script writes the derivative's pin map from these
+ranges in the order of the port registers.
 
 Bumps, grid and drop
 ~~~~~~~~~~~~~~~~~~~~
@@ -992,20 +1009,27 @@ rails, M7 straps in the band, coarse M5 to M7 straps over the macros and wide M8
 The derivative is planned at 38.5 mW of standard cells at the workload (below) and 22.5 mW of macros at the
 specification's figures, so its peak is about 61.0 mW against release 1.4's 60.1 mW. Release 1.4's own check
 read 2.59% on VDD and 1.60% on VSS at 1.25 times its peak, and its sign-off check 1.63% at peak (run 20). The
-derivative is planned at about 2.63% on VDD at 1.25 times peak by the own check and about 1.66% at peak by
-sign-off, against 3% and 2.4%. The worst point is expected in the register-file row as in the engine. If a
-trial reads more than 2.9%, the grid change of `Power and drop at 1.1 GHz`_ applies.
+derivative is planned at about 1.66% at peak by sign-off, against 2.4%. Scaled by the block's power, the own
+check would read about 2.63% on VDD at 1.25 times peak, but the worst point of the engine, beside the context
+file at the west end of the register-file row, is where the derivative adds its power: 0.5 mW in the context
+file and the 448 new flops of the beat counters and the context free list, about 1.1 mW on about 5.3 mW within
+25 um. The own check is therefore planned at 2.6 to 3.1% on VDD against 3%. The first placement trial's own
+check decides the grid. If it reads more than 2.9% on a rail, the derivative takes the row's grid change of
+`Power and drop at 1.1 GHz`_ (a VDD and VSS strap pair on M7 in each pin channel and a finer pitch of the macro
+straps) before any later stage.
 
 Power
 ~~~~~
 
-Release 1.4 drew 37.17 mW of standard cells at the workload (run 20). The derivative's 800 extra flops sit under
-the ``completion`` and ``get_return`` root gates, which stay open through the workload, and most of them hold
-their value, so they add mainly their clock pins and leaf buffers, about 1.2 uW a flop, or about 1.0 mW, and
-about 0.3 mW of logic. The plan is about 38.5 mW against the limit of 39.0 mW (release 1.4 plus 5%). The margin
-is small. If the first layout reads more than 38.7 mW, the beat counters get clock gates in groups of 16
-contexts in the derivative alone, opened by an R beat or a context issue of the group. Idle power stays near the
-engine's 1.7% of full load, since no idle register is added.
+Release 1.4 drew 37.17 mW of standard cells at the workload (run 20). Release 2.0's flow drew 41.22 mW at
+1.1 GHz (run 25), 37.47 mW scaled to 1.0 GHz, so the base is 37.2 to 37.5 mW. The derivative's 800 extra flops
+sit under the ``completion`` and ``get_return`` root gates, which stay open through the workload, and most of
+them hold their value, so they add mainly their clock pins and leaf buffers, about 1.2 uW a flop (registers
+about +0.7 mW and clock tree about +0.3 mW), and about 0.3 mW of logic. That comes to 38.5 to 38.8 mW against
+the limit of 39.0 mW (release 1.4 plus 5%). To keep a margin, the beat counters are gated from the first
+synthesis, in the derivative alone, in groups of 16 contexts opened by an R beat of the group, which saves about
+0.4 mW of clock pin power. Idle power stays near the engine's 1.7% of full load, since no idle register is
+added.
 
 Scan and spares
 ~~~~~~~~~~~~~~~
