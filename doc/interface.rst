@@ -1,6 +1,8 @@
 Interface
 =========
 
+Two blocks are built from the same RTL and share this interface. The engine ``rma_engine`` has 256 write tags and 64 get contexts. The far-memory derivative ``rma_engine_far`` has 512 write tags and 128 get contexts, so that it keeps its rate with host memory 400 to 500 cycles away. The text and tables give the engine's values, and `Far-memory derivative`_ lists where the derivative differs.
+
 The engine has five interfaces. The transport layer sends requests on ``req_`` and takes get replies on ``rsp_``, both on the west edge. Host memory is reached through the AXI4 master ``m_axi_`` on the east edge. Software configures the engine through the AXI4-Lite slave ``s_axil_`` and the interrupt ``irq`` on the north edge. Clocks, resets and scan enter on the south edge.
 
 All ports except ``s_axil_`` and ``irq`` are timed by ``clk`` (the core clock, 1.0 GHz). ``s_axil_`` and ``irq`` are timed by ``ctrl_clk`` (500 MHz). Every input and output is registered inside the block.
@@ -338,3 +340,28 @@ Tag and context reuse                               A tag or context is free aga
 Core reset against any traffic                      Everything in the core is discarded, counters and descriptors are cleared, and the host fabric is reset with the core
 Control reset against a waiting core access         The core finishes the operation; the answer is discarded
 ==================================================  ==================================================================
+
+Far-memory derivative
+---------------------
+
+``rma_engine_far`` contains the engine as ``u_engine``. Its ports, registers and formats are the engine's, except for the tag and context IDs and the fields that hold them or the in-flight count. The edges of its ports are the engine's.
+
+==========================================  ===========================  ===========================
+Item                                        ``rma_engine``               ``rma_engine_far``
+==========================================  ===========================  ===========================
+``m_axi_awid``, ``m_axi_bid``               8 bits, tags 0 to 255        9 bits, tags 0 to 511
+``m_axi_arid``, ``m_axi_rid``               6 bits, contexts 0 to 63     7 bits, contexts 0 to 127
+In-flight count of a counter                9 bits, 0 to 256             10 bits, 0 to 512
+``ID``                                      0x524D_4102                  0x524D_4601
+``CNT_HI`` in-flight count                  Bits 24:16                   Bits 25:16
+``ERR_LOG`` cause                           Bits 30:27                   Bits 30:28
+``ERR_LOG`` handle                          Bits 26:17                   Bits 27:18
+``ERR_LOG`` counter                         Bits 16:8                    Bits 17:9
+``ERR_LOG`` id                              Bits 7:0                     Bits 8:0
+==========================================  ===========================  ===========================
+
+The cause codes are the same in both blocks. They run from 1 to 7, so the derivative's 3-bit cause field holds them all, and its ninth id bit is needed for a tag above 255. A get context in the id field has its upper bits at 0.
+
+Software can tell the blocks apart by ``ID`` bits 15:8, which read 0x41 on the engine and 0x46 on the derivative, and choose the layout of ``CNT_HI`` and ``ERR_LOG`` from them. The metal revision in bits 7:0 counts separately for each block, and the derivative's starts at 0x01.
+
+Clocks, timing, throughput, the fence release and the clearing after a core reset are the engine's.

@@ -2,7 +2,11 @@
 
 module completion
   import rma_pkg::*;
-(
+#(
+  parameter int WRITE_TAGS = 256,
+  localparam int TAG_BITS = $clog2(WRITE_TAGS),
+  localparam int INFLIGHT_BITS = TAG_BITS + 1
+) (
   input  logic                      clk,
   input  logic                      rst,
   output logic                      tag_valid,
@@ -33,36 +37,39 @@ module completion
 );
 
   localparam int COUNTERS = 1 << COUNTER_BITS;
-  localparam int TAGS = 1 << TAG_BITS;
+  localparam int TAGS = WRITE_TAGS;
   localparam int BANKS = 4;
   localparam int ROW_BITS = COUNTER_BITS - 2;
   localparam int ROWS = 1 << ROW_BITS;
   localparam int PENDING = 4;
-  localparam int GROUPS = 16;
-  localparam int GROUP_SIZE = TAGS / GROUPS;
+  localparam int GROUP_SIZE = 16;
+  localparam int GROUPS = TAGS / GROUP_SIZE;
+  localparam int GROUP_BITS = $clog2(GROUPS);
   localparam int WORD_BITS = INFLIGHT_BITS + COMPLETED_BITS;
   localparam int ENTRY_BITS = COUNTER_BITS + LENGTH_BITS;
+  localparam int TABLE_WORDS = 128;
+  localparam int WORD_LOW = TAG_BITS - 1 - $clog2(TABLE_WORDS);
 
   typedef struct packed {
     logic [INFLIGHT_BITS-1:0]  inflight;
     logic [COMPLETED_BITS-1:0] completed;
   } word_t;
 
-  // Lowest set bit as a one-hot vector, through a log-depth prefix OR
-  function automatic logic [15:0] lowest_one(input logic [15:0] bits);
-    logic [15:0] seen;
+  // Lowest set bit over the groups, and its index
+  function automatic logic [GROUPS-1:0] lowest_group(input logic [GROUPS-1:0] bits);
+    logic [GROUPS-1:0] seen;
     seen = bits;
-    for (int shift = 1; shift < 16; shift = shift * 2) begin
+    for (int shift = 1; shift < GROUPS; shift = shift * 2) begin
       seen = seen | (seen << shift);
     end
     return bits & ~(seen << 1);
   endfunction
 
-  function automatic logic [3:0] one_hot_index(input logic [15:0] bits);
-    logic [3:0] index;
+  function automatic logic [GROUP_BITS-1:0] group_index(input logic [GROUPS-1:0] bits);
+    logic [GROUP_BITS-1:0] index;
     index = '0;
-    for (int i = 0; i < 16; i++) begin
-      index = index | (bits[i] ? 4'(i) : 4'd0);
+    for (int i = 0; i < GROUPS; i++) begin
+      index = index | (bits[i] ? GROUP_BITS'(i) : GROUP_BITS'(0));
     end
     return index;
   endfunction
@@ -111,7 +118,9 @@ module completion
   logic                    port_clear_q;
   logic [COUNTER_BITS-1:0] port_index_q;
 
-  // Tag table read
+  // Tag table
+  logic [63:0]             tag_write_data;
+  logic [63:0]             tag_write_mask;
   logic [63:0]             tag_read_data [2];
   logic                    look_valid_q;
   logic                    look_ok_q;
@@ -162,13 +171,40 @@ module completion
   end
 
   // Find the lowest free tag, group first
-  always_comb begin
-    for (int g = 0; g < GROUPS; g++) begin
-      group_free[g] = |free_q[g*GROUP_SIZE +: GROUP_SIZE];
+  // Above 256 tags each group's free flag is a register, so that the group search starts at a flop and not
+  // behind a 16-input OR. A group that gives up a tag stays free only if it holds a second free tag.
+  if (TAGS > 256) begin : g_group_flags
+    logic [GROUPS-1:0] group_free_q;
+    logic [GROUPS-1:0] group_spare;
+    logic [GROUPS-1:0] group_release;
+
+    always_comb begin
+      for (int g = 0; g < GROUPS; g++) begin
+        group_spare[g] = |(free_q[g*GROUP_SIZE +: GROUP_SIZE] & ~lowest_one(free_q[g*GROUP_SIZE +: GROUP_SIZE]));
+        group_release[g] = port_valid_q && port_tag_q[TAG_BITS-1:4] == GROUP_BITS'(g);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        group_free_q <= '1;
+      end else begin
+        for (int g = 0; g < GROUPS; g++) begin
+          group_free_q[g] <= (tag_push && group_pick[g] ? group_spare[g] : group_free_q[g]) || group_release[g];
+        end
+      end
+    end
+
+    assign group_free = group_free_q;
+  end else begin : g_group_flags
+    always_comb begin
+      for (int g = 0; g < GROUPS; g++) begin
+        group_free[g] = |free_q[g*GROUP_SIZE +: GROUP_SIZE];
+      end
     end
   end
 
-  assign group_pick = lowest_one(group_free);
+  assign group_pick = lowest_group(group_free);
 
   always_comb begin
     member_index = '0;
@@ -178,10 +214,10 @@ module completion
     end
   end
 
-  assign pick_id = {one_hot_index(group_pick), member_index};
+  assign pick_id = {group_index(group_pick), member_index};
 
   // Move free tags into a two-entry offer queue; a tag is free again once its entry has been read
-  // The queue keeps the issue handshake off the 256 free flags.
+  // The queue keeps the issue handshake off the free flags.
   assign tag_push = !(&offer_valid_q) && |group_free;
   assign tag_release = port_valid_q ? (TAGS'(1) << port_tag_q) : '0;
 
@@ -305,15 +341,26 @@ module completion
   end
 
   // Tag table, written from the issue register and read from the B port register
-  for (genvar half = 0; half < 2; half++) begin : g_tag_table
+  // The high tag bit selects the macro. Above 256 tags two entries share a word, the low tag bit picks the
+  // 32-bit half, and the issue register writes its half alone through the write mask.
+  if (WORD_LOW > 0) begin : g_shared_words
+    assign tag_write_data = {2{(32 - ENTRY_BITS)'(0), issue_counter_q, issue_bytes_q}};
+    assign tag_write_mask = issue_tag_q[0] ? {{32{1'b1}}, {32{1'b0}}} : {{32{1'b0}}, {32{1'b1}}};
+  end else begin : g_whole_words
+    assign tag_write_data = {(64 - ENTRY_BITS)'(0), issue_counter_q, issue_bytes_q};
+    assign tag_write_mask = '1;
+  end
+
+  for (genvar macro = 0; macro < 2; macro++) begin : g_tag_table
     sram_1r1w_128x64 u_tags (
       .clk           (clk),
-      .read_enable   (port_valid_q && port_tag_q[TAG_BITS-1] == 1'(half)),
-      .read_address  (port_tag_q[TAG_BITS-2:0]),
-      .read_data     (tag_read_data[half]),
-      .write_enable  (issue_valid_q && issue_tag_q[TAG_BITS-1] == 1'(half)),
-      .write_address (issue_tag_q[TAG_BITS-2:0]),
-      .write_data    ({(64 - ENTRY_BITS)'(0), issue_counter_q, issue_bytes_q})
+      .read_enable   (port_valid_q && port_tag_q[TAG_BITS-1] == 1'(macro)),
+      .read_address  (port_tag_q[TAG_BITS-2:WORD_LOW]),
+      .read_data     (tag_read_data[macro]),
+      .write_enable  (issue_valid_q && issue_tag_q[TAG_BITS-1] == 1'(macro)),
+      .write_address (issue_tag_q[TAG_BITS-2:WORD_LOW]),
+      .write_data    (tag_write_data),
+      .write_mask    (tag_write_mask)
     );
   end
 
@@ -334,7 +381,16 @@ module completion
     look_index_q <= port_index_q;
   end
 
-  assign tag_entry = look_tag_q[TAG_BITS-1] ? tag_read_data[1][ENTRY_BITS-1:0] : tag_read_data[0][ENTRY_BITS-1:0];
+  // Select the entry of the looked-up tag
+  if (WORD_LOW > 0) begin : g_shared_entry
+    logic [63:0] tag_word;
+
+    assign tag_word = look_tag_q[TAG_BITS-1] ? tag_read_data[1] : tag_read_data[0];
+    assign tag_entry = look_tag_q[0] ? tag_word[32 +: ENTRY_BITS] : tag_word[ENTRY_BITS-1:0];
+  end else begin : g_whole_entry
+    assign tag_entry = look_tag_q[TAG_BITS-1] ? tag_read_data[1][ENTRY_BITS-1:0] : tag_read_data[0][ENTRY_BITS-1:0];
+  end
+
   assign tag_counter = tag_entry[ENTRY_BITS-1:LENGTH_BITS];
   assign tag_bytes = tag_entry[LENGTH_BITS-1:0];
 
@@ -512,7 +568,8 @@ module completion
       .read_data     (counter_read_data[b]),
       .write_enable  (clearing_q || result_valid_q),
       .write_address (clearing_q ? clear_row_q : result_row_q),
-      .write_data    (clearing_q ? 64'd0 : {(64 - WORD_BITS)'(0), result_word_q})
+      .write_data    (clearing_q ? 64'd0 : {(64 - WORD_BITS)'(0), result_word_q}),
+      .write_mask    ('1)
     );
 
     // Read-modify-write: forward the result register or the word being written

@@ -2,7 +2,11 @@
 
 module csr
   import rma_pkg::*;
-(
+#(
+  parameter logic [31:0] ID = 32'h524D_4102,
+  parameter int WRITE_TAGS = 256,
+  localparam int INFLIGHT_BITS = $clog2(WRITE_TAGS) + 1
+) (
   input  logic                   ctrl_clk,
   input  logic                   ctrl_rst,
   input  logic                   core_rst,
@@ -37,8 +41,8 @@ module csr
 );
 
   // The engine and its major version; the low byte of ID is the metal revision
-  localparam logic [23:0] ENGINE_ID = 24'h524D_41;
-  localparam logic [7:0] REVISION = 8'h02;
+  localparam logic [23:0] ENGINE_ID = ID[31:8];
+  localparam logic [7:0] REVISION = ID[7:0];
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
 
@@ -204,7 +208,7 @@ module csr
         read_core = 1'b1;
         read_op = OP_COUNTER_READ;
       end
-      WORD_CNT_HI: read_data = {7'd0, counter_inflight_q, 8'd0, counter_high_q};
+      WORD_CNT_HI: read_data = {{(16 - INFLIGHT_BITS){1'b0}}, counter_inflight_q, 8'd0, counter_high_q};
       default: read_local = 1'b0;
     endcase
   end

@@ -2,7 +2,13 @@
 
 module csr_core
   import rma_pkg::*;
-(
+#(
+  parameter int WRITE_TAGS = 256,
+  parameter int GET_CONTEXTS = 64,
+  localparam int TAG_BITS = $clog2(WRITE_TAGS),
+  localparam int CONTEXT_BITS = $clog2(GET_CONTEXTS),
+  localparam int INFLIGHT_BITS = TAG_BITS + 1
+) (
   input  logic                      clk,
   input  logic                      rst,
   input  logic                      ctrl_rst,
@@ -53,6 +59,9 @@ module csr_core
   localparam int LOG_BITS = 4;
   localparam logic [LOG_BITS:0] LOG_LIMIT = (LOG_BITS + 1)'(LOG_DEPTH);
 
+  // Log entry fields below the valid bit; the cause takes what the id field leaves
+  localparam int CAUSE_FIELD_BITS = 31 - HANDLE_BITS - COUNTER_BITS - TAG_BITS;
+
   typedef enum logic [2:0] {
     IDLE,
     LOAD,
@@ -81,16 +90,16 @@ module csr_core
   logic drained;
 
   // Error events, registered
-  logic                    check_q;
-  logic                    frame_q;
-  logic                    write_error_q;
-  logic                    read_error_q;
-  logic [3:0]              check_cause_q;
-  logic [HANDLE_BITS-1:0]  check_handle_q;
-  logic [COUNTER_BITS-1:0] check_counter_q;
-  logic [TAG_BITS-1:0]     write_error_tag_q;
-  logic [COUNTER_BITS-1:0] write_error_counter_q;
-  logic [CONTEXT_BITS-1:0] read_error_context_q;
+  logic                        check_q;
+  logic                        frame_q;
+  logic                        write_error_q;
+  logic                        read_error_q;
+  logic [CAUSE_FIELD_BITS-1:0] check_cause_q;
+  logic [HANDLE_BITS-1:0]      check_handle_q;
+  logic [COUNTER_BITS-1:0]     check_counter_q;
+  logic [TAG_BITS-1:0]         write_error_tag_q;
+  logic [COUNTER_BITS-1:0]     write_error_counter_q;
+  logic [CONTEXT_BITS-1:0]     read_error_context_q;
 
   // Gated wide registers
   logic        enable_q;
@@ -249,7 +258,7 @@ module csr_core
 
   always_ff @(posedge clk) begin
     if (check_error) begin
-      check_cause_q <= check_error_cause;
+      check_cause_q <= check_error_cause[CAUSE_FIELD_BITS-1:0];
       check_handle_q <= check_error_handle;
       check_counter_q <= check_error_counter;
     end
@@ -278,10 +287,11 @@ module csr_core
   );
 
   // Form log entries
-  assign check_entry = {1'b1, check_cause_q, check_handle_q, check_counter_q, 8'd0};
-  assign write_entry = {1'b1, CAUSE_HOST_WRITE, {HANDLE_BITS{1'b0}}, write_error_counter_q, write_error_tag_q};
-  assign read_entry = {1'b1, CAUSE_HOST_READ, {HANDLE_BITS{1'b0}}, {COUNTER_BITS{1'b0}},
-                       {(8 - CONTEXT_BITS){1'b0}}, read_error_context_q};
+  assign check_entry = {1'b1, check_cause_q, check_handle_q, check_counter_q, {TAG_BITS{1'b0}}};
+  assign write_entry = {1'b1, CAUSE_HOST_WRITE[CAUSE_FIELD_BITS-1:0], {HANDLE_BITS{1'b0}}, write_error_counter_q,
+                        write_error_tag_q};
+  assign read_entry = {1'b1, CAUSE_HOST_READ[CAUSE_FIELD_BITS-1:0], {HANDLE_BITS{1'b0}}, {COUNTER_BITS{1'b0}},
+                       {(TAG_BITS - CONTEXT_BITS){1'b0}}, read_error_context_q};
 
   // Place entries in fixed order and drop what does not fit
   assign pop = (state_q == LOAD) && (op_q == OP_LOG_POP) && log_not_empty;
@@ -367,7 +377,7 @@ module csr_core
     end else if (desc_read_valid) begin
       data_q <= desc_read_data;
     end else if (counter_response_valid) begin
-      data_q <= {71'd0, counter_response_inflight, 8'd0, counter_response_completed};
+      data_q <= {{(80 - INFLIGHT_BITS){1'b0}}, counter_response_inflight, 8'd0, counter_response_completed};
     end
   end
 

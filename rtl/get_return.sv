@@ -2,7 +2,10 @@
 
 module get_return
   import rma_pkg::*;
-(
+#(
+  parameter int GET_CONTEXTS = 64,
+  localparam int CONTEXT_BITS = $clog2(GET_CONTEXTS)
+) (
   input  logic                      clk,
   input  logic                      rst,
   input  logic                      scan_en,
@@ -33,7 +36,10 @@ module get_return
   output logic                      init_done
 );
 
-  localparam int CONTEXTS = 1 << CONTEXT_BITS;
+  localparam int CONTEXTS = GET_CONTEXTS;
+  localparam int GROUP_SIZE = 16;
+  localparam int GROUPS = CONTEXTS / GROUP_SIZE;
+  localparam int GROUP_BITS = $clog2(GROUPS);
   localparam int LANE_BITS = $clog2(STROBE_BITS);
   localparam int REPLY_BITS = DATA_BITS + STROBE_BITS + RSP_USER_BITS;
 
@@ -119,13 +125,50 @@ module get_return
   logic                    occupied;
 
   // Pick the lowest free context for the next offer
-  assign pick_onehot = free_q & (~free_q + CONTEXTS'(1));
+  // Up to 64 contexts a carry finds it. A longer carry would not fit the cycle, so a larger list is searched
+  // in groups of 16 like the tag free list.
   assign pick_found = |free_q;
 
-  always_comb begin
-    pick_id = '0;
-    for (int i = 0; i < CONTEXTS; i++) begin
-      pick_id = pick_id | (pick_onehot[i] ? CONTEXT_BITS'(i) : '0);
+  if (CONTEXTS > 64) begin : g_group_pick
+    logic [GROUPS-1:0]     group_free;
+    logic [GROUPS-1:0]     group_seen;
+    logic [GROUPS-1:0]     group_pick;
+    logic [GROUP_BITS-1:0] group_id;
+    logic [3:0]            member_id;
+
+    // Find the first group with a free context
+    always_comb begin
+      for (int g = 0; g < GROUPS; g++) begin
+        group_free[g] = |free_q[g*GROUP_SIZE +: GROUP_SIZE];
+      end
+      group_seen = group_free;
+      for (int shift = 1; shift < GROUPS; shift = shift * 2) begin
+        group_seen = group_seen | (group_seen << shift);
+      end
+      group_pick = group_free & ~(group_seen << 1);
+    end
+
+    // Pick the lowest member of that group
+    always_comb begin
+      group_id = '0;
+      member_id = '0;
+      for (int g = 0; g < GROUPS; g++) begin
+        pick_onehot[g*GROUP_SIZE +: GROUP_SIZE] = group_pick[g] ? lowest_one(free_q[g*GROUP_SIZE +: GROUP_SIZE])
+                                                                : '0;
+        group_id = group_id | (group_pick[g] ? GROUP_BITS'(g) : GROUP_BITS'(0));
+        member_id = member_id | one_hot_index(pick_onehot[g*GROUP_SIZE +: GROUP_SIZE]);
+      end
+    end
+
+    assign pick_id = {group_id, member_id};
+  end else begin : g_carry_pick
+    assign pick_onehot = free_q & (~free_q + CONTEXTS'(1));
+
+    always_comb begin
+      pick_id = '0;
+      for (int i = 0; i < CONTEXTS; i++) begin
+        pick_id = pick_id | (pick_onehot[i] ? CONTEXT_BITS'(i) : '0);
+      end
     end
   end
 
@@ -181,15 +224,34 @@ module get_return
     end
   end
 
-  sram_1r1w_64x64 u_contexts (
-    .clk           (clk),
-    .read_enable   (port_move),
-    .read_address  (port_id_q),
-    .read_data     (context_read),
-    .write_enable  (store_valid_q),
-    .write_address (store_id_q),
-    .write_data    (store_entry_q)
-  );
+  // Context table
+  // Both forms carry the label u_contexts and place the macro as u_macro, so the macro keeps the instance name
+  // that the register file wrapper gave it and the layout scripts find it in either block.
+  if (CONTEXTS > 64) begin : u_contexts
+    fakeregfile_128x64 u_macro (
+      .rclk      (clk),
+      .ren_in    (port_move),
+      .raddr_in  (port_id_q),
+      .rdata_out (context_read),
+      .wclk      (clk),
+      .wen_in    (store_valid_q),
+      .waddr_in  (store_id_q),
+      .wdata_in  (store_entry_q),
+      .wmask_in  ({64{1'b1}})
+    );
+  end else begin : u_contexts
+    fakeregfile_64x64 u_macro (
+      .rclk      (clk),
+      .ren_in    (port_move),
+      .raddr_in  (port_id_q),
+      .rdata_out (context_read),
+      .wclk      (clk),
+      .wen_in    (store_valid_q),
+      .waddr_in  (store_id_q),
+      .wdata_in  (store_entry_q),
+      .wmask_in  ({64{1'b1}})
+    );
+  end
 
   // Stall chain, driven by registers only
   assign build_advance = !build_valid_q || reply_in_ready;

@@ -3,7 +3,11 @@
 module mem_master
   import rma_pkg::*;
 #(
-  parameter int REQ_QUEUE_DEPTH = 16
+  parameter int REQ_QUEUE_DEPTH = 16,
+  parameter int WRITE_TAGS = 256,
+  parameter int GET_CONTEXTS = 64,
+  localparam int TAG_BITS = $clog2(WRITE_TAGS),
+  localparam int CONTEXT_BITS = $clog2(GET_CONTEXTS)
 ) (
   input  logic                      clk,
   input  logic                      rst,

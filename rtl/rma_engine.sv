@@ -3,7 +3,13 @@
 module rma_engine
   import rma_pkg::*;
 #(
-  parameter int REQ_QUEUE_DEPTH = 8
+  parameter int REQ_QUEUE_DEPTH = 8,
+  parameter int WRITE_TAGS = 256,
+  parameter int GET_CONTEXTS = 64,
+  parameter logic [31:0] ID = 32'h524D_4102,
+  localparam int TAG_BITS = $clog2(WRITE_TAGS),
+  localparam int CONTEXT_BITS = $clog2(GET_CONTEXTS),
+  localparam int INFLIGHT_BITS = TAG_BITS + 1
 ) (
   input  logic                      clk,
   input  logic                      ctrl_clk,
@@ -239,7 +245,9 @@ module rma_engine
   );
 
   mem_master #(
-    .REQ_QUEUE_DEPTH (REQ_QUEUE_DEPTH)
+    .REQ_QUEUE_DEPTH (REQ_QUEUE_DEPTH),
+    .WRITE_TAGS      (WRITE_TAGS),
+    .GET_CONTEXTS    (GET_CONTEXTS)
   ) u_mem_master (
     .clk               (clk_memory),
     .rst               (core_rst),
@@ -280,7 +288,9 @@ module rma_engine
     .idle              (memory_idle)
   );
 
-  completion u_completion (
+  completion #(
+    .WRITE_TAGS (WRITE_TAGS)
+  ) u_completion (
     .clk                        (clk_completion),
     .rst                        (core_rst),
     .tag_valid                  (tag_valid),
@@ -310,7 +320,9 @@ module rma_engine
     .init_done                  (completion_init_done)
   );
 
-  get_return u_get_return (
+  get_return #(
+    .GET_CONTEXTS (GET_CONTEXTS)
+  ) u_get_return (
     .clk                     (clk_get),
     .rst                     (core_rst),
     .scan_en                 (scan_en),
@@ -341,7 +353,10 @@ module rma_engine
     .init_done               (get_init_done)
   );
 
-  csr_core u_csr_core (
+  csr_core #(
+    .WRITE_TAGS   (WRITE_TAGS),
+    .GET_CONTEXTS (GET_CONTEXTS)
+  ) u_csr_core (
     .clk                        (clk),
     .rst                        (core_rst),
     .ctrl_rst                   (ctrl_rst),
@@ -388,7 +403,10 @@ module rma_engine
     .counter_busy               (core_access_counter_busy)
   );
 
-  csr u_csr (
+  csr #(
+    .ID         (ID),
+    .WRITE_TAGS (WRITE_TAGS)
+  ) u_csr (
     .ctrl_clk        (ctrl_clk),
     .ctrl_rst        (ctrl_rst),
     .core_rst        (core_rst),

@@ -12,10 +12,7 @@ package rma_pkg;
   localparam int LENGTH_BITS = 13;
   localparam int COUNTER_BITS = 9;
   localparam int REPLY_TAG_BITS = 12;
-  localparam int TAG_BITS = 8;
-  localparam int CONTEXT_BITS = 6;
   localparam int COMPLETED_BITS = 40;
-  localparam int INFLIGHT_BITS = 9;
   localparam int MAX_LENGTH = 4096;
 
   // Request header in req_tuser
@@ -85,5 +82,24 @@ package rma_pkg;
   localparam logic [2:0] OP_COUNTER_CLEAR = 3'd3;
   localparam logic [2:0] OP_ERROR_READ = 3'd4;
   localparam logic [2:0] OP_LOG_POP = 3'd5;
+
+  // Lowest set bit of 16 as a one-hot vector, through a log-depth prefix OR
+  function automatic logic [15:0] lowest_one(input logic [15:0] bits);
+    logic [15:0] seen;
+    seen = bits;
+    for (int shift = 1; shift < 16; shift = shift * 2) begin
+      seen = seen | (seen << shift);
+    end
+    return bits & ~(seen << 1);
+  endfunction
+
+  function automatic logic [3:0] one_hot_index(input logic [15:0] bits);
+    logic [3:0] index;
+    index = '0;
+    for (int i = 0; i < 16; i++) begin
+      index = index | (bits[i] ? 4'(i) : 4'd0);
+    end
+    return index;
+  endfunction
 
 endpackage

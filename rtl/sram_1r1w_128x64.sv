@@ -7,7 +7,8 @@ module sram_1r1w_128x64 (
   output logic [63:0]   read_data,
   input  logic          write_enable,
   input  logic [6:0]    write_address,
-  input  logic [63:0]   write_data
+  input  logic [63:0]   write_data,
+  input  logic [63:0]   write_mask
 );
 
   fakeregfile_128x64 u_macro (
@@ -19,7 +20,7 @@ module sram_1r1w_128x64 (
     .wen_in    (write_enable),
     .waddr_in  (write_address),
     .wdata_in  (write_data),
-    .wmask_in  ({64{1'b1}})
+    .wmask_in  (write_mask)
   );
 
 endmodule

@@ -3,6 +3,11 @@
 module completion_tb;
   import rma_pkg::*;
 
+  // Engine sizes
+  localparam int TAG_BITS = 8;
+  localparam int CONTEXT_BITS = 6;
+  localparam int INFLIGHT_BITS = 9;
+
   localparam int COUNTERS = 512;
   localparam int TAGS = 256;
   localparam int FENCE_CYCLES = 4;

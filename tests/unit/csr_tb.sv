@@ -3,6 +3,11 @@
 module csr_tb;
   import rma_pkg::*;
 
+  // Engine sizes
+  localparam int TAG_BITS = 8;
+  localparam int CONTEXT_BITS = 6;
+  localparam int INFLIGHT_BITS = 9;
+
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
 

@@ -4,6 +4,11 @@ module get_return_tb
   import rma_pkg::*;
 ;
 
+  // Engine sizes
+  localparam int TAG_BITS = 8;
+  localparam int CONTEXT_BITS = 6;
+  localparam int INFLIGHT_BITS = 9;
+
   typedef struct packed {
     logic [CONTEXT_BITS-1:0] id;
     logic [DATA_BITS-1:0]    data;

@@ -6,6 +6,11 @@ module mem_master_tb
   parameter int REQ_QUEUE_DEPTH = 16
 );
 
+  // Engine sizes
+  localparam int TAG_BITS = 8;
+  localparam int CONTEXT_BITS = 6;
+  localparam int INFLIGHT_BITS = 9;
+
   typedef struct packed {
     logic [63:0] address;
     logic [7:0]  beats;
