@@ -9,5 +9,5 @@ proc repair_routed {setup_margin hold_margin} {
     repair_routed_timing -rounds 3 -setup_margin $setup_margin -hold_margin $hold_margin \
         -hold_args [list -hold_missed_only] \
         -extract_args [list -ext_model_file $::platform/rcx_patterns.rules -exact] \
-        -route_args [list -output_drc build/flow/reports/eco_drc.rpt -verbose 1]
+        -route_args [list -output_drc $::flow_dir/reports/eco_drc.rpt -verbose 1]
 }

@@ -15,11 +15,12 @@ work=$2
 wall_s=${EQUIVALENCE_WALL_S:-240}
 
 # Check the inputs
-top=$(python3 -c 'import json; print(json.load(open("design.json"))["top"])')
-clocks=$(python3 -c 'import json; print(", ".join(repr(c["port"]) for c in json.load(open("design.json"))["clocks"]))')
-mapfile -t sources < <(grep -v '^\s*$' rtl/files.f)
+description=${FLOW_DESCRIPTION:-design.json}
+top=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' "$description")
+clocks=$(python3 -c 'import json, sys; print(", ".join(repr(c["port"]) for c in json.load(open(sys.argv[1]))["clocks"]))' "$description")
+mapfile -t sources < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$description")
 mapfile -t libraries < <(tclsh <<<'source flow/settings.tcl; puts [join $slow_libs \n]')
-hints=build/synth/stages
+hints=${FLOW_BUILD:-build}/synth/stages
 for input in "$netlist" "${sources[@]}" "${libraries[@]}"; do
   [ -s "$input" ] || { echo "equivalence: missing input $input" >&2; exit 1; }
 done

@@ -1,4 +1,4 @@
-# Engine synthesis
+# Synthesis
 
 source flow/settings.tcl
 set out [lindex $argv 0]
@@ -22,10 +22,10 @@ set_design_rules -same_polarity
 set_memory_limit 32768
 
 # Read the source
-set sources [lsearch -all -inline -not [split [string trim [read [open rtl/files.f]]] "\n"] {}]
+set sources [lsearch -all -inline -not [split [string trim [read [open $build/sources.f]]] "\n"] {}]
 read_rtl -top $design {*}$sources
 link_design $design
-read_sdc -read_dir /opt/signoff constraints/rma_engine.sdc
+read_sdc -read_dir /opt/signoff $design_sdc
 
 synthesize -stages $out/stages
 
