@@ -4,6 +4,37 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 
+# Design under build
+# DESIGN names the top, its design description and its sign-off configuration. The engine builds in build/ and
+# any other design in a folder of its own below it. The layout scripts take the design and the folder from the
+# environment.
+DESIGN ?= rma_engine
+ifeq ($(DESIGN),rma_engine)
+DESCRIPTION := design.json
+BUILD := build
+else
+DESCRIPTION := designs/$(DESIGN).json
+BUILD := build/$(DESIGN)
+endif
+ifeq ($(wildcard flow/designs/$(DESIGN).tcl),)
+$(error no layout settings flow/designs/$(DESIGN).tcl for DESIGN=$(DESIGN))
+endif
+DESCRIBED_TOP := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' $(DESCRIPTION))
+ifneq ($(DESCRIBED_TOP),$(DESIGN))
+$(error $(DESCRIPTION) describes top '$(DESCRIBED_TOP)', not $(DESIGN))
+endif
+export FLOW_DESIGN := $(DESIGN)
+export FLOW_BUILD := $(BUILD)
+export FLOW_DESCRIPTION := $(DESCRIPTION)
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+PIN_MAP := $(shell sed -n 's/^set pin_map //p' flow/designs/$(DESIGN).tcl | grep -v '^""$$')
+HIERARCHY := $(shell sed -n 's/^set hierarchy "\?\([^"]*\)"\?$$/\1/p' flow/designs/$(DESIGN).tcl)
+
+FLOW := $(BUILD)/flow
+KEYS := $(BUILD)/keys
+LOGS := $(BUILD)/logs
+NETLIST := $(BUILD)/synth/$(DESIGN).v
+
 include tools/flow.mk
 include flow/scan.mk
 include flow/checks.mk
@@ -13,11 +44,6 @@ include flow/load_gates.mk
 include flow/eco_patch.mk
 include flow/metal.mk
 
-BUILD := build
-FLOW := $(BUILD)/flow
-KEYS := $(BUILD)/keys
-LOGS := $(BUILD)/logs
-NETLIST := $(BUILD)/synth/rma_engine.v
 MACROS := fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64
 OPENROAD := openroad -exit -no_splash
 FLOW_HOME ?= /opt/orfs/flow
@@ -39,13 +65,14 @@ gds: $(FLOW)/final.gds
 ir: $(FLOW)/ir/summary.txt
 
 # Stage inputs
-RTL := rtl/files.f $(shell cat rtl/files.f)
+SOURCES := $(BUILD)/sources.f
+RTL := $(DESCRIPTION) $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESCRIPTION))
 CONSTRAINTS := $(wildcard constraints/*.sdc)
-FLOW_COMMON := flow/settings.tcl flow/open.tcl flow/checks.tcl $(CONSTRAINTS) tools/flow.mk
+FLOW_COMMON := flow/settings.tcl flow/designs/$(DESIGN).tcl flow/open.tcl flow/checks.tcl $(CONSTRAINTS) tools/flow.mk
 
 INPUTS_lib := flow/macro_liberty.py
-INPUTS_synth := $(KEYS)/lib.key tools/synth.tcl flow/settings.tcl $(RTL) $(CONSTRAINTS) tools/flow.mk
-INPUTS_1_floorplan := $(KEYS)/synth.key flow/floorplan.tcl flow/macros.tcl flow/pins.tcl $(FLOW_COMMON)
+INPUTS_synth := $(KEYS)/lib.key tools/synth.tcl flow/settings.tcl flow/designs/$(DESIGN).tcl $(RTL) $(CONSTRAINTS) tools/flow.mk
+INPUTS_1_floorplan := $(KEYS)/synth.key flow/floorplan.tcl flow/macros.tcl flow/pins.tcl $(PIN_MAP) $(FLOW_COMMON)
 INPUTS_2_scan := $(KEYS)/1_floorplan.key flow/scan_swap.tcl $(FLOW_COMMON)
 INPUTS_3_grid := $(KEYS)/2_scan.key flow/grid.tcl flow/bumps.py $(FLOW_COMMON)
 INPUTS_3_spares := $(KEYS)/3_grid.key flow/spares.tcl flow/spare_group.txt $(FLOW_COMMON)
@@ -84,8 +111,10 @@ $(BUILD)/lib/.done: $(KEYS)/lib.key
 	touch $@
 
 # Synthesis
+# The source list is written from the design description, in its order.
 $(NETLIST): $(KEYS)/synth.key | $(BUILD)/lib/.done
 	@mkdir -p $(LOGS)
+	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $(DESCRIPTION) > $(SOURCES)
 	$(SYNTHESIZE) $(BUILD)/synth 2>&1 | tee $(LOGS)/synth.log
 
 # Layout stages
@@ -157,7 +186,7 @@ $(FLOW)/final.odb $(FLOW)/final.def $(FLOW)/final.v: $(FINAL_LAYOUT)
 	test -s $@
 
 $(FLOW)/final.gds: $(FLOW)/final.def flow/stream_gds.py
-	python3 flow/stream_gds.py $(FLOW)/final.def $@ --top rma_engine --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	python3 flow/stream_gds.py $(FLOW)/final.def $@ --top $(DESIGN) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(CELL_GDS)) --allow-empty 'fake*' 2>&1 | tee $(LOGS)/gds.log
 
 # Static IR drop at placement
@@ -177,7 +206,7 @@ picture:
 
 # Flow timing against sign-off's on the final layout
 # Sign-off's worst endpoints are timed in the flow too, and a sample of nets compares the two extractions.
-SIGNOFF_RUN ?= $(BUILD)/signoff/rma_engine
+SIGNOFF_RUN ?= build/signoff/$(DESIGN)
 correlate: $(FLOW)/final.odb
 	@mkdir -p $(FLOW)/reports
 	python3 scripts/correlate.py --signoff $(SIGNOFF_RUN) --pins $(FLOW)/reports/signoff_ends.tsv
@@ -215,9 +244,15 @@ bump-currents-case:
 	! python3 scripts/bump_currents.py --run tests/cases/bump_currents/run --bumps tests/cases/bump_currents/shifted_bumps.csv
 
 # Picture of the final layout by unit, with the spares marked, and those that a metal change used in red
-layout-picture: $(FLOW)/final.def
-	python3 scripts/layout_picture.py $(FLOW)/final.def $(FLOW)/reports/layout.png --lef $(GDS_LEFS) --spares \
-	    $(if $(wildcard $(FLOW)/reports/metal_spares.tsv),--used $(FLOW)/reports/metal_spares.tsv)
+# PICTURE_STAGE names an earlier stage, such as 8_groute, whose congestion report then marks the overflow.
+PICTURE_STAGE ?= final
+PICTURE_OPTIONS = $(if $(filter 8_groute,$(PICTURE_STAGE)),--congestion $(FLOW)/reports/congestion_repair.rpt) \
+    $(if $(HIERARCHY),--prefix $(HIERARCHY)) \
+    $(if $(wildcard $(FLOW)/reports/metal_spares.tsv),--used $(FLOW)/reports/metal_spares.tsv)
+layout-picture: $(FLOW)/$(PICTURE_STAGE).odb
+	python3 scripts/layout_picture.py $(FLOW)/$(PICTURE_STAGE).def \
+	    $(FLOW)/reports/layout$(if $(filter-out final,$(PICTURE_STAGE)),_$(PICTURE_STAGE)).png \
+	    --lef $(GDS_LEFS) --spares $(strip $(PICTURE_OPTIONS))
 
 # Hold cells of the final layout, with the start and end of their chains
 hold-cells: $(FLOW)/final.def
@@ -226,7 +261,8 @@ hold-cells: $(FLOW)/final.def
 
 # Spare groups of the final layout: count by type, area and reach
 spare-spread: $(FLOW)/final.def
-	python3 scripts/spare_spread.py $(FLOW)/final.def $(addprefix --lef ,$(GDS_LEFS)) --out $(FLOW)/reports/spare_spread.txt
+	python3 scripts/spare_spread.py $(FLOW)/final.def $(addprefix --lef ,$(GDS_LEFS)) \
+	    --out $(FLOW)/reports/spare_spread.txt$(if $(HIERARCHY), --prefix $(HIERARCHY))
 
 # Worst path of each class on the final layout at SS
 path-classes: $(FLOW)/final.odb
@@ -238,7 +274,7 @@ macro-paths: $(FLOW)/final.odb
 
 # Power sources of sign-off, from the bump map and the grid
 power-sources: $(FLOW)/3_grid.odb
-	python3 scripts/power_sources.py $(FLOW)/bumps.csv $(FLOW)/3_grid.def signoff/rma_engine.sources.toml
+	python3 scripts/power_sources.py $(FLOW)/bumps.csv $(FLOW)/3_grid.def signoff/$(DESIGN).sources.toml
 
 # Whole sign-off on the final layout, then the own checks and the scan shift simulation
 # Every part runs, so that one run lists every failure, and the target fails if any part did. SIGNOFF_FLAGS
@@ -247,9 +283,9 @@ SIGNOFF_FLAGS ?=
 signoff: $(FLOW)/final.gds
 	python3 scripts/power_sources.py $(FLOW)/bumps.csv $(FLOW)/3_grid.def $(BUILD)/power_sources.toml
 	@echo "signoff: the committed power sources must match this grid"
-	cmp $(BUILD)/power_sources.toml signoff/rma_engine.sources.toml
+	cmp $(BUILD)/power_sources.toml signoff/$(DESIGN).sources.toml
 	@failed=""; \
-	signoff run signoff/rma_engine.toml $(SIGNOFF_FLAGS) 2>&1 | tee $(LOGS)/signoff.log || failed="$$failed sign-off"; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) 2>&1 | tee $(LOGS)/signoff.log || failed="$$failed sign-off"; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
 	$(MAKE) --no-print-directory scan-sim SCAN_STAGE=final || failed="$$failed scan-sim"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \

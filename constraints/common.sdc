@@ -20,13 +20,16 @@ set_timing_derate -late 1.10 -cell_delay $sram_cells
 
 # Reset pins
 # rst_n is asynchronous and reaches only the first stage of the core's two-flop synchronizer. It is bound to one
-# core period from the pin, with no hold check, since the synchronizer settles whatever edge it samples.
+# functional core period from the pin, with no hold check, since the synchronizer settles whatever edge it samples.
+# The design's constraints set that period. Shift mode sets none, so it takes the engine's 909 ps unless sign-off
+# passes the design's period as a mode variable.
+if {![info exists functional_period]} { set functional_period 909 }
 set_input_delay 0 -clock core_clk [get_ports rst_n]
-set_max_delay 909 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $functional_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # ctrl_rst_n is asynchronous and reaches only the first stage of the control domain's synchronizer. It is bound
 # to one control period from the pin, with no hold check, for the same reason.
 set_input_delay 0 -clock ctrl_clk [get_ports ctrl_rst_n]
-set_max_delay 1818 -ignore_clock_latency -from [get_ports ctrl_rst_n]
+set_max_delay [expr {2 * $functional_period}] -ignore_clock_latency -from [get_ports ctrl_rst_n]
 set_false_path -hold -from [get_ports ctrl_rst_n]

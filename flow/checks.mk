@@ -1,6 +1,6 @@
 # Own checks
 
-# The Makefile reads this file ahead of its own paths, so the paths here are written out.
+# The Makefile reads this file after the design's paths.
 .DEFAULT_GOAL := all
 
 .PHONY: own-checks check-reset check-reset-case check-slvt check-slvt-case check-idle check-idle-case \
@@ -9,13 +9,13 @@
 # Layout under check
 # Until the layout is routed, CHECK_STAGE names a saved stage, such as 6_dplace.
 CHECK_STAGE ?= final
-CHECK_DEF ?= build/flow/$(CHECK_STAGE).def
-CHECK_BUMPS ?= build/flow/bumps.csv
+CHECK_DEF ?= $(FLOW)/$(CHECK_STAGE).def
+CHECK_BUMPS ?= $(FLOW)/bumps.csv
 
 # Final netlist and parasitics
 # Before the final layout, the netlist is written from the DEF and the wires are estimated from placement.
-CHECK_NETLIST ?= $(if $(filter final,$(CHECK_STAGE)),build/flow/final.v)
-CHECK_SPEF ?= $(if $(filter final,$(CHECK_STAGE)),build/flow/parasitics/final.spef)
+CHECK_NETLIST ?= $(if $(filter final,$(CHECK_STAGE)),$(FLOW)/final.v)
+CHECK_SPEF ?= $(if $(filter final,$(CHECK_STAGE)),$(FLOW)/parasitics/final.spef)
 
 # Limits
 SLVT_LIMIT_PCT := 35
@@ -62,13 +62,13 @@ check-idle:
 
 check-idle-case:
 	python3 -B scripts/idle_power.py $(IDLE_OPTIONS) --tie tests/cases/idle_power/gates_open.tie \
-	    --work build/checks/idle_case --expect-fail
+	    --work $(BUILD)/checks/idle_case --expect-fail
 
 # IR drop at 1.25 times peak
 # The workload's activity is used when check-idle has kept it for this layout. The report is a hand-off view.
-IR_REPORT ?= build/checks/ir/rma_engine.ir.rpt
-IR_ACTIVITY ?= $(shell cmp -s build/checks/idle/layout.def $(CHECK_DEF) && ls build/checks/idle/peak.saif 2>/dev/null)
-IR_OPTIONS = --def $(CHECK_DEF) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) --limits signoff/rma_engine.limits.toml \
+IR_REPORT ?= $(BUILD)/checks/ir/$(DESIGN).ir.rpt
+IR_ACTIVITY ?= $(shell cmp -s $(BUILD)/checks/idle/layout.def $(CHECK_DEF) && ls $(BUILD)/checks/idle/peak.saif 2>/dev/null)
+IR_OPTIONS = --def $(CHECK_DEF) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) --limits signoff/$(DESIGN).limits.toml \
     --scale $(IR_SCALE) --limit $(IR_LIMIT_PCT) --layout-tool "$(LAYOUT)"
 
 check-ir:
@@ -76,12 +76,12 @@ check-ir:
 	    --report $(IR_REPORT)
 
 check-ir-case:
-	python3 -B scripts/ir_peak.py $(IR_OPTIONS) --bumps tests/cases/ir_peak/no_vss_bumps.csv --work build/checks/ir_case \
-	    --report build/checks/ir_case/rma_engine.ir.rpt --expect-fail
+	python3 -B scripts/ir_peak.py $(IR_OPTIONS) --bumps tests/cases/ir_peak/no_vss_bumps.csv --work $(BUILD)/checks/ir_case \
+	    --report $(BUILD)/checks/ir_case/$(DESIGN).ir.rpt --expect-fail
 
 # Floorplan, spare and scan check on the final layout
 # After a metal change the spares that it used are listed, and only their place is checked.
-SPARES_USED := $(wildcard build/flow/reports/metal_spares.tsv)
+SPARES_USED := $(wildcard $(FLOW)/reports/metal_spares.tsv)
 check-layout:
 	CHECK_DEF=$(CHECK_DEF) $(if $(SPARES_USED),CHECK_SPARES_USED=$(SPARES_USED)) \
 	    openroad -exit -no_splash scripts/check_floorplan.tcl

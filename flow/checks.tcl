@@ -101,10 +101,10 @@ proc report_timing_summary {stage} {
 
 # Write the worst paths and limit violations of a stage
 proc write_timing_reports {name} {
-    file mkdir build/flow/reports
-    report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > build/flow/reports/$name.setup.rpt
-    report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > build/flow/reports/$name.hold.rpt
-    report_check_types -max_slew -max_capacitance -max_fanout -violators > build/flow/reports/$name.electrical.rpt
+    file mkdir $::flow_dir/reports
+    report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $::flow_dir/reports/$name.setup.rpt
+    report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $::flow_dir/reports/$name.hold.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $::flow_dir/reports/$name.electrical.rpt
 }
 
 # Collect the figures that an ECO round changes
@@ -152,31 +152,32 @@ proc write_eco_report {before after file} {
 # queue's flags back into the request path, the reply build, the burst plan and the rotator, the enables of the
 # clock gates, the ports under their budgets, and the paths between the two clocks.
 proc write_path_classes {name} {
+    set prefix $::hierarchy
     set in {-filter "direction == input"}
     set out {-filter "direction == output"}
     set classes [list \
-        counter_read [list -from [get_cells u_completion.g_bank*.u_counters.u_macro] \
-            -to [get_cells u_completion.g_bank*.result_word_q*]] \
-        forwarding [list -from [get_cells u_completion.g_bank*.result_word_q*] \
-            -to [get_cells u_completion.g_bank*.result_word_q*]] \
-        in_flight_bits [list -from [get_cells u_completion.g_bank*.u_counters.u_macro] \
-            -to [get_cells u_completion.nonzero_q*]] \
-        tag_offer [list -to [get_cells u_completion.offer_q*]] \
-        issue_to_return [list -from [get_cells u_mem_master.read_slot_q*] -to [get_cells u_get_return.*]] \
-        context_offer [list -to [get_cells u_get_return.offer_id_q*]] \
-        error_log [list -to [get_cells u_csr_core.log_q*]] \
-        error_counters [list -to [get_cells {u_csr_core.host_count_q* u_csr_core.check_count_q* u_csr_core.frame_count_q*}]] \
-        descriptor_read [list -from [get_cells u_request_path.u_window_check.g_bank*.u_table.u_macro]] \
-        descriptor_compare [list -from [get_cells u_request_path.u_window_check.entry_q*]] \
-        address_add [list -to [get_cells u_request_path.u_window_check.verdict_address_q*]] \
-        window_probe [list -from [get_cells u_request_path.u_rx_parser.*] -to [get_cells u_request_path.u_window_check.*]] \
-        fence [list -to [get_cells u_mem_master.fence_ready_q*]] \
-        payload_crossing [list -from [get_cells u_request_path.u_payload_align.*] -to [get_cells u_mem_master.*]] \
-        burst_plan [list -to [get_cells u_request_path.u_payload_align.c_plan_q*]] \
-        rotator [list -from [get_cells u_request_path.u_payload_align.*] -to [get_cells u_request_path.u_payload_align.*]] \
-        queue_to_request [list -from [get_cells u_mem_master.*] -to [get_cells u_request_path.*]] \
-        reply_build [list -to [get_cells u_get_return.u_reply.out_data_q*]] \
-        root_gate_enables [list -to [get_pins u_clock_reset.u_gate_*.u_icg/ENA]] \
+        counter_read [list -from [get_cells ${prefix}u_completion.g_bank*.u_counters.u_macro] \
+            -to [get_cells ${prefix}u_completion.g_bank*.result_word_q*]] \
+        forwarding [list -from [get_cells ${prefix}u_completion.g_bank*.result_word_q*] \
+            -to [get_cells ${prefix}u_completion.g_bank*.result_word_q*]] \
+        in_flight_bits [list -from [get_cells ${prefix}u_completion.g_bank*.u_counters.u_macro] \
+            -to [get_cells ${prefix}u_completion.nonzero_q*]] \
+        tag_offer [list -to [get_cells ${prefix}u_completion.offer_q*]] \
+        issue_to_return [list -from [get_cells ${prefix}u_mem_master.read_slot_q*] -to [get_cells ${prefix}u_get_return.*]] \
+        context_offer [list -to [get_cells ${prefix}u_get_return.offer_id_q*]] \
+        error_log [list -to [get_cells ${prefix}u_csr_core.log_q*]] \
+        error_counters [list -to [get_cells [list ${prefix}u_csr_core.host_count_q* ${prefix}u_csr_core.check_count_q* ${prefix}u_csr_core.frame_count_q*]]] \
+        descriptor_read [list -from [get_cells ${prefix}u_request_path.u_window_check.g_bank*.u_table.u_macro]] \
+        descriptor_compare [list -from [get_cells ${prefix}u_request_path.u_window_check.entry_q*]] \
+        address_add [list -to [get_cells ${prefix}u_request_path.u_window_check.verdict_address_q*]] \
+        window_probe [list -from [get_cells ${prefix}u_request_path.u_rx_parser.*] -to [get_cells ${prefix}u_request_path.u_window_check.*]] \
+        fence [list -to [get_cells ${prefix}u_mem_master.fence_ready_q*]] \
+        payload_crossing [list -from [get_cells ${prefix}u_request_path.u_payload_align.*] -to [get_cells ${prefix}u_mem_master.*]] \
+        burst_plan [list -to [get_cells ${prefix}u_request_path.u_payload_align.c_plan_q*]] \
+        rotator [list -from [get_cells ${prefix}u_request_path.u_payload_align.*] -to [get_cells ${prefix}u_request_path.u_payload_align.*]] \
+        queue_to_request [list -from [get_cells ${prefix}u_mem_master.*] -to [get_cells ${prefix}u_request_path.*]] \
+        reply_build [list -to [get_cells ${prefix}u_get_return.u_reply.out_data_q*]] \
+        root_gate_enables [list -to [get_pins ${prefix}u_clock_reset.u_gate_*.u_icg/ENA]] \
         register_gate_enables [list -to [get_pins -hierarchical *gate.u_icg/ENA]] \
         transport_in [list -from [get_ports {*}$in {req_* rsp_*}]] \
         transport_out [list -to [get_ports {*}$out {req_* rsp_*}]] \
@@ -186,7 +187,7 @@ proc write_path_classes {name} {
         config_out [list -to [get_ports {*}$out {s_axil_* irq}]] \
         control_to_core [list -from [all_registers -clock ctrl_clk] -to [all_registers -clock core_clk]] \
         core_to_control [list -from [all_registers -clock core_clk] -to [all_registers -clock ctrl_clk]]]
-    set report [open build/flow/reports/$name.classes.rpt w]
+    set report [open $::flow_dir/reports/$name.classes.rpt w]
     foreach {class selection} $classes {
         sta::redirect_string_begin
         report_checks -path_delay max {*}$selection -format full_clock_expanded -digits 1

@@ -13,8 +13,8 @@ if {$side eq "setup"} {
     set corner_option {}
 }
 set ::clock_tree_built 1
-read_sdc constraints/rma_engine.sdc
-read_spef build/flow/parasitics/$stage.spef
+read_sdc $design_sdc
+read_spef $flow_dir/parasitics/$stage.spef
 set delay [expr {$side eq "setup" ? "max" : "min"}]
 
 # Write one line for a path end

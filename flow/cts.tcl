@@ -181,7 +181,7 @@ proc pad_input_ports {margin setup_room} {
 # Time against the built tree
 # The port budgets count from the registers' mean clock arrival, which exists only once the tree is built.
 set ::clock_tree_built 1
-read_sdc constraints/rma_engine.sdc
+read_sdc $design_sdc
 estimate_parasitics -placement
 
 # Clock each SRAM ahead of the registers
@@ -302,8 +302,8 @@ proc report_tree {} {
         report_clock_skew -hold -corner $corner -digits 1
     }
 }
-file mkdir build/flow/reports
-tee -file build/flow/reports/clock_tree.rpt report_tree
+file mkdir $flow_dir/reports
+tee -file $flow_dir/reports/clock_tree.rpt report_tree
 
 # Repair setup, then hold at both corners
 # Hold is repaired to a small margin here, since routing adds delay to most short paths, and the routed

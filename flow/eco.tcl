@@ -3,10 +3,10 @@
 source flow/open.tcl
 open_stage_corners 10_hold
 set ::clock_tree_built 1
-read_sdc constraints/rma_engine.sdc
+read_sdc $design_sdc
 
 # Time the layout after the hold pass at both corners
-read_spef build/flow/parasitics/10_hold.spef
+read_spef $flow_dir/parasitics/10_hold.spef
 time_inputs_at_fast_mean
 report_timing_summary eco_before
 write_timing_reports eco_before
@@ -40,7 +40,7 @@ foreach cell [concat \
 # Keep the control and error-log logic at its repaired sizes
 # A metal change there loads the nets that it taps, and its paths lost 30 to 40 ps to the downsizing on a
 # trial layout, to 51 ps, so the cells around the csr and csr_core registers keep the margin.
-set control [get_cells -quiet {u_csr.*$_DFF* u_csr_core.*$_DFF*}]
+set control [get_cells -quiet [list ${hierarchy}u_csr.*\$_DFF* ${hierarchy}u_csr_core.*\$_DFF*]]
 set control_count 0
 foreach cell [concat \
     [get_fanin -to [get_pins -quiet -of_objects $control -filter "direction == input"] -only_cells -flat -levels 12] \
@@ -86,11 +86,11 @@ global_route -start_incremental
 foreach {cell smaller} $changes { replace_cell $cell $smaller }
 detailed_placement
 global_route -end_incremental
-detailed_route -output_drc build/flow/reports/recover_drc.rpt -verbose 1
+detailed_route -output_drc $flow_dir/reports/recover_drc.rpt -verbose 1
 check_placement -verbose
 time_routed 10_recover
 puts "eco: [expr {[llength $changes] / 2}] cells downsized, [dict size $kept] on SRAM paths kept"
-write_eco_report $recover_before [eco_figures] build/flow/reports/eco_recover.rpt
+write_eco_report $recover_before [eco_figures] $flow_dir/reports/eco_recover.rpt
 
 # Repair what the downsizing left short of the floors, slew or capacitance
 repair_routed $setup_floor $hold_margin
@@ -106,14 +106,14 @@ check_constrained
 # Write the final layout and netlist
 # The database and DEF are written ahead of extraction, which drops the router's patches.
 save_stage 10_eco
-file copy -force build/flow/10_eco.def build/flow/final.def
-file copy -force build/flow/10_eco.odb build/flow/final.odb
-write_verilog build/flow/final.v
+file copy -force $flow_dir/10_eco.def $flow_dir/final.def
+file copy -force $flow_dir/10_eco.odb $flow_dir/final.odb
+write_verilog $flow_dir/final.v
 
 # Time the final layout and compare
 time_routed 10_eco
-file copy -force build/flow/parasitics/10_eco.spef build/flow/parasitics/final.spef
+file copy -force $flow_dir/parasitics/10_eco.spef $flow_dir/parasitics/final.spef
 report_timing_summary eco_after
 write_timing_reports final
 write_path_classes final
-write_eco_report $before [eco_figures] build/flow/reports/eco.rpt
+write_eco_report $before [eco_figures] $flow_dir/reports/eco.rpt

@@ -3,14 +3,14 @@
 source flow/open.tcl
 open_stage_fast 9_droute
 set ::clock_tree_built 1
-read_sdc constraints/rma_engine.sdc
+read_sdc $design_sdc
 
 # Time the routed layout at the fast corner alone
 # With one corner loaded, each port budget counts from the register nearest that corner's mean arrival, as in
 # sign-off's own session of the corner. With both corners loaded it counts from one register for both, whose
 # fast arrival can lie 5 ps from the fast mean, so the two-corner stage reads the inputs' hold that far from
 # sign-off.
-read_spef build/flow/parasitics/9_droute.spef
+read_spef $flow_dir/parasitics/9_droute.spef
 report_timing_summary eco_hold_before
 set before [eco_figures]
 
@@ -34,4 +34,4 @@ check_supplies
 save_stage 10_hold
 time_routed 10_hold
 report_timing_summary eco_hold_after
-write_eco_report $before [eco_figures] build/flow/reports/eco_hold.rpt
+write_eco_report $before [eco_figures] $flow_dir/reports/eco_hold.rpt

@@ -1,18 +1,18 @@
 # Functional ECO patch on spare cells
 
-# The Makefile reads this file ahead of its own paths and first target, so the paths here are written out and
-# the default goal is handed back.
+# The Makefile reads this file after the design's paths and ahead of its first target, so the default goal is
+# handed back.
 .DEFAULT_GOAL := all
 
 .PHONY: eco-patch eco-patch-check
 
 # Patch from the layout netlist of the base release to the synthesized netlist of the new RTL
-ECO_OLD ?= build/flow/final.v
-ECO_NEW ?= build/synth/rma_engine.v
-ECO_WORK ?= build/eco
+ECO_OLD ?= $(FLOW)/final.v
+ECO_NEW ?= $(NETLIST)
+ECO_WORK ?= $(BUILD)/eco
 ECO_PATCH = PATCH_SYNTH="$(PATCH_SYNTH)" python3 -B scripts/eco_patch.py --group flow/spare_group.txt
 
-eco-patch: build/lib/.done $(ECO_NEW)
+eco-patch: $(BUILD)/lib/.done $(ECO_NEW)
 	@mkdir -p $(ECO_WORK)
 	$(ECO_PATCH) --old $(ECO_OLD) --new $(ECO_NEW) --out $(ECO_WORK)/patch.json --report $(ECO_WORK)/patch.rpt \
 	    --work $(ECO_WORK)/synth 2>&1 | tee $(ECO_WORK)/eco_patch.log
@@ -20,9 +20,9 @@ eco-patch: build/lib/.done $(ECO_NEW)
 # Small case that must give a patch, the same netlist on both sides, which must give an empty patch, then bad
 # inputs that must each be refused with their own error
 ECO_CASES = tests/cases/eco_patch
-ECO_CASE_WORK = build/eco_case
+ECO_CASE_WORK = $(BUILD)/eco_case
 
-eco-patch-check: build/lib/.done
+eco-patch-check: $(BUILD)/lib/.done
 	@mkdir -p $(ECO_CASE_WORK)
 	$(ECO_PATCH) --old $(ECO_CASES)/old.v --new $(ECO_CASES)/new.v --out $(ECO_CASE_WORK)/patch.json \
 	    --report $(ECO_CASE_WORK)/patch.rpt --work $(ECO_CASE_WORK)/synth --draws 1

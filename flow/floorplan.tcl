@@ -4,9 +4,9 @@ source flow/open.tcl
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
 foreach lib $slow_libs { read_liberty $lib }
-read_verilog build/synth/$design.v
+read_verilog $build/synth/$design.v
 link_design $design
-read_constraints constraints/rma_engine.sdc
+read_constraints $design_sdc
 check_constrained
 source $platform/setRC.tcl
 
@@ -19,13 +19,16 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 
-# Outline of release 1.2
-# The core was sized from the release 1.1 netlist (17,822 um2 of cells and macros) over 0.52, at 1.45 times as
-# tall as wide: the width rounded up to 0.432 um (sites and M5 tracks), the height to the nearest 2.16 um (rows
-# and M4 tracks). Pins and bumps follow the outline, so it is fixed here rather than taken from each synthesis.
+# Outline rule for this netlist
+# The core is the synthesized cells and macros over 0.52, at 1.45 times as tall as wide: the width rounded up to
+# 0.432 um (sites and M5 tracks), the height to the nearest 2.16 um (rows and M4 tracks). The outline itself is
+# fixed in the design's settings, because pins and bumps are placed on it, and this line shows where a new
+# synthesis would put it.
 set step_x 0.432
-set core_width 153.792
-set core_height 222.480
+set rule_width [expr {$step_x * ceil(sqrt($cell_area / 0.52 / 1.45) / $step_x - 1e-6)}]
+set rule_height [expr {2.16 * round(1.45 * $rule_width / 2.16)}]
+puts [format "floorplan: the outline rule gives a core of %.3f x %.3f um for this netlist" $rule_width $rule_height]
+
 set margin 2.16
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]

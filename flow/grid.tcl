@@ -1,7 +1,7 @@
 # Power grid
 
 source flow/open.tcl
-read_db build/flow/2_scan.odb
+read_db $flow_dir/2_scan.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -71,11 +71,11 @@ pdngen
 # Check the bump map against the die
 set die [$block getDieArea]
 set bumps {}
-set map [open build/flow/bumps.csv]
+set map [open $flow_dir/bumps.csv]
 while {[gets $map line] >= 0} {
     if {[regexp {^# die ([0-9.]+) x ([0-9.]+) um} $line -> width height]} {
         if {abs($width - [$die dx] / double($dbu)) > 0.001 || abs($height - [$die dy] / double($dbu)) > 0.001} {
-            error "grid: build/flow/bumps.csv is for a die of $width x $height um; write it again with flow/bumps.py"
+            error "grid: $flow_dir/bumps.csv is for a die of $width x $height um; write it again with flow/bumps.py"
         }
     }
     if {[regexp {^B} $line]} { lappend bumps [split $line ,] }

@@ -3,7 +3,7 @@
 source flow/open.tcl
 open_stage_corners 7_cts
 set ::clock_tree_built 1
-read_sdc constraints/rma_engine.sdc
+read_sdc $design_sdc
 set_wire_rc -clock -layer M5
 
 # Keep M5 off the pin edge of each 128x64 register file
@@ -22,8 +22,8 @@ foreach inst [$block getInsts] {
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.3
 set_global_routing_layer_adjustment M4-M7 0.15
-file mkdir build/flow/reports
-global_route -congestion_report_file build/flow/reports/congestion.rpt -verbose
+file mkdir $flow_dir/reports
+global_route -congestion_report_file $flow_dir/reports/congestion.rpt -verbose
 
 # Repair against the routed wires
 estimate_parasitics -global_routing
@@ -41,7 +41,7 @@ repair_timing -hold -hold_margin -0.5
 keep_port_buffers 1
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file build/flow/reports/congestion_repair.rpt
+global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_repair.rpt
 
 global_connect
 check_supplies

@@ -9,7 +9,7 @@ set corners {SS TT FF}
 # Read the final layout at every corner with the views' parasitics
 # The reference pins are chosen with all corners loaded, so that one file holds at each of them.
 define_corners {*}$corners
-read_db build/flow/final.odb
+read_db $flow_dir/final.odb
 foreach corner $corners {
     foreach lib [corner_libs $corner] { read_liberty -corner $corner $lib }
     read_spef -corner $corner build/views/rma_engine_$corner.spef
@@ -17,7 +17,7 @@ foreach corner $corners {
 puts "handoff: read the final layout at $corners"
 
 # Read the mode as the flow and sign-off read it, behind the clock tree
-set sources [dict get {func {constraints/rma_engine.sdc constraints/func.sdc} shift {constraints/shift.sdc}} $mode]
+set sources [dict get [list func [list $design_sdc constraints/func.sdc] shift constraints/shift.sdc] $mode]
 set ::clock_tree_built 1
 foreach file $sources { read_sdc $file }
 set_propagated_clock [all_clocks]

@@ -1,11 +1,11 @@
 # Static IR drop at placement
 
 source flow/open.tcl
-read_db build/flow/6_dplace.odb
+read_db $flow_dir/6_dplace.odb
 
 # Time the typical corner, where sign-off counts power
 foreach lib [corner_libs TT] { read_liberty $lib }
-read_constraints constraints/rma_engine.sdc
+read_constraints $design_sdc
 source $platform/setRC.tcl
 estimate_parasitics -placement
 
@@ -13,8 +13,8 @@ estimate_parasitics -placement
 # Back-to-back 64-byte puts carry random payload on every port each cycle, and every root clock gate stays open.
 set_power_activity -input -activity 0.5
 set_power_activity -pins [get_pins -hierarchical */ENA] -activity 0 -duty 1.0
-file mkdir build/flow/ir
-report_power > build/flow/ir/power.rpt
+file mkdir $flow_dir/ir
+report_power > $flow_dir/ir/power.rpt
 report_power
 
 # Spread each clock gate's power over the cells it clocks
@@ -56,7 +56,7 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 # Each bump is a source over its pad, so it feeds the M9 strap points under the pad.
 set supply 0.7
 set sources {}
-set map [open build/flow/bumps.csv]
+set map [open $flow_dir/bumps.csv]
 while {[gets $map line] >= 0} {
     if {![regexp {^B} $line]} continue
     lassign [split $line ,] name net x y pad
@@ -64,15 +64,15 @@ while {[gets $map line] >= 0} {
 }
 close $map
 
-set summary [open build/flow/ir/summary.txt w]
+set summary [open $flow_dir/ir/summary.txt w]
 puts $summary [format "cells_mw %.2f\nmacros_mw %.2f\nsupply_v %.2f" $cell_total $macro_total $supply]
 foreach net {VDD VSS} {
-    set vsrc build/flow/ir/$net.vsrc
+    set vsrc $flow_dir/ir/$net.vsrc
     set file [open $vsrc w]
     puts $file [join [dict get $sources $net] "\n"]
     close $file
     set_pdnsim_net_voltage -net $net -voltage [expr {$net eq "VDD" ? $supply : 0.0}]
-    tee -variable text [list analyze_power_grid -net $net -vsrc $vsrc -voltage_file build/flow/ir/$net.voltage.csv]
+    tee -variable text [list analyze_power_grid -net $net -vsrc $vsrc -voltage_file $flow_dir/ir/$net.voltage.csv]
     puts $summary "$net [string trim $text]"
 }
 close $summary

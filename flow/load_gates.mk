@@ -1,7 +1,7 @@
 # Load clock gates
 
-# The Makefile reads this file ahead of its own paths and first target, so the paths here are written out and
-# the default goal is handed back.
+# The Makefile reads this file after the design's paths and ahead of its first target, so the default goal is
+# handed back.
 .DEFAULT_GOAL := all
 
 .PHONY: load-gates load-gates-rtl load-gates-case
@@ -17,5 +17,5 @@ load-gates-rtl:
 load-gates-case:
 	for case in $(LOAD_GATES_CASES); do \
 	  python3 -B scripts/load_gates.py --simulator "$(SIMULATE_RTL)" --fault tests/cases/load_gates/$$case.patch \
-	      --work build/checks/load_gates_$$case --expect-fail; \
+	      --work $(BUILD)/checks/load_gates_$$case --expect-fail; \
 	done

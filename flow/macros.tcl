@@ -54,7 +54,11 @@ set descriptor_row_x1 $x
 
 # Register file row along the south edge
 # The context file stands westmost, nearest the reply path, and the tag and counter files run east to the edge.
-set register_files [concat [macros_of fakeregfile_64x64] [macros_of fakeregfile_128x64]]
+# It is found by name, since the derivative builds it from the same master as the tag and counter files.
+set context [$block findInst $hierarchy$context_file]
+if {$context eq "NULL"} { error "macros: no context file $hierarchy$context_file" }
+set register_files [concat [list $context] [lsearch -all -inline -not -exact \
+    [macros_of {fakeregfile_128x64 fakeregfile_64x64}] $context]]
 set register_channel 7.128
 set x $core_x1
 foreach inst [lreverse $register_files] {

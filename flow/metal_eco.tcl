@@ -4,7 +4,7 @@
 # their net, and only the nets whose pins changed are routed again.
 
 source flow/open.tcl
-set out build/flow
+set out $flow_dir
 file mkdir $out/reports $out/parasitics
 
 # Read the base at both corners
@@ -12,11 +12,11 @@ define_corners slow fast
 read_db $::env(METAL_BASE)
 foreach lib $slow_libs { read_liberty -corner slow $lib }
 foreach lib $fast_libs { read_liberty -corner fast $lib }
-read_constraints constraints/rma_engine.sdc
+read_constraints $design_sdc
 source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 set ::clock_tree_built 1
-read_sdc constraints/rma_engine.sdc
+read_sdc $design_sdc
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cells_before [llength [$block getInsts]]

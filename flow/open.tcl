@@ -6,9 +6,9 @@ set_thread_count $threads
 
 # Read a saved stage for timing at the slow corner
 proc open_stage {stage} {
-    read_db build/flow/$stage.odb
+    read_db $::flow_dir/$stage.odb
     foreach lib $::slow_libs { read_liberty $lib }
-    read_constraints constraints/rma_engine.sdc
+    read_constraints $::design_sdc
     source $::platform/setRC.tcl
     set_dont_use $::dont_use
     set_routing_layers -signal M2-M7 -clock M4-M7
@@ -25,10 +25,10 @@ proc free_delay_cells {} {
 # The macro views are typical only, so both corners read the same copies.
 proc open_stage_corners {stage} {
     define_corners slow fast
-    read_db build/flow/$stage.odb
+    read_db $::flow_dir/$stage.odb
     foreach lib $::slow_libs { read_liberty -corner slow $lib }
     foreach lib $::fast_libs { read_liberty -corner fast $lib }
-    read_constraints constraints/rma_engine.sdc
+    read_constraints $::design_sdc
     source $::platform/setRC.tcl
     set_dont_use $::dont_use
     set_routing_layers -signal M2-M7 -clock M4-M7
@@ -36,9 +36,9 @@ proc open_stage_corners {stage} {
 
 # Read a saved stage for timing at the fast corner alone
 proc open_stage_fast {stage} {
-    read_db build/flow/$stage.odb
+    read_db $::flow_dir/$stage.odb
     foreach lib $::fast_libs { read_liberty $lib }
-    read_constraints constraints/rma_engine.sdc
+    read_constraints $::design_sdc
     source $::platform/setRC.tcl
     set_dont_use $::dont_use
     set_routing_layers -signal M2-M7 -clock M4-M7
@@ -63,8 +63,8 @@ proc keep_port_buffers {keep} {
 
 # Save a stage as database and DEF
 proc save_stage {stage} {
-    write_db build/flow/$stage.odb
-    write_def build/flow/$stage.def
+    write_db $::flow_dir/$stage.odb
+    write_def $::flow_dir/$stage.def
 }
 
 # Time a routed stage on its extracted wires
@@ -72,9 +72,9 @@ proc save_stage {stage} {
 # the same file, since the kit has one set of extraction rules.
 proc time_routed {name} {
     extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-    file mkdir build/flow/parasitics
-    write_spef build/flow/parasitics/$name.spef
-    read_spef build/flow/parasitics/$name.spef
+    file mkdir $::flow_dir/parasitics
+    write_spef $::flow_dir/parasitics/$name.spef
+    read_spef $::flow_dir/parasitics/$name.spef
 }
 
 # Count the inputs' hold budgets from the fast corner's mean arrival

@@ -9,7 +9,8 @@ global_placement -timing_driven -routability_driven -density 0.70
 # Put each revision tie of the other value beside its bit's tie cell; detailed placement makes both legal
 set paired 0
 foreach inst [$block getInsts] {
-    if {![regexp {^u_csr\.u_revision\.g_bit\\?\[(\d+)\\?\]} [$inst getName] -> bit]} continue
+    if {![string match ${hierarchy}u_csr.u_revision.g_bit* [$inst getName]]} continue
+    if {![regexp {g_bit\\?\[(\d+)\\?\]} [$inst getName] -> bit]} continue
     set partner [$block findInst spare_revision_$bit]
     if {$partner eq "NULL"} { error "place: no spare_revision_$bit beside [$inst getName]" }
     set box [$inst getBBox]

@@ -2,7 +2,7 @@
 
 source flow/open.tcl
 source flow/scan_common.tcl
-read_db build/flow/4_gplace.odb
+read_db $flow_dir/4_gplace.odb
 
 set block [ord::get_db_block]
 set db [ord::get_db]

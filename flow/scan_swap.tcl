@@ -1,7 +1,7 @@
 # Scan flop swap
 
 source flow/open.tcl
-read_db build/flow/1_floorplan.odb
+read_db $flow_dir/1_floorplan.odb
 
 set block [ord::get_db_block]
 set db [ord::get_db]

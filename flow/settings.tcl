@@ -1,7 +1,16 @@
 # Flow settings
 
-set design rma_engine
+# Design and build folder
+# The Makefile passes both through the environment. A script started without them builds the engine in build/.
+set design [expr {[info exists ::env(FLOW_DESIGN)] ? $::env(FLOW_DESIGN) : "rma_engine"}]
+set build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build"}]
+set description [expr {[info exists ::env(FLOW_DESCRIPTION)] ? $::env(FLOW_DESCRIPTION) : "design.json"}]
+set flow_dir $build/flow
+set design_sdc constraints/$design.sdc
 set threads 8
+
+# Outline, macro order, pins, hierarchy and spares of the design
+source flow/designs/$design.tcl
 
 # Kit views
 if {![info exists ::env(FLOW_HOME)]} { set ::env(FLOW_HOME) /opt/orfs/flow }
@@ -22,7 +31,7 @@ set macro_lefs [lmap master $macro_masters { string cat $lef_dir/$master.lef }]
 # Liberty by corner
 # Each group is read at the release that the kit's platform lists. The kit also holds a later release of the
 # RVT simple gates at FF only, whose delays would otherwise replace those that sign-off reads.
-# Macro views come last and from build/lib, where their placeholder power is removed.
+# Macro views come last and from the build folder's lib/, where their placeholder power is removed.
 set lib_releases {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
 proc corner_libs {corner} {
     set files {}
@@ -31,7 +40,7 @@ proc corner_libs {corner} {
             lappend files [lindex [glob $::lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${release}.lib*] 0]
         }
     }
-    foreach master $::macro_masters { lappend files build/lib/$master.lib }
+    foreach master $::macro_masters { lappend files $::build/lib/$master.lib }
     return $files
 }
 set slow_libs [corner_libs SS]
@@ -62,13 +71,13 @@ set scan_swap {
 }
 
 # Core clock period of the design description, in ps
-# The place-and-route tool's Tcl has no JSON package, so the clock entry is matched as design.json writes it.
+# The place-and-route tool's Tcl has no JSON package, so the clock entry is matched as the description writes it.
 proc core_period_ps {} {
-    set handle [open design.json]
+    set handle [open $::description]
     set text [read $handle]
     close $handle
     if {![regexp {"port":\s*"clk",\s*"period_ns":\s*([0-9.]+)} $text -> period]} {
-        error "settings: design.json has no period for the clock on port clk"
+        error "settings: $::description has no period for the clock on port clk"
     }
     return [expr {round($period * 1000)}]
 }

@@ -177,7 +177,7 @@ for {set line 0} {$line < $lines} {incr line} {
 # has its output open until a metal change moves the bit's net onto it.
 set revision 0
 foreach inst [$block getInsts] {
-    if {![string match {u_csr.u_revision.g_bit*u_tie} [$inst getName]]} continue
+    if {![string match ${hierarchy}u_csr.u_revision.g_bit*u_tie [$inst getName]]} continue
     if {![regexp {g_bit\\?\[(\d+)\\?\]} [$inst getName] -> bit]} { error "spares: no bit in [$inst getName]" }
     set other [expr {[string match TIEHI* [[$inst getMaster] getName]] ? "TIELOx1_ASAP7_75t_R" : "TIEHIx1_ASAP7_75t_R"}]
     set partner [odb::dbInst_create $block [$db findMaster $other] spare_revision_$bit]
@@ -192,8 +192,8 @@ global_connect
 check_supplies
 
 # Record the groups for the checks that follow the flow
-file mkdir build/flow/reports
-set handle [open build/flow/reports/spares.tsv w]
+file mkdir $flow_dir/reports
+set handle [open $flow_dir/reports/spares.tsv w]
 puts $handle "group\tpoint_x\tpoint_y\tx\ty"
 foreach entry $placed {
     lassign $entry name point origin

@@ -20,9 +20,9 @@ proc um {value} { expr {$value / $::dbu} }
 
 # Plan figures
 set utilization_band {0.51 0.53}
-set outline {158.112 226.8}
+set outline [list [expr {$core_width + 4.32}] [expr {$core_height + 4.32}]]
 set macro_halo 1.08
-set macro_count {fakeram_256x128 4 fakeregfile_128x64 6 fakeregfile_64x64 1}
+set macro_count $macro_plan
 set channel_least {fakeram_256x128 8.5 fakeregfile_128x64 6.5 fakeregfile_64x64 6.5}
 set pin_edges {
     req_* {west {M4 M6}} rsp_* {west {M4 M6}}
@@ -92,7 +92,7 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set synthesized 0.0
 set netlist_macros {}
-set netlist [open build/synth/$design.v]
+set netlist [open $build/synth/$design.v]
 while {[gets $netlist line] >= 0} {
     if {[regexp {^\s+(\S+)\s+\S+\s+\($} $line -> cell] && [dict exists $masters $cell]} {
         set synthesized [expr {$synthesized + [dict get $masters $cell]}]
@@ -118,7 +118,7 @@ puts [format "check: die %.2f x %.2f um, synthesized %.1f%%, placed %.1f%% of th
 # Bump pads on the die
 # A pad that reaches past the die would land on a neighbour's area in the chip's bump array.
 puts "check: bumps"
-set bump_map [expr {[info exists ::env(CHECK_BUMPS)] ? $::env(CHECK_BUMPS) : "build/flow/bumps.csv"}]
+set bump_map [expr {[info exists ::env(CHECK_BUMPS)] ? $::env(CHECK_BUMPS) : "$flow_dir/bumps.csv"}]
 set bumps {}
 set map [open $bump_map]
 while {[gets $map line] >= 0} {
@@ -244,7 +244,7 @@ if {$soft < [llength $macros]} { fault "$soft soft blockages keep [llength $macr
 # Every group of flow/spare_group.txt is complete, FIRM, in no halo or pin channel, with every input on its own
 # tie net and every output open until a metal change uses it.
 puts "check: spares"
-set planned_groups 189
+set planned_groups $spare_groups
 set group_cells {}
 set spec [open flow/spare_group.txt]
 foreach line [split [read $spec] "\n"] {
@@ -334,7 +334,8 @@ dict for {group members} $groups {
 # Revision ties beside their partners
 set revision 0
 foreach inst $standard {
-    if {![regexp {^u_csr\.u_revision\.g_bit\\?\[(\d+)\\?\]} [$inst getName] -> bit]} continue
+    if {![string match ${hierarchy}u_csr.u_revision.g_bit* [$inst getName]]} continue
+    if {![regexp {g_bit\\?\[(\d+)\\?\]} [$inst getName] -> bit]} continue
     incr revision
     set partner [$block findInst spare_revision_$bit]
     if {$partner eq "NULL"} { fault "revision bit $bit has no tie cell of the other value"; continue }

@@ -33,6 +33,7 @@ signoff_step() {
   grep -q '^SIGNOFF \(PASS\|OPEN\|PARTIAL\)' "$log" && [ "$status" -eq 0 ]
 }
 
+# Engine
 step bench signoff_step bench signoff/rma_engine.toml --only lock,design,bench,coverage,mutants
 step load-gates make load-gates
 step flow make ci-flow
@@ -41,6 +42,12 @@ step early signoff_step early signoff/rma_engine.toml --early build/flow/placed.
 step floorplan make ci-floorplan
 step bump-currents make bump-currents-case
 step eco-patch make eco-patch-check
+
+# Far-memory derivative
+step far-bench signoff_step far_bench signoff/rma_engine_far.toml --only lock,design,bench,coverage,mutants
+step far-flow make ci-flow DESIGN=rma_engine_far
+step far-early signoff_step far_early signoff/rma_engine_far.toml --early build/rma_engine_far/flow/placed.def
+step far-floorplan make ci-floorplan DESIGN=rma_engine_far
 
 if [ ${#missed[@]} -gt 0 ]; then
   echo "missed: ${missed[*]}"

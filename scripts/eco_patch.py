@@ -18,7 +18,8 @@ from collections import Counter, defaultdict, deque
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 START = time.time()
 
-REVISION_TIE = re.compile(r"^u_csr\.u_revision\.g_bit\[(\d+)\]\.g_(high|low)\.u_tie$")
+# The derivative's ties stand under its engine instance (u_engine.).
+REVISION_TIE = re.compile(r"^(?:u_engine\.)?u_csr\.u_revision\.g_bit\[(\d+)\]\.g_(high|low)\.u_tie$")
 SPARE = re.compile(r"^spare_g(\d+)_(\d+)_(\w+)$")
 HOLD_CELLS = "HB*"
 IGNORED_PORTS = ("scan_out*",)

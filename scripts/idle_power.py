@@ -8,7 +8,7 @@ import re
 import shlex
 import shutil
 
-from own_check import Check, core_period_ns
+from own_check import Check, bench_defines, core_period_ns
 from scan_shift import prepare_models
 
 RUNS = ("idle", "workload")
@@ -215,7 +215,7 @@ def main():
     bench = [line.strip() for line in open("tb/files.f") if line.strip()]
     file_list = os.path.join(args.work, "files.f")
     with open(file_list, "w") as out:
-        out.write("\n".join([netlist] + models + bench + ["tests/power/power_window.sv"]) + "\n")
+        out.write("\n".join(bench_defines() + [netlist] + models + bench + ["tests/power/power_window.sv"]) + "\n")
     instances = read_instances(netlist)
     check.say(f"{len(instances)} instances in the netlist")
 

@@ -137,7 +137,7 @@ def main():
 
     # Write the report
     lines = [
-        "IR drop report of rma_engine",
+        f"IR drop report of {os.environ.get('FLOW_DESIGN', 'rma_engine')}",
         "",
         f"layout      {args.layout}, {basis}",
         f"activity    {activity}",

@@ -37,12 +37,14 @@ def parse(path):
     return units, die, placed, pins
 
 
-def colour(name, master):
+def colour(name, master, prefix=""):
     if master.startswith("fake"):
         return MACRO
     if master.startswith(("TAPCELL", "FILLER", "DECAP")):
         return None
-    clean = name.replace("\\", "").replace(".", "/")
+    clean = name.replace("\\", "")
+    clean = clean[len(prefix):] if clean.startswith(prefix) else clean
+    clean = clean.replace(".", "/")
     for prefix, value in UNITS:
         if clean.startswith(prefix):
             return value
@@ -69,6 +71,7 @@ def main():
     parser.add_argument("--congestion", help="global-route congestion report, whose overflowing cells are marked")
     parser.add_argument("--spares", action="store_true", help="mark the spare cells in white, three pixels tall")
     parser.add_argument("--used", help="the metal stage's list of used spares, marked in red")
+    parser.add_argument("--prefix", default="", help="hierarchy prefix of the engine's instances, such as u_engine.")
     args = parser.parse_args()
 
     # Read macro sizes
@@ -87,7 +90,7 @@ def main():
     # Paint macros first, then cells
     ordered = sorted(placed, key=lambda item: not item[1].startswith("fake"))
     for name, master, x, y in ordered:
-        value = colour(name, master)
+        value = colour(name, master, args.prefix)
         if value is None:
             continue
         x0 = (int(x) / units - die[0]) / scale

@@ -6,7 +6,7 @@ import os
 import re
 import shlex
 
-from own_check import Check, core_period_ns, read_list, rtl_file_list, rtl_options
+from own_check import Check, core_period_ns, description_path, read_list, rtl_file_list, rtl_options
 
 CHECKER = "tb/rma_load_gates.sv"
 BENCH_TOP = "rma_tb"
@@ -17,8 +17,8 @@ SHOWN_FAULTS = 3
 
 def bench_runs(check):
     """Plusargs of every run that sign-off makes of the bench."""
-    check.need_files("design.json")
-    return [plusargs.split() for plusargs in json.load(open("design.json"))["bench"]["plusargs"]]
+    check.need_files(description_path())
+    return [plusargs.split() for plusargs in json.load(open(description_path()))["bench"]["plusargs"]]
 
 
 def run_name(plusargs):

@@ -3,9 +3,9 @@
 source flow/open.tcl
 open_stage_corners final
 set ::clock_tree_built 1
-read_sdc constraints/rma_engine.sdc
-read_spef -corner slow build/flow/parasitics/final.spef
-read_spef -corner fast build/flow/parasitics/final.spef
+read_sdc $design_sdc
+read_spef -corner slow $flow_dir/parasitics/final.spef
+read_spef -corner fast $flow_dir/parasitics/final.spef
 
 # Return the worst slack of some paths in ps
 proc worst {args} {
@@ -32,7 +32,7 @@ proc hold_cells {inst} {
 }
 
 # Write one line for each macro
-set out build/flow/reports/macro_paths.rpt
+set out $flow_dir/reports/macro_paths.rpt
 set handle [open $out w]
 puts $handle [format "%-52s %9s %9s %9s %9s %6s" macro in_setup out_setup in_hold lead_ps hold_cells]
 set register_mean [mean_clock_arrival core_clk slow]

@@ -15,7 +15,7 @@ proc read_layout {def} {
 # Sign-off counts power at the typical corner.
 proc time_typical {spef} {
     foreach lib [corner_libs TT] { read_liberty $lib }
-    read_constraints {constraints/rma_engine.sdc constraints/func.sdc}
+    read_constraints [list $::design_sdc constraints/func.sdc]
     source $::platform/setRC.tcl
     if {$spef ne ""} {
         read_spef $spef

@@ -106,10 +106,21 @@ def rtl_options(work, timeout):
     return parser
 
 
+def description_path():
+    """The design description that the Makefile names, the engine's where none is named."""
+    return os.environ.get("FLOW_DESCRIPTION", "design.json")
+
+
+def bench_defines():
+    """The bench's macro definitions from the design description, as file list lines."""
+    bench = json.load(open(description_path())).get("bench", {})
+    return [f"+define+{name}={value}" for name, value in bench.get("defines", {}).items()]
+
+
 def rtl_file_list(check, args, benches, name):
     """Write the file list of the RTL, or of its faulty copy, with the models and benches, and return its path."""
-    check.need_files("rtl/files.f", "sim/files.f", *benches)
-    design = read_list("rtl/files.f")
+    check.need_files(description_path(), "sim/files.f", *benches)
+    design = json.load(open(description_path()))["files"]
     models = read_list("sim/files.f")
     check.need_files(*design, *models)
     os.makedirs(args.work, exist_ok=True)
@@ -118,12 +129,13 @@ def rtl_file_list(check, args, benches, name):
         design = faulty_copy(check, design, args.fault, args.work)
     file_list = os.path.join(args.work, name)
     with open(file_list, "w") as out:
-        out.write("\n".join(design + models + benches) + "\n")
+        out.write("\n".join(bench_defines() + design + models + benches) + "\n")
     return file_list
 
 
-def core_period_ns(design="design.json"):
+def core_period_ns(design=None):
     """Period of the core clock that the design description gives, the one source of the checks' period."""
+    design = design or description_path()
     clocks = [clock for clock in json.load(open(design))["clocks"] if clock["port"] == "clk"]
     if len(clocks) != 1:
         raise SystemExit(f"{design} names the core clock port clk {len(clocks)} times")

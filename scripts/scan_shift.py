@@ -82,7 +82,7 @@ def escaped(name):
     return "\\" + name + " "
 
 
-def prepare_models(work, netlist_path, platform, project):
+def prepare_models(work, netlist_path, platform, project, top):
     """Kit models of the cells in the netlist, LVT and SLVT cells taken from their RVT twins, and the macro models."""
     used = set(re.findall(r"^\s*(\w+)\s+\\?\S+\s*\(", open(netlist_path).read(), re.M))
     stdcell = os.path.join(platform, "verilog", "stdcell")
@@ -107,7 +107,7 @@ def prepare_models(work, netlist_path, platform, project):
             texts.append(modules[twin].replace(twin, master, 1))
         elif os.path.exists(os.path.join(project, "sim", master + ".sv")):
             macros.append(os.path.join(project, "sim", master + ".sv"))
-        elif master not in ("module", "rma_engine"):
+        elif master not in ("module", top):
             missing.append(master)
     if missing:
         raise SystemExit("scan_shift: no model for %s" % ", ".join(missing))
@@ -219,15 +219,29 @@ def compare(work, chains, loads, patterns, parity_out):
     return failures
 
 
+def harness_top(args):
+    """The shift testbench, with the design's top in place of the engine where the two differ."""
+    bench = os.path.join(args.project, "tests/scan/scan_shift_tb.sv")
+    if args.top == "rma_engine":
+        return bench
+    text = open(bench).read()
+    if text.count("rma_engine dut (") != 1:
+        raise SystemExit("scan_shift: %s instantiates no rma_engine dut" % bench)
+    path = os.path.join(args.work, "scan_shift_tb.sv")
+    with open(path, "w") as out:
+        out.write(text.replace("rma_engine dut (", "%s dut (" % args.top))
+    return path
+
+
 def check(args, description, loads, tag=""):
     chains = read_description(description)
     parity = [parities(chain) for chain in chains]
     patterns = cell_patterns(chains, loads, args.seed)
     print("scan_shift: %s, %d chains, %d cells, %d loads" % (description, len(chains), sum(len(chain["cells"]) for chain in chains), loads), flush=True)
     write_harness(args.work, chains, loads, patterns, [p[0] for p in parity], " from %s" % description)
-    files = prepare_models(args.work, args.netlist, args.platform, args.project)
+    files = prepare_models(args.work, args.netlist, args.platform, args.project, args.top)
     start = time.time()
-    status = run_simulator(args.simulator, args.work, [args.netlist] + files + [os.path.join(args.project, "tests/scan/scan_shift_tb.sv")], tag)
+    status = run_simulator(args.simulator, args.work, [args.netlist] + files + [harness_top(args)], tag)
     print("scan_shift: simulation ended with status %d after %.0f s" % (status, time.time() - start), flush=True)
     if status != 0:
         return -1
@@ -249,6 +263,7 @@ def main():
     parser.add_argument("--netlist", required=True, help="Verilog netlist of the stitched design")
     parser.add_argument("--simulator", required=True, help="command that takes a file list, a top and plusargs")
     parser.add_argument("--work", default="build/scan/sim")
+    parser.add_argument("--top", default="rma_engine", help="top module of the netlist")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7"))
     parser.add_argument("--project", default=os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
     parser.add_argument("--loads", type=int, default=3)

@@ -67,6 +67,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--pitch", type=float, default=10.8)
     parser.add_argument("--out")
+    parser.add_argument("--prefix", default="", help="hierarchy prefix of the engine's instances, such as u_engine.")
     args = parser.parse_args()
 
     sizes = lef_sizes(args.lef)
@@ -123,7 +124,7 @@ def main():
         over = sum(1 for d in values if d > limit)
         lines.append(f"  over {limit:.1f} um: {over} cells ({100.0 * over / count:.2f}%)")
     for prefix in ("u_csr_core.", "u_csr."):
-        mine = [d for d, name in reach if name.startswith(prefix)]
+        mine = [d for d, name in reach if name.startswith(args.prefix + prefix)]
         if mine:
             lines.append(f"  registers of {prefix[:-1]}: {len(mine)}, mean {sum(mine) / len(mine):.1f} um, "
                          f"largest {max(mine):.1f} um")

@@ -6,27 +6,27 @@ set lef $::env(ABSTRACT_LEF)
 set expect $::env(ABSTRACT_EXPECT)
 set work $::env(ABSTRACT_WORK)
 set corners $::env(ABSTRACT_CORNERS)
-set views build/views
+set views $build/views
 file mkdir $work
 set faults {}
 
 # Ports of the final netlist, bit by bit
 source scripts/views_top.tcl
 set top $work/rma_top.v
-set directions [write_block_top $views/rma_engine.v $top]
+set directions [write_block_top $views/$design.v $top]
 puts "abstract: the netlist has [dict size $directions] port bits"
 
 # Read the abstract as the router reads a macro
 read_lef $tech_lef
 read_lef $lef
-set master [[ord::get_db] findMaster rma_engine]
-if {$master eq "NULL"} { error "abstract: $lef holds no rma_engine" }
+set master [[ord::get_db] findMaster $design]
+if {$master eq "NULL"} { error "abstract: $lef holds no $design" }
 set die_width [expr {[$master getWidth] / 1000.0}]
 set die_height [expr {[$master getHeight] / 1000.0}]
 puts "abstract: [$master getType] $die_width x $die_height um"
 
 # Compare the outline with the final layout's die
-set handle [open build/flow/final.def]
+set handle [open $flow_dir/final.def]
 while {[gets $handle line] >= 0} {
     if {[regexp {^DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)} $line -> x0 y0 x1 y1]} break
 }
@@ -73,12 +73,12 @@ dict for {key count} $supplies { puts "abstract: supply $key: $count shapes" }
 
 # Read every corner's model and link the block into a top with the same ports
 define_corners {*}$corners
-foreach corner $corners { read_liberty -corner $corner $views/rma_engine_$corner.lib }
+foreach corner $corners { read_liberty -corner $corner $views/${design}_$corner.lib }
 read_verilog $top
 link_design rma_top
-set cell [get_lib_cells */rma_engine]
+set cell [get_lib_cells */$design]
 foreach name [dict keys $directions] {
-    set port [get_lib_pins -quiet "*/rma_engine/$name"]
+    set port [get_lib_pins -quiet "*/$design/$name"]
     if {![llength $port]} { lappend faults "port $name has no pin in the model"; continue }
 }
 set timed [llength [get_pins -of_objects [get_cells u_block]]]

@@ -10,19 +10,19 @@ file mkdir $work
 
 # Read the routed block flat with the views' parasitics
 if {$side eq "flat"} {
-    read_db build/flow/final.odb
+    read_db $flow_dir/final.odb
     foreach lib [corner_libs $corner] { read_liberty $lib }
-    read_spef $views/rma_engine_$corner.spef
+    read_spef $views/${design}_$corner.spef
 }
 
 # Read the block as one cell of its timing model under a top with the same ports
 if {$side eq "model"} {
     source scripts/views_top.tcl
     set top $work/rma_top.v
-    write_block_top $views/rma_engine.v $top
+    write_block_top $views/$design.v $top
     read_lef $tech_lef
-    read_lef $views/rma_engine.lef
-    read_liberty $views/rma_engine_$::env(COMPARE_MODEL_CORNER).lib
+    read_lef $views/$design.lef
+    read_liberty $views/${design}_$::env(COMPARE_MODEL_CORNER).lib
     read_verilog $top
     link_design rma_top
 }

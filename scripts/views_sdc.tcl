@@ -9,7 +9,7 @@ set faults {}
 # Read the final netlist with the kit's and the macros' Liberty and the parasitics
 foreach lib [corner_libs $corner] { read_liberty $lib }
 read_verilog $::env(SDC_CHECK_NETLIST)
-link_design rma_engine
+link_design $design
 read_spef $::env(SDC_CHECK_SPEF)
 puts "sdc check: read the final netlist and parasitics at $corner"
 

@@ -1,7 +1,7 @@
 # Top with the block's ports
 
-# Write a top that holds one rma_engine with every port of the netlist tied to a port of its own name, and return
-# the direction of each port bit.
+# Write a top that holds one block of the design with every port of the netlist tied to a port of its own name,
+# and return the direction of each port bit.
 proc write_block_top {netlist top} {
     set handle [open $netlist]
     set ports {}
@@ -22,7 +22,7 @@ proc write_block_top {netlist top} {
     set handle [open $top w]
     puts $handle "module rma_top ([join $ports {, }]);"
     puts $handle [join $declarations \n]
-    puts $handle "  rma_engine u_block ([join [lmap port $ports { string cat . $port ( $port ) }] {, }]);"
+    puts $handle "  $::design u_block ([join [lmap port $ports { string cat . $port ( $port ) }] {, }]);"
     puts $handle "endmodule"
     close $handle
     return $directions
