@@ -149,9 +149,9 @@ Counter banks     4      ``fakeregfile_128x64`` 128 x 64  8.36 x 33.6   ``sram_1
 Get contexts      1      ``fakeregfile_64x64``            64 x 64       8.36 x 28.0           ``sram_1r1w_64x64``  1.0
 ================  =====  ===============================  ============  ====================  ===================  ==========
 
-The 11 macros take 7,540 um\ :sup:`2` and are counted at 22 mW in total. Every macro sits behind its wrapper, which ties the register files' write masks high. All macro pins are on M4 on the macro's west edge.
+The 11 macros take 7,540 um\ :sup:`2` and are counted at 22 mW in total. Every macro sits behind its wrapper, which ties the register files' write masks high, except in the tag files of the derivative (see `Far-memory derivative`_). All macro pins are on M4 on the macro's west edge.
 
-The project simulates its own behavioral models of the three macros (``sim/``). The kit ships no correct model of the register files, and its RAM model ORs written data into the word. The own models give a read-before-write RAM and register files whose read returns the old word during a same-cycle write, which the counter forwarding relies on.
+The project simulates its own behavioral models of the three macros (``sim/``). The kit ships no correct model of the register files, and its RAM model ORs written data into the word. The own models give a read-before-write RAM and register files that, when a word is read in the cycle in which it is written, return unknown data in the bits being written and the stored value in the others. The counter forwarding does not depend on that read, because it takes the word being written from its own register (``written_word_q``).
 
 The macros have typical Liberty views only. Their cell delays carry a 10% derate in place of the 5% used for standard cells, and every figure that rests on them, SRAM paths and power alike, is an estimate. The kit's macro Liberty states placeholder power. Power analysis counts each macro at the figure in the table, and the flow builds run-time copies of the macro Liberty with internal power removed and timing unchanged (``flow/macro_liberty.py``), so the placeholder is not counted as well. Sign-off reads the same copies through its macro entries, so it counts each macro once (see `Power grid and bumps`_).
 
@@ -213,6 +213,8 @@ R port stage (data, ID, response, last)    get_return  520     the R handshake c
 Context read stage (data, error, index)    get_return  519     the R port stage holds a beat that moves on
 Reply build stage (data, error, index,     get_return  583     the context read stage holds a beat that moves on
 context)
+Beat counters, one gate per 16 contexts    get_return  768     a beat of a context of the group moves on from the R port
+(8), ``rma_engine_far`` only                                   stage, or the core reset is asserted
 =========================================  ==========  ======  =============================================================
 
 The output registers and the R port stage keep their last word while their valid flag is low, where they

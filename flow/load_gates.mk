@@ -9,6 +9,11 @@
 # Bad inputs: an output register clocked in every free cycle, and a test enable tied low
 LOAD_GATES_CASES := output_free_cycle build_scan_low
 
+# The derivative's beat counter gates, held closed through a core reset
+ifeq ($(DESIGN),rma_engine_far)
+LOAD_GATES_CASES += beat_group_reset
+endif
+
 load-gates: load-gates-rtl load-gates-case
 
 load-gates-rtl:

@@ -177,6 +177,7 @@ module completion
     logic [GROUPS-1:0] group_free_q;
     logic [GROUPS-1:0] group_spare;
     logic [GROUPS-1:0] group_release;
+    logic [GROUPS-1:0] group_any;
 
     always_comb begin
       for (int g = 0; g < GROUPS; g++) begin
@@ -196,6 +197,19 @@ module completion
     end
 
     assign group_free = group_free_q;
+
+    // Hold each flag to the OR of its free bits
+    // The check runs from a cycle after a reset or after a match, so the random start of a two-state run is not
+    // flagged before its first reset.
+    always_comb begin
+      for (int g = 0; g < GROUPS; g++) begin
+        group_any[g] = |free_q[g*GROUP_SIZE +: GROUP_SIZE];
+      end
+    end
+
+    flags_follow_free: assert property (@(posedge clk) $past(rst) || $past(group_free_q == group_any)
+                                                       |-> group_free_q == group_any)
+      else $error("completion: group free flags %h, free bits give %h", group_free_q, group_any);
   end else begin : g_group_flags
     always_comb begin
       for (int g = 0; g < GROUPS; g++) begin

@@ -290,15 +290,45 @@ module get_return
   assign port_index = beat_count_q[port_id_q];
   assign release_context = port_move && port_last_q;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      for (int i = 0; i < CONTEXTS; i++) begin
-        beat_count_q[i] <= '0;
+  if (CONTEXTS > 64) begin : g_beat_gates
+    // Clock each group of 16 counters only when one of them loads
+    // The gate stays open through the core reset, which clears the counters on their gated clock.
+    for (genvar group = 0; group < GROUPS; group++) begin : g_group
+      logic       group_clk;
+      logic [5:0] count_q [GROUP_SIZE];
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (rst || (port_move && port_id_q[CONTEXT_BITS-1:4] == GROUP_BITS'(group))),
+        .test_enable (scan_en),
+        .gated_clk   (group_clk)
+      );
+
+      always_ff @(posedge group_clk) begin
+        for (int member = 0; member < GROUP_SIZE; member++) begin
+          if (rst) begin
+            count_q[member] <= '0;
+          end else if (port_id_q[3:0] == 4'(member)) begin
+            count_q[member] <= port_last_q ? 6'd0 : port_index + 6'd1;
+          end
+        end
       end
-    end else begin
-      for (int i = 0; i < CONTEXTS; i++) begin
-        if (port_move && port_id_q == CONTEXT_BITS'(i)) begin
-          beat_count_q[i] <= port_last_q ? 6'd0 : port_index + 6'd1;
+
+      for (genvar member = 0; member < GROUP_SIZE; member++) begin : g_member
+        assign beat_count_q[group*GROUP_SIZE + member] = count_q[member];
+      end
+    end
+  end else begin : g_beat_counts
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        for (int i = 0; i < CONTEXTS; i++) begin
+          beat_count_q[i] <= '0;
+        end
+      end else begin
+        for (int i = 0; i < CONTEXTS; i++) begin
+          if (port_move && port_id_q == CONTEXT_BITS'(i)) begin
+            beat_count_q[i] <= port_last_q ? 6'd0 : port_index + 6'd1;
+          end
         end
       end
     end

@@ -40,7 +40,7 @@ def load_verdicts(check, name, lines):
 
 
 def main():
-    args = rtl_options("build/checks/load_gates", 120).parse_args()
+    args = rtl_options(os.path.join(os.environ.get("FLOW_BUILD", "build"), "checks", "load_gates"), 120).parse_args()
     check = Check("load_gates", args.expect_fail)
 
     # Collect the sources

@@ -14,9 +14,13 @@ module fakeregfile_128x64 (
 
   logic [63:0] memory [128];
 
-  // Read port returns the old word on a same-cycle write
+  // Read port
+  // A read of the word being written returns unknown data in the written bits and the stored value in the others,
+  // so that a design that reads a half while it is written shows it in four-state runs.
   always_ff @(posedge rclk) begin
-    if (ren_in) begin
+    if (ren_in && wen_in && raddr_in == waddr_in) begin
+      rdata_out <= (memory[raddr_in] & ~wmask_in) | ({64{1'bx}} & wmask_in);
+    end else if (ren_in) begin
       rdata_out <= memory[raddr_in];
     end
   end
