@@ -41,8 +41,15 @@ proc ports_like {patterns} {
 }
 
 # Transport on the west, host memory on the east
-set_io_pin_constraint -pin_names [ports_like {req_* rsp_*}] -region left:*
-set_io_pin_constraint -pin_names [ports_like {m_axi_*}] -region right:*
+# A design may give each group of ports a range of its edge, so that each unit stands by its pins.
+if {[info exists pin_ranges]} {
+    foreach {patterns region} $pin_ranges {
+        set_io_pin_constraint -pin_names [ports_like $patterns] -region $region
+    }
+} else {
+    set_io_pin_constraint -pin_names [ports_like {req_* rsp_*}] -region left:*
+    set_io_pin_constraint -pin_names [ports_like {m_axi_*}] -region right:*
+}
 
 # Configuration on the north edge east of the descriptor row
 set_io_pin_constraint -pin_names [ports_like {s_axil_* irq}] \

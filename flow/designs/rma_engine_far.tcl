@@ -16,8 +16,17 @@ set core_height 226.800
 # The context file is a 128x64 register file here, so every register file has the same master.
 set macro_plan {fakeram_256x128 4 fakeregfile_128x64 7}
 
-# Pins from the pin placer
+# Pins from the pin placer, by data flow
+# Requests enter the north half of the west edge beside the window check, and replies leave its south half
+# beside the context file, so that get_return stands in the south-west alone. On the east, B and R enter above
+# the register-file row, whose macros block M1 to M4 up to about 37 um, and AW, W and AR leave above them.
 set pin_map ""
+set pin_ranges {
+    {req_*}                        left:115.6-229.0
+    {rsp_*}                        left:2.2-115.6
+    {m_axi_b* m_axi_r*}            right:38.0-95.0
+    {m_axi_aw* m_axi_w* m_axi_ar*} right:95.0-229.0
+}
 
 # Spare groups that the grid over the core holds
 set spare_groups 192
