@@ -146,11 +146,11 @@ proc write_eco_report {before after file} {
 
 # Report the worst path of each class
 # These are the paths that the outline, the macro rows and the clock set: the counter macro read, the forwarding
-# loop, the in-flight bits and the tag offer of completion, the issue stage into get_return and its context
-# offer, the error counters and log, the descriptor read into the key and bounds compare and the address add, the
-# header into the window probe, the fence sample, the payload beat from the rotator into the request queue, the
-# queue's flags back into the request path, the reply build, the burst plan and the rotator, the enables of the
-# clock gates, the ports under their budgets, and the paths between the two clocks.
+# loop, the in-flight bits, the tag offer and the tag macro read of completion, the issue stage into get_return and
+# its context offer, the error counters and log, the descriptor read into the key and bounds compare and the
+# address add, the header into the window probe, the fence sample, the payload beat from the rotator into the
+# request queue, the queue's flags back into the request path, the reply build, the burst plan and the rotator, the
+# enables of the clock gates, the ports under their budgets, and the paths between the two clocks.
 proc write_path_classes {name} {
     set prefix $::hierarchy
     set in {-filter "direction == input"}
@@ -163,6 +163,7 @@ proc write_path_classes {name} {
         in_flight_bits [list -from [get_cells ${prefix}u_completion.g_bank*.u_counters.u_macro] \
             -to [get_cells ${prefix}u_completion.nonzero_q*]] \
         tag_offer [list -to [get_cells ${prefix}u_completion.offer_q*]] \
+        tag_read [list -from [get_cells ${prefix}u_completion.g_tag_table*.u_tags.u_macro]] \
         issue_to_return [list -from [get_cells ${prefix}u_mem_master.read_slot_q*] -to [get_cells ${prefix}u_get_return.*]] \
         context_offer [list -to [get_cells ${prefix}u_get_return.offer_id_q*]] \
         error_log [list -to [get_cells ${prefix}u_csr_core.log_q*]] \

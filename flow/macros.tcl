@@ -54,11 +54,11 @@ set descriptor_row_x1 $x
 
 # Register file row along the south edge
 # The context file stands westmost, nearest the reply path, and the tag and counter files run east to the edge.
-# It is found by name, since the derivative builds it from the same master as the tag and counter files.
-set context [$block findInst $hierarchy$context_file]
-if {$context eq "NULL"} { error "macros: no context file $hierarchy$context_file" }
-set register_files [concat [list $context] [lsearch -all -inline -not -exact \
-    [macros_of {fakeregfile_128x64 fakeregfile_64x64}] $context]]
+# The context files are found by name, since a design may hold more than one of them.
+set register_masters [macros_of {fakeregfile_128x64 fakeregfile_64x64}]
+set contexts [lmap inst $register_masters { expr {[string match $hierarchy$context_file [$inst getName]] ? $inst : [continue]} }]
+if {![llength $contexts]} { error "macros: no context file matches $hierarchy$context_file" }
+set register_files [concat $contexts [lmap inst $register_masters { expr {$inst in $contexts ? [continue] : $inst} }]]
 set register_channel 7.128
 set x $core_x1
 foreach inst [lreverse $register_files] {

@@ -225,20 +225,28 @@ module get_return
   end
 
   // Context table
-  // Both forms carry the label u_contexts and place the macro as u_macro, so the macro keeps the instance name
-  // that the register file wrapper gave it and the layout scripts find it in either block.
+  // The engine's 64 contexts sit in one 64x64 register file, placed as u_contexts.u_macro. Above 64 contexts
+  // the table takes one 64x64 register file per 64 contexts, and the read data is picked by the upper context
+  // bits of the beat that the macros read, which error_context_q holds from the same edge.
   if (CONTEXTS > 64) begin : u_contexts
-    fakeregfile_128x64 u_macro (
-      .rclk      (clk),
-      .ren_in    (port_move),
-      .raddr_in  (port_id_q),
-      .rdata_out (context_read),
-      .wclk      (clk),
-      .wen_in    (store_valid_q),
-      .waddr_in  (store_id_q),
-      .wdata_in  (store_entry_q),
-      .wmask_in  ({64{1'b1}})
-    );
+    localparam int BANKS = CONTEXTS / 64;
+    logic [63:0] bank_read [BANKS];
+
+    for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+      fakeregfile_64x64 u_macro (
+        .rclk      (clk),
+        .ren_in    (port_move && port_id_q[CONTEXT_BITS-1:6] == (CONTEXT_BITS - 6)'(bank)),
+        .raddr_in  (port_id_q[5:0]),
+        .rdata_out (bank_read[bank]),
+        .wclk      (clk),
+        .wen_in    (store_valid_q && store_id_q[CONTEXT_BITS-1:6] == (CONTEXT_BITS - 6)'(bank)),
+        .waddr_in  (store_id_q[5:0]),
+        .wdata_in  (store_entry_q),
+        .wmask_in  ({64{1'b1}})
+      );
+    end
+
+    assign context_read = bank_read[error_context_q[CONTEXT_BITS-1:6]];
   end else begin : u_contexts
     fakeregfile_64x64 u_macro (
       .rclk      (clk),

@@ -42,6 +42,11 @@ name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
 lib = { typical = "build/rma_engine_far/lib/fakeregfile_128x64.lib" }
 
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.sv"]
+lib = { typical = "build/rma_engine_far/lib/fakeregfile_64x64.lib" }
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }

@@ -3,7 +3,7 @@
 # Instance names
 # The engine stands under the derivative's top as u_engine.
 set hierarchy u_engine.
-set context_file u_get_return.u_contexts.u_macro
+set context_file u_get_return.u_contexts.g_bank*.u_macro
 
 # Outline
 # The core was sized from the derivative's first netlist (18,367 um2 of cells and macros) over 0.52, at 1.45 times
@@ -13,8 +13,8 @@ set core_width 156.384
 set core_height 226.800
 
 # Macros of the netlist by master
-# The context file is a 128x64 register file here, so every register file has the same master.
-set macro_plan {fakeram_256x128 4 fakeregfile_128x64 7}
+# The 128 contexts take two 64x64 register files, which stand westmost in the register-file row.
+set macro_plan {fakeram_256x128 4 fakeregfile_128x64 6 fakeregfile_64x64 2}
 
 # Pins from the pin placer, by data flow
 # Requests enter the north half of the west edge beside the window check, and replies leave its south half
