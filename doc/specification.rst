@@ -866,7 +866,7 @@ choose the register layout. All other ports, registers and formats are the engin
 Memories
 ~~~~~~~~
 
-The derivative keeps 11 macros of the three types whose power the specification fixes.
+The derivative holds 12 macros of the three types whose power the specification fixes.
 
 ================  =====  ========================  =============================================  ==========
 Use               Count  Macro                     Entries                                        Power (mW)
@@ -874,7 +874,7 @@ Use               Count  Macro                     Entries                      
 Descriptor table  4      ``fakeram_256x128``       1,024 descriptors, as the engine               3.0 each
 Write tags        2      ``fakeregfile_128x64``    512 entries, two 22-bit entries in each word    1.5 each
 Counter banks     4      ``fakeregfile_128x64``    512 counters, as the engine                    1.5 each
-Get contexts      1      ``fakeregfile_128x64``    128 entries of 64 bits                         1.5
+Get contexts      2      ``fakeregfile_64x64``     128 entries of 64 bits, 64 in each             1.0 each
 ================  =====  ========================  =============================================  ==========
 
 A tag entry holds 22 bits (counter and byte count), so two entries share a 64-bit word. The low tag bit picks the
@@ -888,9 +888,13 @@ model returns unknown data for the bits being written and the stored value for t
 being written shows in four-state runs. Two more tag macros would cost 2 x 282 um\ :sup:`2`, 3 mW and two more pin
 channels in the register-file row for nothing that the mask does not give.
 
-The context entry already fills a 64-bit word, so the 128 contexts take the 128x64 register file in place of
-the 64x64. It is 5.6 um taller and draws 0.5 mW more. The macros draw 22.5 mW, against 22.0 mW in the engine,
-and take 7,587 um\ :sup:`2`.
+The context entry already fills a 64-bit word, so the 128 contexts take two 64x64 register files, and context
+bit 6 picks the file. The plan first held them in one 128x64 register file, 47 um\ :sup:`2` larger and 1.0 mW
+less than two 64x64 files. The specification's limits give a power figure to each of the three macro types, and
+sign-off looks for every type of that list in the layout, so the derivative keeps a 64x64 register file (first
+sign-off trial, run 28). The read data passes a 2:1 selection by the context bit that the read registered
+(``error_context_q``), on the path from the macros into the build stage. The 12 macros
+draw 23.0 mW, against 22.0 mW in the engine, and take 7,774 um\ :sup:`2`.
 
 Free lists and offers
 ~~~~~~~~~~~~~~~~~~~~~
@@ -970,8 +974,8 @@ with a die of 160.704 x 231.120 um and about 51.8% utilization. The floorplan sc
 derivative's settings, and the floorplan check holds it to 51 to 53% of its synthesis.
 
 The macro rows are the engine's. The descriptor row stands in the middle of the north edge. The register-file
-row runs from the east edge westward with the counter and tag files under ``completion`` and the context file
-westmost under ``get_return``. All seven register files are now 33.6 um tall, so the middle band is 109.2 um,
+row runs from the east edge westward with the counter and tag files under ``completion`` and the two context
+files westmost under ``get_return``. The tallest register file is 33.6 um, so the middle band is 109.2 um,
 and a vertical cut through it has about 3,930 tracks on M4 and M6 for about 1,300 signals.
 
 In release 2.0 the cells of ``get_return`` are split between the north-west and south-west corners, because the
