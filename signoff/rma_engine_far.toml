@@ -91,7 +91,14 @@ figure = "die_height_um"
 min = 231.0
 max = 231.2
 
-# Put rate that the bench prints: goal to follow once the testbench's figure name is agreed
+# Rates under 400 cycles of host round trip, from the latency run: the derivative's reason to exist
+[[goal]]
+figure = "bench_put_rate_latency400_per_kcycle"
+min = 990
+
+[[goal]]
+figure = "bench_get_rate_latency400_per_kcycle"
+min = 300
 
 # The clock gate watch binds into the gate cells, which the bench itself may not reach, so it runs as a bench of its own
 [[extra_bench]]
