@@ -29,4 +29,4 @@ set pin_ranges {
 }
 
 # Spare groups that the grid over the core holds
-set spare_groups 192
+set spare_groups 189
