@@ -1,10 +1,11 @@
 Own checks
 ==========
 
-Sign-off judges ``rma_engine`` against most limits of the specification. Four are left that it does not measure,
-and the project checks them with scripts of its own: no control output may be unknown after a reset, at most
-35% of the cells may be SLVT, standard-cell power at idle may be at most 15% of that at full load, and the
-static IR drop may be at most 3% of the supply on each rail at 1.25 times peak power.
+Sign-off judges the engine (``rma_engine``) and the far-memory derivative (``rma_engine_far``) against most limits
+of the specification. Four are left that it does not measure, and the project checks them with scripts of its
+own: no control output may be unknown after a reset, at most 35% of the cells may be SLVT, standard-cell power
+at idle may be at most 15% of that at full load, and the static IR drop may be at most 3% of the supply on each
+rail at 1.25 times peak power.
 
 The clock gates that release 1.1 adds below the root gates have a check of their own on the RTL,
 ``make load-gates``, which needs no layout and is not part of ``make own-checks`` (see `Load clock gate check`_).
@@ -28,24 +29,29 @@ Running the checks
 
 ``make own-checks`` runs every bad input and every check to its verdict, even after a failure, and ends on the
 line ``own checks: N passed, M failed``. It exits non-zero if any of them failed, so that the full sign-off run
-can call it after the sign-off command. The rules are in ``flow/checks.mk``, which also holds the limits. Outputs go to
-``build/checks/``.
+can call it after the sign-off command. The rules are in ``flow/checks.mk``, which also holds the limits.
+
+``DESIGN`` selects the block, as for the rest of the flow, so ``make own-checks DESIGN=rma_engine_far`` checks the
+derivative. Its design description then supplies the top module, the bench defines, the macro list and the core
+period, and its limits file supplies the macro power. Outputs go to ``checks/`` in the design's build folder,
+which is ``build/checks/`` for the engine and ``build/rma_engine_far/checks/`` for the derivative.
 
 The layout checks read the final layout by default. Until the layout is routed, you name a saved stage of the
-flow instead, for example ``make own-checks CHECK_STAGE=6_dplace``. These variables select the inputs:
+flow instead, for example ``make own-checks CHECK_STAGE=6_dplace``. These variables select the inputs, where
+``$(BUILD)`` is the design's build folder and ``$(FLOW)`` the flow folder in it:
 
 =================  ============================================  ==============================================
 Variable           Default                                       Use
 =================  ============================================  ==============================================
-``CHECK_STAGE``    ``final``                                     Stage of ``build/flow/`` under check
-``CHECK_DEF``      ``build/flow/$(CHECK_STAGE).def``             Layout for SLVT, idle power and IR
-``CHECK_NETLIST``  ``build/flow/final.v`` for ``final``          Netlist of that layout, else written from it
-``CHECK_SPEF``     ``parasitics/TT.spef`` of the sign-off run    Typical parasitics, else wires estimated from
-                   for ``final``, where it exists                placement
-``CHECK_BUMPS``    ``build/flow/bumps.csv``                      Bump map of the flow (``flow/bumps.py``)
-``IR_ACTIVITY``    ``build/checks/idle/peak.saif`` when          Workload activity, else an estimate
+``CHECK_STAGE``    ``final``                                     Stage of ``$(FLOW)`` under check
+``CHECK_DEF``      ``$(FLOW)/$(CHECK_STAGE).def``                Layout for SLVT, idle power and IR
+``CHECK_NETLIST``  ``$(FLOW)/final.v`` for ``final``             Netlist of that layout, else written from it
+``CHECK_SPEF``     ``$(FLOW)/parasitics/final.spef`` for         Parasitics of that layout, else wires
+                   ``final``                                     estimated from placement
+``CHECK_BUMPS``    ``$(FLOW)/bumps.csv``                         Bump map of the flow (``flow/bumps.py``)
+``IR_ACTIVITY``    ``$(BUILD)/checks/idle/peak.saif`` when       Workload activity, else an estimate
                    ``check-idle`` ran on the same layout
-``IR_REPORT``      ``build/checks/ir/rma_engine.ir.rpt``         The IR report, a hand-off view
+``IR_REPORT``      ``$(BUILD)/checks/ir/$(DESIGN).ir.rpt``       The IR report, a hand-off view
 =================  ============================================  ==============================================
 
 Each check copies the layout it reads into its own folder first, because the flow may write the stage again
@@ -56,8 +62,9 @@ Reset check
 
 ``tests/reset/reset_x_tb.sv`` drives ``rma_engine`` from its ports alone, and ``scripts/reset_x.py`` runs it on
 the RTL in the four-state simulator (``SIMULATE_RTL``), in which every register starts unknown until its reset
-acts. The bench applies the resets in four phases. Each reset pin is held low for 24 core cycles, and traffic
-runs for 600 core cycles after the pins rise.
+acts. The derivative's description defines ``RMA_FAR`` for its benches, and the bench then instantiates
+``rma_engine_far`` with 9-bit write tag and 7-bit get context IDs. The bench applies the resets in four phases.
+Each reset pin is held low for 24 core cycles, and traffic runs for 600 core cycles after the pins rise.
 
 =====  ================  =========================
 Phase  Resets            State before
@@ -98,16 +105,16 @@ check fails if no request beat or AXI4-Lite answer passed the ports. ``--seed N`
 
 The bad input ``tests/cases/reset_x/bvalid_reset.patch`` removes the control reset of the AXI4-Lite write
 response valid register. ``make check-reset-case`` applies it to a copy of the RTL under
-``build/checks/reset/fault/`` and passes only if the check fails.
+``checks/reset/fault/`` of the build folder and passes only if the check fails.
 
 SLVT check
 ----------
 
 ``scripts/slvt_share.py`` counts the cells of a DEF's ``COMPONENTS`` section, or the instances of a netlist, by
-the threshold flavor in the master name (``_SL``, ``_L``, ``_R``). Taps, fill and decap cells and the macros are
-not counted, as in the sign-off cell count. A master with no known flavor, or a section whose count differs from
-its header, stops the check. It fails if SLVT cells are more than 35% of the cells counted. The bad input
-``tests/cases/slvt_share/slvt_heavy.def`` holds four SLVT cells in ten.
+the threshold flavor in the master name (``_SL``, ``_L``, ``_R``). Taps, fill and decap cells and the macros of
+the design description are not counted, as in the sign-off cell count. A master with no known flavor, or a
+section whose count differs from its header, stops the check. It fails if SLVT cells are more than 35% of the
+cells counted. The bad input ``tests/cases/slvt_share/slvt_heavy.def`` holds four SLVT cells in ten.
 
 Idle power check
 ----------------
@@ -120,10 +127,10 @@ power separately.
 
 1. The netlist is ``final.v``, or is written from the DEF by ``scripts/idle_power.tcl``.
 2. Each test runs on the netlist in the simulator (``SIMULATE_NETLIST``) with the kit's cell models, without
-   delays, and the macro models of ``sim/``, at the core period of ``design.json``, which is the one place that
-   the own checks and the power breakdown take the period from. The bench prints the window that it measures, for example
-   ``FIGURE idle_start_ns`` and ``FIGURE idle_end_ns``. Both windows are 3,000 core cycles, and the workload's is
-   the bench's sustained-rate window.
+   delays, and the macro models of ``sim/``, at the core period of the design description, which is the one
+   place that the own checks and the power breakdown take the period from. The bench prints the window that it
+   measures, for example ``FIGURE idle_start_ns`` and ``FIGURE idle_end_ns``. Both windows are 3,000 core
+   cycles, and the workload's is the bench's sustained-rate window.
 3. The test runs again with the activity of ``rma_tb.dut`` recorded from the window's start
    (``SIMULATE_ACTIVITY``), and ``tests/power/power_window.sv`` ends the run two cycles after the window's end. The
    repeated run must print the same window, and the SAIF must cover it.
@@ -134,8 +141,8 @@ power separately.
    SAIF and reports power. Activity must reach 95% of the pins. Standard-cell power is the total less the
    macro group.
 
-When both runs pass the bench, the workload's pin activity is kept as ``build/checks/idle/peak.saif`` for the
-IR check.
+When both runs pass the bench, the workload's pin activity is kept as ``checks/idle/peak.saif`` in the build
+folder for the IR check.
 
 Note that nets that stay unknown through a window, such as data registers that no request has loaded since the
 reset, count as not switching. The script prints their number for each run. Before the clock tree is built, the
@@ -158,10 +165,11 @@ asks for. Sign-off's own IR check judges the drop at peak power against 2.4%, th
    which.
 2. Each cell's power comes from the typical corner. A clock gate's switching power is shared out among the cells
    that it clocks, because before the clock tree the gate drives them directly.
-3. Each macro draws the specification's figure from ``signoff/rma_engine.limits.toml`` (3.0 mW for a
-   ``fakeram_256x128``, 1.5 mW for a ``fakeregfile_128x64`` and 1.0 mW for the ``fakeregfile_64x64`` at the
-   specification's 1.0 ns), scaled by the ratio of that period to the core period of ``design.json``. At the
-   909 ps of release 2.0 that gives 3.3, 1.65 and 1.1 mW.
+3. Each macro draws the specification's figure from the design's limits file, such as
+   ``signoff/rma_engine.limits.toml`` (3.0 mW for a ``fakeram_256x128``, 1.5 mW for a ``fakeregfile_128x64`` and
+   1.0 mW for a ``fakeregfile_64x64`` at the specification's 1.0 ns), scaled by the ratio of that period to the
+   core period of the design description. At the 909 ps of release 2.0 that gives 3.3, 1.65 and 1.1 mW. The
+   derivative runs at 1.0 ns and keeps the figures as they are.
 4. Every instance's power is multiplied by 1.25.
 5. M8 and M9, which the kit leaves without resistance, get 0.01 ohm per um of minimum-width wire, the value
    that sign-off uses.
@@ -169,9 +177,9 @@ asks for. Sign-off's own IR check judges the drop at peak power against 2.4%, th
    ``analyze_power_grid`` solves it.
 
 The drop is taken as a percentage of 0.7 V, the nominal voltage of the typical Liberty, which the script reads
-from the files. A rail with no bump fails before the analysis. The report ``build/checks/ir/rma_engine.ir.rpt``
-gives the layout, the activity and the power, and for each rail the worst drop, its location, the total
-current and the bumps that feed it.
+from the files. A rail with no bump fails before the analysis. The report ``checks/ir/DESIGN.ir.rpt`` in the
+build folder gives the layout, the activity and the power, and for each rail the worst drop, its location, the
+total current and the bumps that feed it.
 
 The bad input ``tests/cases/ir_peak/no_vss_bumps.csv`` is the bump map of an earlier die (175.824 x 254.880 um)
 with every VSS bump removed. It fails on any die, because the check stops before the analysis when a rail has no
@@ -357,6 +365,29 @@ The worst VDD point lies at (52.3, 27.8) um, west of the register files and betw
 ``B1_1``, and the worst VSS point at (130.1, 34.0) um above the write tag macros. The 3 x 5 array of release 1.2
 feeds each rail from 8 or 7 bumps against 10 in releases 1.0 and 1.1, which read 1.49% on VDD and 1.53% on VSS
 (run 12) and 1.51% on each rail (run 08). In release 1.1 the idle share was the same 1.7% (0.639 of 38.432 mW).
+
+Results on the derivative
+-------------------------
+
+These figures come from ``make own-checks DESIGN=rma_engine_far`` on the derivative's layout that the flow wrote
+at 21:45 on 2026-12-22 from commit 9f1c0bc, on the final netlist and the flow's final extraction: 75,735 cells
+with the clock tree, 12 macros (two ``fakeregfile_64x64`` for the get contexts), a die of 160.704 x 231.120 um
+and 15 bumps.
+
+=============  ==========================================================  =========  =======
+Check          Result                                                      Limit      Verdict
+=============  ==========================================================  =========  =======
+Reset          0 of 33,463 samples unknown over 2,499 cycles (seed 1)      0          PASS
+SLVT           0 SLVT, 8,430 LVT (11.1%), 67,305 RVT (88.9%)               35%        PASS
+Idle power     0.667 mW against 39.322 mW, 1.7%                            15%        PASS
+IR, VDD        13.00 mV, 1.86% at 1.25 x (39.32 + 23.00) mW                3%         PASS
+IR, VSS        18.20 mV, 2.60% at 1.25 x (39.32 + 23.00) mW                3%         PASS
+=============  ==========================================================  =========  =======
+
+The reset bench ran ``rma_engine_far`` with its 9-bit AW and B IDs and 7-bit AR and R IDs. The worst VDD point
+lies at (39.4, 27.8) um, west of the register files, and the worst VSS point at (70.5, 34.0) um beside a counter
+bank's clock buffer. The floorplan check (``check-layout``) failed on this layout, because the flow placed 189
+spare groups where the derivative's settings plan 192. Every bad input failed, as it must.
 
 What is not checked
 -------------------

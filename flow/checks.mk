@@ -47,7 +47,7 @@ check-reset-case:
 
 # SLVT share
 check-slvt:
-	python3 -B scripts/slvt_share.py $(CHECK_DEF) --macros $(MACROS) --limit $(SLVT_LIMIT_PCT)
+	python3 -B scripts/slvt_share.py $(CHECK_DEF) --macros $(DESIGN_MACROS) --limit $(SLVT_LIMIT_PCT)
 
 check-slvt-case:
 	python3 -B scripts/slvt_share.py tests/cases/slvt_share/slvt_heavy.def --limit $(SLVT_LIMIT_PCT) --expect-fail

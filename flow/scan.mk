@@ -16,10 +16,15 @@ $(FLOW)/4_stitch.odb: $(KEYS)/4_stitch.key | $(FLOW)/4_gplace.odb
 
 stitch: $(FLOW)/4_stitch.odb
 
+# Macros of the design description
+# The Makefile's MACROS lists the macro types of both blocks for the flow's views. The checks take the design's own.
+DESIGN_MACROS := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["macros"]))' \
+    $(DESCRIPTION))
+
 # Chain description and netlist of the stitched stage, or of a later one named by SCAN_STAGE
 SCAN_STAGE ?= 4_stitch
 SCAN_LEF = $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_[LR]_1x_*.lef) \
-    $(foreach macro,$(MACROS),$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+    $(foreach macro,$(DESIGN_MACROS),$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
 
 $(BUILD)/scan/$(DESIGN).stil: $(FLOW)/$(SCAN_STAGE).odb scripts/scan_chains.py
 	@mkdir -p $(BUILD)/scan

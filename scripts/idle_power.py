@@ -8,7 +8,7 @@ import re
 import shlex
 import shutil
 
-from own_check import Check, bench_defines, core_period_ns
+from own_check import Check, bench_defines, build_path, core_period_ns, design_top
 from scan_shift import prepare_models
 
 RUNS = ("idle", "workload")
@@ -177,7 +177,7 @@ def main():
     parser.add_argument("--tie", help="rules that tie cell pins in a copy of the netlist, for a bad input")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                            "platforms", "asap7"))
-    parser.add_argument("--work", default="build/checks/idle")
+    parser.add_argument("--work", default=build_path("checks", "idle"))
     parser.add_argument("--timeout", type=int, default=1800)
     parser.add_argument("--expect-fail", action="store_true", help="pass only if idle power is over the limit")
     args = parser.parse_args()
@@ -209,7 +209,7 @@ def main():
 
     # Collect the models and the bench
     try:
-        models = prepare_models(args.work, netlist, args.platform, ".")
+        models = prepare_models(args.work, netlist, args.platform, ".", design_top())
     except SystemExit as error:
         check.cannot_run(str(error))
     bench = [line.strip() for line in open("tb/files.f") if line.strip()]

@@ -11,7 +11,7 @@ import shlex
 import shutil
 import tomllib
 
-from own_check import Check, core_period_ns
+from own_check import Check, build_path, core_period_ns, design_top
 
 RAILS = ("VDD", "VSS")
 
@@ -80,14 +80,17 @@ def main():
     parser.add_argument("--layout-tool", required=True, help="command that runs an OpenROAD script")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                            "platforms", "asap7"))
-    parser.add_argument("--work", default="build/checks/ir")
-    parser.add_argument("--report", default="build/checks/ir/rma_engine.ir.rpt")
+    parser.add_argument("--work", default=build_path("checks", "ir"))
+    parser.add_argument("--report", help="report file; DESIGN.ir.rpt in the work folder when not given")
     parser.add_argument("--timeout", type=int, default=1800)
     parser.add_argument("--expect-fail", action="store_true", help="pass only if the check fails")
     args = parser.parse_args()
     check = Check("ir_peak", args.expect_fail)
     check.need_files(args.layout, args.bumps, args.limits, *(path for path in (args.spef, args.activity) if path))
+    design = design_top()
+    report_path = args.report or os.path.join(args.work, f"{design}.ir.rpt")
     os.makedirs(args.work, exist_ok=True)
+    os.makedirs(os.path.dirname(report_path) or ".", exist_ok=True)
 
     # Read the bumps, supply and macros
     bumps = read_bumps(check, args.bumps)
@@ -137,7 +140,7 @@ def main():
 
     # Write the report
     lines = [
-        f"IR drop report of {os.environ.get('FLOW_DESIGN', 'rma_engine')}",
+        f"IR drop report of {design}",
         "",
         f"layout      {args.layout}, {basis}",
         f"activity    {activity}",
@@ -166,9 +169,9 @@ def main():
             "",
         ]
     lines.append(f"verdict     {'FAIL on ' + ' and '.join(misses) if misses else 'PASS'}")
-    with open(args.report, "w") as report:
+    with open(report_path, "w") as report:
         report.write("\n".join(lines) + "\n")
-    check.say(f"report written to {args.report}")
+    check.say(f"report written to {report_path}")
     if misses:
         check.finish(False, f"drop over {args.limit:g}% on {' and '.join(misses)} at {args.scale:g} times peak power")
     check.finish(True, f"both rails within {args.limit:g}% at {args.scale:g} times peak power")

@@ -111,6 +111,16 @@ def description_path():
     return os.environ.get("FLOW_DESCRIPTION", "design.json")
 
 
+def build_path(*parts):
+    """A path in the design's build folder, which the Makefile names, or in the engine's build/."""
+    return os.path.join(os.environ.get("FLOW_BUILD", "build"), *parts)
+
+
+def design_top():
+    """Top module of the design description."""
+    return json.load(open(description_path()))["top"]
+
+
 def bench_defines():
     """The bench's macro definitions from the design description, as file list lines."""
     bench = json.load(open(description_path())).get("bench", {})

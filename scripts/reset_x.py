@@ -4,13 +4,13 @@
 import os
 import shlex
 
-from own_check import Check, rtl_file_list, rtl_options
+from own_check import Check, build_path, rtl_file_list, rtl_options
 
 BENCH = "tests/reset/reset_x_tb.sv"
 
 
 def main():
-    args = rtl_options("build/checks/reset", 300).parse_args()
+    args = rtl_options(build_path("checks", "reset"), 300).parse_args()
     check = Check("reset_x", args.expect_fail)
 
     # Collect the sources

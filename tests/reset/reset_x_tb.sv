@@ -9,6 +9,15 @@ module reset_x_tb;
   localparam int RESET_CYCLES = 24;
   localparam int ACT_CYCLES = 10;
 
+  // Write tag and get context widths
+`ifdef RMA_FAR
+  localparam int TAG_BITS = 9;
+  localparam int CONTEXT_BITS = 7;
+`else
+  localparam int TAG_BITS = 8;
+  localparam int CONTEXT_BITS = 6;
+`endif
+
   // Clocks, resets and scan
   logic clk = 1'b0;
   logic ctrl_clk = 1'b0;
@@ -78,7 +87,11 @@ module reset_x_tb;
   logic [1:0] s_axil_rresp;
   logic irq;
 
+`ifdef RMA_FAR
+  rma_engine_far dut (.*);
+`else
   rma_engine dut (.*);
+`endif
 
   // Clocks with rising edges aligned
   initial begin
