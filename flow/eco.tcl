@@ -5,6 +5,11 @@ open_stage_corners 10_hold
 set ::clock_tree_built 1
 read_sdc $design_sdc
 
+# Repair slew to a tighter limit where the design asks for it
+# Sign-off's extraction can read a slew a few picoseconds above the flow's on a long net that the flow left just
+# under its limit, so such a design keeps a margin below the cells' 320 ps here.
+if {[info exists eco_max_transition]} { set_max_transition $eco_max_transition [current_design] }
+
 # Time the layout after the hold pass at both corners
 read_spef $flow_dir/parasitics/10_hold.spef
 time_inputs_at_fast_mean

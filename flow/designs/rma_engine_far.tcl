@@ -30,3 +30,8 @@ set pin_ranges {
 
 # Spare groups that the grid over the core holds
 set spare_groups 189
+
+# Slew limit of the ECO stage
+# Sign-off read 322 ps against the limit of 320 ps on two R port data pins that the flow held under it (first
+# record run of release 3.0), so the ECO repairs slew to 310 ps (the constraints count in ps).
+set eco_max_transition 310
