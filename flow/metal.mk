@@ -10,9 +10,9 @@
 # that the change starts from the same database whatever RTL this checkout holds. The flow is deterministic
 # at a fixed thread count, so the base's final DEF equals the one that release 2.0 signed off (run 25).
 # Release 1.4 was built on the release 1.3 base, commit 08b645f689762a6c1471ae3aedcd39efbff13eac.
-# The derivative's base is its own release layout, whose commit is named here once it is released.
+# The derivative's base is its own release 3.0 layout, built by the commit of its record run.
 BASE_COMMIT_rma_engine := 791d11d01ce71ba52fbf221d72939bb0b7badd54
-BASE_COMMIT_rma_engine_far :=
+BASE_COMMIT_rma_engine_far := 7b59c9faf3029e5b62e8342e3c43d19718fc6094
 BASE_COMMIT ?= $(BASE_COMMIT_$(DESIGN))
 
 BASE_TREE := $(BUILD)/base/tree
@@ -21,7 +21,10 @@ BASE_FLOW := $(BASE_TREE)/$(BUILD)/flow
 # Setup floor of the metal stage in the flow, in ps
 # Release 2.0's floor is 18 ps at sign-off, and on the release 1.4 layout at 909 ps the flow read up to 5.2 ps
 # more than sign-off on a port input into a clock gate (run 22). Release 1.3's was 44 ps.
-METAL_SETUP_FLOOR := 24
+# The derivative's floor is 20 ps at sign-off, with the same 5 ps.
+METAL_SETUP_FLOOR_rma_engine := 24
+METAL_SETUP_FLOOR_rma_engine_far := 25
+METAL_SETUP_FLOOR := $(METAL_SETUP_FLOOR_$(DESIGN))
 
 $(BUILD)/base/commit: FORCE
 	@test -n "$(BASE_COMMIT)" || { echo "metal: $(DESIGN) has no released base, so give BASE_COMMIT"; exit 1; }
