@@ -23,3 +23,5 @@ run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 24-hold-trials,2026-12-22,second hold cell trial (inputs padded once at the tree stage) to GDS (flow timing; own checks),25.5,0.0,8.6,23 tracks over the adjusted capacity on 23 edges (none short of tracks),0,20776,73315
 25-release-2.0,2026-12-22,whole sign-off of release 2.0 (791d11d) from a fresh clone with --record (SIGNOFF PASS; again with --release at 707ef7a with the record compared: SIGNOFF PASS),28.2,0.0,5.2,23 tracks over the adjusted capacity on 23 edges (none short of tracks),0,20776,73315
 26-release-2.0-repeat,2026-12-22,whole sign-off of release 2.0 (3832045) from a fresh clone with --release on a second machine (SIGNOFF PASS; record 33 of 33; lock not applicable there and passed in the working checkout),28.2,0.0,5.2,23 tracks over the adjusted capacity on 23 edges (none short of tracks),0,20776,73315
+27-far-trials,2026-12-22,derivative trials to global route and to GDS (flow timing; pins by data flow; hold cell layouts) and the trace of release 2.0's global route hold cells,53.8,0.0,-0.4,66 tracks over the adjusted capacity on 63 edges (none short of tracks),not routed,21474,not recorded
+28-release-3.0,2026-12-22,whole sign-off of the derivative rma_engine_far (7b59c9f) from a fresh clone with --record (SIGNOFF PASS; again with --release at d2361f5 with the record compared: SIGNOFF PASS; record 35 of 35; own checks 10 of 10; same final DEF),37.8,0.0,7.3,55 tracks over the adjusted capacity on 55 edges (none short of tracks),0,21568,75845
