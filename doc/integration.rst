@@ -3,7 +3,67 @@ Integration
 
 ``rma_engine`` is a flat hard macro with its own power grid, fed from bumps directly above it. It holds 69,037 placed cells and 11 SRAM macros (run 16). You connect two clocks, two resets, the scan ports and four bus interfaces, and you place the block so that each interface faces its neighbor. The die is 158.112 x 226.800 um (run 16). Ports, registers and the behavior of each reset at the ports are specified in the interface specification. This document gives what you need at the boundary.
 
-Every figure names the run that made it. The runs are recorded under ``runs/``. Run 25 is the sign-off run of release 2.0, the 1.1 GHz grade, whose changes for an integrator stand in `Release 2.0, the 1.1 GHz grade`_, and the sections after it give release 1.4's figures at 1.0 GHz. Run 20 is the sign-off run of release 1.4, run 18 that of release 1.3, run 16 that of release 1.2, run 12 that of release 1.1 and run 08 that of release 1.0. Where a section below names run 16, its figures were not measured again for releases 1.3 and 1.4, whose own figures stand in `Changes since release 1.3`_ and `Changes since release 1.2`_. Figures marked "views check" were measured by ``make views-check`` on the layout of run 16. `Changes since release 1.1`_ lists what an integrator of the earlier release must redo.
+`The far-memory derivative`_ gives what differs for ``rma_engine_far``. Every figure names the run that made it. The runs are recorded under ``runs/``. Run 25 is the sign-off run of release 2.0, the 1.1 GHz grade, whose changes for an integrator stand in `Release 2.0, the 1.1 GHz grade`_, and the sections after it give release 1.4's figures at 1.0 GHz. Run 20 is the sign-off run of release 1.4, run 18 that of release 1.3, run 16 that of release 1.2, run 12 that of release 1.1 and run 08 that of release 1.0. Where a section below names run 16, its figures were not measured again for releases 1.3 and 1.4, whose own figures stand in `Changes since release 1.3`_ and `Changes since release 1.2`_. Figures marked "views check" were measured by ``make views-check`` on the layout of run 16. `Changes since release 1.1`_ lists what an integrator of the earlier release must redo.
+
+The far-memory derivative
+-------------------------
+
+``rma_engine_far`` (release 3.0, runs 27 and 28) is the engine with 512 write tags and 128 get contexts, for hosts
+whose memory sits 400 to 500 cycles away. It is a hard macro of its own, with its own abstract, views and bump
+map, and it can stand on one die beside ``rma_engine``, since its top module has its own name. It runs at the
+specification's 1.0 GHz, with the control clock at 2,000 ps, and its port budgets, resets, scan and clocking
+rules are those given below for the engine.
+
+Ports and registers that differ from the engine's (interface specification, Far-memory derivative):
+
+============================================  ===========================  ===========================
+Item                                          ``rma_engine``               ``rma_engine_far``
+============================================  ===========================  ===========================
+``m_axi_awid``, ``m_axi_bid``                 8 bits                       9 bits
+``m_axi_arid``, ``m_axi_rid``                 6 bits                       7 bits
+``ID``                                        0x524D_4102                  0x524D_4601
+``CNT_HI`` in-flight count                    bits 24:16                   bits 25:16
+``ERR_LOG`` cause, handle, counter, id        30:27, 26:17, 16:8, 7:0      30:28, 27:18, 17:9, 8:0
+============================================  ===========================  ===========================
+
+Software tells the blocks apart by ``ID`` bits 15:8 (0x41 or 0x46). The host fabric must accept the wider IDs
+and keep up to 512 writes and 128 reads outstanding, with any order of responses.
+
+The die is 160.704 x 231.120 um with the same 2.16 um ring. Its pins follow the data flow (routed layout of run 28):
+
+=====  ===========================================================  =====  ===================  ==============
+Edge   Ports                                                        Pins   Layers               Span (um)
+=====  ===========================================================  =====  ===================  ==============
+West   ``req_``                                                     698    M4 and M6            115.7 to 195.5
+West   ``rsp_``                                                     632    M4 and M6            9.5 to 81.6
+East   ``m_axi_`` B and R                                           537    M4 and M6            38.0 to 93.3
+East   ``m_axi_`` AW, W and AR                                      743    M4 and M6            95.1 to 202.5
+North  ``s_axil_``, ``irq``                                         99     M5 (55), M7 (44)     133.2 to 139.3
+South  ``clk``, ``ctrl_clk``, ``rst_n``, ``ctrl_rst_n``, ``scan_``  37     M5 (21), M7 (16)     2.2 to 33.9
+=====  ===========================================================  =====  ===================  ==============
+
+Its bump map (``rma_engine_far.bumps.csv``) has 15 bumps, 8 VDD and 7 VSS, at a 50 um pitch in 3 columns at
+30.352, 80.352 and 130.352 um and 5 rows at 15.56 to 215.56 um, with VDD at the lower left corner. Its abstract
+obstructs every layer over the outline, with the implant layers LVTN, LVTP, RVTN and RVTP, since it has no SLVT
+cell.
+
+=================================  ===================================================  ========
+Figure                             Value                                                Run
+=================================  ===================================================  ========
+Peak power, standard cells         38.32 mW, workload activity at TT                    28
+Peak power, SRAM macros            23.03 mW, 12 macros at the specification's figures   28
+Idle power, standard cells         1.7% of full load (own check)                        28
+Own IR check at 1.25 x peak        VDD 1.86% (13.0 mV), VSS 2.60% (18.2 mV) of 0.7 V    28
+Sign-off IR check at peak          1.68% (11.8 mV) on the worst rail, limit 2.4%        28
+Worst bump at peak                 VDD B2_0 15.8 mA, VSS B3_0 16.4 mA                   28
+Mean clock arrival, SS / FF        309.0 / 185.0 ps                                     28
+Hold at FF, worst                  +7.3 ps                                              28
+=================================  ===================================================  ========
+
+``make views DESIGN=rma_engine_far`` writes the same views as the engine's, named ``rma_engine_far``: GDS, LEF,
+Liberty at SS, TT and FF, netlist, SPEF at each corner, SDC of both modes at 1,000 ps, the bump map, the IR report
+at 1.25 times peak and the chain description. ``make views-check DESIGN=rma_engine_far`` reads them back
+(run 28).
 
 Release 2.0, the 1.1 GHz grade
 ------------------------------

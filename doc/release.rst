@@ -1,6 +1,108 @@
 Releases
 ========
 
+Release 3.0
+-----------
+
+Release 3.0 is the first release of ``rma_engine_far``, the far-memory derivative of the engine, with 512 write
+tags and 128 get contexts for hosts whose memory sits 400 to 500 cycles away, at the specification's 1.0 GHz. It
+stands beside release 2.0 of ``rma_engine``, which keeps its function and layout. Both are built from the same
+RTL, whose sizes are parameters of ``rma_engine``, and the same flow, driven by each block's design description.
+The derivative is built from commit 7b59c9f with ``make signoff DESIGN=rma_engine_far``.
+
+==============================  ===================================================================================
+Change                          What it gave (runs 27 and 28)
+==============================  ===================================================================================
+Sizes                           ``WRITE_TAGS`` and ``GET_CONTEXTS`` of ``rma_engine``; ``rma_engine_far`` sets 512
+                                and 128 around ``u_engine``. The engine's netlist equals release 2.0's byte for
+                                byte.
+Memories                        12 macros: tag entries two to a word behind the write mask, the contexts in two
+                                64x64 register files, since the locked limits ask for all three macro types.
+Offers                          32 tag groups with registered group flags, held by an assertion; a grouped search
+                                for the context offer.
+Beat counter gates              Eight clock gates over 16 contexts each, in the derivative alone.
+Registers                       ``ID`` 0x524D_4601, ``CNT_HI`` and ``ERR_LOG`` fields widened (interface
+                                specification, Far-memory derivative).
+Floorplan                       160.704 x 231.120 um at 52.2% of the first synthesis, pins by data flow, 3 x 5
+                                bumps, 189 spare groups, 16 chains.
+Flow                            One flow for both blocks (``DESIGN``), with the derivative's settings in
+                                ``flow/designs/rma_engine_far.tcl``; the ECO repairs its slews to 310 ps.
+Testbench                       Both blocks from one source (``RMA_FAR``), with tests over tags 256 to 511,
+                                contexts 64 to 127, the whole tag space on one counter, and rates under latency.
+==============================  ===================================================================================
+
+Content
+~~~~~~~
+
+=========================  ===================================================================================
+Item                       Source
+=========================  ===================================================================================
+RTL                        ``rtl/`` at commit 7b59c9f, ``rtl/rma_engine_far.sv`` on top
+Testbench                  ``tb/`` at commit 7b59c9f, run with ``RMA_FAR`` defined
+Constraints                ``constraints/rma_engine_far.sdc`` with the common files, at 1,000 ps
+Layout                     ``make signoff DESIGN=rma_engine_far`` at commit 7b59c9f in a fresh clone, run 28
+Sign-off                   Run 28, ``SIGNOFF PASS`` with ``--record`` from an empty build, and with
+                           ``--release`` and the record compared at commit d2361f5
+Own checks                 Run 28: reset, SLVT, idle power, IR at 1.25 x peak, the floorplan check, scan shift
+                           simulation
+Hand-off views             ``make views DESIGN=rma_engine_far`` in the clone of the record run, read back by
+                           ``make views-check`` (run 28)
+=========================  ===================================================================================
+
+Figures
+~~~~~~~
+
+==========================================  ====================================  ========
+Figure                                      Value                                 Run
+==========================================  ====================================  ========
+Core clock, control clock                   1,000 ps, 2,000 ps                    28
+Setup slack, SS, ``func`` and ``shift``     +37.8 ps, +940.2 ps                   28
+Hold slack, FF and SS                       +7.3 ps, +12.0 ps                     28
+Clock skew, port skew                       31.5 ps, 18.0 ps                      28
+Power at the workload, SRAMs included       61.35 mW (23.03 mW of SRAMs)          28
+Standard-cell power at the workload         38.32 mW                              28
+Idle standard-cell power                    1.7% of full load                     28
+IR drop, peak / 1.25 x peak                 1.68% / 1.86% VDD, 2.60% VSS          28
+Cells, synthesized / placed                 62,775 / 75,845                       28
+Threshold flavors                           0 SLVT, 11.3% LVT, 88.7% RVT          28
+Hold cells                                  1,353                                 28
+Rates at 400 cycles of round trip           1,000 puts, 315 gets per 1,000        28
+Mutants caught, testbench alone             29 of 30 / 18 of 20                   28
+==========================================  ====================================  ========
+
+Open items
+~~~~~~~~~~
+
+- Hold cells are 1,353 against the floor of 1,298. Nearly all lie on input paths, where the port budgets' minimum
+  delay of 0 ps at the mean clock arrival asks for a delay cell on each input whose first register stands near
+  its pin. Three layouts gave 1,351 to 1,363 (run 27).
+- Setup at SS is +37.8 ps against the floor of 20 ps; the flow's final stage leaves the tag offer at +27.6 ps.
+- Three mutants survive the testbench alone (run 28); no test was added for them.
+- The cause of the hold cells that global route added to release 2.0 is traced (run 27), but the fix at the cause,
+  timing the tree stage on global routes, added 2,265 hold cells in a trial and is not in the flow.
+- The derivative has no SLVT cell; none was needed.
+
+Rebuilding releases 2.0 to 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This checkout builds release 2.0 of the engine with ``make signoff`` and release 3.0 of the derivative with
+``make signoff DESIGN=rma_engine_far``. The engine's layout of this checkout is compared with release 2.0's in run 29.
+Each earlier release is rebuilt from a fresh clone of its own commit with ``make signoff`` and then ``make views``:
+
+=========  ==========================  ===========================================================================
+Release    Commit                      Note
+=========  ==========================  ===========================================================================
+2.0        791d11d (707ef7a or later)  This checkout builds it too.
+1.4        6c1de50 (da53d67 or later)  Its make rules build the release 1.3 base from commit 08b645f first and
+                                       change it in metal (run 21 passed the release bars on 6c1de50).
+1.3        08b645f (8a9fedb)           Run 21 passed the release bars on 8a9fedb.
+1.2        324a48f (4b54517)           4b54517 holds the layout alone.
+1.1        0e37145                     Fails the lock check and the die area goal, which the locked limits have
+                                       since moved to the release 1.2 outline; every other figure stands as run
+                                       12 records it.
+1.0        28ada09                     As release 1.1, with run 08's figures.
+=========  ==========================  ===========================================================================
+
 Release 2.0
 -----------
 
@@ -174,6 +276,41 @@ Nets routed again                           46                                  
 Masks changed                               M1 to M7, V1 to V6                    20
 Mutants caught, testbench alone             28 of 30 / 19 of 20                   20
 ==========================================  ====================================  ========
+
+Targets
+~~~~~~~
+
+The targets of release 1.4 against its results, as the README gave them until release 3.0:
+
+=======================================  ==================================  ====================================  ================================  ========
+Target                                   Limit                               Measured                              Run                               Commit
+=======================================  ==================================  ====================================  ================================  ========
+Core clock setup, SS 0.63 V 100 C, OCV   slack >= 0 at 1.0 GHz; release      +53.8 ps (func), +943.0 ps (shift)    sign-off, run 20                  da53d67
+                                         floor +50 ps
+Hold, SS and FF                          slack >= 0; release floor +2.9 ps   +6.8 ps at FF, +17.0 ps at SS         sign-off, run 20                  da53d67
+                                         at FF
+Requests and beats per 1,000 cycles      >= 998                              1,000 and 1,000                       ``test=workload``, run 20         da53d67
+Random counters per 1,000 cycles         >= 998                              999                                   ``test=counters``, run 20         da53d67
+Uncontended fence release                <= 7 cycles                         7                                     ``test=fence``, run 20            da53d67
+Cells                                    50,000 planned, 100,000 ceiling     59,839 synthesized, 72,944 placed     sign-off size, run 20             da53d67
+                                                                             (3,410 spares among them)
+Die area and aspect                      35,100 to 36,500 um2, 1.5:1         35,860 um2, 0.697 (158.1 x 226.8 um)  sign-off goals, run 20            da53d67
+Utilization                              52% (51 to 53%)                     51.5% of the core by the release 1.3  floorplan check, run 18           08b645f
+                                                                             synthesis, the base of release 1.4
+SLVT share                               <= 35% of cells                     0%                                    own check, run 20                 da53d67
+Static IR drop at 1.25 x peak power      <= 3% per rail                      2.59% VDD, 1.60% VSS                  own check, run 20                 614737c
+Static IR drop at peak power             <= 2.4% (sign-off limit)            1.63%                                 sign-off, run 20                  da53d67
+Standard-cell idle power                 <= 15% of full load                 1.7%                                  own check, run 20                 614737c
+Standard-cell power at the workload      release 1.2's 37.04 mW and the      37.17 mW, missed by 0.13 mW           sign-off power, run 20            da53d67
+                                         spares' leakage (0.3 uW)
+Hold cells                               at most 1,298                       1,348, missed                         flow, run 18                      08b645f
+Metal-only change                        ``[frozen]`` against release 1.3    passed: 3 cells added and 3 removed   sign-off frozen, run 20           da53d67
+                                                                             by name, none moved or resized; 46
+                                                                             nets
+Sign-off                                 SIGNOFF PASS                        SIGNOFF PASS                          run 20                            da53d67
+Release bars                             SIGNOFF PASS with ``--release``     SIGNOFF PASS, 28 of 30 and 19 of 20   sign-off, run 21                  6c1de50
+                                                                             mutants by the testbench alone
+=======================================  ==================================  ====================================  ================================  ========
 
 Open items
 ~~~~~~~~~~
@@ -357,6 +494,33 @@ Hold cells                                  1,252                               
 Die                                         158.112 x 226.800 um                  16
 Mutants caught, testbench alone             28 of 30 / 19 of 20                   16
 ==========================================  ====================================  ========
+
+Targets
+~~~~~~~
+
+The targets of release 1.2 against its results, as the README gave them until release 3.0:
+
+=======================================  ==================================  ====================================  ================================  ========
+Target                                   Limit                               Measured                              Run                               Commit
+=======================================  ==================================  ====================================  ================================  ========
+Core clock setup, SS 0.63 V 100 C, OCV   slack >= 0 at 1.0 GHz               +58.5 ps (func), +936.0 ps (shift)    sign-off, run 16                  4b54517
+Hold, SS and FF                          slack >= 0                          +5.6 ps at FF, +11.3 ps at SS         sign-off, run 16                  4b54517
+Requests and beats per 1,000 cycles      >= 998                              1,000 and 1,000                       ``test=workload``, run 16         4b54517
+Random counters per 1,000 cycles         >= 998                              999                                   ``test=counters``, run 16         4b54517
+Uncontended fence release                <= 7 cycles                         7                                     ``test=fence``, run 16            4b54517
+Cells                                    50,000 planned, 100,000 ceiling     59,666 synthesized, 69,037 placed     sign-off size, run 16             4b54517
+Die area and aspect                      35,100 to 36,500 um2, 1.5:1         35,860 um2, 0.697 (158.1 x 226.8 um)  sign-off goals, run 16            4b54517
+Utilization                              52% (51 to 53%)                     52.1% of the core by synthesized      floorplan check, run 16           4b54517
+                                                                             cells and macros
+SLVT share                               <= 35% of cells                     0%                                    own check, run 16                 4b54517
+Static IR drop at 1.25 x peak power      <= 3% per rail                      2.54% VDD, 1.60% VSS                  own check, run 16                 4b54517
+Static IR drop at peak power             <= 2.4% (sign-off limit)            1.76% (12.3 mV)                       sign-off, run 16                  4b54517
+Standard-cell idle power                 <= 15% of full load                 1.7%                                  own check, run 16                 4b54517
+Standard-cell power at the workload      release 1.1's 37.46 mW or less      37.04 mW (22.03 mW of SRAMs besides)  sign-off power, run 16            4b54517
+Hold cells                               release 1.1's 2,358 or less; goal   1,252, both met                       flow, run 16                      4b54517
+                                         of release 1.1 at most 1,298
+Sign-off                                 SIGNOFF PASS                        SIGNOFF PASS                          run 16                            4b54517
+=======================================  ==================================  ====================================  ================================  ========
 
 Open items
 ~~~~~~~~~~
@@ -569,3 +733,8 @@ The SRAM macros have typical views only. Every path into or out of an SRAM, the 
 specification's fixed figures) and the IR figures rest on them. The DRC deck of sign-off ran on 82 of the
 die's 408 windows. The SRAM macros are empty cells in the GDS, so the block's GDS cannot pass DRC or LVS until
 the memory layouts are merged in.
+
+RTL changes after freeze
+------------------------
+
+The RTL was frozen at commit 3abf1e5 for release 1.0, with ``REQ_QUEUE_DEPTH`` set to 8. Release 1.1 changed it for power, with the power breakdown of run 09 as the reason: commit f12801b gates the request queue entries, issue slots, output skids and registers and the R pipeline of ``get_return`` through the ``clock_gate`` wrapper, and commit f9d1a03 opens each skid gate only for a word that its held output leaves to it. The testbench, which is locked as it judged release 1.0, passes unchanged, and equivalence, coverage and mutants were run again on the new RTL (run 12). Release 1.2 changes no RTL. Release 1.3 adds the ``revision_id`` wrapper, whose tie cells give ``ID``'s low byte, with no change of function (commit e862b15). Release 1.4 adds the log overflow flag and sets the revision to 0x02 (commit 0e4a179); the reference model and the testbench change with it, and its layout is built in metal alone on the release 1.3 base. Release 2.0 changes no RTL.

@@ -3,7 +3,7 @@ Specification
 
 Torbernite-RMA is the remote memory access engine of one 400G port of the NIC. It serves one-sided puts and gets from the transport layer into memory windows that software has registered. A request enters on the west edge, is checked against its window descriptor, and leaves as AXI4 traffic to host memory on the east edge. Write responses return out of order and update completion counters. Read data returns from the east and leaves as reply beats on the west edge. Software configures the engine over AXI4-Lite on the north edge.
 
-The engine is one flat hardened block, ``rma_engine``, in ASAP7 at 1.0 GHz, and release 2.0 is a grade of it signed off at 1.1 GHz (see `Speed grade of 1.1 GHz`_). It holds 60,152 synthesized cells in release 2.0 (run 25) and 11 SRAM macros and has its own power grid fed from bumps. A derivative for hosts with a longer memory path, ``rma_engine_far``, has 512 write tags and 128 get contexts and is built from the same RTL (see `Far-memory derivative`_). Ports, registers, header and descriptor formats, and the ordering rules seen at the ports are specified in the interface specification (``doc/interface.rst``). This document gives the design behind them and derives its sizes and margins.
+The engine is one flat hardened block, ``rma_engine``, in ASAP7 at 1.0 GHz, and release 2.0 is a grade of it signed off at 1.1 GHz (see `Speed grade of 1.1 GHz`_). It holds 60,152 synthesized cells in release 2.0 (run 25) and 11 SRAM macros and has its own power grid fed from bumps. A derivative for hosts with a longer memory path, ``rma_engine_far``, has 512 write tags and 128 get contexts and is built from the same RTL (see `Far-memory derivative`_), and holds 62,775 synthesized cells and 12 SRAM macros in release 3.0 (run 28). Ports, registers, header and descriptor formats, and the ordering rules seen at the ports are specified in the interface specification (``doc/interface.rst``). This document gives the design behind them and derives its sizes and margins.
 
 The sizes below are derived by hand. Where a run has measured one, the result follows with the run that made it. Runs are recorded under ``runs/``. Bench figures come from the bench check of the first whole sign-off run (run 05), which runs ``test=workload``, ``test=fence``, ``test=counters``, ``test=latency`` and ``test=backpressure``. Figures that no run has measured yet are marked *planned*, with the run that will measure them. Every figure on an SRAM path rests on the typical-only macro models and is an estimate.
 
@@ -952,7 +952,20 @@ Round trip (cycles)  Puts, engine        Puts, derivative    Gets, engine       
 Figures are per 1,000 cycles. At 500 cycles the derivative's 512 tags cover the loop of about 510 cycles with
 nothing to spare, so its put rate there is planned at about 1,000 and may read a few puts lower. The testbench
 measures the table (``test=latency``) and holds the derivative to at least 990 puts and 300 gets per 1,000
-cycles at 400 cycles.
+cycles at 400 cycles. The measured rates (``tb/rate_table.sh``, run 28) follow the bound:
+
+===================  ==================  ==================  ==================  ==================
+Round trip (cycles)  Puts, engine        Puts, derivative    Gets, engine        Gets, derivative
+===================  ==================  ==================  ==================  ==================
+256                  977                 1,000               244                 488
+300                  835                 999                 209                 418
+400                  630                 999                 157                 315
+500                  505                 999                 126                 252
+600                  422                 844                 105                 211
+===================  ==================  ==================  ==================  ==================
+
+The latency run now counts whole rounds of IDs, so the engine's figure at 300 cycles reads 835 to 836 where the
+fixed window of run 05 to run 25 read 825.
 
 Cells and area
 ~~~~~~~~~~~~~~
@@ -1053,6 +1066,31 @@ abstract. At 1.0 GHz the engine closed with +53.8 ps at SS without SLVT (run 20)
 layout may use SLVT only where a trial shows a path that LVT, sizing and buffering do not close. Hold is
 repaired as in release 2.0, with each functional input padded once at the tree stage, and is held to 1,298
 hold cells.
+
+Derivative results
+~~~~~~~~~~~~~~~~~~
+
+The release layout of the derivative (run 28) has the 12 macros, the pins by data flow and the ECO's slew limit
+of 310 ps. The trials before it are in run 27.
+
+===========================================  ==========================================  ========================================
+Target                                       Plan                                        Result (run 28)
+===========================================  ==========================================  ========================================
+Setup at SS in ``func``, at least +20 ps     Tag offer about +30 ps, the rest as the     +37.8 ps, the issue stage into
+                                             engine's at 1.0 GHz                         ``get_return``; +940.2 ps in ``shift``
+Hold at FF, at least +2.9 ps                 8.5 ps in hand in the flow                  +7.3 ps, +12.0 ps at SS
+Cells, 52,500 planned                        About 62,500                                62,775 synthesized, 75,845 placed
+Utilization 51 to 53%, aspect 1.5:1          51.8%, 1:1.45                               52.2% (12 macros), 0.695
+Standard-cell power, at most 39.0 mW         38.5 to 38.8 mW                             38.32 mW
+Idle share, at most 15%                      About 1.7%                                  1.7%
+IR at 1.25 x peak, at most 3%                2.6 to 3.1% on VDD                          1.86% VDD, 2.60% VSS
+IR at peak by sign-off, at most 2.4%         About 1.66%                                 1.68%
+SLVT, at most 35%                            None                                        0 (11.3% LVT)
+Hold cells, at most 1,298                    As release 2.0                              1,353, missed (run 27)
+Rates at 400 cycles                          990 puts and 300 gets                       1,000 puts and 315 gets per 1,000
+Fence release and forwarding                 7 cycles and one cycle                      7 cycles (``test=fence``, all 512 tags
+                                                                                         on one counter), one cycle
+===========================================  ==========================================  ========================================
 
 Verification
 ------------
