@@ -9,11 +9,13 @@ rma_engine,bench_idle_end_ns,3166
 rma_engine,bench_idle_start_ns,436
 rma_engine,bench_mixed_headers_per_kcycle,997
 rma_engine,bench_mixed_split_gets,8
+rma_engine,bench_one_counter_bank0_per_kcycle,1000
 rma_engine,bench_one_counter_per_kcycle,1000
-rma_engine,bench_put_rate_latency300_per_kcycle,825
+rma_engine,bench_put_rate_latency300_per_kcycle,836
 rma_engine,bench_random_counters_per_kcycle,999
 rma_engine,bench_six_counters_one_bank_per_kcycle,805
 rma_engine,bench_stride4_per_kcycle,1000
+rma_engine,bench_tag_space_fence_release_cycles,7
 rma_engine,bench_workload_end_ns,3713
 rma_engine,bench_workload_start_ns,982
 rma_engine,cell_area_um2,13030.9
