@@ -86,7 +86,7 @@ Rebuilding releases 2.0 to 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 This checkout builds release 2.0 of the engine with ``make signoff`` and release 3.0 of the derivative with
-``make signoff DESIGN=rma_engine_far``. The engine's layout of this checkout is compared with release 2.0's in run 29.
+``make signoff DESIGN=rma_engine_far``. The engine's netlist and final DEF of this checkout equal release 2.0's byte for byte (run 29).
 Each earlier release is rebuilt from a fresh clone of its own commit with ``make signoff`` and then ``make views``:
 
 =========  ==========================  ===========================================================================

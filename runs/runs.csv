@@ -25,3 +25,4 @@ run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 26-release-2.0-repeat,2026-12-22,whole sign-off of release 2.0 (3832045) from a fresh clone with --release on a second machine (SIGNOFF PASS; record 33 of 33; lock not applicable there and passed in the working checkout),28.2,0.0,5.2,23 tracks over the adjusted capacity on 23 edges (none short of tracks),0,20776,73315
 27-far-trials,2026-12-22,derivative trials to global route and to GDS (flow timing; pins by data flow; hold cell layouts) and the trace of release 2.0's global route hold cells,53.8,0.0,-0.4,66 tracks over the adjusted capacity on 63 edges (none short of tracks),not routed,21474,not recorded
 28-release-3.0,2026-12-22,whole sign-off of the derivative rma_engine_far (7b59c9f) from a fresh clone with --record (SIGNOFF PASS; again with --release at d2361f5 with the record compared: SIGNOFF PASS; record 35 of 35; own checks 10 of 10; same final DEF),37.8,0.0,7.3,55 tracks over the adjusted capacity on 55 edges (none short of tracks),0,21568,75845
+29-release-2.0-parameterized,2026-12-23,whole sign-off of the engine from the parameterized RTL with --release (8b53804: record failed on two new bench figures; bench-only --record at 7ff3d0a; SIGNOFF PASS there with the record 35 of 35; final DEF equal to release 2.0's),28.2,0.0,5.2,23 tracks over the adjusted capacity on 23 edges (none short of tracks),0,20776,73315
