@@ -161,7 +161,7 @@ The control registers, ``IRQ_ENABLE`` among them, keep their values through a co
 After a control reset
 ~~~~~~~~~~~~~~~~~~~~~
 
-The control registers return to their reset values, so software must write ``IRQ_ENABLE``, ``DESC_INDEX`` and ``CNT_INDEX`` again and restart any descriptor write whose words it had begun. A core operation started before the control reset finishes in the core, and its answer is discarded. Traffic on the other interfaces goes on.
+The control registers return to their reset values, so software must write ``IRQ_ENABLE``, ``DESC_INDEX`` and ``CNT_INDEX`` again and restart any descriptor write whose words it had begun. A core access that the core had already taken finishes there, and its answer is discarded. One that it had not yet taken is dropped, so an ``ERR_LOG`` read, a ``CNT_CLEAR`` write or a ``DESC_WORD3`` commit whose handshake completed just before the reset may not have been carried out (the interface specification, Control reset, gives the cycles). Read the state back before you repeat such an access. Traffic on the other interfaces goes on.
 
 Scan
 ----

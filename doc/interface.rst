@@ -7,7 +7,7 @@ The engine has five interfaces. The transport layer sends requests on ``req_`` a
 
 All ports except ``s_axil_`` and ``irq`` are timed by ``clk`` (the core clock, 1.0 GHz). ``s_axil_`` and ``irq`` are timed by ``ctrl_clk`` (500 MHz). Every input and output is registered inside the block.
 
-The payload outputs of the ``rsp_`` stream and of the AW, W and AR channels (every output of the channel other than its valid flag) hold the last transferred word while the valid flag is low. Before the first transfer after power-up they are unknown, and a core reset leaves them as they are. Only the valid flags and the ready outputs have reset values.
+The payload outputs of the ``rsp_`` stream and of the AW, W and AR channels (every output of the channel other than its valid flag) hold their word while the valid flag is low, except that a core reset can load them with a word that is not transferred. Before the first transfer after power-up they are unknown. Only the valid flags and the ready outputs have reset values.
 
 Ports
 -----
@@ -126,7 +126,7 @@ Port                 Dir    Width   Description
 Request format
 --------------
 
-A request is one packet on ``req_``. Its first beat carries the header in ``req_tuser`` and the first 64 payload bytes in ``req_tdata``. A put of ``length`` bytes has exactly ceil(length / 64) beats, and the payload byte for window offset ``offset + i`` is byte ``i mod 64`` of beat ``i / 64``. A get is one beat, whose ``req_tdata`` and ``req_tkeep`` are ignored.
+A request is one packet on ``req_``. Its first beat carries the header in ``req_tuser`` and the first 64 payload bytes in ``req_tdata``. A put of ``length`` bytes has exactly ceil(length / 64) beats, and a put of length 0 has one beat. The payload byte for window offset ``offset + i`` is byte ``i mod 64`` of beat ``i / 64``. A get is one beat, whose ``req_tdata`` and ``req_tkeep`` are ignored.
 
 ``req_tuser`` fields
 ~~~~~~~~~~~~~~~~~~~~
@@ -173,7 +173,7 @@ A put that fails is dropped with its payload. A get that fails returns one reply
 Puts
 ~~~~
 
-A passed put is split into bursts at every 4 KiB host boundary, so it makes one or two bursts. Each burst takes a free write tag (``m_axi_awid``, 0 to 255), records its counter and byte count, and adds one to its counter's in-flight count. ``m_axi_awaddr`` is the host address of the burst's first byte, ``m_axi_awlen`` is its number of 64-byte host beats minus one, and each W beat carries the payload rotated to host byte lanes with ``m_axi_wstrb`` marking the bytes written. A burst of ``n`` bytes starting at host byte lane ``a`` takes ceil((a + n) / 64) beats.
+A passed put is split into bursts at every 4 KiB host boundary, so it makes one or two bursts. Each burst takes a free write tag (``m_axi_awid``, 0 to 255), records its counter and its byte count, as ``length`` gives whatever ``req_tkeep`` masks, and adds one to its counter's in-flight count. ``m_axi_awaddr`` is the host address of the burst's first byte, ``m_axi_awlen`` is its number of 64-byte host beats minus one, and each W beat carries the payload rotated to host byte lanes with ``m_axi_wstrb`` marking the bytes written. A burst of ``n`` bytes starting at host byte lane ``a`` takes ceil((a + n) / 64) beats.
 
 When ``m_axi_bvalid`` returns a tag, the burst's counter loses one in-flight burst. With OKAY or EXOKAY its byte count is added to the counter's completed count. With SLVERR or DECERR no bytes are added, ``ERR_HOST`` is incremented and an error log entry is added. A put split into two bursts is counted once in bytes, whatever order its responses take.
 
@@ -210,7 +210,7 @@ A request with ``fence`` set waits at the issue stage until its counter's in-fli
 Throughput
 ~~~~~~~~~~
 
-With host-aligned puts of 64 bytes, no backpressure and enough free tags, the engine accepts one request and one 64-byte beat in every cycle, whatever counters the puts name. A put whose bytes spill past the end of a host beat needs one more W beat than it has payload beats, so a stream of 64-byte puts that are not aligned to 64 host bytes runs at half rate on the W channel.
+With host-aligned puts of 64 bytes, no backpressure and enough free tags, the engine accepts one request and one 64-byte beat in every cycle when the puts name one counter, up to four counters of one bank, or counters spread over the banks. Five or more counters that take turns in one bank run slower (see the specification, Counter streams). A put whose bytes spill past the end of a host beat needs one more W beat than it has payload beats, so a stream of 64-byte puts that are not aligned to 64 host bytes runs at half rate on the W channel.
 
 Register map
 ------------
@@ -240,9 +240,9 @@ Offset   Name             Access  Reset  Description
 0x4C     ``CNT_CLEAR``    WO      -      *core*. Write any value: completed count of ``CNT_INDEX`` becomes 0
 =======  ===============  ======  =====  =========================================================
 
-Unused bits read as 0. ``DESC_CMD`` written with a value other than 1 answers SLVERR.
+Unused bits read as 0, and a read that answers SLVERR returns 0. ``STATUS`` and ``IRQ_STATUS`` show the core as it stands one ``ctrl_clk`` cycle after the read address handshake. ``DESC_CMD`` written with a value other than 1 answers SLVERR.
 
-The error log holds 16 entries. When it is full, new entries are dropped, and the error counters still count. Framing errors are counted in ``ERR_FRAME`` and are not logged. When several errors arrive in one cycle, they are logged in the order window check, host write, host read. ``irq`` is ``IRQ_ENABLE[0] and IRQ_STATUS[0]``.
+The error log holds 16 entries. When it is full, new entries are dropped, and the error counters still count. Framing errors are counted in ``ERR_FRAME`` and are not logged. A window check error reaches the log in cycle 6 counted from its request handshake (cycle 7 when the request found the engine idle), a host write error in cycle 5 from its B handshake and a host read error in cycle 4 from its R handshake, counted as in the specification's pipeline tables. When several errors arrive in one cycle, they are logged in the order window check, host write, host read. ``irq`` is ``IRQ_ENABLE[0] and IRQ_STATUS[0]``, and it follows the log at the next ``ctrl_clk`` edge.
 
 =========  ==========  =================================================================
 Bits       Field       Description
@@ -285,7 +285,9 @@ A read of a full log and a new entry in one cycle       The read pops the oldest
 The clearing read and a new entry in one cycle          The read returns the empty entry and clears the flag; the new
                                                         entry is logged, since the log was empty, and the flag stays
                                                         clear
-A clearing read whose answer a control reset discards   The read was carried out in the core, so the flag is cleared
+Clearing read taken by the core, then a control reset   The flag is cleared, and the answer is discarded. A clearing
+                                                        read that the reset drops before the core takes it leaves
+                                                        the flag set
 An ``ERR_LOG`` read that answers SLVERR                 It reaches no entry and does not change the flag
 ======================================================  ============================================================
 
@@ -318,7 +320,7 @@ The control domain keeps running. An access to a core register during the core r
 Control reset
 ~~~~~~~~~~~~~
 
-While the control domain is in reset, ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``, ``s_axil_bvalid``, ``s_axil_rvalid`` and ``irq`` are low, and the control registers return to their reset values. The core domain keeps running. A core operation already started from the control domain finishes in the core, and its answer is discarded. The AXI4-Lite master must be reset with ``ctrl_rst_n``.
+While the control domain is in reset, ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``, ``s_axil_bvalid``, ``s_axil_rvalid`` and ``irq`` are low, and the control registers return to their reset values. The core domain keeps running. A control reset drops every core access that the core has not yet taken. With no other core access ahead of it, the core takes an access one ``clk`` cycle after the second ``ctrl_clk`` edge that follows its handshake, so the access is dropped if ``ctrl_rst_n`` falls before the first ``ctrl_clk`` edge after the handshake. An access already taken finishes in the core, and its answer is discarded. The AXI4-Lite master must be reset with ``ctrl_rst_n``.
 
 Ordering and shared resources
 -----------------------------
@@ -338,7 +340,8 @@ Fence against issue on one counter                  A fenced request issued in t
 Descriptor write against requests on that handle    Requests checked before the write use the old entry and have finished before the write answers; later requests use the new entry
 Tag and context reuse                               A tag or context is free again only after its B handshake or its R beat with ``rlast``; the host must not return an ID that is not outstanding
 Core reset against any traffic                      Everything in the core is discarded, counters and descriptors are cleared, and the host fabric is reset with the core
-Control reset against a waiting core access         The core finishes the operation; the answer is discarded
+Control reset against a waiting core access         An access that the core has taken finishes and its answer is discarded; one not yet taken is dropped (see Control reset)
+An ACCESS reply and the replies of R beats          Order free
 ==================================================  ==================================================================
 
 Far-memory derivative
