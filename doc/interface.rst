@@ -220,7 +220,7 @@ Addresses are byte offsets. Every access is 32 bits. An access with ``awaddr`` o
 =======  ===============  ======  =====  =========================================================
 Offset   Name             Access  Reset  Description
 =======  ===============  ======  =====  =========================================================
-0x00     ``ID``           RO      const  0x524D_4102; bits 7:0 are the metal revision (below)
+0x00     ``ID``           RO      const  0x524D_4103; bits 7:0 are the metal revision (below)
 0x04     ``STATUS``       RO      0      Bit 0 ``ready``: core out of reset and clearing done
 0x08     ``IRQ_ENABLE``   RW      0      Bit 0 enables ``irq``
 0x0C     ``IRQ_STATUS``   RO      0      Bit 0: the error log is not empty. Bit 1: log overflow (below)
@@ -294,7 +294,7 @@ An ``ERR_LOG`` read that answers SLVERR                 It reaches no entry and 
 Metal revision
 ~~~~~~~~~~~~~~
 
-Bits 7:0 of ``ID`` give the metal revision: 0x01 in releases 1.0 to 1.3, 0x02 from release 1.4. Bits 31:8
+Bits 7:0 of ``ID`` give the metal revision: 0x01 in releases 1.0 to 1.3, 0x02 in releases 1.4 and 2.0, and 0x03 from release 2.1. Bits 31:8
 stay 0x524D_41. Each bit of the revision comes from a tie cell of its own beside one of the other value, so a
 change in metal alone sets it.
 
@@ -355,7 +355,7 @@ Item                                        ``rma_engine``               ``rma_e
 ``m_axi_awid``, ``m_axi_bid``               8 bits, tags 0 to 255        9 bits, tags 0 to 511
 ``m_axi_arid``, ``m_axi_rid``               6 bits, contexts 0 to 63     7 bits, contexts 0 to 127
 In-flight count of a counter                9 bits, 0 to 256             10 bits, 0 to 512
-``ID``                                      0x524D_4102                  0x524D_4601
+``ID``                                      0x524D_4103                  0x524D_4602
 ``CNT_HI`` in-flight count                  Bits 24:16                   Bits 25:16
 ``ERR_LOG`` cause                           Bits 30:27                   Bits 30:28
 ``ERR_LOG`` handle                          Bits 26:17                   Bits 27:18
@@ -365,6 +365,6 @@ In-flight count of a counter                9 bits, 0 to 256             10 bits
 
 The cause codes are the same in both blocks. They run from 1 to 7, so the derivative's 3-bit cause field holds them all, and its ninth id bit is needed for a tag above 255. A get context in the id field has its upper bits at 0.
 
-Software can tell the blocks apart by ``ID`` bits 15:8, which read 0x41 on the engine and 0x46 on the derivative, and choose the layout of ``CNT_HI`` and ``ERR_LOG`` from them. The metal revision in bits 7:0 counts separately for each block, and the derivative's starts at 0x01.
+Software can tell the blocks apart by ``ID`` bits 15:8, which read 0x41 on the engine and 0x46 on the derivative, and choose the layout of ``CNT_HI`` and ``ERR_LOG`` from them. The metal revision in bits 7:0 counts separately for each block. The derivative's is 0x01 in release 3.0 and 0x02 from release 3.1.
 
 Clocks, timing, throughput, the fence release and the clearing after a core reset are the engine's.

@@ -45,30 +45,32 @@ module clock_reset (
   end
 
   // Root clock gates
+  // Each gate also opens on core_rst itself, because a gate that is closed when the reset starts would give
+  // its registers their first reset edge one cycle after the ungated ones.
   clock_gate u_gate_request (
     .clk         (clk),
-    .enable      (enable_request_q),
+    .enable      (enable_request_q || core_rst),
     .test_enable (scan_en),
     .gated_clk   (clk_request)
   );
 
   clock_gate u_gate_memory (
     .clk         (clk),
-    .enable      (enable_memory_q),
+    .enable      (enable_memory_q || core_rst),
     .test_enable (scan_en),
     .gated_clk   (clk_memory)
   );
 
   clock_gate u_gate_completion (
     .clk         (clk),
-    .enable      (enable_completion_q),
+    .enable      (enable_completion_q || core_rst),
     .test_enable (scan_en),
     .gated_clk   (clk_completion)
   );
 
   clock_gate u_gate_get (
     .clk         (clk),
-    .enable      (enable_get_q),
+    .enable      (enable_get_q || core_rst),
     .test_enable (scan_en),
     .gated_clk   (clk_get)
   );

@@ -3,7 +3,7 @@
 module csr
   import rma_pkg::*;
 #(
-  parameter logic [31:0] ID = 32'h524D_4102,
+  parameter logic [31:0] ID = 32'h524D_4103,
   parameter int WRITE_TAGS = 256,
   localparam int INFLIGHT_BITS = $clog2(WRITE_TAGS) + 1
 ) (

@@ -104,6 +104,7 @@ module csr_core
   // Gated wide registers
   logic        enable_q;
   logic        clear_q;
+  logic        log_filled;
   logic        clk_wide;
   logic [127:0] data_q;
   logic [127:0] load_data;
@@ -294,7 +295,7 @@ module csr_core
                        {(TAG_BITS - CONTEXT_BITS){1'b0}}, read_error_context_q};
 
   // Place entries in fixed order and drop what does not fit
-  assign pop = (state_q == LOAD) && (op_q == OP_LOG_POP) && log_not_empty;
+  assign pop = (state_q == LOAD) && (op_q == OP_LOG_POP) && log_filled;
   assign log_used = log_count_q - {{LOG_BITS{1'b0}}, pop};
   assign check_fits = check_q && (log_used < LOG_LIMIT);
   assign write_fits = write_error_q && (log_used + {{LOG_BITS{1'b0}}, check_fits} < LOG_LIMIT);
@@ -309,7 +310,7 @@ module csr_core
   // A read that pops a full log makes room in the same cycle, so an entry arriving then is kept, not dropped;
   // a clearing read finds the log empty, so nothing can be dropped in its cycle.
   assign dropped = (check_q && !check_fits) || (write_error_q && !write_fits) || (read_error_q && !read_fits);
-  assign clearing_read = (state_q == LOAD) && (op_q == OP_LOG_POP) && !log_not_empty;
+  assign clearing_read = (state_q == LOAD) && (op_q == OP_LOG_POP) && !log_filled;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -359,7 +360,7 @@ module csr_core
   always_comb begin
     case (op_q)
       OP_DESC_WRITE: load_data = command_data;
-      OP_LOG_POP: load_data = {96'd0, log_not_empty ? log_q[log_head_q] : 32'd0};
+      OP_LOG_POP: load_data = {96'd0, log_filled ? log_q[log_head_q] : 32'd0};
       default: begin
         case (index_q[1:0])
           2'd0: load_data = {96'd0, check_count_q};
@@ -385,7 +386,11 @@ module csr_core
   assign answer_toggle = answer_toggle_q;
   assign answer_ok = answer_ok_q;
   assign answer_data = data_q;
-  assign log_not_empty = (log_count_q != '0);
+  assign log_filled = (log_count_q != '0);
+
+  // The log pointers clear one cycle behind rst, so the flag is held low in that cycle to keep IRQ_STATUS and
+  // irq in step with the rest of the reset.
+  assign log_not_empty = log_filled && !clear_q;
   assign log_overflow = overflow_q;
   assign request_hold = request_hold_q;
   assign desc_request_valid = desc_request_valid_q;

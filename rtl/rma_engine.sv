@@ -6,7 +6,7 @@ module rma_engine
   parameter int REQ_QUEUE_DEPTH = 8,
   parameter int WRITE_TAGS = 256,
   parameter int GET_CONTEXTS = 64,
-  parameter logic [31:0] ID = 32'h524D_4102,
+  parameter logic [31:0] ID = 32'h524D_4103,
   localparam int TAG_BITS = $clog2(WRITE_TAGS),
   localparam int CONTEXT_BITS = $clog2(GET_CONTEXTS),
   localparam int INFLIGHT_BITS = TAG_BITS + 1

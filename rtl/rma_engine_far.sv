@@ -75,7 +75,7 @@ module rma_engine_far
     .REQ_QUEUE_DEPTH (8),
     .WRITE_TAGS      (512),
     .GET_CONTEXTS    (128),
-    .ID              (32'h524D_4601)
+    .ID              (32'h524D_4602)
   ) u_engine (.*);
 
 endmodule
