@@ -178,9 +178,9 @@ metal: $(FLOW)/11_metal.odb
 
 # Final layout
 # The last layout stage writes final.odb, final.def, final.v and parasitics/final.spef beside its own database,
-# and every later step reads those. A new base, such as release 2.0, ends with the ECO stage. A metal-only
-# change on a released base ends with the metal stage (FINAL_STAGE=11_metal).
-FINAL_STAGE ?= 10_eco
+# and every later step reads those. Both blocks are now metal-only changes on their released bases, so the
+# final layout is the metal stage's. FINAL_STAGE=10_eco lays out this checkout's RTL from its synthesis instead.
+FINAL_STAGE ?= 11_metal
 FINAL_LAYOUT := $(FLOW)/$(FINAL_STAGE).odb
 $(FLOW)/final.odb $(FLOW)/final.def $(FLOW)/final.v: $(FINAL_LAYOUT)
 	test -s $@

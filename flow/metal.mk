@@ -5,12 +5,12 @@
 
 .PHONY: base metal patch
 
-# Release 2.0 base
-# The release 2.0 layout is built again from the commit that its sign-off ran on, in a tree of its own, so
-# that the change starts from the same database whatever RTL this checkout holds. The flow is deterministic
-# at a fixed thread count, so the base's final DEF equals the one that release 2.0 signed off (run 25).
+# Released bases
+# Release 2.1 is built on the release 2.0 layout, which is built again from the commit that its sign-off ran on,
+# in a tree of its own, so that the change starts from the same database whatever RTL this checkout holds. The
+# flow is deterministic at a fixed thread count, so the base's final DEF equals the one that release 2.0 signed
+# off (run 25). Release 3.1 is built on the derivative's release 3.0 layout, from the commit of its record run.
 # Release 1.4 was built on the release 1.3 base, commit 08b645f689762a6c1471ae3aedcd39efbff13eac.
-# The derivative's base is its own release 3.0 layout, built by the commit of its record run.
 BASE_COMMIT_rma_engine := 791d11d01ce71ba52fbf221d72939bb0b7badd54
 BASE_COMMIT_rma_engine_far := 7b59c9faf3029e5b62e8342e3c43d19718fc6094
 BASE_COMMIT ?= $(BASE_COMMIT_$(DESIGN))

@@ -6,6 +6,18 @@ synth = "build/synth/rma_engine.v"
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
 
+[vars]
+base_def = "build/base/tree/build/flow/final.def"
+
+# Release 2.1 is built in metal alone on the release 2.0 layout, which the base tree rebuilds from its commit
+# Only spare cells are reconnected and only the nets whose pins changed are routed again. Those nets run on M1
+# to M7, so the supply layers above the signals and their vias are held with every base layer.
+[frozen]
+start = "$base_def"
+keep = ["base_layers", "pins", "pin_order", "outline", "ports"]
+layers = ["M8", "M9", "V7", "V8"]
+reason = "a metal-only change on the spare cells of the release 2.0 layout"
+
 # Power over the sustained workload, fed at the bumps
 [power]
 workload = "test=workload"
