@@ -49,7 +49,7 @@ OPENROAD := openroad -exit -no_splash
 FLOW_HOME ?= /opt/orfs/flow
 
 .PHONY: all synth floorplan grid place cts groute route eco gds signoff power-sources ir placed-def picture ci ci-flow ci-floorplan clean-flow \
-    correlate hold-cells macro-paths path-classes power-breakdown bump-currents bump-currents-case spare-spread layout-picture FORCE
+    correlate crossing crossing-case hold-cells macro-paths path-classes power-breakdown bump-currents bump-currents-case spare-spread layout-picture FORCE
 
 all: place
 
@@ -216,6 +216,34 @@ correlate: $(FLOW)/final.odb
 	done
 	python3 scripts/correlate.py --signoff $(SIGNOFF_RUN) --flow $(FLOW)/reports/flow_setup.tsv \
 	    $(FLOW)/reports/flow_hold.tsv --flow-spef $(FLOW)/parasitics/final.spef --report $(FLOW)/reports/correlation.rpt
+
+# Tolerance of ctrl_clk against clk at the pins, from the crossing paths in the flow less the flow's excess
+# over sign-off that make correlate measured on the same layout
+crossing: $(FLOW)/final.odb
+	@mkdir -p $(FLOW)/reports
+	test -s $(FLOW)/reports/correlation.rpt || { echo "crossing: run make correlate on this layout first"; exit 1; }
+	for side in setup hold; do \
+	  CROSSING_SIDE=$$side CROSSING_OUT=$(FLOW)/reports/crossing_$$side.tsv $(LAYOUT) flow/crossing.tcl 2>&1 | \
+	      tee $(LOGS)/crossing_$$side.log; \
+	done
+	python3 scripts/crossing.py $(FLOW)/reports/crossing_setup.tsv $(FLOW)/reports/crossing_hold.tsv \
+	    --correlation $(FLOW)/reports/correlation.rpt --report $(FLOW)/reports/crossing.rpt
+
+# Small case that must give its tolerance, then bad inputs that must each be refused
+CROSSING_CASES = tests/cases/crossing
+crossing-case:
+	@mkdir -p $(BUILD)/crossing_case
+	python3 scripts/crossing.py $(CROSSING_CASES)/setup.tsv $(CROSSING_CASES)/hold.tsv \
+	    --correlation $(CROSSING_CASES)/correlation.rpt --report $(BUILD)/crossing_case/crossing.rpt
+	grep -q "at most 17.0 ps after clk and 27.3 ps before it" $(BUILD)/crossing_case/crossing.rpt
+	! python3 scripts/crossing.py $(CROSSING_CASES)/setup.tsv $(CROSSING_CASES)/hold_one_way.tsv \
+	    --correlation $(CROSSING_CASES)/correlation.rpt --report $(BUILD)/crossing_case/bad.rpt
+	! python3 scripts/crossing.py $(CROSSING_CASES)/setup_unparsed.tsv $(CROSSING_CASES)/hold.tsv \
+	    --correlation $(CROSSING_CASES)/correlation.rpt --report $(BUILD)/crossing_case/bad.rpt
+	! python3 scripts/crossing.py $(CROSSING_CASES)/setup.tsv $(CROSSING_CASES)/hold.tsv \
+	    --correlation $(CROSSING_CASES)/correlation_no_summary.rpt --report $(BUILD)/crossing_case/bad.rpt
+	@test ! -e $(BUILD)/crossing_case/bad.rpt || { echo "crossing-case: a bad input wrote a report"; exit 1; }
+	@echo "crossing-case: the small case gave its tolerance, and every bad input was refused"
 
 # Power by class, unit and register group, from a sign-off run on the final layout and a register dump of the RTL
 # over the run's workload window

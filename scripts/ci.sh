@@ -42,11 +42,13 @@ step early signoff_step early signoff/rma_engine.toml --early build/flow/placed.
 step floorplan make ci-floorplan
 step bump-currents make bump-currents-case
 step eco-patch make eco-patch-check
+step crossing-case make crossing-case
 
 # Far-memory derivative
 step far-bench signoff_step far_bench signoff/rma_engine_far.toml --only lock,design,bench,coverage,mutants
 step far-load-gates make load-gates DESIGN=rma_engine_far
 step far-flow make ci-flow DESIGN=rma_engine_far
+step far-equivalence make ci-equivalence DESIGN=rma_engine_far
 step far-early signoff_step far_early signoff/rma_engine_far.toml --early build/rma_engine_far/flow/placed.def
 step far-floorplan make ci-floorplan DESIGN=rma_engine_far
 
