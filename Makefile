@@ -49,7 +49,7 @@ OPENROAD := openroad -exit -no_splash
 FLOW_HOME ?= /opt/orfs/flow
 
 .PHONY: all synth floorplan grid place cts groute route eco gds signoff power-sources ir placed-def picture ci ci-flow ci-floorplan clean-flow \
-    correlate crossing crossing-case hold-cells macro-paths path-classes power-breakdown bump-currents bump-currents-case spare-spread layout-picture FORCE
+    correlate crossing crossing-case bench-depth32 hold-cells macro-paths path-classes power-breakdown bump-currents bump-currents-case spare-spread layout-picture FORCE
 
 all: place
 
@@ -318,6 +318,15 @@ signoff: $(FLOW)/final.gds
 	$(MAKE) --no-print-directory scan-sim SCAN_STAGE=final || failed="$$failed scan-sim"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every part passed"
+
+# Engine testbench at a request queue depth of 32
+# The description's copy only adds the bench define that builds the engine with that depth.
+bench-depth32:
+	@mkdir -p build/tb_depth32
+	python3 -c 'import json, sys; d = json.load(open("design.json")); \
+	    d["bench"].setdefault("defines", {})["RMA_REQ_QUEUE_DEPTH"] = 32; \
+	    json.dump(d, open(sys.argv[1], "w"), indent=2)' build/tb_depth32/design.json
+	BENCH_BUILD=build/tb_depth32 tb/run.sh --design build/tb_depth32/design.json
 
 # Continuous integration
 ci:
