@@ -24,14 +24,14 @@ rma_engine,die_area_um2,35859.8
 rma_engine,die_aspect,0.697143
 rma_engine,excepted_endpoints,8
 rma_engine,exceptions,6
-rma_engine,hold_slack_ns,0.005184
+rma_engine,hold_slack_ns,0.005421
 rma_engine,max_delays_ns,2.727
 rma_engine,period_ns,0.909
-rma_engine,power_mw,63.2543
-rma_engine,setup_slack_ns,0.028191
-rma_engine,synth_cells,60152
+rma_engine,power_mw,63.2564
+rma_engine,setup_slack_ns,0.028126
+rma_engine,synth_cells,59847
 rma_engine,timed_endpoints,91694
-rma_engine,wire_length_um,631493
+rma_engine,wire_length_um,631850
 rma_engine_far,bench_aw_stall_hidden_cycles,6
 rma_engine_far,bench_beats_per_kcycle,1000
 rma_engine_far,bench_fence_every_counter_release_cycles,7
