@@ -117,7 +117,7 @@ min = 300
 top = "rma_tb"
 files = ["tb/rma_ref_model.sv", "tb/rma_tb.sv", "tb/rma_gate_watch.sv"]
 defines = { RMA_FAR = 1 }
-plusargs = ["+test=idle +gate_watch"]
+plusargs = ["+test=idle +gate_watch", "+test=core_reset_ports +gate_watch"]
 
 # The carry run loads the counter memory through tb/rma_counter_load.sv, a bind into the register file model,
 # which the design check counts as reaching inside the design, so it runs as a bench of its own
