@@ -57,11 +57,11 @@ rma_engine_far,die_area_um2,37141.9
 rma_engine_far,die_aspect,0.695327
 rma_engine_far,excepted_endpoints,8
 rma_engine_far,exceptions,6
-rma_engine_far,hold_slack_ns,0.007312
+rma_engine_far,hold_slack_ns,0.007298
 rma_engine_far,max_delays_ns,3
 rma_engine_far,period_ns,1
-rma_engine_far,power_mw,61.3529
-rma_engine_far,setup_slack_ns,0.037791
-rma_engine_far,synth_cells,62775
+rma_engine_far,power_mw,61.3533
+rma_engine_far,setup_slack_ns,0.037659
+rma_engine_far,synth_cells,62688
 rma_engine_far,timed_endpoints,95390
-rma_engine_far,wire_length_um,670152
+rma_engine_far,wire_length_um,670753
