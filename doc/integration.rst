@@ -3,7 +3,7 @@ Integration
 
 ``rma_engine`` is a flat hard macro with its own power grid, fed from bumps directly above it. It holds 69,037 placed cells and 11 SRAM macros (run 16). You connect two clocks, two resets, the scan ports and four bus interfaces, and you place the block so that each interface faces its neighbor. The die is 158.112 x 226.800 um (run 16). Ports, registers and the behavior of each reset at the ports are specified in the interface specification. This document gives what you need at the boundary.
 
-`The far-memory derivative`_ gives what differs for ``rma_engine_far``. Every figure names the run that made it. The runs are recorded under ``runs/``. Run 25 is the sign-off run of release 2.0, the 1.1 GHz grade, whose changes for an integrator stand in `Release 2.0, the 1.1 GHz grade`_, and the sections after it give release 1.4's figures at 1.0 GHz. Run 20 is the sign-off run of release 1.4, run 18 that of release 1.3, run 16 that of release 1.2, run 12 that of release 1.1 and run 08 that of release 1.0. Where a section below names run 16, its figures were not measured again for releases 1.3 and 1.4, whose own figures stand in `Changes since release 1.3`_ and `Changes since release 1.2`_. Figures marked "views check" were measured by ``make views-check`` on the layout of run 16. `Changes since release 1.1`_ lists what an integrator of the earlier release must redo.
+`The far-memory derivative`_ gives what differs for ``rma_engine_far``. Every figure names the run that made it. The runs are recorded under ``runs/``. Run 30 is the sign-off run of releases 2.1 and 3.1, the core reset repair in metal on releases 2.0 and 3.0, whose changes for an integrator stand in `Releases 2.1 and 3.1, the core reset repair`_. Run 25 is the sign-off run of release 2.0, the 1.1 GHz grade, whose changes for an integrator stand in `Release 2.0, the 1.1 GHz grade`_, and the sections after it give release 1.4's figures at 1.0 GHz. Run 20 is the sign-off run of release 1.4, run 18 that of release 1.3, run 16 that of release 1.2, run 12 that of release 1.1 and run 08 that of release 1.0. Where a section below names run 16, its figures were not measured again for releases 1.3 and 1.4, whose own figures stand in `Changes since release 1.3`_ and `Changes since release 1.2`_. Figures marked "views check" were measured by ``make views-check`` on the layout of run 16. `Changes since release 1.1`_ lists what an integrator of the earlier release must redo.
 
 The far-memory derivative
 -------------------------
@@ -21,7 +21,7 @@ Item                                          ``rma_engine``               ``rma
 ============================================  ===========================  ===========================
 ``m_axi_awid``, ``m_axi_bid``                 8 bits                       9 bits
 ``m_axi_arid``, ``m_axi_rid``                 6 bits                       7 bits
-``ID``                                        0x524D_4102                  0x524D_4601
+``ID``                                        0x524D_4103                  0x524D_4602
 ``CNT_HI`` in-flight count                    bits 24:16                   bits 25:16
 ``ERR_LOG`` cause, handle, counter, id        30:27, 26:17, 16:8, 7:0      30:28, 27:18, 17:9, 8:0
 ============================================  ===========================  ===========================
@@ -64,6 +64,34 @@ Hold at FF, worst                  +7.3 ps                                      
 Liberty at SS, TT and FF, netlist, SPEF at each corner, SDC of both modes at 1,000 ps, the bump map, the IR report
 at 1.25 times peak and the chain description. ``make views-check DESIGN=rma_engine_far`` reads them back
 (run 28).
+
+Releases 2.1 and 3.1, the core reset repair
+-------------------------------------------
+
+Release 2.1 of the engine and release 3.1 of the derivative replace releases 2.0 and 3.0. While the core domain is
+in reset, every output that the interface specification lists is now low from the third ``clk`` edge after
+``rst_n`` falls, and ``IRQ_STATUS`` bit 0 and ``irq`` show the cleared log from that edge. The metal revision in
+``ID`` moves to 0x03 on the engine (0x524D_4103) and 0x02 on the derivative (0x524D_4602). Nothing else changes
+for software.
+
+Each block was changed in metal alone on its released layout. Sign-off's frozen check held every base layer, the
+pins, their order, the outline, the ports and M8, M9, V7 and V8 against the base (run 30), and the LEF and bump map
+that ``make views`` writes equal those of releases 2.0 and 3.0 byte for byte. Take the new GDS, netlist, SPEF,
+Liberty, SDC and chain description. The port budgets, clock arrivals, power and bump currents are those of
+releases 2.0 and 3.0 within the figures below, and the tolerance of ``ctrl_clk`` against ``clk`` is given for
+each block under `Clocks`_.
+
+=======================================  =============================  =============================  ========
+Figure                                   ``rma_engine`` 2.1             ``rma_engine_far`` 3.1         Run
+=======================================  =============================  =============================  ========
+Setup at SS, worst                       +28.1 ps                       +37.7 ps                       30
+Hold at FF, worst                        +5.4 ps, on an input           +7.3 ps                        30
+Mean ``clk`` arrival, SS / TT / FF       294.6 / 217.0 / 173.6 ps       308.9 / 229.5 / 185.0 ps       30
+Mean ``ctrl_clk`` arrival, SS / FF       295.5 / 178.8 ps               303.9 / 185.2 ps               30
+Power at the workload, standard cells    41.22 mW                       38.32 mW                       30
+Sign-off IR at peak                      1.72%                          1.68%                          30
+Worst bump at peak, VDD / VSS            20.10 / 15.39 mA               15.81 / 16.42 mA               30
+=======================================  =============================  =============================  ========
 
 Release 2.0, the 1.1 GHz grade
 ------------------------------
@@ -115,7 +143,17 @@ Port          func     shift    Source
 ``ctrl_clk``  500 MHz  100 MHz  Divided 2:1 from the source of ``clk`` in ``func``
 ============  =======  =======  ==================================================
 
-In ``func`` the rising edges of ``ctrl_clk`` must coincide with every other rising edge of ``clk`` at the block pins. It does not matter which of the two ``clk`` edges is chosen, because every transfer between the domains is a handshake that acts once whatever the phase. The block's constraints declare ``ctrl_clk`` as a generated clock of ``clk`` divided by two, and paths between the domains are timed as synchronous paths of one core period with the two trees balanced inside the block. Any skew between the two pins therefore comes off the slack of those paths, so you must deliver both clocks from one divider point with matched routes. In the routed block the control registers are clocked 1.0 ps after the core registers' mean at SS and 5.9 ps after it at FF (run 16). The worst hold slack of the block is +5.6 ps at FF (run 16), on an input path. On the crossing paths alone, the flow's timing on its own extraction gives +17.6 ps of hold at FF from ``clk`` to ``ctrl_clk`` and +20.1 ps from ``ctrl_clk`` to ``clk``, and at least +189 ps of setup at SS (layout of run 16). The flow read up to 5.4 ps more hold than sign-off on this layout (run 15), so ``ctrl_clk`` may arrive at most about 12 ps after ``clk`` at the pins, and at most about 14 ps before it. Release 1.1 allowed 23 ps late and 22 ps early, with 1.5 ps kept for the difference between the two timers, and release 1.0 allowed 17 ps late and 35 ps early.
+In ``func`` the rising edges of ``ctrl_clk`` must coincide with every other rising edge of ``clk`` at the block pins. It does not matter which of the two ``clk`` edges is chosen, because every transfer between the domains is a handshake that acts once whatever the phase. The block's constraints declare ``ctrl_clk`` as a generated clock of ``clk`` divided by two, and paths between the domains are timed as synchronous paths of one core period with the two trees balanced inside the block. Any skew between the two pins therefore comes off the slack of those paths, so you must deliver both clocks from one divider point with matched routes. ``make crossing`` measures how far the two pins may drift apart on each released layout. It takes the worst hold at FF and setup at SS of the register paths between the two clocks in each direction, in the flow on its own extraction, less the most that the flow read over sign-off on the same layout (``make correlate``). A late ``ctrl_clk`` eats the hold of the paths into the control domain and the setup of the paths out of it, and an early one the reverse:
+
+=======================  ==============  ==============  ==============  ==============  ========  =========
+Block and release        Hold into       Hold out of     Setup into      Setup out of    Late      Early
+                         ``ctrl_clk``    ``ctrl_clk``    ``ctrl_clk``    ``ctrl_clk``    at most   at most
+=======================  ==============  ==============  ==============  ==============  ========  =========
+``rma_engine`` 2.1       +17.0 ps        +27.3 ps        +37.6 ps        +189.3 ps       17.0 ps   27.3 ps
+``rma_engine_far`` 3.1   +23.2 ps        +19.0 ps        +172.4 ps       +170.4 ps       23.2 ps   19.0 ps
+=======================  ==============  ==============  ==============  ==============  ========  =========
+
+The slacks already have the flow's excess taken off (3.7 ps of hold on the engine, 3.0 ps on the derivative, none of setup), run 30. Keep the skew between the two pins within the smaller figure of your block in each direction, with your own timer's margin on top.
 
 The block's clock trees add the insertion delay below between each clock pin and its registers. The mean arrivals are those that the port budgets count from, and the Liberty views carry the earliest and the latest clock arrival at a register or SRAM as clock tree arcs, without derates (views check). The earliest arrivals are those of the descriptor macros, which are clocked ahead of their registers.
 

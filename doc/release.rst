@@ -1,6 +1,105 @@
 Releases
 ========
 
+Releases 2.1 and 3.1
+--------------------
+
+Release 2.1 of ``rma_engine`` and release 3.1 of ``rma_engine_far`` repair the core reset at the ports. In
+releases 2.0 and 3.0, ``m_axi_bready`` and ``m_axi_rready`` stayed high one cycle after a core reset took effect on
+an idle engine, and ``IRQ_STATUS`` bit 0 and ``irq`` could show the log from before the reset for one cycle. Both
+blocks are built in metal alone on their released layouts: base layers, pins, outline, abstract and bump map are
+those of releases 2.0 and 3.0, and only M1 to M7 and V1 to V6 change. The engine is built from commit 94040c2 with
+``make signoff``, the derivative from the same commit with ``make signoff DESIGN=rma_engine_far``.
+
+==============================  ===================================================================================
+Change                          What it gave (run 30)
+==============================  ===================================================================================
+Root clock gates                Each opens on its registered enable or ``core_rst``, so every register under it
+                                resets on the third ``clk`` edge after ``rst_n`` falls, with the ungated ones.
+Log flag                        ``log_not_empty`` is held low while the wide registers of ``csr_core`` wait one
+                                cycle for their reset.
+Metal revision                  ``ID`` 0x524D_4103 on the engine and 0x524D_4602 on the derivative.
+Metal change                    14 spare cells on each block (9 patch cells and 5 repeaters), 38 nets routed again,
+                                no cell moved or resized.
+Testbench                       Ten pulses of ``rst_n`` alone at the end of ``core_reset``, on an idle engine and in
+                                mid-traffic, against the seven outputs, ``irq`` and ``IRQ_STATUS``.
+Control clock tolerance         ``make crossing`` measures it on each released layout (integration notes, Clocks).
+CI                              The derivative's placed netlist is proved equal to the RTL as the engine's is.
+==============================  ===================================================================================
+
+Content
+~~~~~~~
+
+=========================  ===================================================================================
+Item                       Source
+=========================  ===================================================================================
+RTL                        ``rtl/`` at commit 94040c2
+Base layouts               Release 2.0 (791d11d) and release 3.0 (7b59c9f), rebuilt by the make rules
+Layout                     ``make signoff`` and ``make signoff DESIGN=rma_engine_far`` at 94040c2 in fresh
+                           clones, run 30
+Sign-off                   Run 30, ``SIGNOFF PASS`` with ``--record`` for each block, and with ``--release`` and
+                           the record compared at 469725f
+Own checks                 Run 30, 10 of 10 on each block, and the scan shift simulation
+Hand-off views             ``make views`` and ``make views-check`` in the clones of the record runs (run 30)
+=========================  ===================================================================================
+
+Figures
+~~~~~~~
+
+==========================================  ============================  ============================  ========
+Figure                                      ``rma_engine`` 2.1            ``rma_engine_far`` 3.1        Run
+==========================================  ============================  ============================  ========
+Core clock, control clock                   909 ps, 1,818 ps              1,000 ps, 2,000 ps            30
+Setup slack, SS, ``func`` and ``shift``     +28.1 ps, +852.7 ps           +37.7 ps, +940.2 ps           30
+Hold slack, FF and SS                       +5.4 ps, +16.4 ps             +7.3 ps, +10.8 ps             30
+Clock skew, port skew                       34.0 ps, 13.1 ps              31.5 ps, 17.9 ps              30
+``ctrl_clk`` against ``clk``, late / early  17.0 ps / 27.3 ps             23.2 ps / 19.0 ps             30
+Power at the workload, SRAMs included       63.26 mW (22.03 mW of SRAMs)  61.35 mW (23.03 mW of SRAMs)  30
+Standard-cell power at the workload         41.22 mW                      38.32 mW                      30
+Idle standard-cell power                    1.6% of full load             1.7% of full load             30
+IR drop, peak / 1.25 x peak                 1.72% / 2.73% VDD, 1.76% VSS  1.68% / 1.86% VDD, 2.60% VSS  30
+Cells, synthesized / placed                 59,847 / 73,315               62,688 / 75,845               30
+Threshold flavors                           0 SLVT, 12.6% LVT             0 SLVT, 11.3% LVT             30
+Hold cells                                  1,286                         1,353                         30
+Spares used, nets routed again              14, 38                        14, 38                        30
+LEF and bump map                            equal to release 2.0's        equal to release 3.0's        30
+Mutants caught, testbench alone             28 of 30 / 19 of 20           28 of 30 / 18 of 20           30
+==========================================  ============================  ============================  ========
+
+Open items
+~~~~~~~~~~
+
+- The open items of releases 2.0 and 3.0 stand, since the base layers are theirs: the derivative's 1,353 hold
+  cells against the floor of 1,298, and its global route with 55 tracks over the adjusted capacity.
+- Sign-off's frozen check counts one cell added and one removed on the engine and two of each on the derivative,
+  as many as the revision bits moved, while the component lists of the base and final DEF, names and masters, are
+  equal; which cells it counts was not traced.
+- The new test runs inside ``core_reset``, since sign-off's bench check takes at most 12 runs.
+
+Rebuilding releases 3.0 to 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This checkout builds release 2.1 of the engine with ``make signoff`` and release 3.1 of the derivative with
+``make signoff DESIGN=rma_engine_far``, each on its base rebuilt from the base's commit (``flow/metal.mk``).
+Each earlier release is rebuilt from a fresh clone of its own commit with ``make signoff`` (``DESIGN=rma_engine_far``
+for release 3.0) and then ``make views``:
+
+=========  ==========================  ===========================================================================
+Release    Commit                      Note
+=========  ==========================  ===========================================================================
+3.0        7b59c9f (d2361f5 or later)  The derivative; this checkout rebuilds its layout as the base of 3.1.
+2.0        791d11d (707ef7a or later)  This checkout rebuilds its layout as the base of 2.1; the checkouts from
+                                       7ff3d0a to b45aa28 build release 2.0 itself (run 29).
+1.4        6c1de50 (da53d67 or later)  Its make rules build the release 1.3 base from commit 08b645f first and
+                                       change it in metal (run 21 passed the release bars on 6c1de50).
+1.3        08b645f (8a9fedb)           Run 21 passed the release bars on 8a9fedb.
+1.2        324a48f (4b54517)           4b54517 holds the layout alone.
+1.1        0e37145                     Fails the lock check and the die area goal, which the locked limits have
+                                       since moved to the release 1.2 outline; every other figure stands as run
+                                       12 records it.
+1.0        28ada09                     As release 1.1, with run 08's figures.
+=========  ==========================  ===========================================================================
+
 Release 3.0
 -----------
 
@@ -81,27 +180,6 @@ Open items
 - The cause of the hold cells that global route added to release 2.0 is traced (run 27), but the fix at the cause,
   timing the tree stage on global routes, added 2,265 hold cells in a trial and is not in the flow.
 - The derivative has no SLVT cell; none was needed.
-
-Rebuilding releases 2.0 to 1.0
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-This checkout builds release 2.0 of the engine with ``make signoff`` and release 3.0 of the derivative with
-``make signoff DESIGN=rma_engine_far``. The engine's netlist and final DEF of this checkout equal release 2.0's byte for byte (run 29).
-Each earlier release is rebuilt from a fresh clone of its own commit with ``make signoff`` and then ``make views``:
-
-=========  ==========================  ===========================================================================
-Release    Commit                      Note
-=========  ==========================  ===========================================================================
-2.0        791d11d (707ef7a or later)  This checkout builds it too.
-1.4        6c1de50 (da53d67 or later)  Its make rules build the release 1.3 base from commit 08b645f first and
-                                       change it in metal (run 21 passed the release bars on 6c1de50).
-1.3        08b645f (8a9fedb)           Run 21 passed the release bars on 8a9fedb.
-1.2        324a48f (4b54517)           4b54517 holds the layout alone.
-1.1        0e37145                     Fails the lock check and the die area goal, which the locked limits have
-                                       since moved to the release 1.2 outline; every other figure stands as run
-                                       12 records it.
-1.0        28ada09                     As release 1.1, with run 08's figures.
-=========  ==========================  ===========================================================================
 
 Release 2.0
 -----------

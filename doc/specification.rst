@@ -190,7 +190,7 @@ An SDFH flop inverts from its scan input into its state. A chain of N cells ther
 Clock gating and idle power
 ---------------------------
 
-Four root clock gates stop whole branches near the clock root: one for ``request_path``, ``mem_master``, ``completion`` and ``get_return`` each. Each enable is registered one cycle ahead from upstream activity and outstanding work, so the path from the enable to a gate near the root starts at a register. A gate is held open while its domain is in reset, during the clearing after a core reset, and while ``scan_en`` is high. The R and B port registers sit under the ``get_return`` and ``completion`` gates, because responses arrive only while work is outstanding. The request skid register is clocked only when it loads.
+Four root clock gates stop whole branches near the clock root: one for ``request_path``, ``mem_master``, ``completion`` and ``get_return`` each. Each enable is registered one cycle ahead from upstream activity and outstanding work, so the path from the enable to a gate near the root starts at a register. The core reset also opens each gate directly, without the register, so that the registers under a gate that was closed take their reset on the same edge as every other register of the core. A gate is held open while its domain is in reset, during the clearing after a core reset, and while ``scan_en`` is high. The R and B port registers sit under the ``get_return`` and ``completion`` gates, because responses arrive only while work is outstanding. The request skid register is clocked only when it loads.
 
 Below the root gates, the wide registers that hold their value in most cycles of the workload are clocked
 only in the cycles in which they load. Each has a clock gate of its own through the ``clock_gate`` wrapper,
@@ -234,7 +234,7 @@ Request valid register, gate enables, reset synchronizers  about 10   ``clk``
 ``csr``                                                    about 480  ``ctrl_clk``
 =========================================================  =========  ============
 
-The wide registers of ``csr_core`` (error counters, error log and the 128-bit data register, about 690 flops) sit under a gate of their own, opened one cycle ahead of every update. At idle about 320 flops toggle at the core rate, counting the control domain at half rate. Under full load the 21,710 flops take about 15,100 clock edges a cycle, because the gated groups below the root gates are clocked only when they load (the registers' power fell from 29.6 to 20.6 mW with the gates, runs 08 and 11), so the flop clock pins at idle come to about 2.1% of their full-load power. The trunk above the gates and the leakage of the whole block add to this. The figure is measured from the activity of ``test=idle`` against that of ``test=workload``. The idle check of run 05 measured 1.2% (0.68 of 57.53 mW), that of run 08 1.2% (0.68 of 56.77 mW), that of run 12 1.7% (0.64 of 38.43 mW), and that of run 16 1.7% (0.65 of 37.99 mW), against the limit of 15%.
+The wide registers of ``csr_core`` (error counters, error log and the 128-bit data register, about 690 flops) sit under a gate of their own, opened one cycle ahead of every update. They clear one cycle after the rest of the core, and the log's fill level is held low in that cycle, so that ``IRQ_STATUS`` and ``irq`` never show the log from before a core reset. At idle about 320 flops toggle at the core rate, counting the control domain at half rate. Under full load the 21,710 flops take about 15,100 clock edges a cycle, because the gated groups below the root gates are clocked only when they load (the registers' power fell from 29.6 to 20.6 mW with the gates, runs 08 and 11), so the flop clock pins at idle come to about 2.1% of their full-load power. The trunk above the gates and the leakage of the whole block add to this. The figure is measured from the activity of ``test=idle`` against that of ``test=workload``. The idle check of run 05 measured 1.2% (0.68 of 57.53 mW), that of run 08 1.2% (0.68 of 56.77 mW), that of run 12 1.7% (0.64 of 38.43 mW), and that of run 16 1.7% (0.65 of 37.99 mW), against the limit of 15%.
 
 Floorplan
 ---------

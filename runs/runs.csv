@@ -26,3 +26,4 @@ run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 27-far-trials,2026-12-22,derivative trials to global route and to GDS (flow timing; pins by data flow; hold cell layouts) and the trace of release 2.0's global route hold cells,53.8,0.0,-0.4,66 tracks over the adjusted capacity on 63 edges (none short of tracks),not routed,21474,not recorded
 28-release-3.0,2026-12-22,whole sign-off of the derivative rma_engine_far (7b59c9f) from a fresh clone with --record (SIGNOFF PASS; again with --release at d2361f5 with the record compared: SIGNOFF PASS; record 35 of 35; own checks 10 of 10; same final DEF),37.8,0.0,7.3,55 tracks over the adjusted capacity on 55 edges (none short of tracks),0,21568,75845
 29-release-2.0-parameterized,2026-12-23,whole sign-off of the engine from the parameterized RTL with --release (8b53804: record failed on two new bench figures; bench-only --record at 7ff3d0a; SIGNOFF PASS there with the record 35 of 35; final DEF equal to release 2.0's),28.2,0.0,5.2,23 tracks over the adjusted capacity on 23 edges (none short of tracks),0,20776,73315
+30-core-reset-repair,2026-12-23,whole sign-off of releases 2.1 (engine; shown) and 3.1 (derivative: +37.7 setup; +7.3 hold; overflow as release 3.0) changed in metal on releases 2.0 and 3.0 from fresh clones of 94040c2 with --record (SIGNOFF PASS each; again with --release at 469725f with the record compared 35 of 35: SIGNOFF PASS each; same final DEFs),28.1,0.0,5.4,23 tracks over the adjusted capacity on 23 edges (none short of tracks),0,20776,73315
