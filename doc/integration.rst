@@ -153,7 +153,7 @@ Block and release        Hold into       Hold out of     Setup into      Setup o
 ``rma_engine_far`` 3.1   +23.2 ps        +19.0 ps        +172.4 ps       +170.4 ps       23.2 ps   19.0 ps
 =======================  ==============  ==============  ==============  ==============  ========  =========
 
-The slacks already have the flow's excess taken off (3.7 ps of hold on the engine, 3.0 ps on the derivative, none of setup), run 30. Keep the skew between the two pins within the smaller figure of your block in each direction, with your own timer's margin on top.
+The slacks already have the flow's excess taken off (3.7 ps of hold on the engine, 3.0 ps on the derivative, none of setup), run 30. Keep the skew between the two pins within your block's figure in each direction, with your own timer's margin on top.
 
 The block's clock trees add the insertion delay below between each clock pin and its registers. The mean arrivals are those that the port budgets count from, and the Liberty views carry the earliest and the latest clock arrival at a register or SRAM as clock tree arcs, without derates (views check). The earliest arrivals are those of the descriptor macros, which are clocked ahead of their registers.
 
