@@ -70,9 +70,9 @@ Releases 2.1 and 3.1, the core reset repair
 
 Release 2.1 of the engine and release 3.1 of the derivative replace releases 2.0 and 3.0. While the core domain is
 in reset, every output that the interface specification lists is now low from the third ``clk`` edge after
-``rst_n`` falls, and ``IRQ_STATUS`` bit 0 and ``irq`` show the cleared log from that edge. The metal revision in
-``ID`` moves to 0x03 on the engine (0x524D_4103) and 0x02 on the derivative (0x524D_4602). Nothing else changes
-for software.
+``rst_n`` falls. ``IRQ_STATUS`` bit 0 shows the cleared log from that edge, and ``irq`` from the next ``ctrl_clk``
+edge. The metal revision in ``ID`` moves to 0x03 on the engine (0x524D_4103) and 0x02 on the derivative
+(0x524D_4602). Nothing else changes for software.
 
 Each block was changed in metal alone on its released layout. Sign-off's frozen check held every base layer, the
 pins, their order, the outline, the ports and M8, M9, V7 and V8 against the base (run 30), and the LEF and bump map

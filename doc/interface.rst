@@ -242,7 +242,7 @@ Offset   Name             Access  Reset  Description
 
 Unused bits read as 0, and a read that answers SLVERR returns 0. ``STATUS`` and ``IRQ_STATUS`` show the core as it stands one ``ctrl_clk`` cycle after the read address handshake. ``DESC_CMD`` written with a value other than 1 answers SLVERR.
 
-The error log holds 16 entries. When it is full, new entries are dropped, and the error counters still count. Framing errors are counted in ``ERR_FRAME`` and are not logged. A window check error reaches the log in cycle 6 counted from its request handshake (cycle 7 when the request found the engine idle), a host write error in cycle 5 from its B handshake and a host read error in cycle 4 from its R handshake, counted as in the specification's pipeline tables. When several errors arrive in one cycle, they are logged in the order window check, host write, host read. ``irq`` is ``IRQ_ENABLE[0] and IRQ_STATUS[0]``, and it follows the log at the next ``ctrl_clk`` edge.
+The error log holds 16 entries. When it is full, new entries are dropped, and the error counters still count. Framing errors are counted in ``ERR_FRAME`` and are not logged. A window check error reaches the log in cycle 6 counted from its request handshake (cycle 7 when the request found the engine idle or was taken in the cycle right after one that did), a host write error in cycle 5 from its B handshake and a host read error in cycle 4 from its R handshake, counted as in the specification's pipeline tables. When several errors arrive in one cycle, they are logged in the order window check, host write, host read. ``irq`` is ``IRQ_ENABLE[0] and IRQ_STATUS[0]``, and it follows the log at the next ``ctrl_clk`` edge.
 
 =========  ==========  =================================================================
 Bits       Field       Description

@@ -52,7 +52,7 @@ Cycle  Register that holds the request in this cycle
 9      AW and W output registers. ``m_axi_awvalid`` and ``m_axi_wvalid`` are high.
 =====  =========================================================================================================
 
-An aligned single-beat put therefore reaches AW and W in cycle 9 when the queue is empty. A request that finds the engine idle waits one more cycle while the root gate of ``request_path`` opens, so it reaches AW, W or AR in cycle 10, and the requests behind it in the stream reach them in cycle 9 again. A fenced request issues one cycle later, even when its counter has nothing in flight, and the requests behind it follow it. Stages 1 to 6 are built in ``request_path`` (``rx_parser``, ``window_check`` and ``payload_align``), and stages 7 to 9 in ``mem_master``. A put that fails the check is dropped at stage 4 with its payload. The header fields that later stages need travel beside the payload, and ``req_tready`` falls only when the skid register is full.
+An aligned single-beat put therefore reaches AW and W in cycle 9 when the queue is empty. A request that finds the engine idle waits one more cycle while the root gate of ``request_path`` opens, and so does a request taken in the cycle right after it. Both reach AW, W or AR in cycle 10, ``req_tready`` is low for one cycle, and later requests reach them in cycle 9. A fenced request issues one cycle later, even when its counter has nothing in flight, and the requests behind it follow it. Stages 1 to 6 are built in ``request_path`` (``rx_parser``, ``window_check`` and ``payload_align``), and stages 7 to 9 in ``mem_master``. A put that fails the check is dropped at stage 4 with its payload. The header fields that later stages need travel beside the payload, and ``req_tready`` falls only when the skid register is full.
 
 A put is split into bursts at every 4 KiB host boundary, so it makes one or two bursts. A burst of ``n`` bytes whose first byte lies at host byte lane ``a`` (the host address modulo 64) takes ceil((``a`` + ``n``) / 64) W beats, against ceil(``n`` / 64) payload beats. The rotator needs a second beat only when the put's last byte spills past the end of a host beat, so a put never needs more than one W beat beyond its payload beats.
 
@@ -76,7 +76,7 @@ A request queue entry holds one W beat with its burst fields (data 512, strobes 
 Gets and replies
 ~~~~~~~~~~~~~~~~
 
-A get follows the put stages 1 to 4 as a single beat, keeps its place in the stream through stages 5 and 6, and takes a free get context as its ARID at the issue stage. ``m_axi_arvalid`` is high in cycle 9, or in cycle 10 when the get finds the engine idle. A get is split at 4 KiB boundaries like a put, and each burst takes its own context. A get that fails the check becomes one reply beat with status ACCESS at stage 4, which joins the reply stream.
+A get follows the put stages 1 to 4 as a single beat, keeps its place in the stream through stages 5 and 6, and takes a free get context as its ARID at the issue stage. ``m_axi_arvalid`` is high in cycle 9, or in cycle 10 when the get finds the engine idle or is taken in the cycle right after a request that did. A get is split at 4 KiB boundaries like a put, and each burst takes its own context. A get that fails the check becomes one reply beat with status ACCESS at stage 4, which joins the reply stream.
 
 =====  ====================================================================================================
 Cycle  Register that holds the R beat in this cycle
